@@ -66,11 +66,19 @@ module lmf_bank_queue #(
       .gated_clk(entry_clk[e])
     );
 
+    logic [45:0] data;
+    logic [3:0]  tag_slot;
+    logic [2:0]  tag_index;
+
     always_ff @(posedge entry_clk[e]) begin
-      entry_data[e] <= write_data[e];
-      entry_slot[e] <= slot;
-      entry_index[e] <= write_index[e];
+      data <= write_data[e];
+      tag_slot <= slot;
+      tag_index <= write_index[e];
     end
+
+    assign entry_data[e] = data;
+    assign entry_slot[e] = tag_slot;
+    assign entry_index[e] = tag_index;
   end
 
   // pointers and room

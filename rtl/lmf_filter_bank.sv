@@ -61,7 +61,7 @@ module lmf_filter_bank (
   // bit test
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      word_bit[j] = block[32 * j + access_position[5 * j +: 5]];
+      word_bit[j] = block[{3'(j), access_position[5 * j +: 5]}];
     end
   end
 

@@ -48,6 +48,7 @@ module lmf_probe_crossbar #(
   logic                    group_valid;
   logic [7:0]              bank_fits;
   logic                    taken;
+  logic                    input_clk;
 
   // key lane select
   always_comb begin
@@ -93,19 +94,28 @@ module lmf_probe_crossbar #(
 
   assign bundle_in = {select_hash, select_bits, select_kind, select_count, select_offset, select_last, bank, rank, bank_count};
 
-  lmf_skid_buffer #(
-    .WIDTH(WIDTH)
-  ) u_input (
+  // one input register, and the lane registers the ready that comes back
+  assign buffer_ready = ~group_valid | admit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid <= 1'b0;
+    end else if (buffer_ready) begin
+      group_valid <= select_valid;
+    end
+  end
+
+  lmf_clock_gate u_input_gate (
     .clk      (clk),
+    .enable   (select_valid & buffer_ready),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
-    .in_data  (bundle_in),
-    .in_valid (select_valid),
-    .in_ready (buffer_ready),
-    .out_data (bundle_out),
-    .out_valid(group_valid),
-    .out_ready(admit)
+    .gated_clk(input_clk)
   );
+
+  always_ff @(posedge input_clk) begin
+    bundle_out <= bundle_in;
+  end
 
   assign {group_hash, group_bits, group_kind, group_count, group_offset, group_last, group_bank, group_rank, group_bank_count} = bundle_out;
   assign lane_ready = key_lane & {4{buffer_ready}};
@@ -125,10 +135,8 @@ module lmf_probe_crossbar #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_fresh <= 1'b0;
-    end else if (~group_valid | admit) begin
-      group_fresh <= taken;
     end else begin
-      group_fresh <= 1'b0;
+      group_fresh <= taken;
     end
   end
 

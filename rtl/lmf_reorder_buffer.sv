@@ -56,18 +56,28 @@ module lmf_reorder_buffer #(
   for (genvar s = 0; s < 16; s++) begin : g_slot
     lmf_clock_gate u_gate (
       .clk      (clk),
-      .enable   (admit && (tail == s)),
+      .enable   (admit && (tail == 4'(s))),
       .rst_n    (rst_n),
       .scan_en  (scan_en),
       .gated_clk(slot_clk[s])
     );
 
+    logic [1:0]  kind;
+    logic [3:0]  rows;
+    logic [13:0] offset;
+    logic        last;
+
     always_ff @(posedge slot_clk[s]) begin
-      slot_kind[s] <= group_kind;
-      slot_count[s] <= group_count;
-      slot_offset[s] <= group_offset;
-      slot_last[s] <= group_last;
+      kind <= group_kind;
+      rows <= group_count;
+      offset <= group_offset;
+      last <= group_last;
     end
+
+    assign slot_kind[s] = kind;
+    assign slot_count[s] = rows;
+    assign slot_offset[s] = offset;
+    assign slot_last[s] = last;
   end
 
   // results from the banks
@@ -77,7 +87,7 @@ module lmf_reorder_buffer #(
         result_hit[s][i] = 1'b0;
         result_value[s][i] = 1'b0;
         for (int b = 0; b < 8; b++) begin
-          if (result_valid[b] && (result_slot[b] == s) && (result_index[b] == i)) begin
+          if (result_valid[b] && (result_slot[b] == 4'(s)) && (result_index[b] == 3'(i))) begin
             result_hit[s][i] = 1'b1;
             result_value[s][i] = result_value[s][i] | result_pass[b];
           end
@@ -89,7 +99,7 @@ module lmf_reorder_buffer #(
   // result bits and outstanding probes
   always_ff @(posedge clk) begin
     for (int s = 0; s < 16; s++) begin
-      if (admit && (tail == s)) begin
+      if (admit && (tail == 4'(s))) begin
         slot_bits[s] <= (group_kind == 2'd2) ? group_bits : '0;
       end else begin
         for (int i = 0; i < R; i++) begin
@@ -107,12 +117,12 @@ module lmf_reorder_buffer #(
       slot_delay <= '0;
     end else begin
       for (int s = 0; s < 16; s++) begin
-        if (admit && (tail == s)) begin
+        if (admit && (tail == 4'(s))) begin
           slot_pending[s] <= probe_mask;
           slot_delay[s] <= group_kind == 2'd2;
         end else begin
           slot_pending[s] <= slot_pending[s] & ~result_hit[s];
-          if (resolved_valid[2] && (resolved_slot[2] == s)) begin
+          if (resolved_valid[2] && (resolved_slot[2] == 4'(s))) begin
             slot_delay[s] <= 1'b0;
           end
         end

@@ -34,6 +34,7 @@ module lmf_unpack #(
   output logic         tok_dict,
   output logic         tok_code,
   output logic [4:0]   tok_width_m1,
+  output logic [31:0]  tok_code_shift,
 
   output logic         decode_error
 );
@@ -50,6 +51,13 @@ module lmf_unpack #(
     POP   = 2'd3
   } state_t;
 
+  typedef enum logic [1:0] {
+    FIRST  = 2'd0,
+    HEADER = 2'd1,
+    GROUP  = 2'd2,
+    PLAIN  = 2'd3
+  } kind_t;
+
   state_t       state;
 
   // beat window, a ring of four beats
@@ -59,6 +67,7 @@ module lmf_unpack #(
   logic [6:0]   pos;
   logic [1:0]   head;
   logic [4:0]   ptr;
+  logic         pos_known;
   logic         tail_gone;
 
   assign head = pos[6:5];
@@ -72,49 +81,7 @@ module lmf_unpack #(
   logic [31:0]  row;
   logic [31:0]  left;
   logic [8:0]   emit;
-  logic         in_bp;
   logic [33:0]  groups;
-
-  logic         idle;
-  logic [2:0]   cur_encoding;
-  logic [4:0]   cur_width_m1;
-  logic [31:0]  cur_start_row;
-  logic         cur_last;
-  logic [31:0]  cur_row;
-  logic [31:0]  cur_left;
-  logic [8:0]   cur_emit;
-  logic         cur_bp;
-  logic         cur_wide;
-  logic         cur_dict;
-  logic         cur_rle;
-  logic [5:0]   cur_width;
-  logic [2:0]   cur_value_bytes;
-  logic [31:0]  cur_rows_max;
-
-  assign idle = state == IDLE;
-  assign cur_encoding = idle ? desc_encoding : cfg_encoding;
-  assign cur_width_m1 = idle ? desc_width_m1 : cfg_width_m1;
-  assign cur_start_row = idle ? desc_start_row : cfg_start_row;
-  assign cur_last = idle ? desc_last : cfg_last;
-  assign cur_bp = idle ? 1'b0 : in_bp;
-  assign cur_wide = cur_encoding[0] & ~cur_encoding[2];
-  assign cur_dict = cur_encoding[1] & ~cur_encoding[2];
-  assign cur_rle = cur_encoding[2];
-  assign cur_width = {1'b0, cur_width_m1} + 6'd1;
-  assign cur_value_bytes = {1'b0, cur_width_m1[4:3]} + 3'd1;
-  assign cur_rows_max = cur_wide ? 32'(R / 2) : 32'(R);
-
-  // dictionary entries from 256 are decoded and not sent
-  always_comb begin
-    cur_row = row;
-    cur_left = left;
-    cur_emit = emit;
-    if (idle) begin
-      cur_row = (desc_encoding[1] & ~desc_encoding[2]) ? 32'd0 : desc_first_row;
-      cur_left = desc_row_count;
-      cur_emit = (desc_row_count > 32'd256) ? 9'd256 : desc_row_count[8:0];
-    end
-  end
 
   // window occupancy
   logic [3:0]   last_rel;
@@ -130,7 +97,8 @@ module lmf_unpack #(
     end
   end
 
-  assign last_in = |last_rel;
+  // after the page's own tlast beat has left, a later tlast belongs to the next page
+  assign last_in = |last_rel & ~tail_gone;
 
   always_comb begin
     last_index = 2'd3;
@@ -153,7 +121,7 @@ module lmf_unpack #(
   logic [7:0] rot3 [44];
   logic [7:0] rot2 [40];
   logic [7:0] rot1 [38];
-  logic [7:0] view [VIEW];
+  logic [7:0] rot0 [VIEW];
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -180,7 +148,101 @@ module lmf_unpack #(
       rot1[j] = pos[1] ? rot2[j + 2] : rot2[j];
     end
     for (int j = 0; j < VIEW; j++) begin
-      view[j] = pos[0] ? rot1[j + 1] : rot1[j];
+      rot0[j] = pos[0] ? rot1[j + 1] : rot1[j];
+    end
+  end
+
+  // view capture
+  logic         view_valid;
+  kind_t        view_kind;
+  logic [7:0]   view [VIEW];
+  logic [5:0]   view_avail;
+  logic         view_gone;
+
+  kind_t        capture_kind;
+  logic [5:0]   known_len;
+  logic         known_fits;
+  logic         view_free;
+  logic         capture;
+  logic         advance;
+  logic [7:0]   advance_end;
+  logic         take;
+
+  always_comb begin
+    capture_kind = FIRST;
+    if (state == RUN) begin
+      if (!cfg_encoding[2]) begin
+        capture_kind = PLAIN;
+      end else if (groups != 34'd0) begin
+        capture_kind = GROUP;
+      end else begin
+        capture_kind = HEADER;
+      end
+    end
+  end
+
+  always_comb begin
+    if (capture_kind == GROUP) begin
+      known_len = {1'b0, cfg_width_m1} + 6'd1;
+    end else if (cfg_encoding[0]) begin
+      known_len = 6'(PLAIN64_LEN);
+    end else begin
+      known_len = 6'(PLAIN32_LEN);
+    end
+  end
+
+  assign known_fits = ~tail_gone & ~(last_in & ({2'd0, known_len} > page_avail));
+  assign view_free = ~view_valid | take;
+  assign capture = pos_known & view_free & (state != DRAIN) & (tail_gone | last_in | room_ok);
+  assign advance = capture & capture_kind[1] & known_fits;
+  assign advance_end = {3'd0, ptr} + {2'd0, known_len};
+
+  // decode page configuration, taken from the descriptor while idle
+  logic         idle;
+  logic [4:0]   cur_width_m1;
+  logic [31:0]  cur_start_row;
+  logic         cur_last;
+  logic [31:0]  cur_row;
+  logic [31:0]  cur_left;
+  logic [8:0]   cur_emit;
+  logic         cur_wide;
+  logic         cur_dict;
+  logic         cur_rle;
+  logic [2:0]   cur_encoding;
+  logic [5:0]   cur_width;
+  logic [2:0]   cur_value_bytes;
+  logic [31:0]  cur_rows_max;
+
+  assign idle = state == IDLE;
+  assign cur_encoding = idle ? desc_encoding : cfg_encoding;
+  assign cur_width_m1 = idle ? desc_width_m1 : cfg_width_m1;
+  assign cur_start_row = idle ? desc_start_row : cfg_start_row;
+  assign cur_last = idle ? desc_last : cfg_last;
+  assign cur_wide = cur_encoding[0] & ~cur_encoding[2];
+  assign cur_dict = cur_encoding[1] & ~cur_encoding[2];
+  assign cur_rle = cur_encoding[2];
+  assign cur_width = {1'b0, cur_width_m1} + 6'd1;
+  assign cur_value_bytes = {1'b0, cur_width_m1[4:3]} + 3'd1;
+  assign cur_rows_max = cur_wide ? 32'(R / 2) : 32'(R);
+
+  // bit offsets of codes 1, 3, 5 and 7 in a packed group
+  logic [31:0]  code_shift;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      code_shift[8 * k +: 8] = 8'(2 * k + 1) * {2'd0, cur_width};
+    end
+  end
+
+  // dictionary entries from 256 are decoded and not sent
+  always_comb begin
+    cur_row = row;
+    cur_left = left;
+    cur_emit = emit;
+    if (idle) begin
+      cur_row = cur_dict ? 32'd0 : desc_first_row;
+      cur_left = desc_row_count;
+      cur_emit = (desc_row_count > 32'd256) ? 9'd256 : desc_row_count[8:0];
     end
   end
 
@@ -192,7 +254,7 @@ module lmf_unpack #(
   logic         header_bp;
   logic [33:0]  run_count;
   logic         run_zero;
-  logic         run_one;
+  logic [34:0]  run_left;
   logic         run_covers;
 
   always_comb begin
@@ -225,104 +287,136 @@ module lmf_unpack #(
   assign header_bp = header[0];
   assign run_count = header[34:1];
   assign run_zero = run_count == 34'd0;
-  assign run_one = run_count == 34'd1;
-  assign run_covers = run_count >= {2'd0, cur_left};
+  // left minus count minus one is negative exactly when the run covers the page
+  assign run_left = {3'd0, cur_left} + ~{1'b0, run_count};
+  assign run_covers = run_left[34];
 
   // token length, rows and page end
+  logic         is_header;
+  logic         is_group;
+  logic         is_run;
   logic [5:0]   token_len;
+  logic [31:0]  token_step;
   logic [31:0]  token_rows;
   logic         final_token;
+  logic         token_empty;
   logic         token_group;
-  logic         token_run;
   logic         left_le8;
   logic         left_le_max;
+  logic [31:0]  plain_rows;
+  logic [31:0]  group_rows;
 
+  assign is_header = (view_kind == HEADER) | ((view_kind == FIRST) & cur_rle);
+  assign is_group = view_kind == GROUP;
+  assign is_run = is_header & ~header_bp;
   assign left_le8 = cur_left <= 32'd8;
   assign left_le_max = cur_left <= cur_rows_max;
+  assign plain_rows = left_le_max ? cur_left : cur_rows_max;
+  assign group_rows = left_le8 ? cur_left : 32'd8;
 
+  // row and left counters take the unclamped step, which only differs on the page's final token
   always_comb begin
     token_group = 1'b0;
-    token_run = 1'b0;
-    if (!cur_rle) begin
-      token_len = cur_wide ? 6'(PLAIN64_LEN) : 6'(PLAIN32_LEN);
-      token_rows = left_le_max ? cur_left : cur_rows_max;
-      final_token = left_le_max;
-    end else if (cur_bp) begin
+    token_empty = 1'b0;
+    if (is_group) begin
       token_len = cur_width;
-      token_rows = left_le8 ? cur_left : 32'd8;
+      token_step = 32'd8;
+      token_rows = group_rows;
       final_token = left_le8;
       token_group = 1'b1;
+    end else if (!is_header) begin
+      token_len = cur_wide ? 6'(PLAIN64_LEN) : 6'(PLAIN32_LEN);
+      token_step = cur_rows_max;
+      token_rows = plain_rows;
+      final_token = left_le_max;
     end else if (!header_bp) begin
       token_len = {3'd0, header_len} + {3'd0, cur_value_bytes};
+      token_step = run_count[31:0];
       token_rows = run_covers ? cur_left : run_count[31:0];
       final_token = run_covers;
-      token_run = 1'b1;
+      token_empty = run_zero;
     end else if (run_zero) begin
       token_len = {3'd0, header_len};
+      token_step = 32'd0;
       token_rows = 32'd0;
       final_token = 1'b0;
+      token_empty = 1'b1;
     end else begin
       token_len = {3'd0, header_len} + cur_width;
-      token_rows = left_le8 ? cur_left : 32'd8;
+      token_step = 32'd8;
+      token_rows = group_rows;
       final_token = left_le8;
       token_group = 1'b1;
     end
   end
 
-  // parse step
-  logic         ptok_free;
-  logic         fire;
+  // decode step
+  logic         tok_free;
   logic         truncated;
   logic         finish;
-  logic [7:0]   consumed;
-  logic [2:0]   normal_pops;
-  logic [2:0]   pops;
-  logic [6:0]   pos_next;
+  logic         resolve;
+  logic [7:0]   resolve_end;
+  logic [31:0]  dict_rows;
+  logic         dict_end;
+  logic         emit_zero;
   logic [31:0]  send_rows;
   logic         send_end;
+  logic         send;
   logic [2:0]   offset;
-  logic         push;
-  logic [1:0]   tail;
 
-  assign ptok_free = ~tok_valid | tok_ready;
-  assign fire = (state == RUN | (idle & desc_valid)) & ptok_free & (tail_gone | last_in | room_ok);
-  assign truncated = tail_gone | (last_in & ({2'd0, token_len} > page_avail));
-  assign finish = truncated | final_token;
-  assign consumed = {3'd0, ptr} + {2'd0, token_len};
-  assign normal_pops = consumed[7:5];
+  assign tok_free = ~tok_valid | tok_ready;
+  assign take = view_valid & (state == RUN | (idle & desc_valid)) & tok_free;
+  assign truncated = view_gone | (token_len > view_avail);
+  assign finish = take & (truncated | final_token);
+  assign resolve = take & (view_kind == HEADER | view_kind == FIRST);
+  assign resolve_end = {3'd0, ptr} + {2'd0, token_len};
+
+  assign dict_rows = ({23'd0, cur_emit} < plain_rows) ? {23'd0, cur_emit} : plain_rows;
+  assign dict_end = {23'd0, cur_emit} <= plain_rows;
+  assign emit_zero = cur_emit == 9'd0;
 
   always_comb begin
     if (truncated) begin
       send_rows = cur_dict ? {23'd0, cur_emit} : cur_left;
       send_end = 1'b1;
+      send = ~(cur_dict & emit_zero);
     end else if (cur_dict) begin
-      send_rows = ({23'd0, cur_emit} < token_rows) ? {23'd0, cur_emit} : token_rows;
-      send_end = {23'd0, cur_emit} <= token_rows;
+      send_rows = dict_rows;
+      send_end = dict_end;
+      send = ~emit_zero;
     end else begin
       send_rows = token_rows;
       send_end = final_token;
+      send = ~token_empty;
     end
   end
 
-  // window pops: a finished page drops the rest of its beats through tlast
+  // window pops, a finished page drops the rest of its beats through tlast
+  logic [2:0]   pops;
+  logic [6:0]   pos_next;
+  logic         push;
+  logic [1:0]   tail;
+
   always_comb begin
     pops = 3'd0;
     pos_next = pos;
-    if (state == DRAIN) begin
-      pops = last_in ? {1'b0, last_index} + 3'd1 : count;
-      pos_next = {2'(head + pops[1:0]), 5'd0};
-    end else if (fire) begin
-      if (finish & last_in) begin
+    if (state == DRAIN | finish) begin
+      if (last_in) begin
         pops = {1'b0, last_index} + 3'd1;
-        pos_next = {2'(head + pops[1:0]), 5'd0};
-      end else if (!truncated) begin
-        pops = normal_pops;
-        pos_next = pos + {1'b0, token_len};
+      end else if (state == DRAIN) begin
+        pops = count;
       end
+      pos_next = {2'(head + pops[1:0]), 5'd0};
+    end else if (resolve) begin
+      pops = resolve_end[7:5];
+      pos_next = pos + {1'b0, token_len};
+    end else if (advance) begin
+      pops = advance_end[7:5];
+      pos_next = pos + {1'b0, known_len};
     end
   end
 
-  assign offset = (cur_rle & ~cur_bp) ? header_len : 3'd0;
+  assign offset = is_header ? header_len : 3'd0;
   assign beat_ready = count != 3'd4;
   assign push = beat_valid & beat_ready;
   assign tail = 2'(head + count[1:0]);
@@ -333,7 +427,12 @@ module lmf_unpack #(
       slot_last <= 4'd0;
       count <= 3'd0;
       pos <= 7'd0;
+      pos_known <= 1'b1;
       tail_gone <= 1'b0;
+      view_valid <= 1'b0;
+      view_kind <= FIRST;
+      view_avail <= 6'd0;
+      view_gone <= 1'b0;
       cfg_encoding <= 3'd0;
       cfg_width_m1 <= 5'd0;
       cfg_start_row <= 32'd0;
@@ -341,7 +440,6 @@ module lmf_unpack #(
       row <= 32'd0;
       left <= 32'd0;
       emit <= 9'd0;
-      in_bp <= 1'b0;
       groups <= 34'd0;
       tok_valid <= 1'b0;
       tok_run <= 1'b0;
@@ -356,6 +454,7 @@ module lmf_unpack #(
       tok_dict <= 1'b0;
       tok_code <= 1'b0;
       tok_width_m1 <= 5'd0;
+      tok_code_shift <= 32'd0;
       decode_error <= 1'b0;
     end else begin
       count <= count - pops + {2'd0, push};
@@ -371,28 +470,41 @@ module lmf_unpack #(
         cfg_last <= desc_last;
       end
 
-      decode_error <= fire & truncated;
+      // view capture
+      if (take) begin
+        view_valid <= 1'b0;
+      end
+      if (capture) begin
+        view_valid <= 1'b1;
+        view_kind <= capture_kind;
+        view_avail <= (last_in & (page_avail < 8'd63)) ? page_avail[5:0] : 6'd63;
+        view_gone <= tail_gone;
+        if (!advance) begin
+          pos_known <= 1'b0;
+        end
+        if (capture_kind == GROUP) begin
+          groups <= groups - 34'd1;
+        end
+      end
+      if (advance & last_in & (advance_end[7:5] == {1'b0, last_index} + 3'd1)) begin
+        tail_gone <= 1'b1;
+      end
+
+      // decode
+      decode_error <= take & truncated;
 
       if (tok_ready) begin
         tok_valid <= 1'b0;
       end
 
-      if (fire) begin
-        row <= cur_row + token_rows;
-        left <= cur_left - token_rows;
-        emit <= cur_emit - send_rows[8:0];
+      if (take) begin
+        row <= cur_row + token_step;
+        left <= cur_left - token_step;
+        emit <= cur_emit - dict_rows[8:0];
 
-        if (cur_bp) begin
-          in_bp <= ~(groups == 34'd2);
-          groups <= groups - 34'd1;
-        end else begin
-          in_bp <= cur_rle & header_bp & ~run_zero & ~run_one;
-          groups <= run_count;
-        end
-
-        if (send_rows != 32'd0) begin
+        if (send) begin
           tok_valid <= 1'b1;
-          tok_run <= token_run | truncated;
+          tok_run <= is_run | truncated;
           tok_group <= token_group & ~truncated;
           tok_fill <= truncated;
           tok_row <= cur_row;
@@ -404,18 +516,26 @@ module lmf_unpack #(
           tok_dict <= cur_dict;
           tok_code <= cur_rle;
           tok_width_m1 <= cur_width_m1;
+          tok_code_shift <= code_shift;
+        end
+      end
+
+      if (resolve) begin
+        pos_known <= 1'b1;
+        if (is_header) begin
+          groups <= (header_bp & ~run_zero) ? run_count - 34'd1 : 34'd0;
+        end
+        if (last_in & (resolve_end[7:5] == {1'b0, last_index} + 3'd1)) begin
+          tail_gone <= 1'b1;
         end
       end
 
       // page sequencing
       case (state)
         IDLE: begin
-          if (fire) begin
+          if (take) begin
             state <= RUN;
           end
-        end
-        RUN: begin
-          ;
         end
         DRAIN: begin
           if (last_in) begin
@@ -424,33 +544,60 @@ module lmf_unpack #(
         end
         POP: begin
           state <= IDLE;
-          tail_gone <= 1'b0;
-          in_bp <= 1'b0;
+        end
+        default: begin
         end
       endcase
 
-      if (fire) begin
-        if (finish) begin
-          state <= (tail_gone | last_in) ? POP : DRAIN;
-        end else if (last_in & (normal_pops == {1'b0, last_index} + 3'd1)) begin
-          tail_gone <= 1'b1;
-        end
+      // the view taken in the same cycle is past the page end
+      if (finish) begin
+        state <= (tail_gone | last_in) ? POP : DRAIN;
+        pos_known <= 1'b1;
+        tail_gone <= 1'b0;
+        view_valid <= 1'b0;
+        groups <= 34'd0;
       end
     end
   end
 
+  // view bytes
+  logic view_clk;
+
+  lmf_clock_gate u_view_gate (
+    .clk      (clk),
+    .enable   (capture),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(view_clk)
+  );
+
+  always_ff @(posedge view_clk) begin
+    for (int j = 0; j < VIEW; j++) begin
+      view[j] <= rot0[j];
+    end
+  end
+
   // token bytes start after the run header
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      for (int b = 0; b < 32; b++) begin
-        tok_bytes[8 * b +: 8] <= truncated ? 8'd0 : view[b + 32'(offset)];
-      end
+  logic bytes_clk;
+
+  lmf_clock_gate u_bytes_gate (
+    .clk      (clk),
+    .enable   (take),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(bytes_clk)
+  );
+
+  always_ff @(posedge bytes_clk) begin
+    for (int b = 0; b < 32; b++) begin
+      tok_bytes[8 * b +: 8] <= view[b + 32'(offset)];
     end
   end
 
   // window slots
   for (genvar s = 0; s < 4; s++) begin : g_slot
     logic slot_clk;
+    logic [255:0] data;
 
     lmf_clock_gate u_gate (
       .clk      (clk),
@@ -461,8 +608,10 @@ module lmf_unpack #(
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_data[s] <= beat_data;
+      data <= beat_data;
     end
+
+    assign slot_data[s] = data;
   end
 
   assign desc_ready = state == POP;

@@ -1,0 +1,180 @@
+niobrara-lmf plan
+=================
+
+niobrara-lmf is one scan slice of a data-analytics accelerator with 16 slices per die. It drops rows of a columnar scan before they are materialized. One lane decodes the key column, hashes every key and probes a split-block Bloom filter that the hash-build neighbor has loaded. The probe results form a selection vector of one bit per row, which is broadcast to all four lanes. The other lanes use it to skip pages with no survivors, to drop runs with no survivors, and to send only the surviving values with their row positions to the operator array. The slice is built in ASAP7 at 1.0 GHz from SystemVerilog, through the project's own OpenROAD Tcl stages.
+
+Ports, formats, registers and the behaviour seen at them are specified in the interface manual (``doc/interface.rst``). This document gives the structure, the sizes and the margins behind them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Signal layers
+     - Planned cells
+     - Macros
+   * - lane (hardened partition)
+     - ``lmf_lane``
+     - ``u_lane0`` (north) to ``u_lane3`` (south)
+     - M1 to M6
+     - 26,000
+     - 2 x ``fakeram_256x64``
+   * - slice (top)
+     - ``lmf_slice``
+     -
+     - M1 to M7, power on M8 and M9
+     - 17,000 own
+     - 8 x ``fakeram7_64x256``, 4 lanes
+
+The sign-off configurations are ``signoff/lane.toml`` and ``signoff/slice.toml``. The modes are ``func`` and ``shift``, and the clocks are ``core_clk`` and ``ring_clk``. ``DECODE_ROWS`` (R), the rows decoded per lane per cycle, is the only sizing parameter. It is built at 8.
+
+Windows
+-------
+
+A scan proceeds in windows of 16,384 rows. While the key lane builds the selection vector of window w, the value lanes materialize window w-1. Each lane has two 256x64 SRAMs, and each holds one window (256 words of 64 bits), so the pair is a ping-pong buffer. The window rules are:
+
+1. The key lane builds window w+1 in the buffer of window w-1 once every value lane has released window w-1. The top enforces this by holding the retirement of window w+1's first group.
+2. A value lane releases a window when its page-index checker and its aligner have both passed the window's last row. Rows that the checker has found to hold no survivor count as passed.
+3. A value lane starts a page as soon as the window of its first row is complete, and waits at each window boundary inside the page until the next window is complete.
+4. The page-index checker answers fetch as soon as a complete window shows a survivor in the page, and skip when every window of the page is complete and shows none.
+5. With each fetched page, the checker gives the first row at which a survivor can lie. Rows before it are dropped without reading the selection vector, because their window may already hold newer bits.
+
+A value lane can only wait for the window that the key lane is building, and the key lane can only wait for the window behind it, so the pipeline cannot deadlock for any page length. A page can be longer than a window. The scan ends only when every value lane has released the last window and sent its last ``tlast`` beats, so the next scan cannot overwrite a window that is still being read.
+
+Lane units
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Function
+   * - Page input
+     - ``lmf_page_in``
+     - input register of the page stream, scan-number filter
+   * - Bit-unpacker
+     - ``lmf_unpack`` and its parts
+     - plain 32-bit (R a cycle), plain 64-bit (R/2), RLE/bit-packed codes of 1 to 32 bits
+   * - Run expander
+     - ``lmf_run_expand``
+     - expands repeated runs, drops runs with no survivor in one cycle, splits groups at window boundaries
+   * - Page-index checker
+     - ``lmf_pidx_check``
+     - fetch or skip from the summary bits and the two end words
+   * - Selection-vector store
+     - ``lmf_sv_store``
+     - packs the broadcast bits into 64-bit words and keeps one summary bit per word
+   * - Aligner and compactor
+     - ``lmf_align``, ``lmf_compact``
+     - reads the bit of each decoded row and packs the survivors with their window offsets
+   * - Hash and pass table
+     - ``lmf_hash``, ``lmf_pass_table``
+     - H3 hash to a 9-bit block and eight 5-bit positions, 256-entry pass table for dictionary-coded keys
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Probe crossbar and bank queues
+     - selects the key lane's probe bus, enters each group into eight 8-entry bank queues in one cycle or not at all
+   * - Filter banks and bit test
+     - each bank reads one 256-bit block a cycle and tests one bit in each 32-bit word
+   * - Reorder buffer
+     - 16 groups, retired in row order one a cycle
+   * - Broadcast
+     - one register stage to all four lanes
+   * - Filter loader
+     - 512 beats a load, only between scans
+   * - Ring node
+     - a node of the register ring on ``ring_clk``, with a request and acknowledge handshake into the core domain
+
+A cycle model of the queue scheme (uniform random keys, R = 8, four cycles from bank read to retirement) gives 6.2 to 6.4 probed rows per cycle with 8 groups in flight and 6.7 with 16, so the reorder buffer holds 16 groups. A queue must hold at least R entries, since a group of R probes to one bank could otherwise never enter.
+
+The filter follows the query of a split-block Bloom filter: hashed bit positions, with a false-positive rate set by the bits per key (Alfaro, Carballo and Núñez, "Analysis and design of FPGA-based hardware accelerators oriented to security applications in IoT", section II). Their counting form is not used, because the hash-build neighbor builds the filters and the slice only reads them.
+
+Probe latency
+-------------
+
+The specification allows at most 7 cycles from a key leaving the lane's output register to its selection bit at every lane's input register, without bank conflicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0
+     - lane probe output register
+   * - 1
+     - crossbar input register, after the 4:1 lane select
+   * - 2
+     - bank queue entry (an empty queue passes its new entry straight on)
+   * - 3
+     - SRAM address and enable sampled
+   * - 4
+     - bit-test result register beside the bank
+   * - 5
+     - reorder buffer slot
+   * - 6
+     - broadcast register
+   * - 7
+     - lane selection input register
+
+An assertion in ``lmf_slice`` checks this count on every group that meets empty queues, an empty reorder buffer and no window hold.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Goal
+   * - ``decode_rows``
+     - every run
+     - the build's R
+   * - ``lane_rows_per_cycle``
+     - a dictionary-coded key column and three value lanes on plain 32-bit pages
+     - at least 0.98 R
+   * - ``lane64_rows_per_cycle``
+     - value lanes on plain 64-bit pages
+     - at least 0.98 R/2
+   * - ``key_rows_per_cycle``
+     - the key lane on plain 32-bit random keys
+     - at least 0.75 R
+
+Floorplan
+---------
+
+The die is a rectangle with an aspect ratio of 1.3, taller (north to south) than wide. The four lanes are stacked on the west side, lane 0 at the north, with channels of at most 12 um between them. Each lane touches a strip along the west edge where the slice's port buffers stand, so the scan DMA streams reach their lanes directly. A column on the east side holds the top. All four lanes abut it, so the probe buses and the broadcast stay short for any choice of key lane, and the survivor streams leave through it to the east edge. From west to east the column holds a strip of crossbar input registers, lane select, broadcast drivers and survivor repeaters, the west SRAM column (MY), a middle strip for the bank queues and bit tests, the east SRAM column (R0) and a strip of east port buffers. Only the selected probe bus crosses the west SRAM column. Each SRAM column is split into two pairs by a gap at mid-height, so that M2 and M4 can cross it.
+
+Inside a lane, the page stream enters at the west edge and survivors leave at the east edge. The two SRAMs stand flush with the lane's north edge near its middle, with their pins facing the aligner. Probe, broadcast and configuration pins are on the east edge.
+
+Clock
+-----
+
+``core_clk`` enters at the south-west corner. The top trunk runs east in the strip south of lane 3 and then north to the middle of the lanes' span, in the channel between lanes 1 and 2. From there an H with equal M7 legs drives a buffer in each lane's channel, which drives the clock pin at the middle of the lane's south edge. A spine fed from one end would put lane 0 about 100 ps after lane 3, which the skew limit cannot absorb. A branch from the same center point feeds the top column's registers and SRAMs. The trunks are on M6 and M7 at the top and on M5 and M6 inside a lane. The plan is about 200 ps of top insertion to a lane pin and 250 to 300 ps inside a lane, with 40 ps of skew inside a lane, so the top's own sinks are balanced to that total. ``ring_clk`` feeds the ring node alone.
+
+Power
+-----
+
+A lane has M1 and M2 rails with M5 and M6 straps, and its supply pins are its M6 straps. The top has its own rails and straps in the column and strips, and an M8 and M9 mesh over the whole die, with vias to the lanes' M6 straps. M7 carries only via landings for power, off the reserved tracks. The slice's supply pins are its M9 straps. The 2% static drop of each rail is shared out as 0.5% inside a lane and 1.5% in the top, because the two drops add. IR analysis takes 1.2 mW for each 256x64 SRAM and 2.5 mW for each 64x256 SRAM.
+
+Rules of the product
+--------------------
+
+A rule script reads the installed kit at build time and writes, for each level, the cells with five or more signal pins (padded by one placement site on each side), the layer range of clock trunks, and the reserved M7 tracks (one in four over the whole outline, as routing blockages that the grid's vias also keep clear of). A compliance script reads the routed databases and reports trunk wire below its layers outside pin access, unpadded listed cells and shapes on reserved tracks.
+
+Test
+----
+
+Full scan with synchronous resets throughout, except the reset synchronizers. Plain flops are mapped to a flop with a scan twin and swapped by an OpenDB script, since the flow's scan replacement fails on this kit. Chains are stitched by location, one clock domain per chain, at most 2,000 flops each: four in each lane and four in the top (three on ``core_clk``, one on ``ring_clk``). Clock gates are ``ICGx1_ASAP7_75t_R`` with their test enable on ``scan_en``. In ``func`` mode ``scan_en`` and ``test_mode`` are 0, and in ``shift`` mode both are 1 and both clocks run at 100 MHz.

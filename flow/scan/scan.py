@@ -1,0 +1,147 @@
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+build = os.environ["BUILD"]
+level = os.environ["LEVEL"]
+step = os.environ["SCAN_STEP"]
+source, target = os.environ["SCAN_IN_DB"], os.environ["SCAN_OUT_DB"]
+
+MAX_CHAIN = 2000
+CHAINS = {
+    "lane": [("core_clk", [0, 1, 2, 3])],
+    "slice": [("core_clk", [16, 17, 18]), ("ring_clk", [19])],
+}
+
+tech = Tech()
+design = Design(tech)
+design.readDb(source)
+block = design.getBlock()
+db = design.getDb()
+
+
+def port_net(name):
+    bterm = block.findBTerm(name)
+    if bterm is None:
+        raise SystemExit(f"no port {name}")
+    net = bterm.getNet()
+    if net is None:
+        net = odb.dbNet_create(block, name)
+        bterm.connect(net)
+    return net
+
+
+def swap():
+    scan_enable = port_net("scan_en")
+    count = 0
+    for inst in list(block.getInsts()):
+        name = inst.getMaster().getName()
+        if not name.startswith("DFFHQNx1_"):
+            continue
+        twin = db.findMaster(name.replace("DFFHQNx1_", "SDFHx1_"))
+        nets = {pin: inst.findITerm(pin).getNet() for pin in ("D", "CLK", "QN")}
+        inst_name = inst.getName()
+        odb.dbInst_destroy(inst)
+        scan_flop = odb.dbInst_create(block, twin, inst_name)
+        for pin, net in nets.items():
+            if net is not None:
+                scan_flop.findITerm(pin).connect(net)
+        scan_flop.findITerm("SE").connect(scan_enable)
+        count += 1
+    print(f"scan: {count} DFFHQNx1 swapped for SDFHx1, SE on scan_en")
+
+
+def clock_root(iterm):
+    seen = 0
+    net = iterm.getNet()
+    while net is not None and seen < 64:
+        seen += 1
+        for bterm in net.getBTerms():
+            return bterm.getName()
+        driver = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        inputs = [term for term in inst.getITerms() if term.isInputSignal()]
+        clock_pin = inst.findITerm("CLK") or (inputs[0] if len(inputs) == 1 else None)
+        if clock_pin is None:
+            return None
+        net = clock_pin.getNet()
+    return None
+
+
+def location(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def is_first_stage(inst):
+    return re.search(r"sync[^.]*\.stage1(_reg)?(\[\d+\])?(_reg)?$", inst.getName()) is not None
+
+
+def order_by_location(flops, count):
+    # equal stripes from west to east; each chain runs north on its west half and back south on its east half
+    flops = sorted(flops, key=lambda inst: location(inst)[0])
+    size = -(-len(flops) // count)
+    chains = []
+    for index in range(count):
+        stripe = flops[index * size:(index + 1) * size]
+        half = len(stripe) // 2
+        going = sorted(stripe[:half], key=lambda inst: location(inst)[1])
+        coming = sorted(stripe[half:], key=lambda inst: -location(inst)[1])
+        chains.append(going + coming)
+    return chains
+
+
+def stitch():
+    report = []
+    for clock, indices in CHAINS[level]:
+        flops = [inst for inst in block.getInsts()
+                 if inst.getMaster().getName().startswith("SDFH")
+                 and clock_root(inst.findITerm("CLK")) == clock]
+        chains = order_by_location(flops, len(indices))
+        for index, chain in zip(indices, chains):
+            if len(chain) > MAX_CHAIN:
+                raise SystemExit(f"chain {index} holds {len(chain)} flops, more than {MAX_CHAIN}")
+            if not chain:
+                raise SystemExit(f"chain {index} on {clock} has no flop")
+            # a chain must never end on a synchronizer's first stage
+            while is_first_stage(chain[-1]):
+                chain.insert(0, chain.pop())
+            previous = port_net(f"scan_in[{index}]")
+            for inst in chain:
+                inst.findITerm("SI").connect(previous)
+                output = inst.findITerm("QN")
+                previous = output.getNet()
+                if previous is None:
+                    previous = odb.dbNet_create(block, f"scan_chain_{index}_{inst.getId()}")
+                    output.connect(previous)
+            bterm = block.findBTerm(f"scan_out[{index}]")
+            old = bterm.getNet()
+            bterm.disconnect()
+            if old is not None:
+                for term in list(old.getITerms()):
+                    if term.isOutputSignal() and len(list(old.getITerms())) == 1:
+                        driver = term.getInst()
+                        odb.dbInst_destroy(driver)
+                if not list(old.getITerms()) and not list(old.getBTerms()):
+                    odb.dbNet_destroy(old)
+            bterm.connect(previous)
+            first, last = location(chain[0]), location(chain[-1])
+            report.append(f"{level} chain {index} {clock} flops {len(chain)} "
+                          f"first {chain[0].getName()} ({first[0] / 1000:.1f}, {first[1] / 1000:.1f}) "
+                          f"last {chain[-1].getName()} ({last[0] / 1000:.1f}, {last[1] / 1000:.1f})")
+    unchained = [inst.getName() for inst in block.getInsts()
+                 if inst.getMaster().getName().startswith("SDFH") and inst.findITerm("SI").getNet() is None]
+    if unchained:
+        raise SystemExit(f"{len(unchained)} scan flops on no chain, e.g. {unchained[0]}")
+    with open(f"{build}/{level}/scan_chains.txt", "w") as handle:
+        handle.write("\n".join(report) + "\n")
+    print("\n".join(report))
+
+
+{"swap": swap, "stitch": stitch}[step]()
+design.writeDb(target)

@@ -1,0 +1,31 @@
+# niobrara-lmf
+
+niobrara-lmf is one scan slice of a data-analytics accelerator: a late-materialization row dropper with a split-block Bloom-filter probe, built as four hardened lane partitions (`lmf_lane`) and a top (`lmf_slice`) in SystemVerilog for ASAP7 at 1.0 GHz. The key lane hashes every key and probes the filter in the top; the selection vector that comes back is broadcast to all lanes, which skip pages and runs without survivors and send only surviving values and their row positions to the operator array.
+
+No layout picture yet: neither level has been placed.
+
+## Targets and measured results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Lane cells (first synthesis, R = 8) | 26,000 planned | 68,401 (yosys, LVT SS) | `make synth-lane`, uncommitted build of this commit |
+| Slice own cells | 17,000 planned | not measured | |
+| Setup at SS, hold at SS and FF | 0 ps | not measured | |
+| Throughput goals | 0.98 R, 0.98 R/2, 0.75 R | not measured (bench does not build) | |
+| Insertion delay, skew | 600 ps, 100 ps | not measured | |
+| Partition utilization, channels | 52%, 12 um | not measured | |
+| SLVT share, static IR drop | 28%, 2% | not measured | |
+
+## Status
+
+Nothing is signed off. Open:
+
+- The testbench (`tb/lmf_slice_tb.sv`) does not yet build under Verilator, so no bench run has passed (signoff/pending).
+- The lane counts 68,401 cells at R = 8, against 26,000 planned, so the slice would be about 2.5 times its planned size. `DECODE_ROWS` and the lane's structure must be revisited before placement.
+- Floorplan, power grid, placement, clock tree, routing and the product rule compliance report are not built. Scripts in flow/ are partial.
+
+Closed: the interface specification (doc/interface.rst), the plan (doc/plan.rst), the review table (doc/design_review.rst), the locked limits, the RTL of every unit of both levels, the reference model and generated test cases.
+
+## Use
+
+The sign-off command `signoff` (installed, version 1.6d) is needed, with Yosys, OpenROAD, OpenSTA and Verilator. The test command is `make ci`, which runs `signoff run --only lock,design,bench` on both levels. `make synth-lane` and `make synth-slice` synthesize each level into build/.
