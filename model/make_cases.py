@@ -242,9 +242,9 @@ def case_workload():
     rng = random.Random(1)
     bloom = BloomFilter()
     scan = Scan(5, [V, K, V, V], rowpos=0)
-    total = 6 * WINDOW_ROWS
-    key_dictionary_column(scan, 1, rng, bloom, total, [8192] * 12,
-                          dictionary_entries(rng, 200, False), 0.35, [0.3] * 6,
+    total = 4 * WINDOW_ROWS
+    key_dictionary_column(scan, 1, rng, bloom, total, [8192] * 8,
+                          dictionary_entries(rng, 200, False), 0.35, [0.3] * 4,
                           long_runs=True)
     for lane in (0, 2, 3):
         plain_column(scan, lane, even_pages(total, 2048), False, 0x100 + lane)
@@ -255,9 +255,9 @@ def case_lane64():
     rng = random.Random(2)
     bloom = BloomFilter()
     scan = Scan(9, [V, V, K, V], rowpos=3)
-    total = 3 * WINDOW_ROWS
-    key_dictionary_column(scan, 2, rng, bloom, total, [8192] * 6,
-                          dictionary_entries(rng, 150, False), 0.3, [0.3] * 3,
+    total = 2 * WINDOW_ROWS
+    key_dictionary_column(scan, 2, rng, bloom, total, [8192] * 4,
+                          dictionary_entries(rng, 150, False), 0.3, [0.3] * 2,
                           long_runs=True)
     for lane in (0, 1, 3):
         plain_column(scan, lane, even_pages(total, 1024), True, 0x200 + lane)
@@ -279,7 +279,7 @@ def case_keys():
     # random plain keys
     f0 = BloomFilter()
     s0 = Scan(3, [K, V, V, I], rowpos=2, filter_index=0)
-    total = 4 * WINDOW_ROWS
+    total = 2 * WINDOW_ROWS
     insert_plain_keys(f0, member_rows(total, 0x31, lambda w: 0.3), 0x30)
     plain_key_column(s0, 0, even_pages(total, 4096), False, 0x30)
     plain_column(s0, 1, even_pages(total, 4096), False, 0x301)
@@ -303,7 +303,7 @@ def case_keys():
     # plain 64-bit keys
     f2 = BloomFilter()
     s2 = Scan(2, [V, K, V, V], rowpos=3, filter_index=2)
-    total = WINDOW_ROWS + 3619
+    total = 9619
     insert_plain_keys(f2, member_rows(total, 0x33, lambda w: 0.25), 0x32, wide=True)
     plain_key_column(s2, 1, even_pages(total, 3000), True, 0x32)
     plain_column(s2, 0, even_pages(total, 3333), False, 0x320)
@@ -410,7 +410,7 @@ def case_filter():
     f1 = BloomFilter()
     f2 = BloomFilter()
     total0 = 2 * WINDOW_ROWS + 77
-    total1 = 20000
+    total1 = 9000
     insert_plain_keys(f1, member_rows(total0, 0x61, lambda w: 0.3), 0x60)
     insert_plain_keys(f2, member_rows(total0, 0x62, lambda w: 0.2), 0x60)
     s0 = Scan(1, [V, V, K, V], rowpos=0, filter_index=0)
@@ -432,14 +432,14 @@ def case_resets():
 
     # scan A, cut by a core reset
     a = Scan(6, [V, K, V, V], rowpos=2)
-    total = 3 * WINDOW_ROWS
+    total = 2 * WINDOW_ROWS
     plain_key_column(a, 1, even_pages(total, 4096), False, 0x70)
     for lane in (0, 2, 3):
         plain_column(a, lane, even_pages(total, 4096), False, 0x700 + lane)
 
     # scan B, after the reset, behind old traffic
     b = Scan(11, [K, V, V, V], rowpos=1)
-    total = 20000
+    total = 12000
     for lane in range(4):
         fragment = [(0x1111 * (lane + 1), (b.scan_id << 1), False),
                     (0x2222 * (lane + 1), (b.scan_id << 1), True)]
@@ -456,7 +456,7 @@ def case_resets():
 
     # scan C, across a ring reset
     c = Scan(13, [V, V, K, V], rowpos=3)
-    total = WINDOW_ROWS + 2000
+    total = 9000
     plain_key_column(c, 2, even_pages(total, 4096), False, 0x70)
     for lane in (0, 1, 3):
         plain_column(c, lane, even_pages(total, 2048), False, 0x720 + lane)

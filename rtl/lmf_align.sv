@@ -78,9 +78,9 @@ module lmf_align #(
   logic [1:0]        stage_sram;
 
   // group queue
-  meta_t             meta [DEPTH];
-  logic [64*R-1:0]   values [DEPTH];
-  logic [R-1:0]      bits [DEPTH];
+  meta_t [DEPTH-1:0] meta;
+  logic [DEPTH-1:0][64*R-1:0] values;
+  logic [DEPTH-1:0][R-1:0] bits;
   logic [DEPTH-1:0]  filled;
   logic [1:0]        queue_read;
   logic [1:0]        queue_write;

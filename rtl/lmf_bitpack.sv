@@ -33,23 +33,11 @@ module lmf_bitpack (
   assign shift[6] = {in_code_shift[14:8], 1'b0};
   assign shift[7] = in_code_shift[31:24];
 
-  // right shifts, largest step first so each stage keeps only the bits still reachable
   always_comb begin
     for (int i = 1; i < 8; i++) begin
-      logic [286:0] stage;
-      logic [286:0] next;
-      stage = {31'd0, in_bytes};
-      for (int k = 7; k >= 0; k--) begin
-        for (int j = 0; j < 287; j++) begin
-          if (j < 31 + (1 << k)) begin
-            next[j] = shift[i][k] ? stage[j + (1 << k)] : stage[j];
-          end else begin
-            next[j] = 1'b0;
-          end
-        end
-        stage = next;
-      end
-      codes[32 * i +: 32] = stage[31:0] & mask;
+      logic [255:0] shifted;
+      shifted = in_bytes >> shift[i];
+      codes[32 * i +: 32] = shifted[31:0] & mask;
     end
   end
 

@@ -24,15 +24,15 @@ module lmf_pack #(
 
   logic                   packed_valid;
   logic                   packed_close;
-  logic [WIDTH-1:0]       packed_unit [SLOTS];
+  logic [SLOTS-1:0][WIDTH-1:0] packed_unit;
   logic [3:0]             packed_count;
 
-  logic [WIDTH-1:0]       held [SLOTS];
+  logic [SLOTS-1:0][WIDTH-1:0] held;
   logic [3:0]             fill;
 
-  logic [WIDTH-1:0]       squeezed [SLOTS];
+  logic [SLOTS-1:0][WIDTH-1:0] squeezed;
   logic [3:0]             squeezed_count;
-  logic [WIDTH-1:0]       rotated [SLOTS];
+  logic [SLOTS-1:0][WIDTH-1:0] rotated;
   logic [4:0]             total;
   logic                   overflow;
   logic                   packed_clk;
@@ -43,9 +43,7 @@ module lmf_pack #(
     logic [3:0] rank;
 
     rank = 4'd0;
-    for (int j = 0; j < SLOTS; j++) begin
-      squeezed[j] = '0;
-    end
+    squeezed = '0;
     for (int i = 0; i < UNITS; i++) begin
       for (int j = 0; j <= i && j < SLOTS; j++) begin
         if (in_keep[i] && rank == j) begin
@@ -66,9 +64,7 @@ module lmf_pack #(
   );
 
   always_ff @(posedge packed_clk) begin
-    for (int j = 0; j < SLOTS; j++) begin
-      packed_unit[j] <= squeezed[j];
-    end
+    packed_unit <= squeezed;
   end
 
   always_ff @(posedge clk) begin

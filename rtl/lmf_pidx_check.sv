@@ -79,7 +79,7 @@ module lmf_pidx_check (
   logic [31:0] answer_start;
   logic        fetch_valid_q;
 
-  descriptor_t queue [QUEUE_DEPTH];
+  descriptor_t [QUEUE_DEPTH-1:0] queue;
   logic [1:0]  queue_read;
   logic [1:0]  queue_write;
   logic [2:0]  queue_count;

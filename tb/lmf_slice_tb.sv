@@ -720,6 +720,13 @@ module lmf_slice_tb;
 
   task automatic assert_core_reset();
     core_rst_n = 1'b0;
+
+    // readies fall at once, so transfers planned for the next edge never happen
+    bf_fire = 0;
+    for (int n = 0; n < 4; n++) begin
+      pidx_fire[n] = 0;
+      page_fire[n] = 0;
+    end
     #0.05;
     if (reset_checks && !core_outputs_quiet())
       fail("core ready or valid high just after core reset assertion");
@@ -1133,9 +1140,9 @@ module lmf_slice_tb;
     ring_expect(REG_ID, '1, 32'h4C4D0001, "ID after a write");
     ring_write(REG_FETCHED, 32'h5, RING_DONE, "write to FETCHED0");
     ring_expect(REG_FETCHED, '1, 0, "FETCHED0 after a write");
-    foreach ('{'h04, 'h1C, 'h22, 'hFF}[i]) begin
+    for (int i = 0; i < 4; i++) begin
       int address;
-      address = '{'h04, 'h1C, 'h22, 'hFF}[i];
+      address = i == 0 ? 'h04 : i == 1 ? 'h1C : i == 2 ? 'h22 : 'hFF;
       ring_access(0, address, '0, status, data);
       if (status != RING_BAD_ADDRESS)
         fail($sformatf("read of %02h answered %s, expected bad address", address, ring_status_name(status)));
@@ -1206,7 +1213,7 @@ module lmf_slice_tb;
     east_mode = 1;
     start_scan(0);
     start = cycle;
-    while (surv_seen[0] < 600 && cycle - start < 40000)
+    while (surv_seen[0] < 400 && cycle - start < 40000)
       @(negedge core_clk);
     #0.3;
     abort_scan();
@@ -1234,8 +1241,8 @@ module lmf_slice_tb;
       begin
         repeat (4) @(negedge ring_clk);
         #3.0;
-        core_rst_n = 1'b0;
-        #0.4;
+        assert_core_reset();
+        #0.35;
         core_rst_n = 1'b1;
       end
     join

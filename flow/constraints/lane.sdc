@@ -74,8 +74,13 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core -min 0 [get_ports {surv_tready rowpos_tready}]
   set_input_delay {*}$core -max 650 [get_ports {surv_tready rowpos_tready}]
 
+  # the synchronized reset gates the lane's ready and valid outputs after their registers, so
+  # it must arrive early enough to cross the lane and still meet the top's output budget
+  set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+  set_input_delay {*}$core -max 300 [get_ports core_rst_n]
+
   # from and to the top's registers, the top's share of the period
-  set registered_inputs [ports_except $inputs {fetch_tready surv_tready rowpos_tready}]
+  set registered_inputs [ports_except $inputs {fetch_tready surv_tready rowpos_tready core_rst_n}]
   set_input_delay {*}$core -min 0 $registered_inputs
   set_input_delay {*}$core -max 600 $registered_inputs
   set_output_delay {*}$core -min 0 $outputs

@@ -62,7 +62,11 @@ proc ports_except {ports patterns} {
   return $kept
 }
 
+# the resets have a delay only so that they belong to a clock, and the maximum delay below
+# bounds every path from them
 set resets [get_ports {core_rst_n ring_rst_n}]
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 
 # register ring, in both modes
 set_input_delay {*}$ring -min 0 [get_ports ring_in_*]

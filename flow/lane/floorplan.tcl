@@ -39,9 +39,11 @@ set width [expr {ceil($core_area / $height / (20 * $site_width)) * 20 * $site_wi
 puts [format "lane size: cells %.1f um2, macros %.1f um2, core %.1f um2 -> %.3f x %.3f um" \
   $cell_area $macro_area $core_area $width $height]
 
+# rails at the core's edge need room inside the die, or pdngen drops their vias
+set margin 0.54
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $width $height] \
-  -core_area [list 0 0 $width $height]
+  -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
 source $platform/openRoad/make_tracks.tcl
 
 write_db $build/lane/2_1_floorplan.odb

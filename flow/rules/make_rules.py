@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
+import json
 import re
 from pathlib import Path
 
@@ -153,6 +154,12 @@ def main():
             handle.write(f"set rule_reserved_pitch {pitch * RESERVED_TRACK_PERIOD:.4f}\n")
             handle.write(f"set rule_reserved_offset {offset:.4f}\n")
             handle.write(f"set rule_reserved_width {width:.4f}\n")
+
+        with open(folder / "rules.json", "w") as handle:
+            json.dump({"padded_masters": [name for name, _ in padded], "padding_sites": 1,
+                       "clock_trunk_layers": [min_layer, max_layer], "top_layer": settings["top_layer"],
+                       "reserved_layer": "M7", "reserved_pitch": round(pitch * RESERVED_TRACK_PERIOD, 4),
+                       "reserved_offset": offset, "reserved_width": width}, handle, indent=1)
 
         families = {}
         for name, _ in padded:

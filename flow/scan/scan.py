@@ -105,7 +105,11 @@ def stitch():
         chains = order_by_location(flops, len(indices))
         for index, chain in zip(indices, chains):
             if len(chain) > MAX_CHAIN:
-                raise SystemExit(f"chain {index} holds {len(chain)} flops, more than {MAX_CHAIN}")
+                # a netlist beyond the planned size can still be placed for a look, on request only
+                message = f"chain {index} holds {len(chain)} flops, more than {MAX_CHAIN}"
+                if os.environ.get("SCAN_ALLOW_LONG") != "1":
+                    raise SystemExit(message)
+                print("error: " + message)
             if not chain:
                 raise SystemExit(f"chain {index} on {clock} has no flop")
             # a chain must never end on a synchronizer's first stage

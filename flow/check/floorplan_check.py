@@ -1,0 +1,163 @@
+import argparse
+import json
+import os
+import re
+import sys
+
+from openroad import Design, Tech
+
+UTILIZATION = 52.0
+UTILIZATION_TOLERANCE = 4.0
+MAX_CHANNEL = 12.0
+MAX_CHAIN = 2000
+ORIENTATIONS = ("R0", "MY")
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+EDGES = {
+    "lane": [
+        (r"^(page_|pidx_|fetch_)", "west"),
+        (r"^(surv_|rowpos_|probe_|sel_|cfg_|stat_|core_rst_n)", "east"),
+        (r"^(core_clk|scan_|test_mode)", "south"),
+    ],
+    "slice": [
+        (r"^dma", "west"),
+        (r"^bf_", "north"),
+        (r"^op", "east"),
+        (r"^(ring_|core_clk|core_rst_n|scan_|test_mode)", "south"),
+    ],
+}
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--build", default=os.environ.get("BUILD", "build"))
+parser.add_argument("--lane")
+parser.add_argument("--slice")
+args = parser.parse_args()
+databases = {"lane": args.lane or f"{args.build}/lane/3_place.odb",
+             "slice": args.slice or f"{args.build}/slice/3_place.odb"}
+
+failures = []
+
+
+def fail(level, message):
+    failures.append(f"{level}: {message}")
+    print(f"FAIL {level}: {message}")
+
+
+def edge_of(box, die):
+    distances = {"west": box.xMin() - die.xMin(), "east": die.xMax() - box.xMax(),
+                 "south": box.yMin() - die.yMin(), "north": die.yMax() - box.yMax()}
+    return min(distances, key=distances.get)
+
+
+def chain_length(block, index):
+    bterm = block.findBTerm(f"scan_in[{index}]")
+    net = bterm.getNet() if bterm else None
+    count = 0
+    seen = set()
+    while net is not None:
+        if any(term.getName() == f"scan_out[{index}]" for term in net.getBTerms()):
+            return count
+        following = [term for term in net.getITerms()
+                     if term.getMTerm().getName() == "SI" and term.getInst().getId() not in seen]
+        if len(following) != 1:
+            return None
+        inst = following[0].getInst()
+        seen.add(inst.getId())
+        count += 1
+        net = inst.findITerm("QN").getNet()
+    return None
+
+
+def check(level, path):
+    if not os.path.exists(path):
+        fail(level, f"no database {path}")
+        return
+    design = Design(Tech())
+    design.readDb(path)
+    block = design.getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    rules = json.load(open(f"{args.build}/rules/{level}/rules.json"))
+    insts = list(block.getInsts())
+    macros = [inst for inst in insts if inst.getMaster().isBlock()]
+
+    # utilization over the core: cells, taps and macros
+    used = 0
+    for inst in insts:
+        box = inst.getBBox()
+        overlap = max(0, min(box.xMax(), core.xMax()) - max(box.xMin(), core.xMin())) * \
+            max(0, min(box.yMax(), core.yMax()) - max(box.yMin(), core.yMin()))
+        if not inst.getMaster().getName().startswith(("FILLER", "DECAP")):
+            used += overlap
+    utilization = 100.0 * used / core.area()
+    print(f"{level}: die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um, utilization {utilization:.1f}%, "
+          f"{len(insts)} instances, {len(macros)} macros")
+    if level == "lane" and abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        fail(level, f"utilization {utilization:.1f}%, target {UTILIZATION}% within {UTILIZATION_TOLERANCE} points")
+
+    # macro orientation and keep-outs
+    blockages = [blockage.getBBox() for blockage in block.getBlockages()]
+    for inst in macros:
+        if inst.getOrient() not in ORIENTATIONS:
+            fail(level, f"macro {inst.getName()} placed {inst.getOrient()}")
+        box = inst.getBBox()
+        if not any(b.xMin() <= box.xMin() and b.yMin() <= box.yMin() and b.xMax() >= box.xMax() and b.yMax() >= box.yMax()
+                   and b.area() > box.area() for b in blockages):
+            fail(level, f"macro {inst.getName()} has no keep-out around it")
+
+    # channels between lanes
+    lanes = sorted((inst.getBBox() for inst in macros if inst.getMaster().getName() == "lmf_lane"),
+                   key=lambda box: box.yMin())
+    for lower, upper in zip(lanes, lanes[1:]):
+        channel = (upper.yMin() - lower.yMax()) / dbu
+        print(f"{level}: channel {channel:.2f} um")
+        if channel > MAX_CHANNEL or channel < 0:
+            fail(level, f"channel of {channel:.2f} um between lanes, at most {MAX_CHANNEL}")
+
+    # pin sides
+    wrong = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        planned = next((edge for pattern, edge in EDGES[level] if re.match(pattern, name)), None)
+        pins = list(bterm.getBPins())
+        if planned is None or not pins:
+            fail(level, f"port {name} has no planned edge or no pin")
+            continue
+        found = edge_of(pins[0].getBBox(), die)
+        if found != planned:
+            wrong.setdefault(re.sub(r"\[\d+\]$", "", name), (planned, found))
+        layer = pins[0].getBoxes()[0].getTechLayer().getName()
+        if LAYER_ORDER.index(layer) > LAYER_ORDER.index(rules["top_layer"]):
+            fail(level, f"port {name} on {layer}, above {rules['top_layer']}")
+    for bus, (planned, found) in sorted(wrong.items()):
+        fail(level, f"port {bus} on the {found} edge, planned {planned}")
+
+    # scan chains
+    chains = sorted(int(re.search(r"\[(\d+)\]", bterm.getName()).group(1))
+                    for bterm in block.getBTerms() if bterm.getName().startswith("scan_in["))
+    for index in chains:
+        length = chain_length(block, index)
+        print(f"{level}: chain {index} {length} flops")
+        if length is None:
+            fail(level, f"chain {index} broken between scan_in and scan_out")
+        elif length > MAX_CHAIN:
+            fail(level, f"chain {index} holds {length} flops, at most {MAX_CHAIN}")
+
+    # routing layers in the flow's settings
+    for script in (f"flow/{level}/global_place.tcl", f"flow/{level}/place.tcl"):
+        for line in open(script):
+            match = re.search(r"set_routing_layers .*-signal (M\d)-(M\d)", line)
+            if match and match.group(2) != rules["top_layer"]:
+                fail(level, f"{script} routes signals to {match.group(2)}, the level's top is {rules['top_layer']}")
+
+
+for level, path in databases.items():
+    check(level, path)
+
+if failures:
+    print(f"floorplan check: {len(failures)} failed")
+    sys.exit(1)
+print("floorplan check: passed")

@@ -1,0 +1,145 @@
+import json
+import os
+import re
+
+import odb
+from openroad import Design, Tech
+
+build = os.environ["BUILD"]
+tech = Tech()
+design = Design(tech)
+design.readDb(f"{build}/slice/2_1_floorplan.odb")
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+tcl = design.evalTclString
+rules = json.load(open(f"{build}/rules/slice/rules.json"))
+
+
+def um(value):
+    return int(round(value * dbu))
+
+
+def snap(value, grid):
+    return value // grid * grid
+
+
+def index(inst):
+    return int(re.search(r"\[(\d+)\]", inst.getName()).group(1))
+
+
+def place(inst, x, y, orient):
+    tcl(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x / dbu} {y / dbu}}} -orientation {orient}")
+    box = inst.getBBox()
+    print(f"macro {inst.getName()} {inst.getOrient()} at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f})")
+
+
+def keep_out(inst, halo):
+    box = inst.getBBox()
+    odb.dbBlockage_create(block, max(box.xMin() - halo, die.xMin()), max(box.yMin() - halo, die.yMin()),
+                          min(box.xMax() + halo, die.xMax()), min(box.yMax() + halo, die.yMax()))
+
+
+channel = um(10.0)
+west_strip = um(6.0)
+east_strip = um(6.0)
+lane_strip = um(12.0)
+end_strip = um(10.0)
+sram_gap = um(15.0)
+sram_halo = um(2.0)
+lane_halo = um(1.0)
+site_width = um(0.054)
+row_height = um(0.27)
+
+# lanes stacked on the west, lane 0 at the north, each touching the west strip
+lanes = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "lmf_lane"), key=index)
+lane_width = lanes[0].getMaster().getWidth()
+lane_height = lanes[0].getMaster().getHeight()
+span_bottom = snap(die.yMin() + end_strip, 2 * row_height)
+lane_x = snap(die.xMin() + west_strip, site_width)
+lane_y = {}
+for inst in lanes:
+    y = span_bottom + (len(lanes) - 1 - index(inst)) * (lane_height + channel)
+    lane_y[index(inst)] = snap(y, 2 * row_height)
+    place(inst, lane_x, lane_y[index(inst)], "R0")
+span_top = lane_y[0] + lane_height
+span_middle = (span_bottom + span_top) // 2
+
+# filter SRAMs in two columns of two pairs around the span's middle, pins facing the queue strip
+srams = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram7_64x256"), key=index)
+sram_width = srams[0].getMaster().getWidth()
+sram_height = srams[0].getMaster().getHeight()
+column_x = {"MY": snap(lane_x + lane_width + lane_strip, site_width),
+            "R0": snap(die.xMax() - east_strip - sram_width, site_width)}
+slots = [span_middle + sram_gap // 2 + sram_height, span_middle + sram_gap // 2,
+         span_middle - sram_gap // 2 - sram_height, span_middle - sram_gap // 2 - 2 * sram_height]
+for number, inst in enumerate(srams):
+    orient = "MY" if number < 4 else "R0"
+    place(inst, column_x[orient], snap(slots[number % 4], row_height), orient)
+queue_strip = column_x["R0"] - column_x["MY"] - sram_width
+print(f"strips: west {west_strip / dbu:.2f}, lane column {lane_width / dbu:.2f}, "
+      f"top {lane_strip / dbu:.2f} + sram {sram_width / dbu:.2f} + queues {queue_strip / dbu:.2f} + sram + east {east_strip / dbu:.2f} um")
+
+for inst in lanes:
+    inst.setPlacementStatus("FIRM")
+    keep_out(inst, lane_halo)
+for inst in srams:
+    inst.setPlacementStatus("FIRM")
+    keep_out(inst, sram_halo)
+
+tcl(f"tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R "
+    f"-halo_width_x {sram_halo / dbu} -halo_width_y {sram_halo / dbu}")
+
+# one M7 track in four stays free for chip nets crossing the slice
+layer = tech.getDB().getTech().findLayer(rules["reserved_layer"])
+pitch = um(rules["reserved_pitch"])
+half = um(rules["reserved_width"]) // 2
+x = die.xMin() + um(rules["reserved_offset"])
+reserved = 0
+while x + half <= die.xMax():
+    odb.dbObstruction_create(block, layer, x - half, die.yMin(), x + half, die.yMax())
+    reserved += 1
+    x += pitch
+print(f"reserved {rules['reserved_layer']} tracks: {reserved}, every {rules['reserved_pitch']} um from {rules['reserved_offset']} um")
+
+# pins by edge, the DMA streams of each lane level with their lane
+buses = {}
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    buses.setdefault(re.sub(r"\[\d+\]$", "", bterm.getName()), []).append(bterm.getName())
+
+
+def constrain(region, names):
+    names.sort(key=lambda name: int(re.search(r"\[(\d+)\]$", name).group(1)) if name.endswith("]") else 0)
+    listed = " ".join("{" + name + "}" for name in names)
+    tcl(f"set_io_pin_constraint -region {region} -pin_names {{{listed}}}")
+
+
+placed = set()
+for bus, names in sorted(buses.items()):
+    match = re.match(r"dma(\d)_", bus)
+    if match:
+        lane = int(match.group(1))
+        constrain(f"left:{lane_y[lane] / dbu:.3f}-{(lane_y[lane] + lane_height) / dbu:.3f}", names)
+    elif bus.startswith("bf_"):
+        constrain("top:*", names)
+    elif bus.startswith("op"):
+        constrain("right:*", names)
+    elif bus.startswith(("ring_", "scan_", "test_mode")):
+        constrain("bottom:*", names)
+    elif bus in ("core_clk", "core_rst_n"):
+        continue
+    else:
+        raise SystemExit(f"port without an edge: {bus}")
+    placed.add(bus)
+    print(f"pins {bus} ({len(names)})")
+
+# core clock and reset enter at the south-west corner, in the west strip
+m5_pitch = um(0.048)
+for number, name in enumerate(("core_clk", "core_rst_n")):
+    x = snap(die.xMin() + um(2.0) + number * um(2.0), m5_pitch) + um(0.012)
+    tcl(f"place_pin -pin_name {name} -layer M5 -location {{{x / dbu} 0}} -pin_size {{0.048 0.5}}")
+tcl("place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks")
+
+design.writeDb(f"{build}/slice/2_2_floorplan_io.odb")

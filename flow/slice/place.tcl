@@ -1,0 +1,25 @@
+source flow/settings.tcl
+source $build/rules/slice/rules.tcl
+read_db $build/slice/3_2_place_scan.odb
+read_constraints slice
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_placement_padding -masters $rule_padded_masters -left $rule_padding_sites -right $rule_padding_sites
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+
+write_db $build/slice/3_place.odb
+write_def $build/slice/3_place.def

@@ -11,7 +11,7 @@ No layout picture yet: neither level has been placed.
 | Lane cells (first synthesis, R = 8) | 26,000 planned | 68,401 (yosys, LVT SS) | `make synth-lane`, uncommitted build of this commit |
 | Slice own cells | 17,000 planned | not measured | |
 | Setup at SS, hold at SS and FF | 0 ps | not measured | |
-| Throughput goals | 0.98 R, 0.98 R/2, 0.75 R | not measured (bench does not build) | |
+| Throughput goals | 0.98 R, 0.98 R/2, 0.75 R | not measured (no bench run passes) | |
 | Insertion delay, skew | 600 ps, 100 ps | not measured | |
 | Partition utilization, channels | 52%, 12 um | not measured | |
 | SLVT share, static IR drop | 28%, 2% | not measured | |
@@ -20,7 +20,8 @@ No layout picture yet: neither level has been placed.
 
 Nothing is signed off. Open:
 
-- The testbench (`tb/lmf_slice_tb.sv`) does not yet build under Verilator, so no bench run has passed (signoff/pending).
+- The testbench (`tb/lmf_slice_tb.sv`) builds, but all nine runs fail on the RTL (signoff/pending lists the first fault of each). No throughput figure has been measured.
+- The lane's decode front synthesizes to about 26,460 cells alone and misses 1.0 GHz by 1.44 ns after global placement and one repair pass (the ready chain from the run expander into the unpacker, the descriptor select and the run-header decode).
 - The lane counts 68,401 cells at R = 8, against 26,000 planned, so the slice would be about 2.5 times its planned size. `DECODE_ROWS` and the lane's structure must be revisited before placement.
 - Floorplan, power grid, placement, clock tree, routing and the product rule compliance report are not built. Scripts in flow/ are partial.
 
