@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
-# the flow reads this file without a mode and gets the functional clocks with scan_en and
-# test_mode left free, so that placement and hold repair also see the shift paths
+# the flow reads this file without a mode and gets the functional clocks with scan_en left
+# free, so that placement and hold repair also see the shift paths
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
@@ -29,6 +29,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # functional mode holds the scan controls low
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# test_mode only bypasses the reset synchronizers and is static in every mode, so the flow
+# holds it low as in func and leaves only scan_en free
+if {$mode eq "flow"} {
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # shift mode holds the scan controls high
@@ -123,8 +129,8 @@ if {$mode eq "shift"} {
 
 # the resets are asserted asynchronously and released through synchronizers in each domain
 # that they reach, so their paths are bounded to one core_clk period and have no hold check
-set_max_delay 1000 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+set_max_delay 1000 -ignore_clock_latency -from $resets -to [all_registers]
+set_false_path -hold -from $resets -to [all_registers]
 
 # ring_clk and core_clk are asynchronous. The ring node's request and acknowledge cross
 # through two-flop synchronizers, and the held request and answer words are sampled only

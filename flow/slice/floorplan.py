@@ -25,7 +25,7 @@ def snap(value, grid):
 
 
 def index(inst):
-    return int(re.search(r"\[(\d+)\]", inst.getName()).group(1))
+    return int(re.search(r"(\d+)", inst.getName()).group(1))
 
 
 def place(inst, x, y, orient):
@@ -50,17 +50,19 @@ sram_halo = um(2.0)
 lane_halo = um(1.0)
 site_width = um(0.054)
 row_height = um(0.27)
+# place_macro puts macro pins on the M4 tracks, so macros are laid out on that grid from the start
+track = um(0.048)
 
 # lanes stacked on the west, lane 0 at the north, each touching the west strip
 lanes = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "lmf_lane"), key=index)
 lane_width = lanes[0].getMaster().getWidth()
 lane_height = lanes[0].getMaster().getHeight()
-span_bottom = snap(die.yMin() + end_strip, 2 * row_height)
-lane_x = snap(die.xMin() + west_strip, site_width)
+span_bottom = snap(die.yMin() + end_strip, track)
+lane_x = snap(die.xMin() + west_strip, track)
+lane_pitch = snap(lane_height + channel + track - 1, track)
 lane_y = {}
 for inst in lanes:
-    y = span_bottom + (len(lanes) - 1 - index(inst)) * (lane_height + channel)
-    lane_y[index(inst)] = snap(y, 2 * row_height)
+    lane_y[index(inst)] = span_bottom + (len(lanes) - 1 - index(inst)) * lane_pitch
     place(inst, lane_x, lane_y[index(inst)], "R0")
 span_top = lane_y[0] + lane_height
 span_middle = (span_bottom + span_top) // 2
@@ -71,11 +73,12 @@ sram_width = srams[0].getMaster().getWidth()
 sram_height = srams[0].getMaster().getHeight()
 column_x = {"MY": snap(lane_x + lane_width + lane_strip, site_width),
             "R0": snap(die.xMax() - east_strip - sram_width, site_width)}
-slots = [span_middle + sram_gap // 2 + sram_height, span_middle + sram_gap // 2,
-         span_middle - sram_gap // 2 - sram_height, span_middle - sram_gap // 2 - 2 * sram_height]
+upper = snap(span_middle + sram_gap // 2 + track - 1, track)
+lower = snap(span_middle - sram_gap // 2 - sram_height, track)
+slots = [upper + sram_height, upper, lower, lower - sram_height]
 for number, inst in enumerate(srams):
     orient = "MY" if number < 4 else "R0"
-    place(inst, column_x[orient], snap(slots[number % 4], row_height), orient)
+    place(inst, column_x[orient], slots[number % 4], orient)
 queue_strip = column_x["R0"] - column_x["MY"] - sram_width
 print(f"strips: west {west_strip / dbu:.2f}, lane column {lane_width / dbu:.2f}, "
       f"top {lane_strip / dbu:.2f} + sram {sram_width / dbu:.2f} + queues {queue_strip / dbu:.2f} + sram + east {east_strip / dbu:.2f} um")

@@ -9,8 +9,8 @@ No layout picture yet: neither level has been placed.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane cells (first synthesis, R = 8) | 26,000 planned | 68,401 (yosys, LVT SS) | `make synth-lane`, uncommitted build of this commit |
-| Slice own cells | 17,000 planned | not measured | |
-| Setup at SS, hold at SS and FF | 0 ps | not measured | |
+| Slice own cells | 17,000 planned | 58,545 (yosys, LVT SS) | `make synth-slice`, uncommitted build of commit 08434c5 |
+| Setup at SS (synthesized netlist, ideal clocks, no wires) | 0 ps | lane -711.6 ps, slice -90.7 ps (lane as a budget model) | sta on `build/*/1_synth.v`, uncommitted scripts in build/synth |
 | Throughput goals | 0.98 R, 0.98 R/2, 0.75 R | not measured (no bench run passes) | |
 | Insertion delay, skew | 600 ps, 100 ps | not measured | |
 | Partition utilization, channels | 52%, 12 um | not measured | |
