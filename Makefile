@@ -5,6 +5,8 @@ THREADS ?= 4
 -include flow/pnr.mk
 -include flow/pnr_slice.mk
 -include flow/checks.mk
+-include flow/scan_shift.mk
+-include flow/clock_tree.mk
 
 .PHONY: ci ci-lane ci-slice ci-lane-flow
 
@@ -33,3 +35,21 @@ pictures: $(BUILD)/lane/3_place.odb $(BUILD)/slice/3_place.odb
 	magick $(BUILD)/pictures/slice.png -filter Box -resize 25% -level 0%,60% -colors 64 runs/pictures/slice_placed.png
 
 .PHONY: pictures
+
+# Every level from its sources to GDS, the lane whole through sign-off before the slice, then the
+# project's own scripts. A failing step does not stop the rest, and the target fails at the end.
+SIGNOFF_STEPS = signoff-lane signoff-slice fourstate scan-shift-lane scan-shift-slice flat-sta clock-tree \
+  compliance-lane compliance-slice targets
+
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
+
+signoff-lane: $(BUILD)/lane/6_final.gds
+	signoff run signoff/lane.toml --record
+
+signoff-slice: $(BUILD)/slice/6_final.gds
+	signoff run signoff/slice.toml --record
+
+.PHONY: signoff signoff-lane signoff-slice

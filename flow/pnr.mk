@@ -41,26 +41,36 @@ $(BUILD)/lane/3_place.odb: $(BUILD)/lane/3_2_place_scan.odb flow/lane/place.tcl 
 	LEVEL=lane $(OPENROAD) flow/lane/place.tcl > $(LOG)/lane_3_3_place.log 2>&1
 	LEVEL=lane BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/picture.py > $(LOG)/lane_picture.log 2>&1
 
-$(BUILD)/lane/4_cts.odb: $(BUILD)/lane/3_place.odb flow/lane/cts.tcl
-	LEVEL=lane $(OPENROAD) flow/lane/cts.tcl > $(LOG)/lane_4_cts.log 2>&1
+# repair stages load both corners, so that hold is also repaired at the fast one
+REPAIR_CORNERS = CORNERS="SS FF"
+ROUTE_THREADS ?= 8
+OPENROAD_ROUTE = BUILD=$(BUILD) THREADS=$(ROUTE_THREADS) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(ROUTE_THREADS)
 
-$(BUILD)/lane/6_final.odb: $(BUILD)/lane/4_cts.odb flow/lane/route.tcl
-	LEVEL=lane $(OPENROAD) flow/lane/route.tcl > $(LOG)/lane_5_route.log 2>&1
+$(BUILD)/lane/4_cts.odb: $(BUILD)/lane/3_place.odb flow/lane/cts.tcl flow/lane/clock_gates.tcl
+	LEVEL=lane $(REPAIR_CORNERS) $(OPENROAD) flow/lane/cts.tcl > $(LOG)/lane_4_cts.log 2>&1
+
+$(BUILD)/lane/5_1_grt.odb: $(BUILD)/lane/4_cts.odb flow/lane/global_route.tcl
+	LEVEL=lane $(REPAIR_CORNERS) $(OPENROAD) flow/lane/global_route.tcl > $(LOG)/lane_5_1_global_route.log 2>&1
+
+$(BUILD)/lane/6_final.odb: $(BUILD)/lane/5_1_grt.odb flow/lane/route.tcl
+	LEVEL=lane $(OPENROAD_ROUTE) flow/lane/route.tcl > $(LOG)/lane_5_2_route.log 2>&1
 
 $(BUILD)/lane/6_final.gds: $(BUILD)/lane/6_final.odb flow/lane/gds.py
-	BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/lane/gds.py > $(LOG)/lane_6_gds.log 2>&1
+	LEVEL=lane BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/lane/gds.py > $(LOG)/lane_6_gds.log 2>&1
 
-# one corner a session, or the fast view gets the slow clock-to-output
-ABSTRACT_STAGE ?= 4_cts
+# One corner a session, or the fast view gets the slow clock-to-output. The slice is built on views of
+# the routed lane, since its tree is balanced against the lane's insertion delay.
+ABSTRACT_STAGE ?= 6_final
 $(BUILD)/lane/lmf_lane_%.lib: $(BUILD)/lane/$(ABSTRACT_STAGE).odb flow/lane/abstract.tcl
 	LEVEL=lane CORNER=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) flow/lane/abstract.tcl > $(LOG)/lane_abstract_$*.log 2>&1
 
-$(BUILD)/lane/lmf_lane.lef: $(BUILD)/lane/lmf_lane_SS.lib
+$(BUILD)/lane/lmf_lane.lef $(BUILD)/lane/clock_insertion.txt: $(BUILD)/lane/lmf_lane_SS.lib
 
 floorplan-lane: $(BUILD)/lane/2_floorplan.odb
 global-place-lane: $(BUILD)/lane/3_1_place_gp.odb
 place-lane: $(BUILD)/lane/3_place.odb
 cts-lane: $(BUILD)/lane/4_cts.odb
+global-route-lane: $(BUILD)/lane/5_1_grt.odb
 route-lane: $(BUILD)/lane/6_final.odb
 gds-lane: $(BUILD)/lane/6_final.gds
 abstract-lane: $(BUILD)/lane/lmf_lane.lef $(BUILD)/lane/lmf_lane_SS.lib $(BUILD)/lane/lmf_lane_FF.lib $(BUILD)/lane/lmf_lane_TT.lib
@@ -68,4 +78,4 @@ abstract-lane: $(BUILD)/lane/lmf_lane.lef $(BUILD)/lane/lmf_lane_SS.lib $(BUILD)
 check-floorplan: $(BUILD)/lane/3_place.odb $(BUILD)/slice/3_place.odb
 	BUILD=$(BUILD) $(OPENROAD_PYTHON) flow/check/floorplan_check.py
 
-.PHONY: rules floorplan-lane global-place-lane place-lane cts-lane route-lane gds-lane abstract-lane check-floorplan
+.PHONY: rules floorplan-lane global-place-lane place-lane cts-lane global-route-lane route-lane gds-lane abstract-lane check-floorplan

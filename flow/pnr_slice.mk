@@ -25,7 +25,23 @@ $(BUILD)/slice/3_place.odb: $(BUILD)/slice/3_2_place_scan.odb flow/slice/place.t
 	LEVEL=slice $(OPENROAD) flow/slice/place.tcl > $(LOG)/slice_3_3_place.log 2>&1
 	LEVEL=slice BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/picture.py > $(LOG)/slice_picture.log 2>&1
 
+$(BUILD)/slice/4_cts.odb: $(BUILD)/slice/3_place.odb flow/slice/cts.tcl flow/lane/clock_gates.tcl $(BUILD)/lane/clock_insertion.txt
+	LEVEL=slice $(REPAIR_CORNERS) $(OPENROAD) flow/slice/cts.tcl > $(LOG)/slice_4_cts.log 2>&1
+
+$(BUILD)/slice/5_1_grt.odb: $(BUILD)/slice/4_cts.odb flow/slice/global_route.tcl
+	LEVEL=slice $(REPAIR_CORNERS) $(OPENROAD) flow/slice/global_route.tcl > $(LOG)/slice_5_1_global_route.log 2>&1
+
+$(BUILD)/slice/6_final.odb: $(BUILD)/slice/5_1_grt.odb flow/slice/route.tcl
+	LEVEL=slice $(OPENROAD_ROUTE) flow/slice/route.tcl > $(LOG)/slice_5_2_route.log 2>&1
+
+$(BUILD)/slice/6_final.gds: $(BUILD)/slice/6_final.odb $(BUILD)/lane/6_final.gds flow/lane/gds.py
+	LEVEL=slice BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/lane/gds.py > $(LOG)/slice_6_gds.log 2>&1
+
 floorplan-slice: $(BUILD)/slice/2_floorplan.odb
 place-slice: $(BUILD)/slice/3_place.odb
+cts-slice: $(BUILD)/slice/4_cts.odb
+global-route-slice: $(BUILD)/slice/5_1_grt.odb
+route-slice: $(BUILD)/slice/6_final.odb
+gds-slice: $(BUILD)/slice/6_final.gds
 
-.PHONY: floorplan-slice place-slice
+.PHONY: floorplan-slice place-slice cts-slice global-route-slice route-slice gds-slice

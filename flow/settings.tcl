@@ -10,22 +10,32 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 
-# one corner a session, the slow one unless asked
+# One corner a session, the slow one unless asked. Repair stages load the slow and fast corners together
+# (CORNERS), so that hold is repaired at the fast one.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach vt {LVT RVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+foreach library_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $library_corner] : {}}]
+  foreach vt {LVT RVT} {
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${library_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${library_corner}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${library_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${library_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${library_corner}_nldm_220123.lib
+  }
+  read_liberty {*}$corner_option $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty {*}$corner_option $platform/lib/NLDM/fakeram7_64x256.lib
 
-# the slice sees each lane as its abstract
+  # the slice sees each lane as its abstract
+  if {$::env(LEVEL) eq "slice"} {
+    read_liberty {*}$corner_option $build/lane/lmf_lane_${library_corner}.lib
+  }
+}
 if {$::env(LEVEL) eq "slice"} {
   read_lef $build/lane/lmf_lane.lef
-  read_liberty $build/lane/lmf_lane_${corner}.lib
 }
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4*}

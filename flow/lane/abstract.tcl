@@ -20,3 +20,19 @@ write_timing_model -library_name lmf_lane_$corner $build/lane/lmf_lane_${corner}
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/lane/lmf_lane.lef
 }
+
+# the slice balances its own registers against the lane's mean insertion delay at the slow corner
+if {$corner eq "SS"} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  set file [open $build/lane/clock_insertion.txt w]
+  puts $file [format "%.1f %.1f %.1f" [expr {$sum / [llength $arrivals]}] [lindex $arrivals 0] [lindex $arrivals end]]
+  close $file
+}

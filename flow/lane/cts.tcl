@@ -12,69 +12,87 @@ set_placement_padding -masters $rule_padded_masters -left $rule_padding_sites -r
 # the platform's clock wire is 51 ohm/um, where the trunk layers have about 19
 set_wire_rc -clock -layer $trunk_bottom
 
-# the tree builder would give the SRAMs a macro tree of their own and clock them well before the flops,
-# so their clock pins come off the root here and hang on the register tree afterwards
-set sram_clocks {}
+# clock gates split by location, one copy for each leaf cluster of registers
+source flow/lane/clock_gates.tcl
+split_clock_gates $block ICGx3_ASAP7_75t_R 24
+global_connect
+detailed_placement
+
+# the copies multiply the fanout of the enables and of scan_en
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# The tree builder puts SRAMs on a macro tree of their own and clocks them well before the registers.
+# Their clock pins come off the root here and hang on the register tree afterwards.
+set root [[[$block findBTerm core_clk] getNet] getName]
+set late_sinks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
-    lappend sram_clocks [list $inst [[$pin getNet] getName]]
+    lappend late_sinks $pin
     $pin disconnect
   }
 }
 
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R} \
-  -sink_clustering_enable -repair_clock_nets
+# The split gates get a tree of their own, clocked about one gate delay ahead of the registers, and the
+# tree builder balances the registers behind them against the free ones. Only the root net is listed, so
+# that a gate drives its 16 or so registers directly instead of through two more levels of buffers.
+clock_tree_synthesis -clk_nets $root -root_buf BUFx12f_ASAP7_75t_R -tree_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -sink_clustering_enable -repair_clock_nets
 
-# each SRAM joins the leaf net of the register tree closest to its clock pin, on the same root
-foreach entry $sram_clocks {
-  lassign $entry inst root
-  set pin [$inst findITerm clk]
+# leaves of the register tree, reached from the root through buffers alone
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set flops 0
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getName] eq "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops == 0} {
+    continue
+  }
+  set upstream $net
+  while {$upstream ne "NULL" && [$upstream getName] ne $root} {
+    set source [$upstream getFirstOutput]
+    if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+      set upstream NULL
+      break
+    }
+    set upstream [[[$source getInst] findITerm A] getNet]
+  }
+  if {$upstream ne "NULL"} {
+    set box [[$driver getInst] getBBox]
+    lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+
+# each late sink joins the closest leaf
+foreach pin $late_sinks {
   lassign [$pin getAvgXY] found x y
   set best ""
   set best_distance 1e18
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getName] eq $root} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set flops 0
-    foreach load [$net getITerms] {
-      if {[[$load getMTerm] getName] eq "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
-        incr flops
-      }
-    }
-    if {$flops == 0} {
-      continue
-    }
-    # only through buffers back to the root, never behind a clock gate
-    set upstream $net
-    while {$upstream ne "NULL" && [$upstream getName] ne $root} {
-      set source [$upstream getFirstOutput]
-      if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
-        set upstream NULL
-        break
-      }
-      set upstream [[[$source getInst] findITerm A] getNet]
-    }
-    if {$upstream eq "NULL"} {
-      continue
-    }
-    set box [[$driver getInst] getBBox]
-    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "no leaf of the register tree for [$inst getName]"
+    error "no leaf of the register tree for [[$pin getInst] getName]"
   }
   $pin connect $best
-  puts [format "%s clock on %s, driver %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  puts [format "%s clock on %s, driver %.1f um away" [[$pin getInst] getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
 # timing with the tree

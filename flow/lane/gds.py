@@ -6,7 +6,8 @@ import pya
 
 build = os.environ["BUILD"]
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
-top = "lmf_lane"
+level = os.environ.get("LEVEL", "lane")
+top = f"lmf_{level}"
 
 # the technology file names its LEF relative to the DEF's folder, which would drop every via from a DEF
 # streamed out of the build folder, so the LEFs are given here by absolute path
@@ -16,17 +17,21 @@ options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"] + \
     [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")] + \
-    [f"{platform}/lef/fakeram_256x64.lef"]
+    [f"{platform}/lef/fakeram_256x64.lef", f"{platform}/lef/fakeram7_64x256.lef"]
+if level == "slice":
+    config.lef_files = config.lef_files + [f"{build}/lane/lmf_lane.lef"]
 config.read_lef_with_def = False
 
 layout = pya.Layout()
-layout.read(f"{build}/lane/6_final.def", options)
+layout.read(f"{build}/{level}/6_final.def", options)
 top_index = layout.cell(top).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
 for vt in ("L", "R", "SL"):
     layout.read(f"{platform}/gds/asap7sc7p5t_28_{vt}_220121a.gds")
+if level == "slice":
+    layout.read(f"{build}/lane/6_final.gds")
 
 merged = pya.Layout()
 merged.dbu = layout.dbu
@@ -43,5 +48,5 @@ if vias == 0:
     print("no via cells in the stream")
     sys.exit(1)
 
-merged.write(f"{build}/lane/6_final.gds")
-print(f"wrote {build}/lane/6_final.gds")
+merged.write(f"{build}/{level}/6_final.gds")
+print(f"wrote {build}/{level}/6_final.gds")

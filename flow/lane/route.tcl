@@ -1,24 +1,12 @@
 source flow/settings.tcl
 source $build/rules/lane/rules.tcl
-read_db $build/lane/4_cts.odb
+read_db $build/lane/5_1_grt.odb
 set ::clock_tree_built 1
 read_constraints lane
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
-set_dont_use $dont_use_cells
 lassign $rule_clock_trunk_layers trunk_bottom trunk_top
-set_routing_layers -signal M2-$rule_top_layer -clock M2-$trunk_top
-set_wire_rc -clock -layer $trunk_bottom
-
-# global route
-set_global_routing_layer_adjustment M2-$rule_top_layer 0.25
-global_route -congestion_iterations 50 -congestion_report_file $build/lane/5_1_congestion.rpt
-estimate_parasitics -global_routing
-tee -file $build/lane/5_1_grt.rpt {report_worst_slack -max}
-tee -append -file $build/lane/5_1_grt.rpt {report_worst_slack -min}
-tee -append -file $build/lane/5_1_grt.rpt report_tns
-write_db $build/lane/5_1_grt.odb
+set_routing_layers -signal M2-$rule_top_layer -clock $trunk_bottom-$trunk_top
 
 # the kit's technology LEF has no antenna rules and no diode cell, so repair_antennas has nothing
 # to insert, and check_antennas stays for the record
@@ -30,7 +18,8 @@ set passes {}
 if {[info exists ::env(ROUTE_END_ITER)]} {
   set passes [list -droute_end_iter $::env(ROUTE_END_ITER)]
 }
-detailed_route -output_drc $build/lane/5_2_route_drc.rpt -verbose 1 {*}$passes
+detailed_route -output_drc $build/lane/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$passes
+write_db $build/lane/5_2_route.odb
 
 # fill, with the fillers of each threshold voltage
 set fillers {}
@@ -47,10 +36,15 @@ write_db $build/lane/6_final.odb
 write_def $build/lane/6_final.def
 write_verilog $build/lane/6_final.v
 
-# reports
+# extraction and reports
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-tee -file $build/lane/6_final.rpt report_design_area
-tee -append -file $build/lane/6_final.rpt {report_worst_slack -max}
-tee -append -file $build/lane/6_final.rpt {report_worst_slack -min}
-tee -append -file $build/lane/6_final.rpt report_tns
+write_spef $build/lane/6_final.spef
+set reports $build/lane/6_final
+tee -file $reports.rpt report_design_area
+tee -append -file $reports.rpt {report_worst_slack -max}
+tee -append -file $reports.rpt report_tns
+tee -append -file $reports.rpt {report_worst_slack -min}
+tee -append -file $reports.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > ${reports}_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > ${reports}_hold_paths.rpt

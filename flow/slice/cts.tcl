@@ -1,0 +1,260 @@
+source flow/settings.tcl
+source $build/rules/slice/rules.tcl
+read_db $build/slice/3_place.odb
+read_constraints slice
+set block [ord::get_db_block]
+
+set_dont_use $dont_use_cells
+lassign $rule_clock_trunk_layers trunk_bottom trunk_top
+set_routing_layers -signal M2-$rule_top_layer -clock $trunk_bottom-$trunk_top
+set_placement_padding -masters $rule_padded_masters -left $rule_padding_sites -right $rule_padding_sites
+set_wire_rc -clock -layer $trunk_bottom
+
+# clock gates split by location, as in the lane
+source flow/lane/clock_gates.tcl
+split_clock_gates $block ICGx3_ASAP7_75t_R 24
+global_connect
+detailed_placement
+
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+proc um {value} {
+  return [expr {$value / 1000.0}]
+}
+
+# every core_clk sink comes off the port net, to be fed again through the trunk below
+set root [[$block findBTerm core_clk] getNet]
+set lane_pins {}
+set top_sinks {}
+set sram_pins {}
+foreach iterm [$root getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "lmf_lane"} {
+    lappend lane_pins $iterm
+  } elseif {[$master isBlock]} {
+    lappend sram_pins $iterm
+  } else {
+    lappend top_sinks $iterm
+  }
+  $iterm disconnect
+}
+puts "core_clk sinks: [llength $lane_pins] lanes, [llength $sram_pins] SRAMs, [llength $top_sinks] top cells"
+
+# geometry from the placed lanes: the vertical channel east of them, and each lane's channel to the south
+set lanes {}
+foreach iterm $lane_pins {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  lappend lanes [list $iterm [um $x] [um $y] [um [$box yMin]] [um [$box xMax]]]
+}
+set lanes [lsort -real -index 2 $lanes]
+set core [$block getCoreArea]
+set channel_x [expr {[lindex $lanes 0 4] + 5.0}]
+set previous_top [um [$core yMin]]
+set lane_channels {}
+foreach lane $lanes {
+  set bottom [lindex $lane 3]
+  lappend lane_channels [expr {($previous_top + $bottom) / 2.0}]
+  set previous_top [um [[[[lindex $lane 0] getInst] getBBox] yMax]]
+}
+
+# Trunk from the south-west port east along the strip south of the lowest lane and north in the vertical
+# channel to the middle of the lanes' clock pins. The slow corner's buffer delay dominates a 90 um stage, so
+# the trunk has one x24 repeater at each end of its two runs of about 190 um.
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set strip_y [lindex $lane_channels 0]
+set center_y [expr {([lindex $lanes 0 2] + [lindex $lanes end 2]) / 2.0}]
+set net [clock_buffer clock_trunk_0 BUFx24_ASAP7_75t_L [expr {[um [$port_box xMax]] + 2.0}] $strip_y $root]
+set net [clock_buffer clock_trunk_1 BUFx24_ASAP7_75t_L $channel_x $strip_y $net]
+set center [clock_buffer clock_center BUFx24_ASAP7_75t_L $channel_x $center_y $net]
+
+# H to the lanes: equal legs north and south in the channel, then one driver in each lane's channel
+set south_y [expr {([lindex $lanes 0 2] + [lindex $lanes 1 2]) / 2.0}]
+set north_y [expr {([lindex $lanes 2 2] + [lindex $lanes 3 2]) / 2.0}]
+set south [clock_buffer clock_h_south BUFx16f_ASAP7_75t_L $channel_x $south_y $center]
+set north [clock_buffer clock_h_north BUFx16f_ASAP7_75t_L $channel_x $north_y $center]
+set lane_drivers {}
+foreach lane $lanes channel_y $lane_channels index {0 1 2 3} {
+  set leg [expr {$index < 2 ? $south : $north}]
+  set lane_net [clock_buffer clock_lane_driver_$index BUFx12f_ASAP7_75t_L [lindex $lane 1] $channel_y $leg]
+  [lindex $lane 0] connect $lane_net
+  lappend lane_drivers clock_lane_driver_$index
+}
+
+# the top column's own tree starts from the same center, behind a delay line that is set below
+set column_x [expr {([um [$core xMax]] + $channel_x) / 2.0}]
+set column_root [clock_buffer clock_column BUFx16f_ASAP7_75t_L $column_x $center_y $center]
+foreach iterm $top_sinks {
+  $iterm connect $column_root
+}
+detailed_placement
+
+clock_tree_synthesis -clk_nets [list [$column_root getName] ring_clk] \
+  -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R} \
+  -sink_clustering_enable -repair_clock_nets
+
+# SRAMs hang on the leaf of the column tree with the closest register
+set leaves {}
+foreach candidate [$block getNets] {
+  if {[$candidate getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$candidate getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set flops 0
+  foreach load [$candidate getITerms] {
+    if {[[$load getMTerm] getName] eq "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops == 0} {
+    continue
+  }
+  set upstream $candidate
+  while {$upstream ne "NULL" && $upstream ne $column_root} {
+    set source [$upstream getFirstOutput]
+    if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+      set upstream NULL
+      break
+    }
+    set upstream [[[$source getInst] findITerm A] getNet]
+  }
+  if {$upstream ne "NULL"} {
+    set points {}
+    foreach load [$candidate getITerms] {
+      if {[$load isInputSignal]} {
+        lappend points [lrange [$load getAvgXY] 1 2]
+      }
+    }
+    lappend leaves [list $candidate $points]
+  }
+}
+foreach pin $sram_pins {
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf candidate points
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of the column tree for [[$pin getInst] getName]"
+  }
+  $pin connect $best
+  puts [format "%s clock on %s, a register %.1f um away" [[$pin getInst] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# timing with the tree
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints slice
+set_wire_rc -clock -layer $trunk_bottom
+detailed_placement
+estimate_parasitics -placement
+
+write_db $build/slice/4_1_tree.odb
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The lanes' registers sit a lane's own insertion delay behind their clock pins, so the column's
+# registers are delayed by that much behind the lane pins, one buffer at a time.
+set lane_insertion [lindex [exec cat $build/lane/clock_insertion.txt] 0]
+if {[info exists ::env(CTS_STOP_AFTER_TREE)]} {
+  report_checks -path_delay max -through [get_pins u_lane0/core_clk] -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  foreach pin [get_pins u_lane*/core_clk] {
+    puts "[get_full_name $pin] [get_property $pin arrival_max_rise] slew [get_property $pin slew_max_rise]"
+  }
+  exit
+}
+set column_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* && full_name !~ u_ring.*"] -filter "name == CLK"]
+set lane_clock_pins [get_pins u_lane*/core_clk]
+proc add_column_delay {count} {
+  set block [ord::get_db_block]
+  set inst [$block findInst clock_column]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set input [[$inst findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    set name clock_column_delay_$::delay_buffers
+    [$inst findITerm A] connect [clock_buffer $name BUFx4_ASAP7_75t_R [um $x] [um $y] $input]
+    incr ::delay_buffers
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+proc column_short {lane_pins column_pins lane_insertion} {
+  set lane_arrival [mean_arrival $lane_pins]
+  set column_arrival [mean_arrival $column_pins]
+  set short [expr {$lane_arrival + $lane_insertion - $column_arrival}]
+  puts [format "balance: lane pins %.1f + lane %.1f, column registers %.1f, short by %.1f ps" \
+    $lane_arrival $lane_insertion $column_arrival $short]
+  return $short
+}
+
+# one buffer measures the step, then the rest go in at once
+set delay_buffers 0
+set short [column_short $lane_clock_pins $column_pins $lane_insertion]
+if {$short > 15.0} {
+  add_column_delay 1
+  set step [expr {$short - [column_short $lane_clock_pins $column_pins $lane_insertion]}]
+  for {set round 0} {$round < 3} {incr round} {
+    set short [column_short $lane_clock_pins $column_pins $lane_insertion]
+    set count [expr {int($short / $step)}]
+    if {$count < 1} {
+      break
+    }
+    add_column_delay $count
+  }
+}
+puts "column delay: $delay_buffers buffers"
+foreach pin $lane_clock_pins {
+  puts [format "lane pin %s arrival %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+report_clock_skew
+report_clock_latency
+
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $build/slice/4_cts.odb
+
+# reports
+estimate_parasitics -placement
+set reports $build/slice/4_cts
+tee -file $reports.rpt report_design_area
+tee -append -file $reports.rpt {report_worst_slack -max}
+tee -append -file $reports.rpt report_tns
+tee -append -file $reports.rpt {report_worst_slack -min}
+tee -append -file $reports.rpt report_clock_skew
+tee -append -file $reports.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > ${reports}_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > ${reports}_hold_paths.rpt
