@@ -15,10 +15,10 @@ ci:
 	$(MAKE) -j3 ci-lane ci-slice ci-lane-flow
 
 ci-lane:
-	signoff run signoff/lane.toml --only lock,design,bench,mutants
+	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants
 
 ci-slice: $(BUILD)/slice/1_synth.v
-	signoff run signoff/slice.toml --only lock,design,bench,mutants
+	signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/slice.toml --early $(BUILD)/slice/1_synth.v
 
 # the lane placed, its constraints and taps judged early, and its floorplan and scan held to the plan

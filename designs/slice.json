@@ -81,7 +81,8 @@
    "+test=rle",
    "+test=filter",
    "+test=ring",
-   "+test=resets"
+   "+test=resets",
+   "+test=edges"
   ],
   "timescale": "1ns/1ps"
  },

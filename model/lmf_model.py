@@ -155,10 +155,12 @@ def rle_encode(codes, width, rng, options=None):
     Returns the byte stream and the byte offsets and lengths of the run
     headers. Options: pad (share of headers written longer than needed),
     zero_runs (share of empty runs), overshoot (let the last repeated run
-    claim more rows than are left), bitpack (share of bit-packed runs).
+    claim more rows than are left), bitpack (share of bit-packed runs),
+    stop (chance that a bit-packed run ends after a group), junk (bytes after
+    the last run: True for 0 to 40, or an exact count).
     """
     opts = {"pad": 0.1, "zero_runs": 0.03, "overshoot": True, "bitpack": 0.5,
-            "max_groups": 24, "junk": True}
+            "max_groups": 24, "junk": True, "stop": 0.08}
     if options:
         opts.update(options)
     code_bytes = (width + 7) // 8
@@ -206,7 +208,7 @@ def rle_encode(codes, width, rng, options=None):
                 rep += 1
             if rep >= 16 and rng.random() < 0.8:
                 break
-            if rng.random() < 0.08:
+            if rng.random() < opts["stop"]:
                 break
         header((groups << 1) | 1)
         packed = 0
@@ -218,8 +220,10 @@ def rle_encode(codes, width, rng, options=None):
             packed |= value << (g * width)
         out.extend(packed.to_bytes(groups * width, "little"))
         i = min(n, i + groups * 8)
-    if opts["junk"]:
+    if opts["junk"] is True:
         out.extend(bytes(rng.getrandbits(8) for _ in range(rng.randint(0, 40))))
+    elif opts["junk"]:
+        out.extend(bytes(rng.getrandbits(8) for _ in range(opts["junk"])))
     return out, headers
 
 
@@ -325,6 +329,7 @@ class Record:
         self.scan_id = scan_id
         self.data_kind = data_kind
         self.seed = seed
+        self.cut_beats = None  # beats sent of a plain page cut short
         self.beats = []       # stored beats as (tdata, tuser, tlast)
         self.content = None   # decoded values: keys, codes or dictionary entries
         self.short = False
@@ -335,11 +340,21 @@ class Record:
     def is_dictionary(self):
         return self.encoding in (ENC_DICT32, ENC_DICT64)
 
+    @property
+    def sent_rows(self):
+        """Rows whose values a plain page carries before its tlast."""
+        if self.cut_beats is None:
+            return self.row_count
+        slots = 4 if self.data_kind == DATA_PLAIN64 else 8
+        return min(self.row_count, self.cut_beats * slots)
+
     def values(self):
+        rows = range(self.first_row, self.first_row + self.sent_rows)
+        zeros = [0] * (self.row_count - self.sent_rows)
         if self.data_kind == DATA_PLAIN32:
-            return [mix32(r, self.seed) for r in range(self.first_row, self.first_row + self.row_count)]
+            return [mix32(r, self.seed) for r in rows] + zeros
         if self.data_kind == DATA_PLAIN64:
-            return [mix64(r, self.seed) for r in range(self.first_row, self.first_row + self.row_count)]
+            return [mix64(r, self.seed) for r in rows] + zeros
         return self.content
 
     def set_bytes(self, data):
@@ -364,6 +379,15 @@ def plain_page(first_row, row_count, wide, seed, scan_id, last=False):
     return Record(ENC_PLAIN64 if wide else ENC_PLAIN32, first_row, row_count,
                   last=last, scan_id=scan_id,
                   data_kind=DATA_PLAIN64 if wide else DATA_PLAIN32, seed=seed)
+
+
+def cut_plain_page(first_row, row_count, wide, seed, scan_id, beats, last=False):
+    """A procedural plain page whose tlast comes after the given number of beats."""
+    rec = plain_page(first_row, row_count, wide, seed, scan_id, last=last)
+    assert beats * (4 if wide else 8) < row_count
+    rec.cut_beats = beats
+    rec.short = True
+    return rec
 
 
 def stored_plain_page(first_row, values, wide, scan_id, last=False):
@@ -545,6 +569,7 @@ def evaluate(scan, bloom):
 
     # survivor values of each value lane, by row
     result.columns = [COLUMN_NONE] * 4
+    result.zero_rows = [(0, 0)] * 4
     result.survivors = [[] for _ in range(4)]
     result.streams = [[] for _ in range(4)]
     survivor_rows = [r for r in range(total) if sel[r]]
@@ -574,6 +599,10 @@ def evaluate(scan, bloom):
                     seen[row] = 1
         assert all(seen), "value pages leave a gap"
         result.columns[lane] = column
+        cuts = [p for p in pages if p.cut_beats is not None]
+        assert len(cuts) <= 1, "one plain page cut short a lane"
+        for p in cuts:
+            result.zero_rows[lane] = (p.first_row + p.sent_rows, p.first_row + p.row_count)
         value_at = {}
         for p in pages:
             vals = p.values()

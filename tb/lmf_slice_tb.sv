@@ -583,7 +583,11 @@ module lmf_slice_tb;
             if (column[n] == 0)
               continue;
             seed = ctl(s, 16 + n);
-            if (column[n] == COLUMN_PLAIN32)
+
+            // rows of a plain page cut short read as 0
+            if (column[n] != COLUMN_CODES && r >= ctl(s, 44 + 2 * n) && r < ctl(s, 45 + 2 * n))
+              value = '0;
+            else if (column[n] == COLUMN_PLAIN32)
               value = {32'd0, mix32(r, seed)};
             else if (column[n] == COLUMN_PLAIN64)
               value = mix64(r, seed);
@@ -1293,6 +1297,11 @@ module lmf_slice_tb;
     ring_expect(REG_LOADS, '1, 0, "LOADS after a short load");
     ring_write(REG_STATUS, 32'h10, RING_DONE, "load_error clear");
     ring_expect(REG_STATUS, 32'h77, 32'h0, "status after clearing load_error");
+    start_load(0, 1, 0);
+    wait_load(5000);
+    ring_expect(REG_STATUS, 32'h77, 32'h10, "status after a one-beat load");
+    ring_expect(REG_LOADS, '1, 0, "LOADS after a one-beat load");
+    ring_write(REG_STATUS, 32'h10, RING_DONE, "load_error clear");
     bf_gap = 60;
     start_load(0, 514, 513);
     repeat (60) @(negedge core_clk);
@@ -1551,6 +1560,30 @@ module lmf_slice_tb;
     ring_expect(REG_ID, '1, 32'h4C4D0001, "ID after a ring reset that cut a forwarded request");
     east_mode = 1;
     finish_scan(2, 60000);
+
+    // in test mode the reset pin acts without its synchronizer, with the same effect
+    ring_write(REG_CONFIG, 32'h0000_B080, RING_DONE, "configuration before a test-mode reset");
+    test_mode = 1'b1;
+    repeat (3) @(negedge core_clk);
+    assert_core_reset();
+    repeat (5) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (3) @(negedge core_clk);
+    test_mode = 1'b0;
+    ring_read_settled(REG_CONFIG, data, "CONFIG after a test-mode reset");
+    if (data !== 0)
+      fail($sformatf("CONFIG %08h after a core reset in test mode, expected 0", data));
+    ring_expect(REG_STATUS, 32'h77, 32'h0, "status after a test-mode reset");
+  endtask
+
+  // pages that start, end or stop at unusual points, and columns that end with a dictionary
+  task automatic test_edges();
+    load_filter(0);
+    run_scan(0, 40000);
+    load_filter(1);
+    east_mode = 1;
+    run_scan(1, 40000);
+    run_scan(2, 40000);
   endtask
 
   // watchdog
@@ -1584,6 +1617,7 @@ module lmf_slice_tb;
       "filter": test_filter();
       "ring": test_ring();
       "resets": test_resets();
+      "edges": test_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(negedge core_clk);

@@ -56,10 +56,11 @@ if {[llength $lanes] != 4} {
   puts "flat_sta: [llength $lanes] lmf_lane instances in lmf_slice, 4 expected"
   exit 1
 }
+# the top's parasitics first, since a net across a lane edge read the other way round keeps only its top part
+read_spef $slice_spef
 foreach lane $lanes {
   read_spef -path [get_full_name $lane] $lane_spef
 }
-read_spef $slice_spef
 
 # a net left without parasitics would be timed as an ideal wire
 sta::redirect_string_begin
