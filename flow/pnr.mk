@@ -52,8 +52,11 @@ $(BUILD)/lane/4_cts.odb: $(BUILD)/lane/3_place.odb flow/lane/cts.tcl flow/lane/c
 $(BUILD)/lane/5_1_grt.odb: $(BUILD)/lane/4_cts.odb flow/lane/global_route.tcl
 	LEVEL=lane $(REPAIR_CORNERS) $(OPENROAD) flow/lane/global_route.tcl > $(LOG)/lane_5_1_global_route.log 2>&1
 
-$(BUILD)/lane/6_final.odb: $(BUILD)/lane/5_1_grt.odb flow/lane/route.tcl
+$(BUILD)/lane/5_2_route.odb: $(BUILD)/lane/5_1_grt.odb flow/lane/route.tcl
 	LEVEL=lane $(OPENROAD_ROUTE) flow/lane/route.tcl > $(LOG)/lane_5_2_route.log 2>&1
+
+$(BUILD)/lane/6_final.odb: $(BUILD)/lane/5_2_route.odb flow/lane/finish.tcl
+	LEVEL=lane $(OPENROAD) flow/lane/finish.tcl > $(LOG)/lane_6_finish.log 2>&1
 
 $(BUILD)/lane/6_final.gds: $(BUILD)/lane/6_final.odb flow/lane/gds.py
 	LEVEL=lane BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/lane/gds.py > $(LOG)/lane_6_gds.log 2>&1

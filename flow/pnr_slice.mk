@@ -31,8 +31,11 @@ $(BUILD)/slice/4_cts.odb: $(BUILD)/slice/3_place.odb flow/slice/cts.tcl flow/lan
 $(BUILD)/slice/5_1_grt.odb: $(BUILD)/slice/4_cts.odb flow/slice/global_route.tcl
 	LEVEL=slice $(REPAIR_CORNERS) $(OPENROAD) flow/slice/global_route.tcl > $(LOG)/slice_5_1_global_route.log 2>&1
 
-$(BUILD)/slice/6_final.odb: $(BUILD)/slice/5_1_grt.odb flow/slice/route.tcl
+$(BUILD)/slice/5_2_route.odb: $(BUILD)/slice/5_1_grt.odb flow/slice/route.tcl
 	LEVEL=slice $(OPENROAD_ROUTE) flow/slice/route.tcl > $(LOG)/slice_5_2_route.log 2>&1
+
+$(BUILD)/slice/6_final.odb: $(BUILD)/slice/5_2_route.odb flow/slice/finish.tcl
+	LEVEL=slice $(OPENROAD) flow/slice/finish.tcl > $(LOG)/slice_6_finish.log 2>&1
 
 $(BUILD)/slice/6_final.gds: $(BUILD)/slice/6_final.odb $(BUILD)/lane/6_final.gds flow/lane/gds.py
 	LEVEL=slice BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/lane/gds.py > $(LOG)/slice_6_gds.log 2>&1

@@ -20,31 +20,3 @@ if {[info exists ::env(ROUTE_END_ITER)]} {
 }
 detailed_route -output_drc $build/lane/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$passes
 write_db $build/lane/5_2_route.odb
-
-# fill, with the fillers of each threshold voltage
-set fillers {}
-foreach vt {L R} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement
-
-write_db $build/lane/6_final.odb
-write_def $build/lane/6_final.def
-write_verilog $build/lane/6_final.v
-
-# extraction and reports
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/lane/6_final.spef
-set reports $build/lane/6_final
-tee -file $reports.rpt report_design_area
-tee -append -file $reports.rpt {report_worst_slack -max}
-tee -append -file $reports.rpt report_tns
-tee -append -file $reports.rpt {report_worst_slack -min}
-tee -append -file $reports.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > ${reports}_setup_paths.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > ${reports}_hold_paths.rpt

@@ -150,6 +150,10 @@ def stitch():
                     odb.dbInst_destroy(driver)
                 odb.dbNet_destroy(old)
                 old = inputs[0] if len(inputs) == 1 else None
+            # a tie net that keeps other loads would still carry the port's name, which the
+            # netlist writer then prints as the port, shorting the tie cell onto it
+            if old is not None and old.getName() == bterm.getName():
+                old.rename(f"{bterm.getName()}_tied")
             bterm.connect(previous)
             first, last = location(chain[0]), location(chain[-1])
             report.append(f"{level} chain {index} {clock} flops {len(chain)} "

@@ -117,5 +117,7 @@ buffer_ports
 
 set_routing_layers -signal M2-$rule_top_layer -clock M2-$rule_top_layer
 set_placement_padding -masters $rule_padded_masters -left $rule_padding_sites -right $rule_padding_sites
-global_placement -timing_driven -density 0.64
+# At 0.64 the top's logic packed into the middle of the column around the SRAMs, and with the clock
+# tree's hold buffers global routing could not clear its overflow there. The column has room to spare.
+global_placement -timing_driven -density 0.5
 write_db $build/slice/3_1_place_gp.odb

@@ -14,14 +14,17 @@ set_wire_rc -clock -layer $trunk_bottom
 # clock nets on the trunk layers, the leaves too, since the router takes one layer range for every clock net
 set_routing_layers -signal M2-$rule_top_layer -clock $trunk_bottom-$trunk_top
 
-# M2 carries the cells' pin access and the rails, so the router is steered upward. On the lane these
-# figures took M2's demand from 164,000 to 97,000 tracks at 2% more wire and no overflow.
-set_global_routing_layer_adjustment M2 0.7
-set_global_routing_layer_adjustment M3 0.55
-set_global_routing_layer_adjustment M4 0.4
-set_global_routing_layer_adjustment M5-$rule_top_layer 0.15
+# M2 carries the cells' pin access and the rails, so the router is steered upward, but the vertical
+# layers keep most of their tracks for the buses that cross the column
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-$rule_top_layer 0.1
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/slice/5_1_congestion.rpt -verbose
+# The lanes' probe and row-position buses overflow where they cross the west SRAM column and over the
+# lanes on M7 (runs/slice_route.rst), so global routing ends with its overflow and leaves the rest to the
+# detailed router.
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/slice/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 tee -file $build/slice/5_1_grt_before_repair.rpt {report_worst_slack -max}
 tee -append -file $build/slice/5_1_grt_before_repair.rpt {report_worst_slack -min}
@@ -30,13 +33,13 @@ tee -append -file $build/slice/5_1_grt_before_repair.rpt {report_worst_slack -mi
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/slice/5_1_congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/slice/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
 check_placement -verbose
 global_connect
