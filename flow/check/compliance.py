@@ -227,6 +227,15 @@ say(f"  trunk nets: {len(trunks)}, unrouted: {len(unrouted)}")
 say(f"  pin access stacks: {access_runs}, longest {um(longest_access):.3f} um of wire (at most {PIN_ACCESS_WIRE_UM})")
 say(f"  trunk wire outside its layers and pin access: {len(misplaced)} runs, "
     f"{um(sum(item[3] for item in misplaced)):.3f} um")
+if misplaced:
+    buckets = [(0.5, "up to 0.5 um"), (2.0, "0.5 to 2 um"), (10.0, "2 to 10 um"), (float("inf"), "over 10 um")]
+    counts = {label: 0 for _, label in buckets}
+    for _, _, _, length in misplaced:
+        for limit, label in buckets:
+            if um(length) <= limit:
+                counts[label] += 1
+                break
+    say("  of which " + ", ".join(f"{counts[label]} {label}" for _, label in buckets))
 for name in unrouted[:SHOWN]:
     say(f"    unrouted trunk net {name}")
 for name, what, box, length in misplaced[:SHOWN]:
