@@ -55,7 +55,7 @@ $(BUILD)/lane/5_1_grt.odb: $(BUILD)/lane/4_cts.odb flow/lane/global_route.tcl
 $(BUILD)/lane/5_2_route.odb: $(BUILD)/lane/5_1_grt.odb flow/lane/route.tcl
 	LEVEL=lane $(OPENROAD_ROUTE) flow/lane/route.tcl > $(LOG)/lane_5_2_route.log 2>&1
 
-$(BUILD)/lane/6_final.odb: $(BUILD)/lane/5_2_route.odb flow/lane/finish.tcl
+$(BUILD)/lane/6_final.odb $(BUILD)/lane/6_final.spef &: $(BUILD)/lane/5_2_route.odb flow/lane/finish.tcl
 	LEVEL=lane $(OPENROAD) flow/lane/finish.tcl > $(LOG)/lane_6_finish.log 2>&1
 
 $(BUILD)/lane/6_final.gds: $(BUILD)/lane/6_final.odb flow/lane/gds.py
@@ -64,7 +64,7 @@ $(BUILD)/lane/6_final.gds: $(BUILD)/lane/6_final.odb flow/lane/gds.py
 # One corner a session, or the fast view gets the slow clock-to-output. The slice is built on views of
 # the routed lane, since its tree is balanced against the lane's insertion delay.
 ABSTRACT_STAGE ?= 6_final
-$(BUILD)/lane/lmf_lane_%.lib: $(BUILD)/lane/$(ABSTRACT_STAGE).odb flow/lane/abstract.tcl
+$(BUILD)/lane/lmf_lane_%.lib: $(BUILD)/lane/$(ABSTRACT_STAGE).odb flow/lane/abstract.tcl $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(BUILD)/lane/6_final.spef)
 	LEVEL=lane CORNER=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) flow/lane/abstract.tcl > $(LOG)/lane_abstract_$*.log 2>&1
 
 $(BUILD)/lane/lmf_lane.lef $(BUILD)/lane/clock_insertion.txt: $(BUILD)/lane/lmf_lane_SS.lib

@@ -24,6 +24,26 @@ name = "fakeram_256x64"
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["pidx_tdata[109]", "pidx_tdata[110]", "pidx_tdata[111]", "pidx_tdata[112]", "pidx_tdata[113]", "pidx_tdata[114]", "pidx_tdata[115]", "pidx_tdata[116]", "pidx_tdata[117]", "pidx_tdata[118]", "pidx_tdata[119]", "pidx_tdata[120]", "pidx_tdata[121]", "pidx_tdata[122]", "pidx_tdata[123]", "pidx_tdata[124]", "pidx_tdata[125]", "pidx_tdata[126]", "pidx_tdata[127]"]
+reason = "bits 127:109 of a page-index entry are reserved, written 0 and ignored (Interface specification, page index)"
+
+[[allow]]
+what = "unread_input"
+names = ["sel_last"]
+reason = "a lane ends its scan on the page-index entry marked last, so the broadcast's last-window flag is read only by the top"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's clock gates take their test enable from scan_en and its resets have no test bypass, so test_mode is not read inside the lane"
+
+[[allow]]
+what = "constant_output"
+names = ["rowpos_tdata[14]", "rowpos_tdata[15]", "rowpos_tdata[30]", "rowpos_tdata[31]", "rowpos_tdata[46]", "rowpos_tdata[47]", "rowpos_tdata[62]", "rowpos_tdata[63]", "rowpos_tdata[78]", "rowpos_tdata[79]", "rowpos_tdata[94]", "rowpos_tdata[95]", "rowpos_tdata[110]", "rowpos_tdata[111]", "rowpos_tdata[126]", "rowpos_tdata[127]"]
+reason = "a row offset within a window of 16,384 rows needs 14 bits, so bits 15:14 of each 16-bit offset are always 0"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -10,17 +10,13 @@ if {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
 
+# The routed lane's parasitics come from its SPEF. Timed straight after extract_parasitics in the same
+# session, the clock arrivals read 70 ps low, as if the clock nets had no wire.
 if {$stage eq "6_final"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_spef $build/lane/6_final.spef
 } else {
   estimate_parasitics -placement
 }
-write_timing_model -library_name lmf_lane_$corner $build/lane/lmf_lane_${corner}.lib
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/lane/lmf_lane.lef
-}
-
 # the slice balances its own registers against the lane's mean insertion delay at the slow corner
 if {$corner eq "SS"} {
   set arrivals {}
@@ -36,3 +32,9 @@ if {$corner eq "SS"} {
   puts $file [format "%.1f %.1f %.1f" [expr {$sum / [llength $arrivals]}] [lindex $arrivals 0] [lindex $arrivals end]]
   close $file
 }
+
+write_timing_model -library_name lmf_lane_$corner $build/lane/lmf_lane_${corner}.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/lane/lmf_lane.lef
+}
+

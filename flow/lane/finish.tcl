@@ -6,6 +6,38 @@ read_constraints lane
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# The outermost M5 straps stand within 1 um of the west and east edges, and the M4 landing pads of their
+# via stacks to the rails come within 36 nm of the M4 pins at the east edge (M4.S.2 at sign-off, which
+# the router does not see). The stacks on those straps come off; the rails keep their vias to every
+# other strap, and the edge straps stay on the M6 straps above them.
+set core [$block getCoreArea]
+set edge_zone 1500
+set removed 0
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {![regexp {^VIA(23|34|45)} [$via getName]]} {
+          continue
+        }
+      } elseif {[[$box getTechLayer] getName] ni {M3 M4}} {
+        continue
+      }
+      if {[$box xMax] < [$core xMin] + $edge_zone || [$box xMin] > [$core xMax] - $edge_zone} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "edge strap stacks: $removed shapes removed"
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # A net that has a port's name but not the port would be written as that port in the netlist. The
 # scan stitch renames such tie nets; this catches any that a database from before that still holds.
 foreach bterm [$block getBTerms] {
@@ -35,6 +67,7 @@ write_verilog $build/lane/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/lane/6_final.spef
+read_spef $build/lane/6_final.spef
 set reports $build/lane/6_final
 tee -file $reports.rpt report_design_area
 tee -append -file $reports.rpt {report_worst_slack -max}

@@ -46,6 +46,7 @@ write_verilog $build/slice/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/slice/6_final.spef
+read_spef $build/slice/6_final.spef
 set reports $build/slice/6_final
 tee -file $reports.rpt report_design_area
 tee -append -file $reports.rpt {report_worst_slack -max}
