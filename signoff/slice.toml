@@ -29,6 +29,11 @@ lef = "build/lane/lmf_lane.lef"
 gds = "build/lane/6_final.gds"
 lib = { slow = "build/lane/lmf_lane_SS.lib", fast = "build/lane/lmf_lane_FF.lib", typical = "build/lane/lmf_lane_TT.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["dma0_pidx_tdata[109]", "dma0_pidx_tdata[110]", "dma0_pidx_tdata[111]", "dma0_pidx_tdata[112]", "dma0_pidx_tdata[113]", "dma0_pidx_tdata[114]", "dma0_pidx_tdata[115]", "dma0_pidx_tdata[116]", "dma0_pidx_tdata[117]", "dma0_pidx_tdata[118]", "dma0_pidx_tdata[119]", "dma0_pidx_tdata[120]", "dma0_pidx_tdata[121]", "dma0_pidx_tdata[122]", "dma0_pidx_tdata[123]", "dma0_pidx_tdata[124]", "dma0_pidx_tdata[125]", "dma0_pidx_tdata[126]", "dma0_pidx_tdata[127]", "dma1_pidx_tdata[109]", "dma1_pidx_tdata[110]", "dma1_pidx_tdata[111]", "dma1_pidx_tdata[112]", "dma1_pidx_tdata[113]", "dma1_pidx_tdata[114]", "dma1_pidx_tdata[115]", "dma1_pidx_tdata[116]", "dma1_pidx_tdata[117]", "dma1_pidx_tdata[118]", "dma1_pidx_tdata[119]", "dma1_pidx_tdata[120]", "dma1_pidx_tdata[121]", "dma1_pidx_tdata[122]", "dma1_pidx_tdata[123]", "dma1_pidx_tdata[124]", "dma1_pidx_tdata[125]", "dma1_pidx_tdata[126]", "dma1_pidx_tdata[127]", "dma2_pidx_tdata[109]", "dma2_pidx_tdata[110]", "dma2_pidx_tdata[111]", "dma2_pidx_tdata[112]", "dma2_pidx_tdata[113]", "dma2_pidx_tdata[114]", "dma2_pidx_tdata[115]", "dma2_pidx_tdata[116]", "dma2_pidx_tdata[117]", "dma2_pidx_tdata[118]", "dma2_pidx_tdata[119]", "dma2_pidx_tdata[120]", "dma2_pidx_tdata[121]", "dma2_pidx_tdata[122]", "dma2_pidx_tdata[123]", "dma2_pidx_tdata[124]", "dma2_pidx_tdata[125]", "dma2_pidx_tdata[126]", "dma2_pidx_tdata[127]", "dma3_pidx_tdata[109]", "dma3_pidx_tdata[110]", "dma3_pidx_tdata[111]", "dma3_pidx_tdata[112]", "dma3_pidx_tdata[113]", "dma3_pidx_tdata[114]", "dma3_pidx_tdata[115]", "dma3_pidx_tdata[116]", "dma3_pidx_tdata[117]", "dma3_pidx_tdata[118]", "dma3_pidx_tdata[119]", "dma3_pidx_tdata[120]", "dma3_pidx_tdata[121]", "dma3_pidx_tdata[122]", "dma3_pidx_tdata[123]", "dma3_pidx_tdata[124]", "dma3_pidx_tdata[125]", "dma3_pidx_tdata[126]", "dma3_pidx_tdata[127]"]
+reason = "bits 127:109 of a page-index entry are reserved, written 0 and ignored (Interface specification, page index)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

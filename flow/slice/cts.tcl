@@ -99,12 +99,18 @@ foreach iterm $top_sinks {
 }
 detailed_placement
 
+# LVT buffers throughout, since at the slow corner the column's stock tree of x6 buffers took 490 ps. The
+# gate copies spread over the whole column, so their macro tree is clustered like the registers' tree;
+# with the stock clusters its long leaf wires were buffered after balancing and ran 300 ps late.
 clock_tree_synthesis -clk_nets [list [$column_root getName] ring_clk] \
-  -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R} \
-  -sink_clustering_enable -repair_clock_nets
+  -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -macro_clustering_size 20 -macro_clustering_max_diameter 50
 
-# SRAMs hang on the leaf of the column tree with the closest register
-set leaves {}
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the nearest
+# leaf buffer of the column's register tree, so that it is clocked with the registers. The column's
+# registers are mostly behind clock gates, so an existing leaf is often far from an SRAM.
+set leaf_buffers {}
 foreach candidate [$block getNets] {
   if {[$candidate getSigType] ne "CLOCK"} {
     continue
@@ -132,34 +138,29 @@ foreach candidate [$block getNets] {
     set upstream [[[$source getInst] findITerm A] getNet]
   }
   if {$upstream ne "NULL"} {
-    set points {}
-    foreach load [$candidate getITerms] {
-      if {[$load isInputSignal]} {
-        lappend points [lrange [$load getAvgXY] 1 2]
-      }
-    }
-    lappend leaves [list $candidate $points]
+    lappend leaf_buffers [$driver getInst]
   }
 }
+set sram_index 0
 foreach pin $sram_pins {
   lassign [$pin getAvgXY] found x y
   set best ""
   set best_distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf candidate points
-    foreach point $points {
-      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-      if {$distance < $best_distance} {
-        set best $candidate
-        set best_distance $distance
-      }
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
     }
   }
   if {$best eq ""} {
     error "no leaf of the column tree for [[$pin getInst] getName]"
   }
-  $pin connect $best
-  puts [format "%s clock on %s, a register %.1f um away" [[$pin getInst] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  set feed [[$best findITerm A] getNet]
+  $pin connect [clock_buffer clock_sram_$sram_index [[$best getMaster] getName] [um $x] [um $y] $feed]
+  puts [format "%s clock from %s, its leaf buffer %.1f um away" [[$pin getInst] getName] [$feed getName] [expr {$best_distance / 1000.0}]]
+  incr sram_index
 }
 
 # timing with the tree
@@ -180,8 +181,8 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# The lanes' registers sit a lane's own insertion delay behind their clock pins, so the column's
-# registers are delayed by that much behind the lane pins, one buffer at a time.
+# The lanes' registers sit a lane's own insertion delay behind their clock pins, and the column's
+# registers are balanced against them.
 set lane_insertion [lindex [exec cat $build/lane/clock_insertion.txt] 0]
 if {[info exists ::env(CTS_STOP_AFTER_TREE)]} {
   report_checks -path_delay max -through [get_pins u_lane0/core_clk] -format full_clock_expanded -fields {slew cap fanout} -digits 1
@@ -192,46 +193,51 @@ if {[info exists ::env(CTS_STOP_AFTER_TREE)]} {
 }
 set column_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* && full_name !~ u_ring.*"] -filter "name == CLK"]
 set lane_clock_pins [get_pins u_lane*/core_clk]
-proc add_column_delay {count} {
+# a delay line in front of the named buffers, which share one input net
+proc add_delay {targets count} {
   set block [ord::get_db_block]
-  set inst [$block findInst clock_column]
-  lassign [$inst getLocation] x y
+  set first [$block findInst [lindex $targets 0]]
+  lassign [$first getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    set input [[$inst findITerm A] getNet]
-    [$inst findITerm A] disconnect
-    set name clock_column_delay_$::delay_buffers
-    [$inst findITerm A] connect [clock_buffer $name BUFx4_ASAP7_75t_R [um $x] [um $y] $input]
+    set input [[$first findITerm A] getNet]
+    set delayed [clock_buffer clock_delay_$::delay_buffers BUFx4_ASAP7_75t_L [um $x] [um $y] $input]
+    foreach name $targets {
+      set pin [[$block findInst $name] findITerm A]
+      $pin disconnect
+      $pin connect $delayed
+    }
     incr ::delay_buffers
   }
   detailed_placement
   estimate_parasitics -placement
 }
 
-proc column_short {lane_pins column_pins lane_insertion} {
+proc column_late {lane_pins column_pins lane_insertion} {
   set lane_arrival [mean_arrival $lane_pins]
   set column_arrival [mean_arrival $column_pins]
-  set short [expr {$lane_arrival + $lane_insertion - $column_arrival}]
-  puts [format "balance: lane pins %.1f + lane %.1f, column registers %.1f, short by %.1f ps" \
-    $lane_arrival $lane_insertion $column_arrival $short]
-  return $short
+  set late [expr {$column_arrival - $lane_arrival - $lane_insertion}]
+  puts [format "balance: lane pins %.1f + lane %.1f, column registers %.1f, column late by %.1f ps" \
+    $lane_arrival $lane_insertion $column_arrival $late]
+  return $late
 }
 
-# one buffer measures the step, then the rest go in at once
+# One buffer measures the step, then the rest go in at once, ahead of the column or of the lanes' H.
 set delay_buffers 0
-set short [column_short $lane_clock_pins $column_pins $lane_insertion]
-if {$short > 15.0} {
-  add_column_delay 1
-  set step [expr {$short - [column_short $lane_clock_pins $column_pins $lane_insertion]}]
+set late [column_late $lane_clock_pins $column_pins $lane_insertion]
+if {abs($late) > 15.0} {
+  set targets [expr {$late < 0 ? {clock_column} : {clock_h_north clock_h_south}}]
+  add_delay $targets 1
+  set step [expr {abs($late - [column_late $lane_clock_pins $column_pins $lane_insertion])}]
   for {set round 0} {$round < 3} {incr round} {
-    set short [column_short $lane_clock_pins $column_pins $lane_insertion]
-    set count [expr {int($short / $step)}]
-    if {$count < 1} {
+    set late [column_late $lane_clock_pins $column_pins $lane_insertion]
+    set count [expr {int(abs($late) / $step)}]
+    if {$count < 1 || ($late < 0) != ([lindex $targets 0] eq "clock_column")} {
       break
     }
-    add_column_delay $count
+    add_delay $targets $count
   }
 }
-puts "column delay: $delay_buffers buffers"
+puts "clock delay line: $delay_buffers buffers"
 foreach pin $lane_clock_pins {
   puts [format "lane pin %s arrival %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
@@ -239,7 +245,7 @@ report_clock_skew
 report_clock_latency
 
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose
