@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work, by working co
      - Probe buses of lanes 1 and 2 crossing the west SRAM column only on M6 would take 73% of M6 there.
      - minor
      - Only the selected probe bus crosses, each SRAM column is split by a gap for M2 and M4, and M6 straps are kept off the SRAMs.
-     - global-route congestion map of the top: not run yet
+     - global route of the slice (slice run 11 in ``runs/index.rst``): 6,952 gcells overflow, most of them on M3 over the lanes and at the crossing of the west SRAM column, so the fix is not yet enough
    * - R14
      - A short core reset pulse can fall between ``ring_clk`` edges, and a ring request in flight can complete after the reset.
      - minor

@@ -96,5 +96,65 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      -
      -
      - 38,191 cells; 57%
+   * - lane 6
+     - lane
+     - 26b1634
+     - clock tree (split gates), repair at SS and FF
+     - -0.1
+     - -0.0001
+     - +4.95
+     -
+     -
+     - 53%
+   * - lane 6
+     - lane
+     - 26b1634
+     - global route with repair
+     - -0.5
+     - -0.0005
+     - +9.7
+     - 0
+     -
+     - 60,785; 53%
+   * - lane 6
+     - lane
+     - 26b1634
+     - detailed route, fill, sign-off extraction
+     - +5.0
+     - 0
+     - +4.7 (FF)
+     - 
+     - 0 router, 0 deck
+     - 60,785; 53.4%
+   * - slice 11
+     - slice
+     - 26b1634
+     - detailed placement at 0.5 density
+     - -85.7
+     - -0.104
+     - +19.0
+     -
+     -
+     - 57%
+   * - slice 11
+     - slice
+     - 26b1634
+     - clock tree, repair at SS and FF (views of the lane after its clock tree)
+     - -335.2
+     - -5.64
+     - +8.0
+     -
+     -
+     - 57%
+   * - slice 11
+     - slice
+     - 26b1634
+     - global route
+     - SLICE_GRT_WNS
+     - 
+     - 
+     - 6,952 gcells (M3 6,510)
+     -
+     -
 
-Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_.
+Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_.

@@ -38,17 +38,17 @@ The column holds 8,735 registers on ``core_clk``, 7,997 of them behind the 446 c
 
 With the stock clusters, the gate copies' macro tree had leaf wires long enough that the tree builder's wire repair buffered them after balancing, so the gated registers ran 300 ps behind the free ones and hold repair stopped at the buffer limit (RSZ-0060). The third form is used. Each SRAM gets its own leaf buffer beside its clock pin, fed from the net that feeds the nearest leaf buffer of the register tree, and the SRAMs are then clocked at 588 to 619 ps.
 
-The lane's registers sit 293.8 ps on average behind the lane pin (the figure written with the lane's view), so the column's registers are balanced against 378 + 294 = 672 ps. A delay line of x4 buffers at the column's root is sized from the measured step of one buffer (30 ps); one buffer took the column's mean from 615 to 645 ps, and the remaining 26 ps is less than a step.
+The lane's registers sit 293.8 ps on average behind the lane pin (the figure written with the view of the lane after its clock tree), so the column's registers are balanced against about 400 + 294 = 694 ps. A delay line of x4 buffers at the column's root is sized from the measured step of one buffer (28 ps). In the run that went on to routing (placement at 0.5 density), four buffers took the column's mean from 572 to 675 ps, and the lane pins were clocked at 395.5 to 403.3 ps.
 
 After setup and hold repair at SS and FF:
 
 .. code-block:: text
 
-   Design area 97703 um^2 57% utilization.
-   worst slack max -179.39
-   tns max -2063.44
-   worst slack min 6.98
+   Design area 97764 um^2 57% utilization.
+   worst slack max -335.21
+   tns max -5640.91
+   worst slack min 8.01
 
-Hold repair added 12,543 buffers. The setup violators are the func-mode paths to ``scan_out`` (up to -179 ps) and from ``scan_in`` to lane 0, and the enables of the copies of ``u_loader.u_beat_gate``, which start at the ``bf_load`` ports (450 ps of input delay) and end at gates that are clocked about 100 ps before the registers (up to -94 ps). In func mode the specification gives ``scan_out`` 500 ps of output delay, and the path from the last register of a lane chain through the lane's edge and across the slice to the south edge takes about 1.2 ns.
+Hold repair added 13,277 buffers. The setup violators are the enables of the 16 copies of ``u_loader.u_beat_gate``, which start at ``bf_load_tvalid`` (450 ps of input delay at the north edge) and end at gates that are clocked about 100 ps before the registers (up to -335 ps), the func-mode paths to ``scan_out`` and from ``scan_in`` to the lanes, and a few ``g_port`` select registers. In func mode the specification gives every scan port 500 ps, and the path from the last register of a lane chain through the lane's edge and across the slice to the south edge takes about 1.2 ns. Both call for a register next to the port, which the RTL does not have yet.
 
-The flat insertion delay will be about 672 ps at SS, above the 600 ps limit: the trunk to the centre takes 239 ps, the H to the lane pins 140 ps, and the lane's own tree 256 to 331 ps.
+The routed lane's views put its mean register insertion at 257.3 ps (227.8 to 292.1 ps), 37 ps below the figure that this tree was balanced against, so the column's registers will sit about 37 ps late in flat timing.

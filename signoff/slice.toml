@@ -1,6 +1,9 @@
 include = "signoff/slice.limits.toml"
 design = "designs/slice.json"
 
+# the top holds about 300,000 cells flat with its lanes, so every tool gets three times its time-out
+patience = 3
+
 [files]
 synth = "build/slice/1_synth.v"
 odb = "build/slice/6_final.odb"
