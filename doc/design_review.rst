@@ -61,7 +61,7 @@ The plan was reviewed against the requirements before design work, by working co
      - A clock spine fed from the south puts lane 0 80 to 120 ps after lane 3.
      - serious
      - Trunk to the middle of the lanes' span, then an H with equal legs to the four lane clock pins.
-     - flat insertion and skew measurement after the clock tree: not run yet, since no clock tree is built
+     - flat insertion and skew over every register and SRAM (``make clock-tree``) on the routed slice: the lane pins were clocked within 8 ps of each other at the tree stage, but flat insertion at SS reaches 755.7 ps and skew 303.8 ps, so the case is not closed
    * - R11
      - Eight groups in flight give 6.2 to 6.4 probed rows per cycle, close to the goal of 6.
      - minor

@@ -149,12 +149,22 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
    * - slice 11
      - slice
      - 26b1634
-     - global route
-     - SLICE_GRT_WNS
-     - 
-     - 
-     - 6,952 gcells (M3 6,510)
+     - global route, slew and capacitance repair only
+     - -412.8
+     - -11.4
+     - -21.6
+     - 6,914 gcells (M3 6,510)
      -
-     -
+     - 52,212; 57%
+   * - slice 11
+     - slice
+     - 26b1634
+     - detailed route (two passes), fill, sign-off extraction (views of the routed lane)
+     - -340.1
+     - 
+     - -19.3 (FF)
+     - 
+     - 2,397 router
+     - 52,212; 57%
 
 Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_.

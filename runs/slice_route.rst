@@ -1,0 +1,43 @@
+Slice route
+===========
+
+The slice of ``runs/slice_clock_tree.rst`` (slice run 11) was routed on Liberty views of the lane after its clock tree, so its timing figures are estimates.
+
+The first global route, on the slice placed at a density of 0.64, did not clear its overflow in 16 of 50 extra iterations (more than 30 minutes). A trial on the placed design, with three iterations, showed where it lay:
+
+.. code-block:: text
+
+   M2   overflow   623
+   M3   overflow 15053
+   M5   overflow  3437
+   M7   overflow  1380
+
+Most of it was vertical, near the west SRAM column at the middle height (x 160 to 220 um, y 240 to 280 um) and on the lanes' probe-hash and row-position buses, which converge there to reach the crossbar and the bank queues between the SRAM columns. Placing the top at a density of 0.5 left the middle strip almost as full, since the queues are placed around the SRAMs by their connections, and global routing, now allowed to end with its overflow after ten iterations (``-allow_congestion``), left:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M3       2602309   569674      21.89%       0 /  1 / 6510
+   M5       2505906   412053      16.44%       0 /  1 /  372
+   M6       2019412   345510      17.11%       1 /  0 /   25
+   M7       1599301   124724       7.80%       0 /  1 /    7
+
+Of these, 6,880 gcells have no capacity at all and one wire each: about twenty single nets (``scan_in`` bits and their buffers to the lanes' south-edge pins) are routed across the lanes on M3 instead of around them. The review's case R13 is therefore not closed.
+
+Hold repair on the global routes, at SS and FF, had not ended after 75 minutes and was stopped. The route went on from a global route repaired for slew and capacitance only (``repair_design``), at a worst setup slack of -412.8 ps and hold of -21.6 ps by the global-route estimate, and detailed routing was limited to its first two passes (``ROUTE_END_ITER=1``) so that the whole sign-off run could start in the session.
+
+The two passes of detailed routing took 74 minutes at 8 threads (the first 41 minutes, peak 25.4 GB) and left 2,397 violations, down from 31,861 after the first:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    102      0     57      0     25      0     55      0
+   Metal Spacing       34     23      0    281      0     37      0     17      0      8      0     16
+   Short                0     47      2     67      1     74      0     44      3    120      4      1
+   eolKeepOut           0    477      0    105      0    110      0     73      0      7      0     48
+
+The finish stage removed the 1,418 keep-outs on the reserved M7 tracks, renamed the tie net that still carried the name ``scan_out[24]`` (the scan stitch of this placement predates the fix in ``flow/scan/scan.py``), filled the rows and streamed the GDS with the routed lane's GDS in each lane (142 cells, 22 via cells).
+
+The compliance report (``make compliance-slice``) gives 0 unpadded cells (13,131 padded instances) and no shape on a reserved M7 track, but 3,517 runs and 1,839.5 um of clock trunk wire below M6 away from pin access (2,633 up to 0.5 um, 719 up to 2 um, 165 longer).
+
+The slice's whole sign-off run (``signoff run signoff/slice.toml --record``) was started on this database. The open items it gave by the time of this record are listed in ``signoff/pending`` and the README. Flat over the routed slice (``make clock-tree``), core_clk at SS reaches its registers and SRAMs at 451.9 to 755.7 ps: 638 to 733 ps in the lanes and 452 to 756 ps in the top.
