@@ -15,7 +15,7 @@ Closed: the interface specification (doc/interface.rst), the plan with its sizin
 Open (each also in signoff/pending):
 
 - The lane's whole sign-off run fails on two checks. Clock slew at TT is 105.6 ps against 60 ps at 353 of 10,103 register clock pins, behind the split clock-gate copies (ICGx3, up to 24 registers each). The netlist-against-RTL check proves all 701 outputs equal but not the next states of 1,400 registers, and 29 RTL registers have no partner in the netlist. Every other check passes, timing at both corners in both modes among them.
-- The slice was routed once at the end of the session (runs/slice_route.rst). Its global route overflows in 6,914 gcells, mostly single nets (lane scan pins) over the lanes on M3, and detailed routing was stopped after its second pass with 2,397 violations. Its whole sign-off run was started on that database; the checks that had ended when this commit was made passed lock, size, structure, design, bench, placement, equiv, coverage and corners, and failed crossings (the ring handshake and resets were not yet listed; with the entries now in signoff/slice.toml, `--only crossings` passes 8 of 8), electrical (slew up to 603 ps at SS on 74 pins), gatesim (an RTL assertion of the lane's SRAM wrapper fires from a random start) and slack. Setup misses by up to -340 ps on the enables of the copies of `u_loader.u_beat_gate` (from the `bf_load` ports) and by -171 ps on func-mode scan outputs, whose 500 ps budget the path through a lane cannot meet without a register at the port, and hold by -9.9 ps at SS and -19.3 ps at FF.
+- The slice was routed once at the end of the session (runs/slice_route.rst). Its global route overflows in 6,914 gcells, mostly single nets (lane scan pins) over the lanes on M3, and detailed routing was stopped after its second pass with 2,397 violations. Its whole sign-off run was started on that database; the checks that had ended when this commit was made passed lock, size, structure, design, bench, placement, equiv, coverage, corners, grid, power, macros and rtl, and failed crossings (the ring handshake and resets were not yet listed; with the entries now in signoff/slice.toml, `--only crossings` passes 8 of 8), electrical (slew up to 603 ps at SS on 74 pins), gatesim (an RTL assertion of the lane's SRAM wrapper fires from a random start) and slack. Setup misses by up to -340 ps on the enables of the copies of `u_loader.u_beat_gate` (from the `bf_load` ports) and by -171 ps on func-mode scan outputs, whose 500 ps budget the path through a lane cannot meet without a register at the port, and hold by -9.9 ps at SS and -19.3 ps at FF.
 - Flat over the routed slice at SS (`make clock-tree`), core_clk's insertion delay is 451.9 to 755.7 ps and its skew 303.8 ps, against 600 and 100 ps. The lanes' registers arrive at 638 to 733 ps, the top's at 452 to 756 ps, so both the trunk (lane pins at about 400 ps) and the column's tree need work.
 - The compliance report fails at both levels on clock trunk wire below the trunk layers, which the detailed router lays off the layers of the global route: lane 5,781 runs and 2,294.6 um, slice 3,517 runs and 1,839.5 um, most of them under 2 um.
 - The cell counts stay far above the plan at the lowest allowed `DECODE_ROWS` (doc/plan.rst, Sizing).
@@ -36,8 +36,8 @@ Open (each also in signoff/pending):
 | Coverage | 90% of lines and branches | lane 99.37% and 98.98%, slice 99.43% and 98.70% | lane sign-off run 2; `signoff --only bench,coverage` on the slice |
 | Partition utilization | 52% | lane 53.4% after routing | lane sign-off run 2, `make targets` |
 | Channels between lanes | 12 um | 10.02 um | `make targets` on the routed slice |
-| Insertion delay, skew (flat) | 600 ps, 100 ps | slice at SS: 451.9 to 755.7 ps, skew 303.8 ps (lane alone 260 to 324 ps, 64 ps) | `make clock-tree`, `make clock-tree-lane` on the routed databases |
-| Flat timing across the hierarchy | 0 ps | not finished in this session (the script waits for the routed slice, which was ready only at its end) | `make flat-sta` |
+| Insertion delay, skew (flat) | 600 ps, 100 ps | slice at SS 451.9 to 755.7 ps, skew 303.8 ps; TT 353.0 to 588.7 ps, 235.6 ps; FF 295.4 to 492.1 ps, 196.7 ps (lane alone at SS 260 to 324 ps, 64 ps) | `make clock-tree`, `make clock-tree-lane` on the routed databases |
+| Flat timing across the hierarchy | 0 ps | not measured: the script stops on 620 drivers without parasitics in the routed netlists and SPEFs, not yet diagnosed | `make flat-sta` |
 | Clock slew | 60 ps | lane 105.6 ps at TT | lane sign-off run 2 |
 | Routing violations | zero | lane 0 (router and deck); slice 2,397 after two passes | lane sign-off run 2, runs/slice_route.rst |
 | SLVT share | 28% | 0% of 295,352 cells (the flow maps to LVT and RVT only) | `make targets` |
