@@ -29,3 +29,37 @@ lane,setup_slack_ns,0.005017
 lane,synth_cells,57421
 lane,timed_endpoints,43064
 lane,wire_length_um,339046
+slice,bench_cycles,20786
+slice,bench_decode_rows,4
+slice,bench_key64_rows_per_cycle,1.992
+slice,bench_key_rows_per_cycle,3.899
+slice,bench_key_runs_of_eight_rows_per_cycle,1.006
+slice,bench_keys_value_rows_per_cycle,3.945
+slice,bench_lane0_rows_per_cycle,3.97
+slice,bench_lane2_rows_per_cycle,3.97
+slice,bench_lane3_rows_per_cycle,3.97
+slice,bench_lane64_rows_per_cycle,1.986
+slice,bench_lane_rows_per_cycle,3.97
+slice,bench_repeated_key_rows_per_cycle,1.006
+slice,bench_rle_lane_rows_per_cycle,3.719
+slice,bench_same_bank_rows_per_cycle,1.04
+slice,bench_scan_handover_ns,359.1
+slice,bench_windows_lane_rows_per_cycle,2.884
+slice,bench_workload_end_ns,21634
+slice,bench_workload_start_ns,848.2
+slice,cell_area_um2,7275.55
+slice,core_area_um2,170364
+slice,die_area_um2,171265
+slice,excepted_endpoints,2310
+slice,exceptions,8
+slice,hold_slack_ns,-0.019343
+slice,key_rate,0.97475
+slice,lane64_rate,0.993
+slice,lane_rate,0.9925
+slice,max_delays_ns,1
+slice,period_ns,1
+slice,power_mw,154.526
+slice,setup_slack_ns,-4.41335
+slice,synth_cells,30587
+slice,timed_endpoints,46766
+slice,wire_length_um,1.15592e+06

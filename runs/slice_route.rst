@@ -40,4 +40,4 @@ The finish stage removed the 1,418 keep-outs on the reserved M7 tracks, renamed 
 
 The compliance report (``make compliance-slice``) gives 0 unpadded cells (13,131 padded instances) and no shape on a reserved M7 track, but 3,517 runs and 1,839.5 um of clock trunk wire below M6 away from pin access (2,633 up to 0.5 um, 719 up to 2 um, 165 longer).
 
-The slice's whole sign-off run (``signoff run signoff/slice.toml --record``) was started on this database. The open items it gave by the time of this record are listed in ``signoff/pending`` and the README. Flat over the routed slice (``make clock-tree``), core_clk at SS reaches its registers and SRAMs at 451.9 to 755.7 ps: 638 to 733 ps in the lanes and 452 to 756 ps in the top.
+The slice's whole sign-off run on this database took 62 minutes and ended in ``SIGNOFF FAIL slice (not signed off): 19 passed; failed: gatesim, crossings, routing, ir, drc, lvs, slack, clocks, electrical, levels``. The route left 1,977 violations by sign-off's count, 1,367 deck markers not found in stock blocks and 64 shorts at LVS. The static drop reached 7.8% at an SRAM of the east column with 154.5 mW of power. Flat over the routed slice (``make clock-tree``), core_clk at SS reaches its registers and SRAMs at 451.9 to 755.7 ps: 638 to 733 ps in the lanes and 452 to 756 ps in the top.
