@@ -162,9 +162,9 @@ The slice figures are measured on slice 14, which is not signed off. The flat fi
 Power
 -----
 
-The supply pins are the M9 straps of the mesh: 1.6 um wide and running the full height (y = 0.54 um to 471.42 um), ``VDD`` from x = 0.624 um and ``VSS`` from x = 5.744 um, each every 10.24 um (36 ``VDD`` and 35 ``VSS`` straps). The M8 straps below them are 1.6 um wide, every 5.4 um from y = 2.54 um, and appear in the abstract as obstructions. The chip's grid connects to the M9 straps from above or along them.
+The supply pins are the M9 straps of the mesh: 1.6 um wide and running the full height (y = 0.54 um to 471.42 um), ``VDD`` from x = 0.624 um and ``VSS`` from x = 5.744 um, each every 10.24 um (36 ``VDD`` and 35 ``VSS`` straps). The M8 straps below them are 1.6 um wide, ``VDD`` from y = 5.479 um and ``VSS`` from y = 10.879 um, each every 10.8 um, and appear in the abstract as obstructions. The chip's grid connects to the M9 straps from above or along them.
 
-In the present grid (Second pass: lane 7 and slice 12, Slice) each M9 to M6 crossing has five stacks of single cuts, and M7 carries only their landings, off the reserved tracks. The lanes' supply pins are their M6 straps, which the slice's mesh reaches through those stacks.
+Each M9 to M6 crossing has five stacks of single cuts, and M7 carries only their landings, off the reserved tracks. The lanes' supply pins are their M6 straps, which the slice's mesh reaches through those stacks. Every M6 strap, the lanes' and the top's, lies in a band of 1.28 um that repeats every 2.7 um, and each M8 strap covers one such band. A stack under an M8 strap of its own net ends on that strap, and the others have M7 and M8 pads and stand at least 1 um from every M8 strap.
 
 The slice's budget is 2% static drop of each rail from its M9 pins, shared out as 0.5% inside a lane and 1.5% in the top, because the two drops add. The drop of the chip's grid down to the M9 pins is outside that budget.
 

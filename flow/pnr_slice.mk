@@ -42,7 +42,17 @@ $(BUILD)/slice/5_2_route.odb: $(BUILD)/slice/5_1_grt.odb $(call stamps,flow/slic
 	LEVEL=slice BUILD=$(BUILD) THREADS=$(SLICE_ROUTE_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init -threads $(SLICE_ROUTE_THREADS) flow/slice/route.tcl > $(LOG)/slice_5_2_route.log 2>&1
 
-$(BUILD)/slice/6_final.odb: $(BUILD)/slice/5_2_route.odb $(call stamps,flow/slice/finish.tcl)
+# ECO on the routed slice: one session extracts, one repairs slew, setup and hold with the slow and
+# fast corners loaded and routes the changed nets, and one a corner reports the result
+SLICE_ECO = LEVEL=slice BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init
+$(BUILD)/slice/5_3_eco.odb: $(BUILD)/slice/5_2_route.odb $(call stamps,flow/slice/eco.tcl)
+	ECO_STEP=extract CORNER=TT THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_extract.log 2>&1
+	ECO_STEP=edit $(REPAIR_CORNERS) THREADS=$(SLICE_ROUTE_THREADS) $(SLICE_ECO) -threads $(SLICE_ROUTE_THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_edit.log 2>&1
+	for corner in SS FF TT; do \
+	  ECO_STEP=report CORNER=$$corner THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_report_$$corner.log 2>&1 || exit 1; \
+	done
+
+$(BUILD)/slice/6_final.odb: $(BUILD)/slice/5_3_eco.odb $(call stamps,flow/slice/finish.tcl)
 	LEVEL=slice $(OPENROAD) flow/slice/finish.tcl > $(LOG)/slice_6_finish.log 2>&1
 
 $(BUILD)/slice/6_final.gds: $(BUILD)/slice/6_final.odb $(BUILD)/lane/6_final.gds $(call stamps,flow/lane/gds.py)
@@ -52,7 +62,8 @@ floorplan-slice: $(BUILD)/slice/2_floorplan.odb
 place-slice: $(BUILD)/slice/3_place.odb
 cts-slice: $(BUILD)/slice/4_cts.odb
 global-route-slice: $(BUILD)/slice/5_1_grt.odb
+eco-slice: $(BUILD)/slice/5_3_eco.odb
 route-slice: $(BUILD)/slice/6_final.odb
 gds-slice: $(BUILD)/slice/6_final.gds
 
-.PHONY: floorplan-slice place-slice cts-slice global-route-slice route-slice gds-slice
+.PHONY: floorplan-slice place-slice cts-slice global-route-slice eco-slice route-slice gds-slice

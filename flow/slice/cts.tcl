@@ -367,13 +367,8 @@ if {$early > 15.0} {
 }
 
 # One buffer measures the step, then the rest go in at once, ahead of the column's roots or of the lanes' H.
-set column_targets {}
-foreach iterm [$center getITerms] {
-  set name [[$iterm getInst] getName]
-  if {[$iterm isInputSignal] && ![string match clock_h_* $name]} {
-    lappend column_targets $name
-  }
-}
+# The wire repair can put a buffer between the centre and the H, so the column is delayed at its own roots.
+set column_targets {clock_column clock_column_registers clock_west_feed_0}
 set late [column_late $lane_clock_pins $column_pins $lane_insertion]
 if {abs($late) > 15.0} {
   set targets [expr {$late < 0 ? $column_targets : {clock_h_north clock_h_south}}]
@@ -477,9 +472,51 @@ foreach net [$block getNets] {
 detailed_placement
 estimate_parasitics -placement
 puts "split leaves: $split_leaves"
+set target [expr {[mean_arrival $lane_clock_pins] + $lane_insertion}]
+
+# The wire repair after balancing put a buffer into a few branches, and the groups behind it ran late
+# (u_registers at 646 ps for a mean of 554 in slice 14). A late group's leaf is fed instead from the
+# input net of the nearest leaf that is on time, and the pads below delay it from there.
+set means [register_groups]
+set moved 0
+dict for {name mean} $means {
+  set leaf [$block findInst $name]
+  if {$mean <= $target + 15.0 || ![string match BUF* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  lassign [$leaf getLocation] x y
+  set best NULL
+  set best_distance 1e18
+  dict for {other other_mean} $means {
+    set candidate [$block findInst $other]
+    if {$other_mean > $target || ![string match BUF* [[$candidate getMaster] getName]] || [string match clock_channel_* $other]} {
+      continue
+    }
+    lassign [$candidate getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL" || $best_distance > 60000} {
+    continue
+  }
+  set pin [$leaf findITerm A]
+  set feed [[$best findITerm A] getNet]
+  if {$feed ne [$pin getNet]} {
+    $pin disconnect
+    $pin connect $feed
+    puts [format "late leaf %s at %.1f ps fed from %s, beside %s %.1f um away" $name $mean [$feed getName] \
+      [$best getName] [expr {$best_distance / 1000.0}]]
+    incr moved
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "late leaves moved: $moved"
 
 set pad_buffers 0
-set target [expr {[mean_arrival $lane_clock_pins] + $lane_insertion}]
 set before [register_groups]
 set early {}
 dict for {name mean} $before {

@@ -78,7 +78,10 @@ column_x = {"MY": snap(lane_x + lane_width + lane_strip, site_width),
             "R0": snap(die.xMax() - east_strip - sram_width, site_width)}
 upper = snap(span_middle + sram_gap // 2 + track - 1, track)
 lower = snap(span_middle - sram_gap // 2 - sram_height, track)
-slots = [upper + sram_height, upper, lower, lower - sram_height]
+# The SRAMs of a pair stand a few M4 tracks apart, since a pin at the corner where two abutted SRAMs
+# meet could be reached only within the M4 spacing of the other SRAM's obstruction.
+pair_gap = 20 * track
+slots = [upper + sram_height + pair_gap, upper, lower, lower - sram_height - pair_gap]
 for number, inst in enumerate(srams):
     orient = "MY" if number < 4 else "R0"
     place(inst, column_x[orient], slots[number % 4], orient)

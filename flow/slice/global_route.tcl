@@ -59,6 +59,9 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 20
+# The setup repair's new buffers and moved cells left 74 pins over the slew limit on slice 14, so the
+# wires are repaired once more before the last incremental route.
+repair_design -max_wire_length 200
 # Hold repair on the global routes made no step in 35 minutes on 1,568 endpoints (slice 13), and in over
 # 75 minutes on slice 12, so hold is left to the tree stage's repair and to an ECO on the routed slice.
 global_route -start_incremental

@@ -56,7 +56,69 @@ proc draw_straps {layer direction starts pitch} {
     }
   }
 }
-draw_straps [$tech findLayer M8] horizontal [list [expr {[$core yMin] + 2000}] [expr {[$core yMin] + 7400}]] 10800
+proc shapes {net layer} {
+  global block
+  set found {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $found
+}
+proc m6_straps {net} {
+  global block
+  set found [shapes $net M6]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lmf_lane"} {
+      continue
+    }
+    lassign [$inst getLocation] origin_x origin_y
+    foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq "M6"} {
+          lappend found [list [expr {$origin_x + [$shape xMin]}] [expr {$origin_y + [$shape yMin]}] \
+            [expr {$origin_x + [$shape xMax]}] [expr {$origin_y + [$shape yMax]}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Every M6 supply strap, the lanes' and the top's, lies in a band of about 1.4 um that repeats every 2.7 um.
+# An M8 strap covers one band in two, VDD and VSS in turn, so that stacks of its own net stop on it and the
+# bands between stay at least 1 um from every strap, the spacing that the straps' long edges ask of a pad.
+set band_pitch 2700
+set residues {}
+foreach net {VDD VSS} {
+  foreach box [m6_straps $net] {
+    lappend residues [expr {(([lindex $box 1] + [lindex $box 3]) / 2) % $band_pitch}]
+  }
+}
+set residues [lsort -integer -unique $residues]
+set gap_end [lindex $residues 0]
+set widest [expr {$gap_end + $band_pitch - [lindex $residues end]}]
+for {set i 1} {$i < [llength $residues]} {incr i} {
+  set gap [expr {[lindex $residues $i] - [lindex $residues $i-1]}]
+  if {$gap > $widest} {
+    set widest $gap
+    set gap_end [lindex $residues $i]
+  }
+}
+set band_width [expr {$band_pitch - $widest}]
+if {$band_width + 80 > $strap} {
+  error "M6 straps spread over $band_width nm of each $band_pitch nm, more than an M8 strap covers"
+}
+set band_centre [expr {$gap_end + $band_width / 2}]
+set first_m8 [expr {$band_centre - $strap / 2}]
+while {$first_m8 < [$core yMin]} {
+  incr first_m8 [expr {2 * $band_pitch}]
+}
+puts "M6 straps in a band of $band_width nm centred at $band_centre mod $band_pitch; first M8 strap at $first_m8"
+draw_straps [$tech findLayer M8] horizontal [list $first_m8 [expr {$first_m8 + 2 * $band_pitch}]] [expr {4 * $band_pitch}]
 
 # M9 straps are centred between reserved M7 tracks, so that the stacks below them land on M7 off those tracks
 set period [expr {round($rule_reserved_pitch * 1000)}]
@@ -72,48 +134,32 @@ pdngen
 
 # M9 down to M6 by stacks of single cuts at each crossing, on the top's own straps and on the lanes' pins
 # pdngen's stacks are 0.082 um wide on M7 and keep clear of the reserved tracks only at a few crossings.
-# A stack is left out where M8 of the other net passes, and each gets an M7 pad for the layer's minimum area.
+# Each stack gets an M7 pad and an M8 pad for the layers' minimum area. Under an M8 strap of its own net
+# a stack stops at M8, since the strap's array reaches M9 and a single cut beside that array breaks the
+# V8 spacing. Elsewhere a stack is left out within 1 um of an M8 strap, the spacing that the straps' long
+# edges ask of a small pad.
 # Five stacks stand side by side across the 1.6 um M9 strap, one reserved period apart and each centred
 # between two reserved tracks: one stack of single cuts is some 23 ohm.
 set stack_offsets {}
 foreach k {-2 -1 0 1 2} {
   lappend stack_offsets [expr {$k * $period}]
 }
-set stack [list [$tech findVia VIA67] [$tech findVia VIA78] [$tech findVia VIA89]]
+set lower_stack [list [$tech findVia VIA67] [$tech findVia VIA78]]
+set top_via [$tech findVia VIA89]
 set m7 [$tech findLayer M7]
+set m8 [$tech findLayer M8]
+set m8_clearance 1040
 set other(VDD) VSS
 set other(VSS) VDD
-proc shapes {net layer} {
-  global block
-  set found {}
-  foreach wire [[$block findNet $net] getSWires] {
-    foreach box [$wire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
-        lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return $found
-}
+set m8_straps(VDD) [shapes VDD M8]
+set m8_straps(VSS) [shapes VSS M8]
 foreach net {VDD VSS} {
-  set m6 [shapes $net M6]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "lmf_lane"} {
-      continue
-    }
-    lassign [$inst getLocation] origin_x origin_y
-    foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
-      foreach shape [$mpin getGeometry] {
-        if {[[$shape getTechLayer] getName] eq "M6"} {
-          lappend m6 [list [expr {$origin_x + [$shape xMin]}] [expr {$origin_y + [$shape yMin]}] \
-            [expr {$origin_x + [$shape xMax]}] [expr {$origin_y + [$shape yMax]}]]
-        }
-      }
-    }
-  }
-  set m8_other [shapes $other($net) M8]
+  set m6 [m6_straps $net]
+  set m8_own $m8_straps($net)
+  set m8_all [concat $m8_straps(VDD) $m8_straps(VSS)]
   set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
   set count 0
+  set on_strap 0
   set skipped 0
   foreach strap9 [shapes $net M9] {
     set x [expr {([lindex $strap9 0] + [lindex $strap9 2]) / 2}]
@@ -123,11 +169,20 @@ foreach net {VDD VSS} {
         continue
       }
       set y [expr {($y_min + $y_max) / 2}]
-      set blocked 0
-      foreach strap8 $m8_other {
-        if {$y + 100 > [lindex $strap8 1] && $y - 100 < [lindex $strap8 3]} {
-          set blocked 1
+      set under_own 0
+      foreach strap8 $m8_own {
+        if {$y - 40 >= [lindex $strap8 1] && $y + 40 <= [lindex $strap8 3]} {
+          set under_own 1
           break
+        }
+      }
+      set blocked 0
+      if {!$under_own} {
+        foreach strap8 $m8_all {
+          if {$y + $m8_clearance > [lindex $strap8 1] && $y - $m8_clearance < [lindex $strap8 3]} {
+            set blocked 1
+            break
+          }
         }
       }
       if {$blocked} {
@@ -139,15 +194,21 @@ foreach net {VDD VSS} {
         if {$stack_x < $x_min + 200 || $stack_x > $x_max - 200} {
           continue
         }
-        foreach via $stack {
+        foreach via $lower_stack {
           odb::dbSBox_create $wire $via $stack_x $y STRIPE
         }
         odb::dbSBox_create $wire $m7 [expr {$stack_x - 16}] [expr {$y - 40}] [expr {$stack_x + 16}] [expr {$y + 40}] STRIPE
+        if {$under_own} {
+          incr on_strap
+        } else {
+          odb::dbSBox_create $wire $top_via $stack_x $y STRIPE
+          odb::dbSBox_create $wire $m8 [expr {$stack_x - 65}] [expr {$y - 30}] [expr {$stack_x + 65}] [expr {$y + 30}] STRIPE
+        }
         incr count
       }
     }
   }
-  puts "M6 to M9 stacks on $net: $count, $skipped under M8 of $other($net)"
+  puts "M6 to M9 stacks on $net: $count, $on_strap of them ending on its own M8 strap, $skipped crossings left out near M8"
 }
 
 # supply pins on the M9 straps
