@@ -115,3 +115,17 @@ The rows are removed. LVS has no short (run 1: 64), and the static drop is 0.92%
      - 559.7 ps on 178 pins
 
 The M8 and V8 markers come from the grid's M8 to M9 stacks (the first at x 52.6 um, y 230.4 um), which this grid brought in after run 1 and no run had signed. The output paths run from the surviving-row port selects (``g_port[n].u_surv``) over wires of up to 250 um to the east ports, and the hold misses are lane outputs into the top's registers at FF, where the column's padded tree is relatively later than the H (the tree is balanced at SS). The slew misses sit at output port buffers and queue entry inputs, which the global-route stage leaves after its last incremental route. Flat over the routed slice, ``make clock-tree`` gives 538.1 to 691.5 ps and 153.4 ps of skew at SS (135.5 ps at TT, 124.3 ps at FF), and ``make flat-sta`` setup -113.9 ps at SS and hold -53.0 ps at FF. ``make scan-shift-slice`` passes all 30 chains (49,378 flops) after its count of the top's chained flops was corrected: it left out the 24 top flops that end the lanes' chains, so it reported 8,798 of 8,822 on chains although every chain traced. The corrected count was seen to fail on a copy of the netlist with one top flop taken off its chain. The compliance report (``runs/compliance.rpt``) gives the slice 337 runs and 910.9 um of trunk wire below M6.
+
+Slice 15 route
+--------------
+
+The first detailed route of slice 15 (12 threads) went from 18,704 violations after its first pass to 93 after its 22nd iteration in 56 minutes, and then stopped as it began its 23rd, the router's first iteration on guide tiles:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 22nd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 93.
+   [INFO DRT-0195] Start 23rd guides tiles iteration.
+   Error: route.tcl, 21 vector<bool>::_M_fill_insert
+
+The kernel logged no out-of-memory kill at that time, and the error is the library's length check on a vector, not a failed allocation. The router's result repeats at a fixed thread count, so ``flow/slice/route.tcl`` now ends at the 22nd iteration and the ECO stage's route, held to 20 iterations, takes up the violations that remain. The route was run again to that point.

@@ -202,7 +202,9 @@ global_route -end_incremental -allow_congestion
 # A pin beside a new cell can lose every access point in the router's incremental pass (DRT-1231),
 # also on a net that was not changed. That net is unrouted too and the route run again.
 set attempts 0
-set route_command [list detailed_route -output_drc $build/slice/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+# held below the iteration at which the slice's first route stopped (flow/slice/route.tcl)
+set route_command [list detailed_route -output_drc $build/slice/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter 20]
 while {[catch {tee -variable route_log $route_command} message]} {
   if {[incr attempts] > 3} {
     error "eco: detailed route failed: $message"

@@ -12,9 +12,11 @@ set_routing_layers -signal M2-$rule_top_layer -clock $trunk_bottom-$trunk_top
 # to insert, and check_antennas stays for the record
 check_antennas
 
-# detailed route, to the end unless ROUTE_END_ITER names the router's last iteration for a quick look
-# (1 still runs the first two passes)
-set passes {}
+# detailed route, to the 22nd iteration unless ROUTE_END_ITER names another for a quick look (1 still runs
+# the first two passes)
+# On slice 15 the router stopped with an internal error (vector<bool>::_M_fill_insert) as it began its 23rd
+# iteration, the first on guide tiles, with 93 violations left. The ECO stage's route takes up from there.
+set passes [list -droute_end_iter 22]
 if {[info exists ::env(ROUTE_END_ITER)]} {
   set passes [list -droute_end_iter $::env(ROUTE_END_ITER)]
 }
