@@ -27,8 +27,22 @@ The sign-off mutation check passes on both levels, but it reports the mutants th
    * - lane 103 (control)
      - ``rtl/lmf_unpack.sv:658``: ``view_valid & view_ready & (state == RUN) & truncated & ~cut_seen`` stuck at 1 as the load condition of ``cut_partial`` (``u_decode.u_unpack``)
      - survives, equivalent by reading. ``cut_partial`` then takes ``partial`` in every cycle, but it is read only through ``cut_seen & cut_partial``. ``cut_seen`` rises the cycle after the condition holds and falls at the next view capture or at the page end. In between, the view registers, ``width_times`` and the state that ``partial`` depends on cannot change, so every later value equals the one latched. In an instrumented copy of the RTL the mutated register differed from the real one in 33,054 cycles of the ten tests, never with ``cut_seen`` high (59 such cycles over the four lanes).
-   * - lane 19, 21, 31 (all); lane 105, 109 (control)
-     - not read
-     - survive, not yet examined.
+   * - lane 21 (all)
+     - ``rtl/lmf_sv_store.sv:202``: ``write_addr[s] == i`` inverted for SRAM 0 and word 254 (``u_sv_store``)
+     - caught by ``test=filter`` after the bench gained a scan in which lane 0 is a value lane with a page from row 16250 to the end of window 0, whose only survivors are in word 254 (``tb/cases``, written by ``tb/make_cases.py`` from the reference model). With the mutant, summary bit 254 of SRAM 0 takes the OR of every other word written to that SRAM and holds when word 254 is written. Word 255 is written last and has no survivor, so the bit is 0 when the page is checked, neither end word shows a survivor, and the page is skipped instead of fetched (``lane 0 answer 9: expected fetch a0000009, seen skip a0000009``). Before the change the bench passed with the mutant on. In an instrumented copy of the RTL, lane 0 read the bit as an inner word of a test 10 times in the ten tests, never with a different answer, and in the new scan it flips the page's answer.
+   * - lane 19 (all)
+     - ``rtl/lmf_run_expand.sv:257``: ``pend_carry`` stuck at 0 (``u_decode.u_run_expand``)
+     - survives. The register holds the carry out of the low half of a drop group's length, which is added to the high half a cycle later, so the mutant makes a drop group that grows past a multiple of 65,536 rows short by 65,536. The length is read only by the release, which takes the end of the last group out of the aligner as the passed row while a fetched page is still being decoded. Range-test drops after a value group reach at most two windows (32,768 rows) before the lane stalls (see below), so a drop group of 65,536 rows or more starts with rows before a page's first possible survivor row. A value group in the page's first survivor window, which is already complete, follows it within a few cycles and sets the passed row again. So the mutant can only delay a window release by those cycles, and no latency is specified for a release. In an instrumented copy of the RTL the ten tests gave no carry in 5,048 drops over the four lanes. In a scenario outside the bench (a plain page whose first 81,920 rows lie before its start row) the carry occurred once, and the mutant gave the same result and the same scan length (63,192 cycles) as the RTL.
+   * - lane 31 (all)
+     - ``rtl/lmf_run_expand.sv:335``: ``resp_any`` loaded with 1 instead of ``range_any`` on a range-test answer (``u_decode.u_run_expand``)
+     - survives, equivalent by reading. ``resp_any`` is read only where ``part_ok`` is set, together with ``resp_seen`` and a zero ``pre``. An answer without survivors loads ``pre`` with the rows of the tested part, and the drop that clears ``pre`` clears ``resp_seen`` in the same cycle, so ``resp_any`` is never read after such an answer. The tested part is never empty, because every token has at least one row (``row_count`` is at least 1, and the unpacker sends no token for a run of zero rows). In an instrumented copy of the RTL, none of the 264 answers without survivors in the ten tests was read with ``pre`` at zero.
+   * - lane 105 (control)
+     - ``rtl/lmf_run_expand.sv:324``: ``test_state == TEST_RANGE`` stuck at 1 as the load condition of ``range_lo`` (``u_decode.u_run_expand``)
+     - survives, equivalent by reading. ``range_lo`` then takes ``row`` in every cycle. The SRAM reader uses ``range_lo`` only while ``range_valid`` is high, which is from the cycle after ``TEST_RANGE`` to the handshake. From the test's setup to its answer ``row`` cannot change, because drops, value steps and token loads all wait for the test, so ``range_lo`` equals ``row`` whenever it is read. In an instrumented copy of the RTL the mutated register differed from the real one in 254,809 cycles of the ten tests in lane 0, never with ``range_valid`` high, and the same holds in the other three lanes (976,309 differing cycles in all).
+   * - lane 109 (control)
+     - ``rtl/lmf_pidx_check.sv:176``: the ``DECIDE`` case match stuck at 1 as the load condition of ``last_window`` (``u_pidx_check``)
+     - survives, equivalent by reading. ``last_window`` then follows ``page_end`` in every cycle instead of loading once in ``DECIDE``. It is read only in ``TEST`` (through ``part_hi``) and ``WAIT_RESPONSE``, which are reached only through ``DECIDE``, and ``page_end`` is loaded only in ``IDLE``, the cycle before ``DECIDE``. From ``DECIDE`` to the page's answer both forms of the register therefore hold the value of the same ``page_end``. In an instrumented copy of the RTL they differed in 22,121 cycles of the ten tests in lane 0 (130,299 over the four lanes), none of them in ``TEST`` or ``WAIT_RESPONSE``.
 
-Mutation counts from the runs that read slice 105 and 106 and lane 103, with the bench unchanged since slice 101 was caught: slice ``all`` 28 of 30 caught and 2 proved equivalent, ``control`` 18 of 20 caught and 1 proved equivalent, lane ``all`` 27 of 30 caught and 3 proved equivalent, ``control`` 17 of 20 caught. Coverage is unchanged (slice 99.43% of lines and 98.70% of branches, lane 99.37% and 98.98%).
+While lane 19 was read, a scan hang was found that the bench does not cover. By reading, a value lane keeps the dropped parts of a repeated run in one pending drop group until its next value group, and its passed row stays meanwhile at the end of the last group it sent. When the run has no survivor up to two windows past that group, the range test in the second window waits for that window to complete, and the top holds the window until the lane releases the window of its last group, which it cannot do while the drop group is pending. In a scenario outside the bench, with lane 0 as a value lane holding one repeated RLE run from row 16,484 to 49,201 of a four-window scan and no survivor in it, the unchanged RTL stopped with 110 survivor beats due. With the run ending at row 32,817 instead (no survivor up to row 32,867), the same scan passed. The hang is left open as a design fault, and no test is added for it, because such a test fails until the RTL is changed.
+
+Mutation counts from the runs that read lane 19, 21, 31, 105 and 109, with the bench extended to catch lane 21: slice ``all`` 28 of 30 caught and 2 proved equivalent, ``control`` 18 of 20 caught and 1 proved equivalent, lane ``all`` 28 of 30 caught and 3 proved equivalent, ``control`` 17 of 20 caught. Coverage is unchanged (slice 99.43% of lines and 98.70% of branches, lane 99.37% and 98.98%). Every bench run passes on both levels, and RTL simulation of the bench takes 14.9 s at the slice and 18.4 s at the lane.

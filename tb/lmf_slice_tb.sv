@@ -1346,6 +1346,11 @@ module lmf_slice_tb;
     fetch_mode = 1;
     west_gap = 15;
     run_scan(1, 60000);
+
+    // a page whose only survivors show in the summary bit of word 254
+    load_case("summary", "tb/cases");
+    load_filter(0);
+    run_scan(0, 40000);
   endtask
 
   task automatic test_ring();
