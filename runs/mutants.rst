@@ -43,6 +43,6 @@ The sign-off mutation check passes on both levels, but it reports the mutants th
      - ``rtl/lmf_pidx_check.sv:176``: the ``DECIDE`` case match stuck at 1 as the load condition of ``last_window`` (``u_pidx_check``)
      - survives, equivalent by reading. ``last_window`` then follows ``page_end`` in every cycle instead of loading once in ``DECIDE``. It is read only in ``TEST`` (through ``part_hi``) and ``WAIT_RESPONSE``, which are reached only through ``DECIDE``, and ``page_end`` is loaded only in ``IDLE``, the cycle before ``DECIDE``. From ``DECIDE`` to the page's answer both forms of the register therefore hold the value of the same ``page_end``. In an instrumented copy of the RTL they differed in 22,121 cycles of the ten tests in lane 0 (130,299 over the four lanes), none of them in ``TEST`` or ``WAIT_RESPONSE``.
 
-While lane 19 was read, a scan hang was found that the bench does not cover. By reading, a value lane keeps the dropped parts of a repeated run in one pending drop group until its next value group, and its passed row stays meanwhile at the end of the last group it sent. When the run has no survivor up to two windows past that group, the range test in the second window waits for that window to complete, and the top holds the window until the lane releases the window of its last group, which it cannot do while the drop group is pending. In a scenario outside the bench, with lane 0 as a value lane holding one repeated RLE run from row 16,484 to 49,201 of a four-window scan and no survivor in it, the unchanged RTL stopped with 110 survivor beats due. With the run ending at row 32,817 instead (no survivor up to row 32,867), the same scan passed. The hang is left open as a design fault, and no test is added for it, because such a test fails until the RTL is changed.
+While lane 19 was read, a scan hang was found that the ten tests of the sign-off bench do not cover. By reading, a value lane keeps the dropped parts of a repeated run in one pending drop group until its next value group, and its passed row stays meanwhile at the end of the last group it sent. When the run has no survivor up to two windows past that group, the range test in the second window waits for that window to complete, and the top holds the window until the lane releases the window of its last group, which it cannot do while the drop group is pending. With lane 0 as a value lane holding one repeated RLE run from row 16,484 to 49,201 of a four-window scan and no survivor in it, the unchanged RTL stops with 110 survivor beats due. With the run ending at row 32,817 instead (no survivor up to row 32,867), the same scan passes in 21,072 cycles. The two scans are the bench cases ``run_hang`` and ``run_short`` in ``tb/misses``, written by ``tb/make_cases.py`` from the reference model and run by ``make bench-misses`` alone, not by sign-off or CI. The target fails on the present RTL, because ``run_hang`` reaches the bench's limit of 80,000 cycles (``BENCH FAIL scan 0 did not finish``) while ``run_short`` passes. The hang is left open as a design fault, and ``run_hang`` is listed as a miss until the RTL is changed.
 
 Mutation counts from the runs that read lane 19, 21, 31, 105 and 109, with the bench extended to catch lane 21: slice ``all`` 28 of 30 caught and 2 proved equivalent, ``control`` 18 of 20 caught and 1 proved equivalent, lane ``all`` 28 of 30 caught and 3 proved equivalent, ``control`` 17 of 20 caught. Coverage is unchanged (slice 99.43% of lines and 98.70% of branches, lane 99.37% and 98.98%). Every bench run passes on both levels, and RTL simulation of the bench takes 14.9 s at the slice and 18.4 s at the lane.

@@ -1601,6 +1601,14 @@ module lmf_slice_tb;
     run_scan(0, 40000);
   endtask
 
+  // one repeated run of a value lane, with no survivor through a whole window
+  task automatic test_long_run();
+    east_mode = 1;
+    west_gap = 10;
+    load_filter(0);
+    run_scan(0, 80000);
+  endtask
+
   // watchdog
   initial begin
     int limit_us;
@@ -1613,13 +1621,16 @@ module lmf_slice_tb;
 
   initial begin
     int seed;
+    string folder;
     seed = 1;
+    folder = "tests/cases";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", folder));
     if ($test$plusargs("keep_going"))
       keep_going = 1;
     void'($urandom(seed));
-    load_case(test_name);
+    load_case(test_name, folder);
     $display("FIGURE decode_rows 4");
     power_on();
     case (test_name)
@@ -1633,6 +1644,7 @@ module lmf_slice_tb;
       "ring": test_ring();
       "resets": test_resets();
       "edges": test_edges();
+      "run_short", "run_hang": test_long_run();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(negedge core_clk);
