@@ -48,9 +48,12 @@ SLICE_ECO = LEVEL=slice BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) openroad -exit -no
 $(BUILD)/slice/5_3_eco.odb: $(BUILD)/slice/5_2_route.odb $(call stamps,flow/slice/eco.tcl)
 	ECO_STEP=extract CORNER=TT THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_extract.log 2>&1
 	ECO_STEP=edit $(REPAIR_CORNERS) THREADS=$(SLICE_ROUTE_THREADS) $(SLICE_ECO) -threads $(SLICE_ROUTE_THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_edit.log 2>&1
-	for corner in SS FF TT; do \
-	  ECO_STEP=report CORNER=$$corner THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_report_$$corner.log 2>&1 || exit 1; \
-	done
+	pids=""; for corner in SS FF TT; do \
+	  ECO_STEP=report CORNER=$$corner THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_report_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then echo "eco: a report session failed"; exit 1; fi
 
 $(BUILD)/slice/6_final.odb: $(BUILD)/slice/5_3_eco.odb $(call stamps,flow/slice/finish.tcl)
 	LEVEL=slice $(OPENROAD) flow/slice/finish.tcl > $(LOG)/slice_6_finish.log 2>&1

@@ -326,5 +326,35 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      -
      - 9 router, 7,657 deck (grid M8 and V8)
      - 46,749 top cells; 57%
+   * - slice 15
+     - slice
+     - a095b13, views of lane 7
+     - placement; M8 straps over alternating M6 bands, SRAM pairs 0.96 um apart
+     - -46.3
+     - -0.08
+     - +13.0
+     -
+     -
+     - 96,676 um2; 57%
+   * - slice 15
+     - slice
+     - a095b13, views of lane 7
+     - clock tree, late leaves re-fed (16) before padding (9,021 hold buffers)
+     - -108.4
+     - -0.36
+     - +3.9
+     -
+     -
+     - 97,781 um2; 57%
+   * - slice 15
+     - slice
+     - a095b13, views of lane 7
+     - global route, slew repair after setup repair
+     - -119.6
+     - -2.56
+     - -36.3 (FF)
+     - 112 (M6 107, M7 5) at the first route, 24 gcells listed
+     -
+     - 97,860 um2; 57%
 
-Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_.
+Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

@@ -185,3 +185,34 @@ The tree builder had hung some registers directly on a buffer of the second leve
      - 8,023
 
 Those views carry a lane insertion of 228.9 ps (target 588 ps), 29 ps more than the routed lane's 199.9 ps, which is why most registers still sit above 600 ps there. On the routed lane's views (slice 14 itself) the target is 557.7 ps, with 57 split leaves, 449 pads and 6,321 hold buffers.
+
+Late leaves and the centre's repair buffers (slice 15)
+------------------------------------------------------
+
+In slice sign-off run 2 the port registers' skew failed on 24 registers of ``u_registers`` at 646 ps against a mean of 554 ps. Their clock passed a buffer that the wire repair (``repair_clock_nets``) had put into the column's register tree after the tree was balanced:
+
+.. code-block:: text
+
+   FF, slice sign-off run 2                      Time (ps)
+   clkbuf_2_0_0_clock_column_registers_out/Y       331.5
+   load_slew28504/Y                                410.4   (the repair's buffer)
+   clkbuf_leaf_50_clock_column_registers_out/Y     470.8
+   clock_split_4/Y                                 487.0
+   u_registers.answer_data[3]_reg/CLK              489.1
+
+The pads only delay, so such a group stayed late. ``flow/slice/cts.tcl`` now feeds the leaf of every group that is more than 15 ps after the target from the input net of the nearest leaf that is on time (within 60 um, the lanes' channel leaves excluded), and the pads then delay it like the rest. On slice 15 this moved 16 leaves, whose groups had been 613 to 630 ps at the placement estimate for a target of 597.9 ps.
+
+The first trial of slice 15 showed a second fault of the same origin. The column is delayed against the lanes by a line of buffers in front of each of the centre's loads other than the H. The repair had put its own buffers on the centre's net, ahead of the H, so the line went in front of the lanes too, the measured step came out at 0.9 ps, and 150 buffers were added on each root (lanes at 4.8 ns). The line now goes in front of the column's roots by name (``clock_column``, ``clock_column_registers``, ``clock_west_feed_0``).
+
+Taking the repair's buffers off the centre's net was tried and dropped. Its far loads, the tree builder's copy of the column root beside ``u_loader`` at the north edge and the column roots that the tree builder moved 80 um east, then slowed the north leg by 43 ps. With the buffers in place the north leg still passes one more of them than the south leg:
+
+.. code-block:: text
+
+   SS, placement estimate, slice 15     lane 0 (north)   lane 3 (south)
+   clock_center/Y                            205.4            205.4
+   max_length25189/Y                         244.7            244.7
+   max_length25188/Y                         276.6              -
+   clock_h_north/Y, clock_h_south/Y          336.2            296.6
+   lane clock pin                            416.6            378.5
+
+The lanes' pins therefore arrive at 377 to 419 ps at the placement estimate (slice 14: 355 to 363 ps), and the target rose from 557.7 to 597.9 ps. The next tree should feed both legs of the H from the same net after the repair. Slice 15 was routed with this tree.

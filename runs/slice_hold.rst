@@ -78,3 +78,32 @@ A hold ECO stage for the routed slice was written and run once outside the flow,
      - not measured
 
 Repair added 1,232 ``BUFx2_ASAP7_75t_R`` (the resizer's count of 296 is of chains), moved no cell more than 19 um, and left setup as it was. The detailed route of the changed nets needs about 28 GB at 4 threads, as much as the whole route at 12, and was killed for lack of memory four times while slice sign-off ran beside it, the last two after 60% of its first pass (1,386 violations at that point). So there is no routed ECO database and no check of one, and the stage is not in the flow. It needs the machine to itself.
+
+ECO stage in the flow (slice 15)
+--------------------------------
+
+The ECO of the trial above is now a stage of the flow (``flow/slice/eco.tcl``, ``make eco-slice``) between the route and the finish, in three kinds of session: one extracts and writes the SPEF, one edits with SS and FF loaded, and one a corner reports. The edit session repairs slew and wire length first (``repair_design``), then setup with no margin, then hold with a 5 ps margin while keeping 10 ps of setup, all on the extracted wires inside one incremental global route. New and resized cells are legalized with every other cell held in place, and the nets whose pins changed or moved are unrouted and routed again. Two changes came from the trial on slice 14. Its route stopped on DRT-0206 (``ring_clk`` left open by the router), so such a net is now unrouted and the route run again. A cell whose threshold voltage was swapped keeps its footprint and pins, so it stays in place and its nets keep their wires (1,752 nets unrouted on the trial database instead of 2,291).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice 15, own extraction, SS and FF in one session
+     - Routed
+     - After the repair, before its route (estimate)
+   * - SS setup, hold (ps)
+     - -106.35, -2.59 (1 endpoint)
+     - -57.67, +25.94
+   * - FF setup, hold (ps)
+     - +63.53, -26.08 (254 endpoints)
+     - +85.16, +5.00
+   * - Cells added
+     - 
+     - 785 (643 hold buffers, 141 repair buffers, 1 split)
+   * - Slew repair
+     - 160 pins over the limit
+     - 161 nets buffered, 8 cells resized
+   * - Nets unrouted
+     - 
+     - 903
+
+The stage's detailed route needed three runs on slice 15. The first stopped in its 3rd iteration on DRT-0206, again with ``ring_clk`` left open where it had kept its wires (7,515 violations after the first pass, 267 after the 2nd iteration). The router's message goes to the log and not to the session, so the stage's retry did not see it, and the clock ports' nets are now unrouted before the route instead. The second went through its 4th iteration to 93 violations and then stopped on the same internal error as the slice's first route (``vector<bool>::_M_fill_insert``) as it turned to guide tiles in its 5th. The route of the stage therefore ends at its 4th iteration.

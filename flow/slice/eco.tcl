@@ -195,6 +195,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The router's ECO passes twice left ring_clk's port unconnected (DRT-0206, on slice 14's trial and on
+# slice 15) where the net kept its wires, so the clock ports' nets are routed again from their guides.
+foreach port {core_clk ring_clk} {
+  incr unrouted [unroute [[$block findBTerm $port] getNet]]
+}
 puts "eco: wires of $unrouted nets removed"
 global_route -end_incremental -allow_congestion
 
@@ -202,9 +207,10 @@ global_route -end_incremental -allow_congestion
 # A pin beside a new cell can lose every access point in the router's incremental pass (DRT-1231),
 # also on a net that was not changed. That net is unrouted too and the route run again.
 set attempts 0
-# held below the iteration at which the slice's first route stopped (flow/slice/route.tcl)
+# The router stops with the same internal error as in the slice's first route (flow/slice/route.tcl) when
+# it turns to guide tiles, which on slice 15's ECO was its 5th iteration (93 violations after the 4th).
 set route_command [list detailed_route -output_drc $build/slice/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-  -droute_end_iter 20]
+  -droute_end_iter 4]
 while {[catch {tee -variable route_log $route_command} message]} {
   if {[incr attempts] > 3} {
     error "eco: detailed route failed: $message"
