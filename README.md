@@ -4,11 +4,11 @@ niobrara-lmf is one scan slice of a data-analytics accelerator: a late-materiali
 
 ![Routed slice 14: four lanes on the west, the top column with its two SRAM columns on the east](runs/pictures/slice_routed.png)
 
-The picture shows the routed slice 14 of slice sign-off run 2, with the lanes as blocks (`flow/layout_picture.tcl`). The routed lane is in runs/pictures/lane_routed.png and the congestion map of slice 14's first global route in runs/pictures/slice_congestion.png.
+The picture shows the routed slice 14 of slice sign-off run 2, with the lanes as blocks (`flow/layout_picture.tcl`). The routed lane is in runs/pictures/lane_routed.png and the congestion map of slice 15's first global route in runs/pictures/slice_congestion.png.
 
 ## Status
 
-The lane is signed off, and the slice is not. Lane 7 with its hold ECO passed its whole sign-off run 5 (`SIGNOFF PASS lane: 28 passed`, commit 5d73586). The build of commit 854e370 made it again unchanged from the sources (same ECO swaps and slacks), and `signoff run signoff/lane.toml --release` on that build gave `SIGNOFF PASS lane: 29 passed`. The slice's last whole run is slice sign-off run 2, on slice 14 (flow of commit 854e370, recorded at commit 136dc1e): `SIGNOFF FAIL slice (not signed off): 21 passed; failed: ir, lvs, levels; open: routing, drc, slack, clocks, electrical`. Its three failures were pending rows with nothing left under them, and those rows are removed. The RTL is frozen at commit 26b1634 (doc/plan.rst, RTL freeze), with the changes listed in runs/rtl_changes.rst. The figures below come from lane sign-off run 5, slice sign-off run 2 and the project's scripts on slice 14 unless a row says otherwise. Release 1.0 is described in doc/release.rst.
+The lane is signed off, and the slice is not. Lane 7 with its hold ECO passed its whole sign-off run 5 (`SIGNOFF PASS lane: 28 passed`, commit 5d73586). The build of commit 854e370 made it again unchanged from the sources (same ECO swaps and slacks), and `signoff run signoff/lane.toml --release` on that build gave `SIGNOFF PASS lane: 29 passed`. The slice's last whole run is slice sign-off run 2, on slice 14 (flow of commit 854e370, recorded at commit 136dc1e): `SIGNOFF FAIL slice (not signed off): 21 passed; failed: ir, lvs, levels; open: routing, drc, slack, clocks, electrical`. Its three failures were pending rows with nothing left under them, and those rows are removed. The RTL is frozen at commit 26b1634 (doc/plan.rst, RTL freeze), with the changes listed in runs/rtl_changes.rst. The figures below come from lane sign-off run 5, slice sign-off run 2 and the project's scripts on slice 14 unless a row says otherwise. Release 1.0 is described in doc/release.rst. Slice 15 (flow of commit d3db5e2, with the new M8 grid, the late-leaf fix of the tree and the ECO stage) is routed and in slice sign-off run 3; until that run is recorded, the slice figures here are those of slice 14.
 
 Closed: the interface specification (doc/interface.rst), the plan with its sizing, lane budgets, floorplan, outline and clock budget (doc/plan.rst), the review table R1 to R19 (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels), coverage and mutants at both levels (in CI), the constraints of both modes, the lane to SIGNOFF PASS with the release bars, the slice routed to the router's end with LVS, IR drop, levels, crossings, gate-level simulation and power passing at sign-off, the hand-off views (`make views`, built from lane 7 and slice 14) with the integration notes (doc/integration.rst), and the project's own scripts (scan shift simulation, four-state simulation, flat clock insertion and skew, flat timing, compliance with its self-test, utilization, channels and SLVT share), each in make, with their results below. Stages rebuild when their sources' content changes (flow/stamps.mk).
 
@@ -20,7 +20,8 @@ Open (each also in signoff/pending):
 - Slice routing and DRC: 9 router violations (5 M6 landings at lane 1's east pins, 4 M4 spacing at the corner pin of abutting SRAM pairs) and 7,657 deck markers in the grid's M8 and V8 stacks; no routing class remains beyond a stock block's (runs/slice_route.rst). The first global route overflows in 101 gcell edges, 5 gcells listed, after the column's west strip was widened from 12 to 30 um (runs/slice_global_route.rst).
 - Flat timing (`make flat-sta`, lane 7 and slice 14): setup -113.9 ps at SS, hold -53.0 ps at FF.
 - Compliance: clock trunk wire below the trunk layers, lane 194 runs and 2,778.9 um, slice 337 runs and 910.9 um (runs/compliance.rpt). The global router keeps the clock layer range only for clock nets without register pins (runs/clock_layers.rst).
-- Surviving mutants: the mutation check passes, but slice mutants 10 and 19 survive as unreachable or masked faults, and slice 105, 106 and lane 103 have not been examined (runs/mutants.rst).
+- Surviving mutants: the mutation check passes on both levels. Every survivor was read against the RTL (runs/mutants.rst): slice 10, 19, 106 and lane 31, 103, 105, 109 cannot change an output, slice 105 and lane 19 change only latencies that the specification leaves free, and lane 21 is now caught by the bench.
+- Scan hang (design fault): a value lane whose repeated RLE run has no survivor for more than a window past its last sent group stops the scan. `make bench-misses` holds the case (`run_hang` fails, its twin `run_short` passes), outside CI and the sign-off bench. The RTL is unchanged.
 - The cell counts stay far above the plan at the lowest allowed `DECODE_ROWS` (doc/plan.rst, Sizing).
 
 ## Targets and measured results
