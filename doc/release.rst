@@ -19,6 +19,8 @@ The lane is signed off. The slice is not: it is routed to the router's end and p
      - ``SIGNOFF PASS lane: 29 passed``
    * - slice sign-off run 2 (slice 14, ``--record``, recorded at commit 136dc1e)
      - ``SIGNOFF FAIL slice (not signed off): 21 passed; failed: ir, lvs, levels; open: routing, drc, slack, clocks, electrical``; ir, lvs and levels failed only on pending rows that nothing failed under, and the rows are removed
+   * - slice sign-off run 3 (slice 15, flow of commit d3db5e2, ``--record``)
+     - ``SIGNOFF FAIL slice (not signed off): 23 passed; failed: lvs; open: routing, drc, slack, clocks, electrical``; setup -48.2 ps at SS, outputs -72.9 ps, hold -1.0 ps at FF on one endpoint, slew 369.2 ps on 15 pins, port register skew 128.9 ps, 93 router violations and 17 shorts at the lanes' east pins (5 of them fail LVS), 19 deck markers; the views of ``make views`` now come from slice 15
    * - ``signoff run signoff/slice.toml --release`` on slice 14
      - run started on slice 14; when this note was written it had failed electrical, slack, clocks and routing (the open items above, which the release bars do not allow) and passed lvs, ir, gatesim, bench and the other finished checks, with the deck still running; the slice cannot pass the release bars while any item is open
 
