@@ -356,5 +356,15 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      - 112 (M6 107, M7 5) at the first route, 24 gcells listed
      -
      - 97,860 um2; 57%
+   * - slice 15
+     - slice
+     - d3db5e2, views of lane 7
+     - route to 22 iterations, ECO stage (785 cells), slice sign-off run 3
+     - -48.2 (outputs -72.9)
+     - -
+     - -1.0 (FF, 1 endpoint)
+     -
+     - 93 router and 17 shorts, 19 deck
+     - 97,919 um2; 57%
 
 Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

@@ -47,4 +47,4 @@ Every M6 supply strap of the slice, the lanes' and the top's, has its centre in 
      - 7,534 and 7,240
      - 1,523 and 1,466
 
-On slice 15, ``check_power_grid`` found every shape of both nets connected, and a scan of the same grid on slice 14's floorplan found no M8 pad within 120 nm of another and none within 1 um of a strap. The deck's own count on slice 15 comes from slice sign-off run 3.
+On slice 15, ``check_power_grid`` found every shape of both nets connected, and a scan of the same grid on slice 14's floorplan found no M8 pad within 120 nm of another and none within 1 um of a strap. In slice sign-off run 3 on slice 15 the deck found no M8.A.1, V8.S.1-2 or V8.W.1 marker. The 19 markers left (18 M6.AUX.3, 1 V6.S.1-2-3) lie at the lanes' east pins and come from the unfinished route.
