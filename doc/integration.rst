@@ -61,7 +61,7 @@ Widths and edges are those of the interface (Interface of niobrara-lmf, Slice po
      - 4,000
      - 4
    * - east
-     - ``op{n}_surv_*``, ``op_rowpos_*``
+     - ``op0_surv_*``, ``op1_surv_*`` north of the east SRAM column (y above 343.8 um); ``op2_surv_*``, ``op3_surv_*``, ``op_rowpos_*`` south of it (y below 131.7 um)
      - 1,311
      - M4, M6
      - ``core_clk``

@@ -216,7 +216,7 @@ Throughput
 Floorplan
 ---------
 
-The die is a rectangle with an aspect ratio of 1.3, taller (north to south) than wide. The four lanes are stacked on the west side, lane 0 at the north, with channels of at most 12 um between them. Each lane touches a strip along the west edge where the slice's port buffers stand, so the scan DMA streams reach their lanes directly. A column on the east side holds the top. All four lanes abut it, so the probe buses and the broadcast stay short for any choice of key lane, and the survivor streams leave through it to the east edge. From west to east the column holds a strip of crossbar input registers, lane select, broadcast drivers and survivor repeaters, the west SRAM column (MY), a middle strip for the bank queues and bit tests, the east SRAM column (R0) and a strip of east port buffers. Only the selected probe bus crosses the west SRAM column. Each SRAM column is split into two pairs by a gap at mid-height, so that M2 and M4 can cross it. The two SRAMs of a pair stand 0.96 um apart, because the router cannot reach a pin at the corner where two abutted SRAMs meet without breaking the M4 spacing to the other SRAM.
+The die is a rectangle with an aspect ratio of 1.3, taller (north to south) than wide. The four lanes are stacked on the west side, lane 0 at the north, with channels of at most 12 um between them. Each lane touches a strip along the west edge where the slice's port buffers stand, so the scan DMA streams reach their lanes directly. A column on the east side holds the top. All four lanes abut it, so the probe buses and the broadcast stay short for any choice of key lane, and the survivor streams leave through it to the east edge. From west to east the column holds a strip of crossbar input registers, lane select, broadcast drivers and survivor repeaters, the west SRAM column (MY), a middle strip for the bank queues and bit tests, the east SRAM column (R0) and a strip of east port buffers. Only the selected probe bus crosses the west SRAM column. Each SRAM column is split into two pairs by a gap at mid-height, so that M2 and M4 can cross it. The two SRAMs of a pair stand 0.96 um apart, because the router cannot reach a pin at the corner where two abutted SRAMs meet without breaking the M4 spacing to the other SRAM. The survivor and row-position outputs leave the east edge north and south of the east SRAM column, not behind it: a pin there could be driven only from west of the column, over up to 150 um of wire with no room for a buffer. Lanes 0 and 1 send their survivors north of the column, lanes 2 and 3 and the row positions south of it, and the floorplan check fails any output pin that has an SRAM less than 10 um in front of it. Over each lane M6 is closed to the top's wires and M7 is open for nets that cross the lane, except for a 2 um strip along the lane's east edge, where a vertical run over the lane would have to step down into the lane to reach the cells and pins beside the edge.
 
 The lane's size follows from its placed content. At the first placement the lane's cells, with every flop counted as its scan twin, cover 8,262 um2 and its two SRAMs 1,405 um2, so 52% utilization and a 1.2% share of taps give a core of 19,029 um2. The plan's 130 um by 75 um lane gives the aspect ratio, so the core is 181.4 um by 105.3 um, and the die with its 0.54 um margin is 182.5 um by 106.4 um. The height also has to take an SRAM (42 um) and ten rows below it, which it does with room to spare. Placement and repair end at 50% of the core.
 

@@ -11,6 +11,8 @@ UTILIZATION_TOLERANCE = 4.0
 MAX_CHANNEL = 12.0
 ROW_HEIGHT = 0.27
 CLOCK_PIN_TOLERANCE = 1.0
+# room between an output pin and an SRAM in front of it, for the port buffer and its keep-out
+SRAM_EDGE_ROOM = 10.0
 MAX_CHAIN = 2000
 ORIENTATIONS = ("R0", "MY")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -72,24 +74,53 @@ def through_buffers(net):
     return loads, ports
 
 
+def lane_chains():
+    # the routed lane's chain lengths, which a slice chain takes over where it passes through a lane
+    path = f"{args.build}/lane/scan_chains.txt"
+    if not os.path.exists(path):
+        return None
+    lengths = {}
+    for line in open(path):
+        match = re.match(r"lane chain (\d+) \S+ flops (\d+) ", line)
+        if not match:
+            raise SystemExit(f"floorplan check: unparsed line in {path}: {line.strip()}")
+        lengths[int(match.group(1))] = int(match.group(2))
+    return lengths
+
+
 def chain_length(block, index):
+    """Flops on the chain, those of the lanes it passes included, and the block's own among them."""
     bterm = block.findBTerm(f"scan_in[{index}]")
     net = bterm.getNet() if bterm else None
     count = 0
+    own = 0
     seen = set()
     while net is not None:
         loads, ports = through_buffers(net)
         if f"scan_out[{index}]" in ports:
-            return count
-        following = [term for term in loads
-                     if term.getMTerm().getName() == "SI" and term.getInst().getId() not in seen]
+            return count, own
+        following = [term for term in loads if term.getInst().getId() not in seen and
+                     (term.getMTerm().getName() == "SI" or
+                      term.getInst().getMaster().isBlock() and term.getMTerm().getName().startswith("scan_in["))]
         if len(following) != 1:
             return None
         inst = following[0].getInst()
         seen.add(inst.getId())
+        if inst.getMaster().isBlock():
+            lane_chain = int(re.search(r"\[(\d+)\]", following[0].getMTerm().getName()).group(1))
+            if LANE_CHAINS is None or lane_chain not in LANE_CHAINS:
+                return None
+            count += LANE_CHAINS[lane_chain]
+            output = inst.findITerm(f"scan_out[{lane_chain}]")
+            net = output.getNet() if output else None
+            continue
         count += 1
+        own += 1
         net = inst.findITerm("QN").getNet()
     return None
+
+
+LANE_CHAINS = lane_chains()
 
 
 def check(level, path):
@@ -176,11 +207,34 @@ def check(level, path):
     for bus, (planned, found) in sorted(wrong.items()):
         fail(level, f"port {bus} on the {found} edge, planned {planned}")
 
+    # an output needs room for its port buffer beside its pin, so none stands behind an SRAM at the edge
+    faced = {}
+    for bterm in block.getBTerms():
+        pins = list(bterm.getBPins())
+        if bterm.getIoType() != "OUTPUT" or not pins:
+            continue
+        box = pins[0].getBBox()
+        for inst in srams:
+            sram = inst.getBBox()
+            if box.yMin() <= sram.yMax() and sram.yMin() <= box.yMax():
+                gap = max(box.xMin() - sram.xMax(), sram.xMin() - box.xMax())
+            elif box.xMin() <= sram.xMax() and sram.xMin() <= box.xMax():
+                gap = max(box.yMin() - sram.yMax(), sram.yMin() - box.yMax())
+            else:
+                continue
+            if gap < SRAM_EDGE_ROOM * dbu:
+                    faced.setdefault(re.sub(r"\[\d+\]$", "", bterm.getName()), []).append(inst.getName())
+    for bus, names in sorted(faced.items()):
+        fail(level, f"port {bus}: {len(names)} pins behind SRAM {names[0]}, less than {SRAM_EDGE_ROOM} um from it")
+
     # scan chains
     chains = sorted(int(re.search(r"\[(\d+)\]", bterm.getName()).group(1))
                     for bterm in block.getBTerms() if bterm.getName().startswith("scan_in["))
+    chained = 0
     for index in chains:
-        length = chain_length(block, index)
+        traced = chain_length(block, index)
+        length = traced[0] if traced else None
+        chained += traced[1] if traced else 0
         print(f"{level}: chain {index} {length} flops")
         if length is None:
             fail(level, f"chain {index} broken between scan_in and scan_out")
@@ -188,7 +242,6 @@ def check(level, path):
             fail(level, f"chain {index} holds {length} flops, at most {MAX_CHAIN}")
 
     scan_flops = sum(1 for inst in insts if inst.getMaster().getName().startswith("SDF"))
-    chained = sum(chain_length(block, index) or 0 for index in chains)
     print(f"{level}: {chained} of {scan_flops} scan flops on chains")
     if chained != scan_flops:
         fail(level, f"{scan_flops - chained} scan flops on no chain")

@@ -6,8 +6,8 @@ read_constraints slice
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# the keep-outs on the reserved M7 tracks only steered the router, and would block the chip's nets in
-# the slice's own abstract
+# the M7 keep-outs, on the reserved tracks and along the lanes' east edges, only steered the router, and
+# would block the chip's nets in the slice's own abstract
 set keep_outs 0
 foreach obstruction [$block getObstructions] {
   if {[[[$obstruction getBBox] getTechLayer] getName] eq $rule_reserved_layer} {
@@ -15,7 +15,7 @@ foreach obstruction [$block getObstructions] {
     incr keep_outs
   }
 }
-puts "reserved track keep-outs removed: $keep_outs"
+puts "M7 keep-outs removed: $keep_outs"
 
 # A net that has a port's name but not the port would be written as that port in the netlist. The
 # scan stitch renames such tie nets; this catches any that a database from before that still holds.

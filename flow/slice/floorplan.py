@@ -91,11 +91,19 @@ print(f"strips: west {west_strip / dbu:.2f}, lane column {lane_width / dbu:.2f},
 
 # the lanes' abstract leaves M6 open, so that the global router keeps M7 over them
 lane_layer = tech.getDB().getTech().findLayer("M6")
+# M7 stays open over the lanes for nets that cross them, except along each lane's east edge. There the
+# global router ran nets north and south on M7 over the lane's last gcells and stepped onto M6 inside the
+# lane's obstruction to reach the top's cells and the lane's pins beside the edge (slice 15: 107 M6
+# overflows, all horizontal at capacity 0, x 186.4 to 188.1 um), and the detailed router then dropped
+# its vias into the lane (93 violations left, 17 shorts at sign-off).
+edge_layer = tech.getDB().getTech().findLayer("M7")
+edge_strip = um(2.0)
 for inst in lanes:
     inst.setPlacementStatus("FIRM")
     keep_out(inst, lane_halo)
     box = inst.getBBox()
     odb.dbObstruction_create(block, lane_layer, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    odb.dbObstruction_create(block, edge_layer, box.xMax() - edge_strip, box.yMin(), box.xMax(), box.yMax())
 for inst in srams:
     inst.setPlacementStatus("FIRM")
     keep_out(inst, sram_halo)
@@ -135,6 +143,8 @@ def constrain(region, names):
 # the filter load enters over the top column, the ring near the column's south end
 column_west = lane_x + lane_width
 ring_east = column_x["MY"] + sram_width
+column_top = slots[0] + sram_height + sram_halo + um(2.0)
+column_bottom = slots[3] - sram_halo - um(2.0)
 clock_pins = ("core_clk", "ring_clk", "core_rst_n", "ring_rst_n")
 for bus, names in sorted(buses.items()):
     match = re.match(r"dma(\d)_", bus)
@@ -144,7 +154,15 @@ for bus, names in sorted(buses.items()):
     elif bus.startswith("bf_"):
         constrain(f"top:{column_west / dbu:.3f}-{die.xMax() / dbu:.3f}", names)
     elif bus.startswith("op"):
-        constrain("right:*", names)
+        # An output pin behind the east SRAM column could be driven only from west of the column, over
+        # a wire of up to 150 um with no room for a buffer (slice 15: op2_surv_tdata[96] 230 ps of wire
+        # and 690 ps of slew at the pin). The outputs leave north and south of the column instead, each
+        # lane's port on the side of its lane, the row positions with the southern ports.
+        port = re.match(r"op(\d)_", bus)
+        if port and int(port.group(1)) < 2:
+            constrain(f"right:{column_top / dbu:.3f}-{die.yMax() / dbu:.3f}", names)
+        else:
+            constrain(f"right:{die.yMin() / dbu:.3f}-{column_bottom / dbu:.3f}", names)
     elif bus.startswith("ring_") and bus not in clock_pins:
         constrain(f"bottom:{column_west / dbu:.3f}-{ring_east / dbu:.3f}", names)
     elif bus.startswith(("scan_", "test_mode")):
