@@ -188,6 +188,33 @@ clock_tree_synthesis -clk_nets [list [$column_root getName] [$column_registers_r
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 200
 
+# The wire repair splits the centre's net, and it can leave one leg of the H behind a buffer that the
+# other leg does not pass: on slice 15 max_length25188 stood ahead of clock_h_north only, and lanes 0 and 1
+# got their clock about 40 ps after lanes 2 and 3. The later leg is fed from the earlier leg's input net.
+proc buffers_below_center {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set depth 0
+  while {[$inst getName] ne "clock_center"} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [incr depth] > 20} {
+      error "cts: $name is not fed from clock_center"
+    }
+    set inst [$driver getInst]
+  }
+  return $depth
+}
+set legs [dict create clock_h_north [buffers_below_center clock_h_north] clock_h_south [buffers_below_center clock_h_south]]
+puts "H legs, buffers from the centre: $legs"
+if {[dict get $legs clock_h_north] != [dict get $legs clock_h_south]} {
+  lassign [lsort -stride 2 -index 1 -integer $legs] early early_depth late late_depth
+  set pin [[$block findInst $late] findITerm A]
+  set feed [[[$block findInst $early] findITerm A] getNet]
+  $pin disconnect
+  $pin connect $feed
+  puts "H legs: $late fed from [$feed getName] beside $early"
+}
+
 # leaves of the column register tree
 set leaf_buffers {}
 foreach candidate [$block getNets] {
@@ -368,7 +395,11 @@ if {$early > 15.0} {
 
 # One buffer measures the step, then the rest go in at once, ahead of the column's roots or of the lanes' H.
 # The wire repair can put a buffer between the centre and the H, so the column is delayed at its own roots.
-set column_targets {clock_column clock_column_registers clock_west_feed_0}
+# The column is measured by its own registers only. The west strip's feed is 200 um longer and was later
+# than the column already, so a shared line put the strip's port registers 129 ps after the mean (slice 15,
+# g_port[2].u_fetch); the strip is left to the pads below.
+set column_targets {clock_column clock_column_registers}
+set column_pins [concat $free_pins $gated_pins]
 set late [column_late $lane_clock_pins $column_pins $lane_insertion]
 if {abs($late) > 15.0} {
   set targets [expr {$late < 0 ? $column_targets : {clock_h_north clock_h_south}}]
@@ -476,7 +507,9 @@ set target [expr {[mean_arrival $lane_clock_pins] + $lane_insertion}]
 
 # The wire repair after balancing put a buffer into a few branches, and the groups behind it ran late
 # (u_registers at 646 ps for a mean of 554 in slice 14). A late group's leaf is fed instead from the
-# input net of the nearest leaf that is on time, and the pads below delay it from there.
+# input net of the nearest leaf or gate copy that is on time, and the pads below delay it from there.
+# Gate copies count since slice 16, where the free registers of the two northern output stages sat
+# 80 to 120 ps late behind two repair buffers with only gated groups on time near them.
 set means [register_groups]
 set moved 0
 dict for {name mean} $means {
@@ -489,7 +522,8 @@ dict for {name mean} $means {
   set best_distance 1e18
   dict for {other other_mean} $means {
     set candidate [$block findInst $other]
-    if {$other_mean > $target || ![string match BUF* [[$candidate getMaster] getName]] || [string match clock_channel_* $other]} {
+    set kind [[$candidate getMaster] getName]
+    if {$other_mean > $target || !([string match BUF* $kind] || [string match ICG* $kind]) || [string match clock_channel_* $other]} {
       continue
     }
     lassign [$candidate getLocation] other_x other_y
@@ -503,7 +537,11 @@ dict for {name mean} $means {
     continue
   }
   set pin [$leaf findITerm A]
-  set feed [[$best findITerm A] getNet]
+  set input [$best findITerm A]
+  if {$input eq "NULL"} {
+    set input [$best findITerm CLK]
+  }
+  set feed [$input getNet]
   if {$feed ne [$pin getNet]} {
     $pin disconnect
     $pin connect $feed

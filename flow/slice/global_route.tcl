@@ -21,6 +21,8 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-$rule_top_layer 0.1
 pin_access
+# the router writes its congestion report only when it ends with overflow, so an old one goes first
+file delete -force $build/slice/5_1_congestion.rpt $build/slice/5_1_congestion_repaired.rpt
 # Nets that cross a lane have only M7 there. Overflow is reported and left to the detailed router.
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/slice/5_1_congestion.rpt -verbose
 
