@@ -216,3 +216,38 @@ Taking the repair's buffers off the centre's net was tried and dropped. Its far 
    lane clock pin                            416.6            378.5
 
 The lanes' pins therefore arrive at 377 to 419 ps at the placement estimate (slice 14: 355 to 363 ps), and the target rose from 557.7 to 597.9 ps. The next tree should feed both legs of the H from the same net after the repair. Slice 15 was routed with this tree.
+
+The west strip's feed and the northern output stages (slice 16)
+----------------------------------------------------------------
+
+Slice sign-off run 3 failed the port registers' skew on ``g_port[2].u_fetch`` at 703.5 ps against a mean of 574.6 ps (401 of 3,155 port registers over at SS). Traced back from its clock pin in the routed database, its clock passed the five buffers of the column's delay line before the 200 um feed to the west strip:
+
+.. code-block:: text
+
+   g_port[2].u_fetch.u_main_gate.u_icg   <- clock_strip_0_1_gates <- clock_strip_0_1 <- clock_strip_0
+   <- clock_west <- clock_west_feed_1 <- clock_west_feed_0
+   <- clock_delay_16 <- clock_delay_15 <- clock_delay_14 <- clock_delay_13 <- clock_delay_4
+   <- max_length25188 <- max_length25189 <- clock_center
+
+The line was sized for the column, whose mean it measured with the strip's registers included, but the strip's feed is longer and was late already. The line now goes only in front of the column's two roots and is measured by the column's own registers; the strip is left to the pads, which delay only what is early. The second fault of slice 15, the wire repair's buffer ahead of the north leg of the H, did not recur: after the repair both legs hang one buffer below the centre. The stage now checks that and feeds the later leg beside the earlier one if they differ.
+
+With the output pins moved north and south of the east SRAM column, the output stages of ports 0 and 1 stand north of the SRAM columns. The wire repair put two x24 buffers (``wire26039``, ``wire26038``) into the register tree's branch there after balancing, and 52 free registers of ``g_port[0].u_surv`` and ``g_port[1].u_surv`` came out at 640 to 680 ps for a target of 559.8 ps. The late-leaf step found no on-time leaf buffer within 60 um, since the on-time groups near them were behind gate copies, so it now also takes a gate copy's input net as the feed. It then moved 11 leaves, and the latest register at the tree estimate is at 578.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS, placement estimate
+     - Slice 15
+     - Slice 16
+   * - Lanes' clock pins (ps)
+     - 377 to 419
+     - 355 to 364
+   * - Target (lanes' pins + lane insertion 199.9 ps)
+     - 597.9
+     - 559.8
+   * - Delay line, late leaves moved, pads
+     - 5 buffers in front of 3 roots, 16, not kept
+     - 4 buffers in front of 2 roots, 11, 326
+   * - Hold buffers of the tree stage
+     - 9,021
+     - 6,271

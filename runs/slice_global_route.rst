@@ -157,3 +157,52 @@ The nets are mostly two-pin nets between cells of the column's west strip (x 190
 The obstruction and the channel blockages did not remove the detours, and the channel blockages also took the buffers off the scan nets to the lanes' south pins (setup -138.5 ps at placement), so neither was kept. The column's west strip is now 30 um wide (``flow/slice/floorplan.py``, doc/plan.rst, Floorplan). The middle strip keeps 71.86 um, and the outline is unchanged. Slice 14's five listed gcells are four within 1.6 um of lane 2's east edge (three nets, two of them ``lane_rowpos_tdata`` bits) and one near the slice's east edge (x 355 um), where two nets share one track. The global route still reports a total overflow of 101 on M6 and M7, and ten congestion iterations did not take it to zero.
 
 The congestion map is now written by the global-route stage itself, which make runs with OpenROAD's GUI off screen, because the heat map is filled only in such a session. ``flow/congestion_picture.py`` draws it (``runs/pictures/slice_congestion.png``: gcell usage of all layers, blue below half, red at full use, magenta beyond, macros outlined in white).
+
+Slice 16: the lanes' east edges and the output pins
+---------------------------------------------------
+
+Slice 15's first global route still overflowed on 112 gcell edges (M6 107, M7 5), and its congestion report listed 24 gcells, all horizontal at capacity 0 with one wire, at x 185.3 to 188.1 um, that is inside the last 3 um of lanes 1 and 2 (east edge at 188.52 um):
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+           srcs: net:lane_rowpos_tdata\[277\]
+           comment: capacity:0 usage:1 overflow:1
+           bbox = (187.5300, 167.0100) - (188.1000, 167.5800) on Layer -
+
+The nets listed connect the lanes' east pins or cells beside the edge to cells 50 to 70 um further north or south (``lane_rowpos_tdata`` bits to the row-position select, ``sel_offset`` to two lanes from one buffer, repair buffers in the channels). M7 is open over the lanes, so their guides ran north and south on M7 over the lane's last gcell column and stepped east on M6, which the slice closes over every lane. The detailed router followed the guides and dropped its vias inside the lane: of the 93 violations left after the route, 86 were shorts at x 186 to 188.7 um against the lane's M5 and M6 obstructions, its power straps and its pins. The floorplan now puts an M7 keep-out on the last 2 um of each lane (``flow/slice/floorplan.py``), so that these vertical runs stay in the column's strip, where vias may drop; the finish stage removes it with the reserved-track keep-outs.
+
+The same build moves the survivor and row-position outputs. In slice sign-off run 3 the placer had put all 1,311 east outputs at y 201 to 282 um, behind the east SRAM column (y 135.7 to 339.8 um), and the worst output path drove 148 um of wire from a buffer west of the west SRAM column:
+
+.. code-block:: text
+
+   slice sign-off run 3, func, SS
+        13.4317    0.1797    0.0988    0.8172 ^ _36550_/Y (OAI22x1_ASAP7_75t_L)
+         2.4609    0.0172    0.0523    0.8695 ^ place10989/Y (BUFx6f_ASAP7_75t_L)
+         4.0827    0.0123    0.0274    0.8969 ^ wire34298/Y (BUFx24_ASAP7_75t_L)
+        72.2567    0.0186    0.0303    0.9271 ^ wire34492/Y (BUFx24_ASAP7_75t_L)
+                   0.6899    0.2297    1.1569 ^ op2_surv_tdata[96] (out)
+                                      -0.0729   slack (VIOLATED)
+
+``op0_surv_*`` and ``op1_surv_*`` now leave north of the column (y above 343.8 um) and ``op2_surv_*``, ``op3_surv_*`` and ``op_rowpos_*`` south of it (y below 131.7 um), each lane's port on the side of its lane. The floorplan check fails an output pin that has an SRAM less than 10 um in front of it; on slice 15's placement it failed 17 output buses, on slice 16's it passes. The same check now follows a slice chain through the lanes (with the lane's chain lengths from its scan report); before, it reported each of the 24 chains that enter a lane as broken (CI runs only its lane level).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice 16 against slice 15 (make gds-slice, 4 threads)
+     - Slice 15
+     - Slice 16
+   * - Setup after placement (ps)
+     - -46.3
+     - -38.0
+   * - Hold buffers of the tree stage
+     - 9,021
+     - 6,271
+   * - First global route, overflow
+     - 112 (M6 107, M7 5)
+     - 0 (after 5 of 10 congestion iterations)
+   * - Setup and hold at the global-route estimate, after repair (ps)
+     - -119.6, -36.3 (FF)
+     - -14.9, -13.4 (FF)
+
+The global-route stage now deletes an old congestion report before routing, since the router writes one only when overflow remains: slice 16's first run left slice 15's report in place. The congestion map of slice 16 is ``runs/pictures/slice_congestion.png``; the densest gcells are in the column's west strip level with the channel between lanes 1 and 2, and the output buses fan out to the north-east and south-east corners.

@@ -107,3 +107,27 @@ The ECO of the trial above is now a stage of the flow (``flow/slice/eco.tcl``, `
      - 903
 
 The stage's detailed route needed three runs on slice 15. The first stopped in its 3rd iteration on DRT-0206, again with ``ring_clk`` left open where it had kept its wires (7,515 violations after the first pass, 267 after the 2nd iteration). The router's message goes to the log and not to the session, so the stage's retry did not see it, and the clock ports' nets are now unrouted before the route instead. The second went through its 4th iteration to 93 violations and then stopped on the same internal error as the slice's first route (``vector<bool>::_M_fill_insert``) as it turned to guide tiles in its 5th. The route of the stage therefore ends at its 4th iteration.
+
+ECO stage on slice 16
+---------------------
+
+On slice 16 the edit session read (own extraction, SS and FF loaded; ``build/pnr/slice_5_3_eco_edit.log``):
+
+.. code-block:: text
+
+   eco: before  SS  setup   -10.95 ps  hold     1.77 ps      0 hold endpoints below 0
+   eco: before  FF  setup   190.48 ps  hold   -20.10 ps    525 hold endpoints below 0
+   eco: setup   SS  setup     1.18 ps  hold     1.77 ps      0 hold endpoints below 0
+   eco: repair  FF  setup   190.48 ps  hold     5.01 ps      0 hold endpoints below 0
+   eco: 1413 cells added (1,390 BUFx2_ASAP7_75t_R hold buffers)
+   eco: wires of 1302 nets removed
+
+The route of the changed nets stopped in its 2nd iteration on DRT-1231 (a scan input of a bank queue register without an access point, on a net the ECO had not touched); the stage unrouted that net and routed again, and the second route ended its 4th iteration with 117 violations (52 shorts, 40 metal spacing, 24 end-of-line, 1 cut spacing), mostly on M2 in the column's west strip and on M2 to M6 in the west strip. The route before the ECO had 1. The report sessions, one a corner on the stage's own extraction:
+
+.. code-block:: text
+
+   eco: eco     SS  setup   -10.73 ps  hold    18.15 ps      0 hold endpoints below 0
+   eco: eco     TT  setup   139.44 ps  hold    10.89 ps      0 hold endpoints below 0
+   eco: eco     FF  setup   190.05 ps  hold    -5.66 ps      1 hold endpoints below 0
+
+Slice 15's stage had ended at -72.86 ps of setup at SS. The ECO route is still held to 4 iterations because of slice 15's internal error, which slice 16's route did not meet. A longer ECO route was not tried in this build.

@@ -129,3 +129,15 @@ The first detailed route of slice 15 (12 threads) went from 18,704 violations af
    Error: route.tcl, 21 vector<bool>::_M_fill_insert
 
 The kernel logged no out-of-memory kill at that time, and the error is the library's length check on a vector, not a failed allocation. The router's result repeats at a fixed thread count, so ``flow/slice/route.tcl`` now ends at the 22nd iteration and the ECO stage's route, held to 20 iterations, takes up the violations that remain. The route was run again to that point.
+
+Slice 16 route
+--------------
+
+Slice 16 (``runs/slice_global_route.rst``, Slice 16) reached detailed routing with no global-route overflow. Its route (``flow/slice/route.tcl``, 12 threads) took 34 minutes (peak 27.3 GB) and passed the iterations on guide tiles that stopped slice 15's:
+
+.. code-block:: text
+
+   iteration   0      1     2    3   4 (guides)  5   6   7   8 ... 22
+   violations  14162  1809  1120 55  7           6   6   1   1 ... 1
+
+The one violation left after the 22nd iteration, where the route is held, is an M3 spacing between ``VSS`` and a signal net in the west strip (x 2.1 um, y 374.8 um). The 86 shorts at the lanes' east edges of slice 15 did not recur, and neither did the router's internal error; its cause was not found. The end at 22 iterations stays, since the route had converged by its 7th.
