@@ -366,5 +366,45 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      -
      - 93 router and 17 shorts, 19 deck
      - 97,919 um2; 57%
+   * - slice 16
+     - slice
+     - 02bcb95, views of lane 7
+     - placement; outputs north and south of the east SRAM column, M7 keep-out along the lanes' east edges
+     - -38.0
+     - -0.08
+     - +10.8
+     -
+     -
+     - 96,589 um2; 57%
+   * - slice 16
+     - slice
+     - 02bcb95, views of lane 7
+     - clock tree, west feed off the delay line, late leaves fed beside gate copies (11), 6,271 hold buffers
+     - -119.5
+     - -0.45
+     - +7.3
+     -
+     -
+     - 97,450 um2; 57%
+   * - slice 16
+     - slice
+     - 02bcb95, views of lane 7
+     - global route with repair
+     - -14.9
+     - -0.03
+     - -13.4 (FF)
+     - 0 at the first route
+     -
+     - 97,490 um2; 57%
+   * - slice 16
+     - slice
+     - 02bcb95, views of lane 7
+     - route to 22 iterations (1 violation), ECO stage (1,413 cells), slice sign-off run 4
+     - -10.7 (outputs meet)
+     -
+     - -5.7 (FF, 1 endpoint)
+     -
+     - 8 at sign-off (7 shorts at the lanes' west pins), no deck marker beyond a stock block's
+     -
 
 Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

@@ -141,3 +141,26 @@ Slice 16 (``runs/slice_global_route.rst``, Slice 16) reached detailed routing wi
    violations  14162  1809  1120 55  7           6   6   1   1 ... 1
 
 The one violation left after the 22nd iteration, where the route is held, is an M3 spacing between ``VSS`` and a signal net in the west strip (x 2.1 um, y 374.8 um). The 86 shorts at the lanes' east edges of slice 15 did not recur, and neither did the router's internal error; its cause was not found. The end at 22 iterations stays, since the route had converged by its 7th.
+
+Slice sign-off run 4
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/slice.toml --record`` on slice 16 (flow of commit 02bcb95) ended in ``SIGNOFF FAIL slice (not signed off): 23 passed; failed: drc, clocks, electrical; open: routing, lvs, slack``. The three failures were only their pending rows, with nothing failing under them any more, and the rows are removed:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed   fail pending/*: nothing fails under the pending row slice:electrical: remove the row
+   FAIL  clocks       16 of 17 items passed   fail pending/*: nothing fails under the pending row slice:clocks: remove the row
+   FAIL  drc          3 of 4 items passed     fail pending/*: nothing fails under the pending row slice:drc: remove the row
+
+The port registers' skew is 32.4 ps at SS (limit 50 ps; run 3: 128.9 ps), no pin is over the slew limit (run 3: 15), and the deck finds no marker beyond the classes that stock blocks break too, on the 356 of 1,776 windows that it ran. What stays open:
+
+.. code-block:: text
+
+   OPEN  slack    fail setup/func/SS: -0.010734 ns, u_lane0/rowpos_tvalid to u_rowpos.u_odd_gate.u_icg_15/ENA; 21 of 22334 endpoints miss
+                  fail hold/func/FF: -0.00566 ns, g_bank[1].u_filter.access_slot[0]_reg/QN to g_bank[0].u_queue.g_column[1].count[1]_reg/SI; 1 of 22331 endpoints miss
+   OPEN  lvs      fail shorts: 1 shorts: g_port[3].u_fetch.in_data[19] to g_port[3].u_fetch.in_data[23]
+   OPEN  routing  fail rules/Metal_Spacing/M3: 1 (VSS and net24848 at 2.133 374.784 um)
+                  fail rules/Short/M4, M5, M6: 2, 2, 3 (g_port[2..3].u_fetch.in_data at x 6.0 to 6.2 um, at lanes 2 and 3)
+
+The outputs meet (run 3: -72.9 ps). The shorts are at the lanes' west pins, where the fetch streams leave each lane for the west edge; they come from the ECO stage's route, which ended at its 4th iteration with 117 violations, while the route before it had only the M3 spacing. The static drop is 0.89% on VDD (6.2 mV) with 159.9 mW, an estimate since the SRAMs have typical-only models. Flat over slice 16 and lane 7: ``make clock-tree`` gives 506.1 to 612.2 ps and 106.2 ps of skew at SS (FAIL, limits 600 and 100 ps), 90.0 ps at TT and 82.2 ps at FF (PASS); ``make flat-sta`` gives setup -28.7 ps at SS (21 endpoints, 20 top to lane), hold +18.0 ps at SS and -5.7 ps at FF (29 endpoints); ``make scan-shift-slice`` passes all 30 chains (49,378 flops); ``make compliance`` gives the slice 316 violations (slice 15: 366) and the lane 194; ``make targets`` meets all its targets.

@@ -2,24 +2,23 @@
 
 niobrara-lmf is one scan slice of a data-analytics accelerator: a late-materialization row dropper with a split-block Bloom-filter probe, built as four hardened lane partitions (`lmf_lane`) and a top (`lmf_slice`) in SystemVerilog for ASAP7 at 1.0 GHz. The key lane hashes every key and probes the filter in the top. The selection vector that comes back is broadcast to all lanes, which skip pages and runs without survivors and send only surviving values and their row positions to the operator array. The slice is built at `DECODE_ROWS` = 4.
 
-![Routed slice 15: four lanes on the west, the top column with its two SRAM columns on the east](runs/pictures/slice_routed.png)
+![Routed slice 16: four lanes on the west, the top column with its two SRAM columns on the east](runs/pictures/slice_routed.png)
 
-The picture shows the routed slice 15 of slice sign-off run 3, with the lanes as blocks (`flow/layout_picture.tcl`). The routed lane is in runs/pictures/lane_routed.png and the congestion map of slice 15's first global route in runs/pictures/slice_congestion.png.
+The picture shows the routed slice 16 of slice sign-off run 4, with the lanes as blocks (`flow/layout_picture.tcl`). The routed lane is in runs/pictures/lane_routed.png and the congestion map of slice 16's first global route in runs/pictures/slice_congestion.png.
 
 ## Status
 
-The lane is signed off, and the slice is not. Lane 7 with its hold ECO passed its whole sign-off run 5 (`SIGNOFF PASS lane: 28 passed`, commit 5d73586). The build of commit 854e370 made it again unchanged from the sources (same ECO swaps and slacks), and `signoff run signoff/lane.toml --release` on that build gave `SIGNOFF PASS lane: 29 passed`. The slice's last whole run is slice sign-off run 2, on slice 14 (flow of commit 854e370, recorded at commit 136dc1e): `SIGNOFF FAIL slice (not signed off): 21 passed; failed: ir, lvs, levels; open: routing, drc, slack, clocks, electrical`. Its three failures were pending rows with nothing left under them, and those rows are removed. The RTL is frozen at commit 26b1634 (doc/plan.rst, RTL freeze), with the changes listed in runs/rtl_changes.rst. The figures below come from lane sign-off run 5, slice sign-off run 2 and the project's scripts on slice 14 unless a row says otherwise. Release 1.0 is described in doc/release.rst. Slice 15 (flow of commit d3db5e2: M8 grid over alternating M6 bands, late-leaf fix of the tree, scripted ECO stage) went through slice sign-off run 3 (`--record`): `SIGNOFF FAIL slice (not signed off): 23 passed; failed: lvs; open: routing, drc, slack, clocks, electrical`. Against run 2 the grid's 7,657 deck markers are gone (19 left, at the lanes' east pins), hold at FF went from -44.9 ps on 577 endpoints to -1.0 ps on one, setup from -70.2 to -48.2 ps, outputs from -100.4 to -72.9 ps and slew from 559.7 ps on 178 pins to 369.2 ps on 15. It lost ground on the port register skew (128.9 ps, the H's north leg passes one more repair buffer), on routing (93 router violations and 17 shorts at the lanes' east pins, because the router stops at its guide-tile iteration and the ECO route ends at its 4th) and on LVS (5 of those shorts). Flat on slice 15: insertion 547.7 to 750.3 ps and skew 202.6/156.2/130.4 ps at SS/TT/FF (`make clock-tree`), setup -79.6 ps at SS (`make flat-sta`, its fast corner not run), compliance 366 violations on the slice, scan shift passing all 30 chains. The table below still carries slice 14's figures where it names run 2; runs/signoff.csv holds run 3.
+The lane is signed off, and the slice is not. Lane 7 with its hold ECO passed its whole sign-off run 5 (`SIGNOFF PASS lane: 28 passed`, commit 5d73586); the build of commit 854e370 made it again unchanged, and `signoff run signoff/lane.toml --release` on that build gave `SIGNOFF PASS lane: 29 passed`. The slice's last whole run is slice sign-off run 4, on slice 16 built by the flow of commit 02bcb95 and recorded at commit 7d14440: `SIGNOFF FAIL slice (not signed off): 23 passed; failed: drc, clocks, electrical; open: routing, lvs, slack`. The three failures were pending rows with nothing left under them (port register skew 32.4 ps, no slew over its limit, no deck marker beyond a stock block's classes), and those rows are removed. What remains at sign-off is small: setup -10.7 ps at SS on 21 of 22,334 endpoints, hold -5.7 ps at FF on one endpoint, and 8 routing violations with one LVS short, all from the ECO stage's route (runs/slice_route.rst, Slice sign-off run 4). Slice 16 differs from slice 15 in three fixes: outputs leave the east edge north and south of the east SRAM column instead of behind it, an M7 keep-out along each lane's east edge keeps the global router's vertical runs out of the lane (no overflow at the first global route, from 112), and the tree no longer delays the west strip with the column (runs/slice_global_route.rst, runs/slice_clock_tree.rst). The RTL is frozen at commit 26b1634 (doc/plan.rst, RTL freeze), with the changes listed in runs/rtl_changes.rst. The figures below come from lane sign-off run 5, slice sign-off run 4 and the project's scripts on lane 7 and slice 16 unless a row says otherwise; runs/signoff.csv holds run 4. Release 1.0 is described in doc/release.rst.
 
-Closed: the interface specification (doc/interface.rst), the plan with its sizing, lane budgets, floorplan, outline and clock budget (doc/plan.rst), the review table R1 to R19 (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels), coverage and mutants at both levels (in CI), the constraints of both modes, the lane to SIGNOFF PASS with the release bars, the slice routed to the router's end with LVS, IR drop, levels, crossings, gate-level simulation and power passing at sign-off, the hand-off views (`make views`, built from lane 7 and slice 15) with the integration notes (doc/integration.rst), and the project's own scripts (scan shift simulation, four-state simulation, flat clock insertion and skew, flat timing, compliance with its self-test, utilization, channels and SLVT share), each in make, with their results below. Stages rebuild when their sources' content changes (flow/stamps.mk).
+Closed: the interface specification (doc/interface.rst), the plan with its sizing, lane budgets, floorplan, outline and clock budget (doc/plan.rst), the review table R1 to R19 (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels), coverage and mutants at both levels (in CI), the constraints of both modes, the lane to SIGNOFF PASS with the release bars, the slice's global route without overflow, its slew, port register skew, IR drop, levels, crossings, gate-level simulation, power and deck at sign-off, the flat clock tree at TT and FF, the hand-off views (`make views`) with the integration notes (doc/integration.rst), and the project's own scripts (scan shift simulation, four-state simulation, flat clock insertion and skew, flat timing, compliance with its self-test, floorplan check, utilization, channels and SLVT share), each in make, with their results below. Stages rebuild when their sources' content changes (flow/stamps.mk).
 
-Open (each also in signoff/pending, whose rows carry slice 15's figures from run 3):
+Open (each also in signoff/pending with its figure and cause):
 
-- Slice timing (slice sign-off run 2): setup -70.2 ps at SS on 401 endpoints, output setup -100.4 ps on 474 of 1,498 outputs (the surviving-row streams reach the east ports over wires of up to 250 um), hold -8.9 ps at SS and -44.9 ps at FF on 577 endpoints (lane outputs into the top's registers). (Slice 14. Slice 15 with the ECO stage: setup -48.2 ps, outputs -72.9 ps, hold -1.0 ps at FF on one endpoint.)
-- Slice clocks: port register skew 92.0 ps at SS (limit 50 ps), 24 registers of `u_registers` at 646 ps. Flat, the insertion is 538.1 to 691.5 ps and the skew 153.4, 135.5 and 124.3 ps at SS, TT and FF (`make clock-tree`; slice 11: 451.9 to 755.7 ps, 303.8 ps). The lanes' registers lie at 538 to 607 ps.
-- Slice electrical: slew up to 559.7 ps at SS on 178 pins, at output port buffers and queue entry inputs.
-- Slice routing and DRC: 9 router violations (5 M6 landings at lane 1's east pins, 4 M4 spacing at the corner pin of abutting SRAM pairs) and 7,657 deck markers in the grid's M8 and V8 stacks; no routing class remains beyond a stock block's (runs/slice_route.rst). The first global route overflows in 101 gcell edges, 5 gcells listed, after the column's west strip was widened from 12 to 30 um (runs/slice_global_route.rst).
-- Flat timing (`make flat-sta`, lane 7 and slice 14): setup -113.9 ps at SS, hold -53.0 ps at FF.
-- Compliance: clock trunk wire below the trunk layers, lane 194 runs and 2,778.9 um, slice 337 runs and 910.9 um (runs/compliance.rpt). The global router keeps the clock layer range only for clock nets without register pins (runs/clock_layers.rst).
+- Slice timing (slice sign-off run 4): setup -10.7 ps at SS on 21 endpoints (the worst from lane 0 into the enables of the row-position stage's gate copies), hold -5.7 ps at FF on one endpoint. The outputs meet.
+- Slice routing and LVS (slice sign-off run 4): 1 M3 spacing in the west strip and 7 shorts at lanes 2 and 3's west pins, one of them an LVS short. The route before the ECO stage had only the spacing; the ECO stage's route (1,390 hold buffers) ends at its 4th iteration with 117 violations, a limit set after slice 15's router stopped with an internal error at its guide-tile iteration, which slice 16's route passed.
+- Flat clock tree (`make clock-tree` on slice 16): 506.1 to 612.2 ps and 106.2 ps of skew at SS (limits 600 and 100 ps); TT (90.0 ps) and FF (82.2 ps) pass. The latest sinks are lane 1's registers.
+- Flat timing (`make flat-sta`, lane 7 and slice 16): setup -28.7 ps at SS (21 endpoints, 20 top to lane), hold +18.0 ps at SS and -5.7 ps at FF (29 endpoints).
+- Compliance: clock trunk wire below the trunk layers, lane 194 runs (lane 7), slice 316 runs and 1,554.4 um (slice 16; runs/compliance.rpt). The global router keeps the clock layer range only for clock nets without register pins (runs/clock_layers.rst).
 - Surviving mutants: the mutation check passes on both levels. Every survivor was read against the RTL (runs/mutants.rst): slice 10, 19, 106 and lane 31, 103, 105, 109 cannot change an output, slice 105 and lane 19 change only latencies that the specification leaves free, and lane 21 is now caught by the bench.
 - Scan hang (design fault): a value lane whose repeated RLE run has no survivor for more than a window past its last sent group stops the scan. `make bench-misses` holds the case (`run_hang` fails, its twin `run_short` passes), outside CI and the sign-off bench. The RTL is unchanged.
 - The cell counts stay far above the plan at the lowest allowed `DECODE_ROWS` (doc/plan.rst, Sizing).
@@ -30,24 +29,24 @@ Open (each also in signoff/pending, whose rows carry slice 15's figures from run
 |---|---|---|---|
 | Lane cells, synthesis | 52,000 x 1.5 | 57,547 (10,139 registers), 59,864 as placed and routed | lane sign-off runs 3 and 5 |
 | Top own cells, synthesis | 34,000 x 1.5 | 30,599 (8,825 flops) | `make synth-slice` |
-| Cells as placed, slice in all | about 121,000 | 286,205 cells with 16 SRAMs: 4 x 59,864 lane cells and 46,749 top cells (routed, `make targets`) | slice 14 |
+| Cells as placed, slice in all | about 121,000 | 287,004 cells with 16 SRAMs: 4 x 59,864 lane cells and 47,548 top cells (routed, `make targets`) | slice 16 |
 | Lane setup and hold, every mode and corner | 0 ps | setup +15.0 ps (func, SS), hold +6.5 ps (FF) | lane sign-off run 5 |
-| Slice setup and hold | 0 ps | setup -70.2 ps (func, SS), outputs -100.4 ps, hold -8.9 ps (SS) and -44.9 ps (FF), with the lane's routed views | slice sign-off run 2 |
+| Slice setup and hold | 0 ps | setup -10.7 ps (func, SS, 21 endpoints), outputs met, hold -5.7 ps (FF, 1 endpoint), with the lane's routed views | slice sign-off run 4 |
 | Lane rows per cycle | 0.98 R | 3.970 (0.993 R) | bench `workload` |
 | 64-bit lane rows per cycle | 0.98 R/2 | 1.986 (0.993 R/2) | bench `lane64` |
 | Key rows per cycle, random keys | 0.75 R | 3.899 (0.975 R) | bench `keys` |
 | Probe latency without bank conflicts | 7 cycles | asserted in `lmf_slice` on every qualifying group, all runs pass | bench |
 | Coverage | 90% of lines and branches | lane 99.37% and 98.98%, slice 99.43% and 98.70% | lane sign-off run 2; `signoff --only bench,coverage` on the slice |
 | Partition utilization | 52% | lane 53.3% after routing | lane sign-off runs 3 and 5 |
-| Channels between lanes | 12 um | 10.02 um | `make targets` on slice 14 |
-| Insertion delay, skew (flat) | 600 ps, 100 ps | slice at SS 538.1 to 691.5 ps, skew 153.4 ps; TT 428.5 to 564.1 ps, 135.5 ps; FF 365.1 to 489.4 ps, 124.3 ps (lane 7 169.0 to 219.4 ps behind its pin at SS) | `make clock-tree` on slice 14 |
-| Flat timing across the hierarchy | 0 ps | setup -113.9 ps at SS (1,160 endpoints, 1,032 in the top), hold -53.0 ps at FF (1,126 endpoints, 544 lane to top) | `make flat-sta` on lane 7 and slice 14 |
-| Clock slew | 60 ps | lane 40.8 ps at TT; slice within the limit (the check passed) | lane sign-off runs 3 and 5, slice sign-off run 2 |
-| Routing and DRC violations | zero | lane 0 and 0; slice 9 router violations and 7,657 deck markers, all in the grid's M8 and V8 | lane sign-off run 5, slice sign-off run 2 |
-| SLVT share | 28% | 0% of 286,205 cells (the flow maps to LVT and RVT only) | `make targets` on slice 14 |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (2.1 mV) with the workload's power; slice 0.92% (6.4 mV) on VDD at 161.2 mW, an estimate since the SRAMs have typical-only models | lane sign-off run 3 (run 5 passes ir too), slice sign-off run 2 |
-| Scan shift through every chain | all chains | lane: 6 chains, 10,139 flops, PASS; slice: 30 chains, 49,378 flops, PASS | `make scan-shift-lane`, `make scan-shift-slice` on lane 7 and slice 14 |
-| Compliance report | zero | lane: 0 unpadded cells, 0 shapes on reserved tracks, 194 trunk runs (2,778.9 um) below M5 beyond pin access; slice: 0, 0, 337 trunk runs (910.9 um) below M6 | `make compliance` on lane 7 and slice 14 (runs/compliance.rpt) |
+| Channels between lanes | 12 um | 10.02 um | `make targets` on slice 16 |
+| Insertion delay, skew (flat) | 600 ps, 100 ps | slice at SS 506.1 to 612.2 ps, skew 106.2 ps; TT 400.4 to 490.4 ps, 90.0 ps; FF 338.9 to 421.0 ps, 82.2 ps (lane 7 169.0 to 219.4 ps behind its pin at SS) | `make clock-tree` on slice 16 |
+| Flat timing across the hierarchy | 0 ps | setup -28.7 ps at SS (21 endpoints, 20 top to lane), hold +18.0 ps at SS and -5.7 ps at FF (29 endpoints) | `make flat-sta` on lane 7 and slice 16 |
+| Clock slew | 60 ps | lane 40.8 ps at TT; slice within the limit (the check passed) | lane sign-off runs 3 and 5, slice sign-off run 4 |
+| Routing and DRC violations | zero | lane 0 and 0; slice 8 routing violations (1 spacing, 7 shorts at the lanes' west pins, from the ECO route) and no deck marker beyond a stock block's classes | lane sign-off run 5, slice sign-off run 4 |
+| SLVT share | 28% | 0% of 287,004 cells (the flow maps to LVT and RVT only) | `make targets` on slice 16 |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (2.1 mV) with the workload's power; slice 0.89% (6.2 mV) on VDD at 159.9 mW, an estimate since the SRAMs have typical-only models | lane sign-off run 3 (run 5 passes ir too), slice sign-off run 4 |
+| Scan shift through every chain | all chains | lane: 6 chains, 10,139 flops, PASS; slice: 30 chains, 49,378 flops, PASS | `make scan-shift-lane`, `make scan-shift-slice` on lane 7 and slice 16 |
+| Compliance report | zero | lane: 0 unpadded cells, 0 shapes on reserved tracks, 194 trunk runs (2,778.9 um) below M5 beyond pin access; slice: 0, 0, 316 trunk runs (1,554.4 um) below M6 | `make compliance` on lane 7 and slice 16 (runs/compliance.rpt) |
 
 The run table and records are in runs/, and the sign-off figures in runs/signoff.csv.
 
