@@ -3,7 +3,7 @@ Integration of niobrara-lmf
 
 The slice (``lmf_slice``) is a hard block of 362.88 um by 471.96 um in ASAP7, placed 16 times on the die. It holds four lane partitions (``lmf_lane``, ``u_lane0`` at the north to ``u_lane3`` at the south) on its west side and the top's column with eight ``fakeram7_64x256`` filter SRAMs on its east side. Signals are routed on M1 to M7, and M8 and M9 carry the power mesh. The core clock is 1.0 GHz and the ring clock 100 MHz.
 
-The lane is signed off (lane sign-off run 5) and the slice is not (slice sign-off run 2, on slice 14). Every figure below names the run that produced it, and a figure from a database that did not pass sign-off is an estimate for the block as it will be delivered.
+The lane is signed off (lane sign-off run 5) and the slice is not (slice sign-off run 4, on slice 16). Every figure below names the run that produced it, and a figure from a database that did not pass sign-off is an estimate for the block as it will be delivered.
 
 Outline
 -------
@@ -132,14 +132,14 @@ The chip delivers ``core_clk`` to the corner pin of each slice. Since every slic
      -
      - plan
    * - ``core_clk`` insertion, flat, min to max (ps)
-     - 538.1 to 691.5
-     - 428.5 to 564.1
-     - 365.1 to 489.4
-     - ``make clock-tree`` on slice 14 (slice sign-off run 2, on lane 7)
+     - 506.1 to 612.2
+     - 400.4 to 490.4
+     - 338.9 to 421.0
+     - ``make clock-tree`` on slice 16 (slice sign-off run 4, on lane 7)
    * - ``core_clk`` skew, flat (ps)
-     - 153.4
-     - 135.5
-     - 124.3
+     - 106.2
+     - 90.0
+     - 82.2
      - as above
    * - Lane's own insertion, register mean (ps)
      - 199.9 (169.0 to 219.4)
@@ -152,12 +152,12 @@ The chip delivers ``core_clk`` to the corner pin of each slice. Since every slic
      -
      - lane sign-off run 3 (lane 7)
    * - Lane pins, top column registers (ps)
-     - 353.4 to 368.7, 529.2 to 678.6
+     - 321.2 to 373.0, 499.4 to 578.4
+     - 263.3 to 308.1, 397.3 to 470.7
      -
-     -
-     - slice 14, ``lmf_slice_clock_SS.txt`` of its views
+     - slice 16, ``lmf_slice_clock_SS.txt`` and ``lmf_slice_clock_TT.txt`` of its views
 
-The slice figures are measured on slice 14, which is not signed off. The flat figures exceed both targets, since 24 registers of ``u_registers`` sit up to 92 ps after the mean of the port registers.
+The slice figures are measured on slice 16, which is not signed off. At SS the flat insertion exceeds 600 ps by 12.2 ps and the skew exceeds 100 ps by 6.2 ps, both at lane 1's registers: on the routed wires the four lanes' clock pins spread over 51.8 ps (321.2 to 373.0 ps), against 9 ps at the tree stage's estimate. The port registers lie within 32.4 ps of their mean (slice sign-off run 4).
 
 Power
 -----
@@ -181,12 +181,12 @@ The slice's budget is 2% static drop of each rail from its M9 pins, shared out a
      - lane sign-off run 3 (lane 7)
    * - Top static drop
      - 1.5%
-     - 0.92% (6.4 mV) on VDD, 5.1 mV on VSS, an estimate (typical-only SRAM models)
-     - slice sign-off run 2 (slice 14)
+     - 0.89% (6.2 mV) on VDD, an estimate (typical-only SRAM models)
+     - slice sign-off run 4 (slice 16)
    * - Slice power
      -
-     - 161.2 mW
-     - slice sign-off run 2
+     - 159.9 mW
+     - slice sign-off run 4
    * - Lane power, workload at TT
      -
      - 26.4 mW
@@ -270,7 +270,7 @@ Every flop is a scan flop except the reset synchronizers. Chains are stitched by
 
 To shift, ``test_mode`` and ``scan_en`` are held at 1, both clocks run at up to 100 MHz, and the longest chain takes 1,747 shift cycles. Every scan input and output has 4,000 ps of the 10 ns period. The ICG clock gates take ``scan_en`` as their test enable, so the gated clocks run during shift. In ``func`` both controls are 0.
 
-Shift through all 30 chains (49,237 flops) was simulated on the routed netlists of slice sign-off run 1 with ``make scan-shift-slice`` and passed. Capture is not timed as a mode of its own.
+Shift through all 30 chains (49,378 flops) was simulated on the routed netlists of slice 16 and lane 7 with ``make scan-shift-slice`` and passed. Capture is not timed as a mode of its own.
 
 Register ring
 -------------
@@ -313,7 +313,7 @@ The port delays of the plain SDC are referenced to register clock pins that the 
 Open items
 ----------
 
-The open items (the pending list, with slice sign-off run 2) are:
+The open items (the pending list, with slice sign-off run 4) are:
 
 .. list-table::
    :header-rows: 1
@@ -322,25 +322,19 @@ The open items (the pending list, with slice sign-off run 2) are:
      - Figure
      - Run
    * - Slice slack
-     - setup -70.2 ps at SS (401 endpoints), outputs -100.4 ps (474 of 1,498), hold -8.9 ps at SS and -44.9 ps at FF (577 endpoints)
-     - slice sign-off run 2
-   * - Slice clocks
-     - port register skew 92.0 ps at SS (limit 50), 24 registers of ``u_registers``
-     - slice sign-off run 2
+     - setup -10.7 ps at SS (21 of 22,334 endpoints), hold -5.7 ps at FF (1 endpoint); the outputs meet
+     - slice sign-off run 4
+   * - Slice routing and LVS
+     - 1 M3 spacing and 7 shorts at lanes 2 and 3's west pins from the ECO stage's route, 1 of them an LVS short
+     - slice sign-off run 4
    * - Flat clock tree
-     - ``core_clk`` insertion 538.1 to 691.5 ps and skew 153.4 ps at SS (limits 600 and 100)
-     - ``make clock-tree`` on slice 14
+     - ``core_clk`` insertion 506.1 to 612.2 ps and skew 106.2 ps at SS (limits 600 and 100); TT and FF pass
+     - ``make clock-tree`` on slice 16
    * - Flat timing
-     - setup -113.9 ps at SS, hold -53.0 ps at FF
-     - ``make flat-sta`` on lane 7 and slice 14
-   * - Slice electrical
-     - slew up to 559.7 ps at SS (limit 320 ps) on 178 pins
-     - slice sign-off run 2
-   * - Slice routing and DRC
-     - 9 router violations, 7,657 deck markers in the grid's M8 and V8 stacks
-     - slice sign-off run 2
+     - setup -28.7 ps at SS, hold -5.7 ps at FF
+     - ``make flat-sta`` on lane 7 and slice 16
    * - Compliance
-     - clock trunk wire below its layers: lane 194 runs, slice 337 runs
+     - clock trunk wire below its layers: lane 194 runs, slice 316 runs
      - ``make compliance`` (runs/compliance.rpt)
    * - Scan hang (design fault)
      - a value lane whose repeated RLE run has no survivor for more than a window past its last sent group stops the scan (survivor beats stay due); the RTL is unchanged

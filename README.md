@@ -16,7 +16,7 @@ Open (each also in signoff/pending with its figure and cause):
 
 - Slice timing (slice sign-off run 4): setup -10.7 ps at SS on 21 endpoints (the worst from lane 0 into the enables of the row-position stage's gate copies), hold -5.7 ps at FF on one endpoint. The outputs meet.
 - Slice routing and LVS (slice sign-off run 4): 1 M3 spacing in the west strip and 7 shorts at lanes 2 and 3's west pins, one of them an LVS short. The route before the ECO stage had only the spacing; the ECO stage's route (1,390 hold buffers) ends at its 4th iteration with 117 violations, a limit set after slice 15's router stopped with an internal error at its guide-tile iteration, which slice 16's route passed.
-- Flat clock tree (`make clock-tree` on slice 16): 506.1 to 612.2 ps and 106.2 ps of skew at SS (limits 600 and 100 ps); TT (90.0 ps) and FF (82.2 ps) pass. The latest sinks are lane 1's registers.
+- Flat clock tree (`make clock-tree` on slice 16): 506.1 to 612.2 ps and 106.2 ps of skew at SS (limits 600 and 100 ps); TT (90.0 ps) and FF (82.2 ps) pass. The latest sinks are lane 1's registers; on the routed wires the lanes' clock pins spread over 51.8 ps at SS (321.2 to 373.0 ps), against 9 ps at the tree stage's estimate.
 - Flat timing (`make flat-sta`, lane 7 and slice 16): setup -28.7 ps at SS (21 endpoints, 20 top to lane), hold +18.0 ps at SS and -5.7 ps at FF (29 endpoints).
 - Compliance: clock trunk wire below the trunk layers, lane 194 runs (lane 7), slice 316 runs and 1,554.4 um (slice 16; runs/compliance.rpt). The global router keeps the clock layer range only for clock nets without register pins (runs/clock_layers.rst).
 - Surviving mutants: the mutation check passes on both levels. Every survivor was read against the RTL (runs/mutants.rst): slice 10, 19, 106 and lane 31, 103, 105, 109 cannot change an output, slice 105 and lane 19 change only latencies that the specification leaves free, and lane 21 is now caught by the bench.
@@ -60,6 +60,6 @@ The test command is `make ci`. It runs `signoff run --only lock,design,bench,cov
 
 `make compliance` writes the compliance report of both levels (build/checks/compliance.rpt, committed as runs/compliance.rpt with the run and commit it comes from).
 
-Hand-off views: `make views` writes into build/views the GDS and databases of both levels, the slice's LEF abstract (M7 open on the reserved tracks), its Liberty at SS, TT and FF with the clock insertion of each corner, the slice netlist with the lane's and a port-only model, SPEF of both levels, and plain SDC of `func` and `shift`, all from the final databases.
+Hand-off views: `make views` writes into build/views the GDS and databases of both levels, the slice's LEF abstract (M7 open on the reserved tracks), its Liberty at SS, TT and FF with the clock insertion of each corner, the slice netlist with the lane's and a port-only model, SPEF of both levels, and plain SDC of `func` and `shift`, all from the final databases. The views of this release were built at commit 0f24636 from lane 7 and slice 16 (flow of commit 02bcb95); slice 16 is not signed off.
 
 Stage targets: `make synth-lane`, `make place-lane`, `make cts-lane`, `make global-route-lane`, `make route-lane`, `make gds-lane`, `make abstract-lane`, and the same for the slice (`-slice`), which needs the lane's views.
