@@ -251,3 +251,17 @@ With the output pins moved north and south of the east SRAM column, the output s
    * - Hold buffers of the tree stage
      - 9,021
      - 6,271
+
+On the routed slice 16 the four lanes' clock pins spread over 52 ps at SS, against 9 ps at the tree stage's estimate, and the flat check fails at SS by 12.2 ps of insertion and 6.2 ps of skew, both at lane 1 (``make clock-tree``). Timed with the slice's own extraction (``6_final.spef``), the H's stages read:
+
+.. code-block:: text
+
+   SS, slice 16 routed        arrival (ps)   slew (ps)
+   clock_h_north/Y                278.9         42.1
+   clock_h_south/Y                260.3         30.8
+   clock_lane_feed_3/Y (lane 0)   319.5         18.4     clock_lane_driver_3/Y  356.7   u_lane0/core_clk  358.8
+   clock_lane_feed_2/Y (lane 1)   337.6         22.6     clock_lane_driver_2/Y  382.3   u_lane1/core_clk  385.6
+   clock_lane_feed_1/Y (lane 2)   299.5         17.1     clock_lane_driver_1/Y  336.7   u_lane2/core_clk  340.9
+   clock_lane_feed_0/Y (lane 3)   296.0         16.2     clock_lane_driver_0/Y  331.3   u_lane3/core_clk  333.9
+
+The north leg is 18.6 ps after the south one, and lane 1's feed 18.1 ps after lane 0's on the same leg. Part of the second is geometry: the north leg's buffer stands at the middle of lanes 0 and 1's clock pins (y 301.0 um), while the feeds stand in the channels (y 237.8 and 354.2 um), 63.2 and 53.2 um away. The rest comes from the routed wires, which were not read further in this build.
