@@ -24,7 +24,7 @@ The lane is signed off. The slice is not: it passes IR drop, levels, clocks, sle
    * - slice sign-off run 4 (slice 16, flow of commit 02bcb95, ``--record``, recorded at commit 7d14440)
      - ``SIGNOFF FAIL slice (not signed off): 23 passed; failed: drc, clocks, electrical; open: routing, lvs, slack``; drc, clocks and electrical failed only on pending rows that nothing failed under, and the rows are removed; setup -10.7 ps at SS (21 endpoints), outputs met, hold -5.7 ps at FF on one endpoint, port register skew 32.4 ps, 8 routing violations (7 shorts at the lanes' west pins from the ECO route), 1 LVS short, IR 0.89% at 159.9 mW (an estimate, typical-only SRAM models); the views of ``make views`` come from slice 16
    * - ``signoff run signoff/slice.toml --release`` on slice 16 (after the pending rows of run 4 were updated)
-     - run on slice 16 with -j 6; when this note was written it had failed slack (setup -10.7 ps, hold -5.7 ps), lvs (1 short) and routing (8 violations), the open items that the release bars do not allow, and passed the 24 other finished checks (electrical and clocks among them), with mutants and the deck still running; the slice cannot pass the release bars while any item is open
+     - run on slice 16 with -j 6; when this note was written it had failed slack (setup -10.7 ps, hold -5.7 ps), lvs (1 short) and routing (8 violations), the open items that the release bars do not allow, and passed the 25 other finished checks (electrical, clocks and mutants among them), with the deck still running; the slice cannot pass the release bars while any item is open
    * - ``signoff run signoff/slice.toml --release`` on slice 14
      - run started on slice 14; when this note was written it had failed electrical, slack, clocks and routing (the open items above, which the release bars do not allow) and passed lvs, ir, gatesim, bench and the other finished checks, with the deck still running; the slice cannot pass the release bars while any item is open
 
