@@ -48,6 +48,10 @@ SLICE_ECO = LEVEL=slice BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) openroad -exit -no
 $(BUILD)/slice/5_3_eco.odb: $(BUILD)/slice/5_2_route.odb $(call stamps,flow/slice/eco.tcl)
 	ECO_STEP=extract CORNER=TT THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_extract.log 2>&1
 	ECO_STEP=edit $(REPAIR_CORNERS) THREADS=$(SLICE_ROUTE_THREADS) $(SLICE_ECO) -threads $(SLICE_ROUTE_THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_edit.log 2>&1
+	rm -f $@
+	ECO_STEP=clean THREADS=$(SLICE_ROUTE_THREADS) $(SLICE_ECO) -threads $(SLICE_ROUTE_THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_clean.log 2>&1 || \
+	  { echo "eco: the clean route failed (see slice_5_3_eco_clean.log), the first pass of 4 iterations stands"; \
+	    cp $(BUILD)/slice/5_3_eco_first.odb $@; }
 	pids=""; for corner in SS FF TT; do \
 	  ECO_STEP=report CORNER=$$corner THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_report_$$corner.log 2>&1 & \
 	  pids="$$pids $$!"; \

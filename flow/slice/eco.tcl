@@ -4,10 +4,11 @@ source $build/rules/slice/rules.tcl
 # A session that extracts never writes the database, since the extractor rewrites every routed wire
 # and drops the router's patches.
 set step $::env(ECO_STEP)
-if {$step ni {extract edit report}} {
+if {$step ni {extract edit clean report}} {
   error "eco: no step $step"
 }
 set route $build/slice/5_2_route.odb
+set first $build/slice/5_3_eco_first.odb
 set eco $build/slice/5_3_eco.odb
 set spef $build/slice/5_3_eco.spef
 
@@ -55,6 +56,66 @@ proc unroute {net} {
   }
   odb::dbWire_destroy $wire
   return 1
+}
+
+# The router's repair of the changed nets, retried where it names a net that it cannot route.
+proc route_changed {block iterations report} {
+  # A pin beside a new cell can lose every access point in the router's incremental pass (DRT-1231),
+  # also on a net that was not changed. That net is unrouted too and the route run again.
+  set attempts 0
+  set route_command [list detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1 \
+    -droute_end_iter $iterations]
+  while {[catch {tee -variable route_log $route_command} message]} {
+    if {[incr attempts] > 3} {
+      error "eco: detailed route failed: $message"
+    }
+    # The router's connectivity check can also find a net that it left open (DRT-0206 on ring_clk in
+    # slice 14's trial). That net is unrouted and the route run again.
+    if {[regexp {checkConnectivity break, net (\S+)} $route_log -> broken]} {
+      set net [$block findNet $broken]
+      if {$net eq "NULL" || ![unroute $net]} {
+        error "eco: no wire left to remove on $broken"
+      }
+      puts "eco: $broken left open by the router, unrouted, route again"
+      continue
+    }
+    if {![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
+      error "eco: detailed route failed: $message"
+    }
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set term [string range $pin [expr {$split + 1}] end]
+    set net NULL
+    if {$inst ne "NULL" && [$inst findITerm $term] ne "NULL"} {
+      set net [[$inst findITerm $term] getNet]
+    } elseif {[$block findBTerm $term] ne "NULL"} {
+      set net [[$block findBTerm $term] getNet]
+    }
+    if {$net eq "NULL" || ![unroute $net]} {
+      error "eco: no wire left to remove at $pin"
+    }
+    puts "eco: $pin has no access point, [$net getName] unrouted, route again"
+  }
+  if {![design_is_routed -verbose]} {
+    error "eco: nets left unrouted"
+  }
+}
+
+# The first route of the changed nets ends at its 4th iteration, before the router's first pass on
+# guide tiles, where slice 15's ECO stopped on an internal error (vector<bool>::_M_fill_insert, 93
+# violations after the 4th). Slice 16's ECO ended there with 117 violations, which sign-off read as
+# 8 routing violations and 1 LVS short. A session of its own therefore takes the routed database on
+# from there with the router's full schedule; the Makefile keeps the first pass if that session fails.
+if {$step eq "clean"} {
+  set iterations [expr {[info exists ::env(ECO_CLEAN_ITER)] ? $::env(ECO_CLEAN_ITER) : 30}]
+  read_db $first
+  set block [ord::get_db_block]
+  lassign $rule_clock_trunk_layers trunk_bottom trunk_top
+  set_routing_layers -signal M2-$rule_top_layer -clock $trunk_bottom-$trunk_top
+  # the guides of the edit session's global route are kept in the database
+  route_changed $block $iterations $build/slice/5_3_eco_drc.rpt
+  write_db $eco
+  exit
 }
 
 # parasitics
@@ -138,7 +199,9 @@ global_route -start_incremental -allow_congestion
 # slew and setup on the routed wires, then hold with margins in ps
 repair_design -max_wire_length 200 -slew_margin 10
 report_check_types -max_slew -max_capacitance -violators
-repair_timing -setup -setup_margin 0 -max_buffer_percent 5
+# The route of the changed nets cost slice 16 12 ps of setup at SS (+1.18 ps estimated after this
+# repair, -10.73 ps routed), so setup is repaired with a margin above that.
+repair_timing -setup -setup_margin 15 -max_buffer_percent 5
 judge setup
 repair_timing -hold -hold_margin 5.0 -setup_margin 10.0 -max_buffer_percent 10
 judge repair
@@ -203,48 +266,6 @@ foreach port {core_clk ring_clk} {
 puts "eco: wires of $unrouted nets removed"
 global_route -end_incremental -allow_congestion
 
-# detailed route
-# A pin beside a new cell can lose every access point in the router's incremental pass (DRT-1231),
-# also on a net that was not changed. That net is unrouted too and the route run again.
-set attempts 0
-# The router stops with the same internal error as in the slice's first route (flow/slice/route.tcl) when
-# it turns to guide tiles, which on slice 15's ECO was its 5th iteration (93 violations after the 4th).
-set route_command [list detailed_route -output_drc $build/slice/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-  -droute_end_iter 4]
-while {[catch {tee -variable route_log $route_command} message]} {
-  if {[incr attempts] > 3} {
-    error "eco: detailed route failed: $message"
-  }
-  # The router's connectivity check can also find a net that it left open (DRT-0206 on ring_clk in
-  # slice 14's trial). That net is unrouted and the route run again.
-  if {[regexp {checkConnectivity break, net (\S+)} $route_log -> broken]} {
-    set net [$block findNet $broken]
-    if {$net eq "NULL" || ![unroute $net]} {
-      error "eco: no wire left to remove on $broken"
-    }
-    puts "eco: $broken left open by the router, unrouted, route again"
-    continue
-  }
-  if {![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
-    error "eco: detailed route failed: $message"
-  }
-  set split [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-  set term [string range $pin [expr {$split + 1}] end]
-  set net NULL
-  if {$inst ne "NULL" && [$inst findITerm $term] ne "NULL"} {
-    set net [[$inst findITerm $term] getNet]
-  } elseif {[$block findBTerm $term] ne "NULL"} {
-    set net [[$block findBTerm $term] getNet]
-  }
-  if {$net eq "NULL" || ![unroute $net]} {
-    error "eco: no wire left to remove at $pin"
-  }
-  puts "eco: $pin has no access point, [$net getName] unrouted, route again"
-}
-unset route_log
-if {![design_is_routed -verbose]} {
-  error "eco: nets left unrouted"
-}
-
-write_db $eco
+# detailed route of the changed nets, first pass
+route_changed $block 4 $build/slice/5_3_eco_first_drc.rpt
+write_db $first
