@@ -47,9 +47,9 @@ $(BUILD)/slice/5_2_route.odb: $(BUILD)/slice/5_1_grt.odb $(call stamps,flow/slic
 SLICE_ECO = LEVEL=slice BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init
 $(BUILD)/slice/5_3_eco.odb: $(BUILD)/slice/5_2_route.odb $(call stamps,flow/slice/eco.tcl)
 	ECO_STEP=extract CORNER=TT THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_extract.log 2>&1
-	ECO_STEP=edit $(REPAIR_CORNERS) THREADS=$(SLICE_ROUTE_THREADS) $(SLICE_ECO) -threads $(SLICE_ROUTE_THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_edit.log 2>&1
+	ECO_STEP=edit ECO_LOG=$(LOG)/slice_5_3_eco_edit.log $(REPAIR_CORNERS) THREADS=$(SLICE_ROUTE_THREADS) $(SLICE_ECO) -threads $(SLICE_ROUTE_THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_edit.log 2>&1
 	rm -f $@
-	ECO_STEP=clean THREADS=$(SLICE_ROUTE_THREADS) $(SLICE_ECO) -threads $(SLICE_ROUTE_THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_clean.log 2>&1 || \
+	ECO_STEP=clean ECO_LOG=$(LOG)/slice_5_3_eco_clean.log THREADS=$(SLICE_ROUTE_THREADS) $(SLICE_ECO) -threads $(SLICE_ROUTE_THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_clean.log 2>&1 || \
 	  { echo "eco: the clean route failed (see slice_5_3_eco_clean.log), the first pass of 4 iterations stands"; \
 	    cp $(BUILD)/slice/5_3_eco_first.odb $@; }
 	pids=""; for corner in SS FF TT; do \

@@ -265,3 +265,21 @@ On the routed slice 16 the four lanes' clock pins spread over 52 ps at SS, again
    clock_lane_feed_0/Y (lane 3)   296.0         16.2     clock_lane_driver_0/Y  331.3   u_lane3/core_clk  333.9
 
 The north leg is 18.6 ps after the south one, and lane 1's feed 18.1 ps after lane 0's on the same leg. Part of the second is geometry: the north leg's buffer stands at the middle of lanes 0 and 1's clock pins (y 301.0 um), while the feeds stand in the channels (y 237.8 and 354.2 um), 63.2 and 53.2 um away. The rest comes from the routed wires, which were not read further in this build.
+
+The H's wires on slice 16
+-------------------------
+
+The routed wires of the H (``build/slice/5_3_eco.odb`` of slice 16, read by layer with OpenDB) and the guides that the global router left for them (``5_1_grt.odb``) show where the north leg loses its time:
+
+.. code-block:: text
+
+   net                      sinks (um)                                routed wire (um)
+   clock_h_south_out        feeds at y 121.5 and 4.9, from y 68.3      117.5: M7 116.4
+   clock_h_north_out        feeds at y 354.2 and 238.1, from y 301.3   149.9: M7 75.1, M6 19.5, M5 39.0, M4 13.5
+   clock_lane_driver_1_out  lane 2's pin and pads at x 98.0 and 6.1     97.1: M2 91.9
+   clock_lane_driver_2_out  lane 1's pin, a pad and a channel leaf      99.5: M2 92.3
+   clock_lane_driver_0/3    lane pin and one pad beside it               5.3 to 5.4
+
+The south leg runs straight on M7. The north leg's guide leaves the spine at x 193.5 um, runs 17 um east on M6, down M7 to y 278, then down 38 um of M5 with jogs on M3 and M4, and back west on M4 to lane 1's feed. M7 in the strip east of the lanes is full where the north leg runs: between y 200 and 280 um the router's usage averages 61 to 89% over 10 um columns at x 190 to 215 um and reaches 100% on many gcells beside the spine, against about 37% (the grid's own straps) over the SRAM column and the lanes (``5_1_congestion_M7.csv``). The router has no room left for the leg on its layer there and lowers it. The lane drivers of lanes 1 and 2 drive a pad or a channel leaf at the lanes' west end, and those nets were given the signal range and run 92 um on M2 (the global router keeps the clock range only for nets without a register's clock pin, ``runs/clock_layers.rst``, and a lane's clock pin appears to count as one; this was not traced in the router).
+
+``flow/slice/clock_guides.py`` gives every net of the H whose guides leave M6 and M7 for more than 10 um (pin stacks aside) the plan's route instead: from its driver first along the strip or the channel that it stands in, across on the other trunk layer to each sink, with a via stack at each pin, and a lane's clock pin reached from the channel on its own layer (M5). On slice 16's global routes it changes ``clock_h_north_out`` (57.6 um of guide below M6), ``clock_lane_driver_1_out`` (98.0 um), ``clock_lane_driver_2_out`` (100.3 um) and ``clock_west_feed_0_out`` (62.1 um). The script is not yet in the flow. Its one detailed route, in the rebuild with the lane's transition budget (``runs/slice_flat_timing.rst``), was killed for memory in its first iteration while slice sign-off ran beside it, so its effect on the routed clock is not measured.

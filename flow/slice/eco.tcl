@@ -70,13 +70,36 @@ proc route_changed {block iterations report} {
       error "eco: detailed route failed: $message"
     }
     # The router's connectivity check can also find a net that it left open (DRT-0206 on ring_clk in
-    # slice 14's trial). That net is unrouted and the route run again.
-    if {[regexp {checkConnectivity break, net (\S+)} $route_log -> broken]} {
+    # slice 14's trial and in slice 17's clean session). The router names that net in the log only, not
+    # in the session, so the session's own log is read (ECO_LOG). That net is unrouted and the route
+    # run again.
+    set text $route_log
+    if {[info exists ::env(ECO_LOG)] && [file readable $::env(ECO_LOG)]} {
+      set file [open $::env(ECO_LOG) r]
+      append text [read $file]
+      close $file
+    }
+    set breaks [regexp -all -inline {checkConnectivity break, net (\S+)} $text]
+    if {[llength $breaks] > 0} {
+      set broken [lindex $breaks end]
       set net [$block findNet $broken]
       if {$net eq "NULL" || ![unroute $net]} {
         error "eco: no wire left to remove on $broken"
       }
       puts "eco: $broken left open by the router, unrouted, route again"
+      continue
+    }
+    if {[string match *DRT-0206* $message]} {
+      # No net named: the clock ports' nets, the only ones that the check has found open so far, are
+      # routed again from their guides.
+      set removed 0
+      foreach port {core_clk ring_clk} {
+        incr removed [unroute [[$block findBTerm $port] getNet]]
+      }
+      if {$removed == 0} {
+        error "eco: detailed route failed, no net named and the clock ports' nets already unrouted: $message"
+      }
+      puts "eco: DRT-0206 without a net named, the clock ports' nets unrouted, route again"
       continue
     }
     if {![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {

@@ -1,0 +1,67 @@
+Flat timing against the lane's timing model
+===========================================
+
+The slice is signed off with each lane as its timing model (``make abstract-lane``, written by
+``write_timing_model`` from the routed lane), and ``make flat-sta`` times the same paths through the
+lanes' netlists and SPEF. On slice 16 with lane 7 the two disagree on paths from the top into a
+lane's clock gates: flat timing fails 21 endpoints at SS, 20 of them from the top into a lane, the
+worst by 28.7 ps from ``u_crossbar.bundle_out[2]_reg`` into the enables of
+``u_lane0/u_probe_out.u_out.u_head_gate``, while slice sign-off run 4 lists none of them among its
+failing paths.
+
+Cause
+-----
+
+The model's setup and hold values are scalars. They are timed from the model's own input transition,
+which is a sharp edge, since the lane's constraints leave out the driving cell in the session that
+writes the model (``write_timing_model`` would count the driver into every arc). The slice then uses
+the same value at any slew. On lane 7, routed, at SS, the path from ``probe_ready`` to the enable of
+``u_probe_out.u_out.u_head_gate.u_icg`` was timed with the input transition set by hand (a session on
+``build/lane/6_final.odb`` and its SPEF, not in the flow):
+
+.. code-block:: text
+
+   input transition (ps)      0       20      40      82
+   arrival at ENA (ps)     1001.3  1008.9  1015.7  1026.7
+   slack (ps)                47.3    39.7    33.0    21.9
+
+The flat path of slice 16 reaches ``u_lane0/probe_ready`` at 82 ps of transition, so the model is
+25.4 ps optimistic on it from the slew alone. The rest of the 48 ps between the model's setup of
+``probe_ready`` (104.8 ps) and the flat path (about 152 ps from the lane pin) was not traced further.
+
+On slice 16 (``build/slice/5_3_eco.odb`` with its SPEF, SS), of the 1,672 timed lane data inputs
+1,507 see 40 ps or less, 165 more, and 2 more than the slice's 320 ps limit
+(``u_lane1/rowpos_tready`` 389.1 ps, ``u_lane0/sel_count[3]`` 364.4 ps), all with more than 100 ps
+of setup slack. Lane 3's ``pidx_tdata[109:127]`` carry 861 ps but no timed path (constant inputs).
+
+Attempt: a transition budget in the model
+-----------------------------------------
+
+The model was written with 50 ps of input transition for setup and a sharp edge for hold, and 50 ps
+as each data input's ``max_transition``, so that the slice's repairs and its sign-off hold the slew
+that the model assumes. The budget moved every input's setup by 16.3 to 18.2 ps and left hold as it
+was. The slice was rebuilt from its floorplan on these views (working tree, ``build`` of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, SS
+     - Slice 16 (setup, hold in ps)
+     - With the budget (setup, hold in ps)
+   * - Placement
+     - -38.0
+     - -135.8
+   * - Global route before repair
+     - -60.5, -42.4
+     - -84.4, -42.4
+   * - Global route after repair
+     - -14.9, -13.4
+     - -119.5, -46.7
+
+The worst paths became the scan inputs from the south edge to the lanes (``scan_in[6]`` to
+``u_lane1`` -119.5 ps, ``scan_in[2]`` and ``scan_in[0]`` to ``u_lane0``), which run about 350 um
+through repair buffers of 100 to 180 ps each, and the repair after the global route made them worse,
+not better. The 861 ps on lane 3's constant inputs cannot be repaired and stood as slew violations.
+The run was stopped before its detailed route, and the views and flow were left as they are. The
+flat misses stay open (``flat_sta`` in signoff/pending); a budget that the scan inputs can meet, or
+scan inputs left out of the budget, is the next step.
