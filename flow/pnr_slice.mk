@@ -49,7 +49,9 @@ $(BUILD)/slice/5_3_eco.odb: $(BUILD)/slice/5_2_route.odb $(call stamps,flow/slic
 	ECO_STEP=extract CORNER=TT THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_extract.log 2>&1
 	ECO_STEP=edit ECO_LOG=$(LOG)/slice_5_3_eco_edit.log $(REPAIR_CORNERS) THREADS=$(SLICE_ROUTE_THREADS) $(SLICE_ECO) -threads $(SLICE_ROUTE_THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_edit.log 2>&1
 	rm -f $@
-	ECO_STEP=clean ECO_LOG=$(LOG)/slice_5_3_eco_clean.log THREADS=$(SLICE_ROUTE_THREADS) $(SLICE_ECO) -threads $(SLICE_ROUTE_THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_clean.log 2>&1 || \
+	# The clean session stops before the router's first guide-tile iteration: on slice 16b that iteration
+	# left ring_clk open twice (DRT-0206, "1 pin not visited"), after iterations 0 to 2 had reached 23.
+	ECO_STEP=clean ECO_CLEAN_ITER=2 ECO_LOG=$(LOG)/slice_5_3_eco_clean.log THREADS=$(SLICE_ROUTE_THREADS) $(SLICE_ECO) -threads $(SLICE_ROUTE_THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_3_eco_clean.log 2>&1 || \
 	  { echo "eco: the clean route failed (see slice_5_3_eco_clean.log), the first pass of 4 iterations stands"; \
 	    cp $(BUILD)/slice/5_3_eco_first.odb $@; }
 	pids=""; for corner in SS FF TT; do \

@@ -131,3 +131,29 @@ The route of the changed nets stopped in its 2nd iteration on DRT-1231 (a scan i
    eco: eco     FF  setup   190.05 ps  hold    -5.66 ps      1 hold endpoints below 0
 
 Slice 15's stage had ended at -72.86 ps of setup at SS. The ECO route is still held to 4 iterations because of slice 15's internal error, which slice 16's route did not meet. A longer ECO route was not tried in this build.
+
+ECO stage with a clean route and a setup margin (slice 16b)
+-----------------------------------------------------------
+
+Slice 16's ECO route lost 11.9 ps of setup at SS against the edit session's estimate (+1.18 to -10.73 ps), and ended at its 4th iteration with 117 violations. The stage was changed at commit 9b7b559: setup is repaired with a 15 ps margin, and a session of its own (``ECO_STEP=clean``) takes the first pass's routed database on with the router's full schedule, the first pass standing if that session fails. On slice 16's route (``build/pnr/slice_5_3_eco_*.log``):
+
+.. code-block:: text
+
+   eco: before  SS  setup   -10.95 ps  hold     1.77 ps      0 hold endpoints below 0
+   eco: before  FF  setup   190.48 ps  hold   -20.10 ps    525 hold endpoints below 0
+   eco: setup   SS  setup    15.20 ps  hold     1.77 ps      0 hold endpoints below 0
+   eco: repair  FF  setup   190.48 ps  hold     5.01 ps      0 hold endpoints below 0
+   eco: 1413 cells added, wires of 1307 nets removed
+   first pass: DRT-1231 at the same bank queue scan input as on slice 16, route again, 142 violations after the 4th iteration
+   clean session: 23 violations after iterations 0, 1 and 2; the first guide-tile iteration left ring_clk open (DRT-0206) and the session failed, so the first pass stood
+   eco: eco     SS  setup     3.93 ps  hold    18.16 ps      0 hold endpoints below 0
+   eco: eco     TT  setup   140.33 ps  hold    10.89 ps      0 hold endpoints below 0
+   eco: eco     FF  setup   189.21 ps  hold    -5.66 ps      1 hold endpoints below 0
+
+The margin held: setup at SS went from -10.73 to +3.93 ps after the route. A slice sign-off run on this database (not recorded) was stopped after 20 minutes for memory, since the next ECO's route needed it; by then 18 checks had passed, electrical among them, slack failed on one hold endpoint only (-5.66 ps at FF in both modes, ``g_bank[1].u_filter.access_slot[0]_reg/QN`` to ``g_bank[0].u_queue.g_column[1].count[1]_reg/SI``), and LVS kept its one short at lane 3's west pins (``g_port[3].u_fetch.in_data[19]`` and ``[23]``).
+
+The router named ``ring_clk`` only in its log, not in the session, so the stage's retry did not see it. The retry now reads the session's own log for the net (``ECO_LOG``) and, where no net is named, routes the clock ports' nets again from their guides (commit 3ca4290).
+
+The 23 violations that the clean session did not clear sit in two places. At lane 3's west pins (x 6.0 to 6.25 um, M4 to M6) the ECO's hold buffers on the fetch streams (``hold33596``, ``hold33532``) stand at x 3.6 um in the 6 um west strip, beside the pins that they load, and the wires to them run into the lane's obstruction. In the strip east of the lanes (x 189 to 192 um) hold buffers beside the lanes' east edge short on M2.
+
+The hold endpoint above is captured behind ``wire26039``, a wire-repair buffer with 15 loads on the column registers' tree, and its leaf ``clkbuf_leaf_27_clock_column_registers_out`` (64.6 ps at FF for 2.9 fF); the edit session's estimate had every hold endpoint at +5.01 ps or more. ``flow/slice/eco.tcl`` now also has a second pass (``ECO_PASS=2``, writing ``5_4_eco.odb``) that repairs the first pass's routed result with no setup margin, so that it changes few nets. It is not yet in the make flow: each pass's route takes about 50 minutes on this slice, and it was not run in this build.

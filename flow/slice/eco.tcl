@@ -7,10 +7,27 @@ set step $::env(ECO_STEP)
 if {$step ni {extract edit clean report}} {
   error "eco: no step $step"
 }
-set route $build/slice/5_2_route.odb
-set first $build/slice/5_3_eco_first.odb
-set eco $build/slice/5_3_eco.odb
-set spef $build/slice/5_3_eco.spef
+# Two passes. The first repairs the routed slice; the second takes the first's routed result and
+# repairs what its route left (on slices 16 and 16b one hold endpoint at FF, -5.66 ps, whose capture
+# clock the route had made later than the first pass's estimate), with no setup margin, so that it
+# changes few nets.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+if {$pass == 1} {
+  set route $build/slice/5_2_route.odb
+  set stage 5_3
+  set setup_margin 15
+  set hold_setup_margin 10.0
+} elseif {$pass == 2} {
+  set route $build/slice/5_3_eco.odb
+  set stage 5_4
+  set setup_margin 0
+  set hold_setup_margin 5.0
+} else {
+  error "eco: no pass $pass"
+}
+set first $build/slice/${stage}_eco_first.odb
+set eco $build/slice/${stage}_eco.odb
+set spef $build/slice/${stage}_eco.spef
 
 proc worst_slack {kind corner_option} {
   set worst 1e9
@@ -136,7 +153,7 @@ if {$step eq "clean"} {
   lassign $rule_clock_trunk_layers trunk_bottom trunk_top
   set_routing_layers -signal M2-$rule_top_layer -clock $trunk_bottom-$trunk_top
   # the guides of the edit session's global route are kept in the database
-  route_changed $block $iterations $build/slice/5_3_eco_drc.rpt
+  route_changed $block $iterations $build/slice/${stage}_eco_drc.rpt
   write_db $eco
   exit
 }
@@ -224,9 +241,9 @@ repair_design -max_wire_length 200 -slew_margin 10
 report_check_types -max_slew -max_capacitance -violators
 # The route of the changed nets cost slice 16 12 ps of setup at SS (+1.18 ps estimated after this
 # repair, -10.73 ps routed), so setup is repaired with a margin above that.
-repair_timing -setup -setup_margin 15 -max_buffer_percent 5
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 5
 judge setup
-repair_timing -hold -hold_margin 5.0 -setup_margin 10.0 -max_buffer_percent 10
+repair_timing -hold -hold_margin 5.0 -setup_margin $hold_setup_margin -max_buffer_percent 10
 judge repair
 
 # A threshold-voltage swap keeps the cell's footprint and pins, so its wires stay.
@@ -290,5 +307,5 @@ puts "eco: wires of $unrouted nets removed"
 global_route -end_incremental -allow_congestion
 
 # detailed route of the changed nets, first pass
-route_changed $block 4 $build/slice/5_3_eco_first_drc.rpt
+route_changed $block 4 $build/slice/${stage}_eco_first_drc.rpt
 write_db $first
