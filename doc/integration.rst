@@ -3,7 +3,7 @@ Integration of niobrara-lmf
 
 The slice (``lmf_slice``) is a hard block of 362.88 um by 471.96 um in ASAP7, placed 16 times on the die. It holds four lane partitions (``lmf_lane``, ``u_lane0`` at the north to ``u_lane3`` at the south) on its west side and the top's column with eight ``fakeram7_64x256`` filter SRAMs on its east side. Signals are routed on M1 to M7, and M8 and M9 carry the power mesh. The core clock is 1.0 GHz and the ring clock 100 MHz.
 
-The lane is signed off (lane sign-off run 5) and the slice is not (slice sign-off run 4, on slice 16). Every figure below names the run that produced it, and a figure from a database that did not pass sign-off is an estimate for the block as it will be delivered.
+The lane is signed off (lane sign-off run 5) and the slice is not (slice sign-off run 5, on slice 16c: slice 16's route with a new ECO; the views come from slice 16c, and figures measured on slice 16 before its ECO was redone are named so). Every figure below names the run that produced it, and a figure from a database that did not pass sign-off is an estimate for the block as it will be delivered.
 
 Outline
 -------
@@ -322,17 +322,17 @@ The open items (the pending list, with slice sign-off run 4) are:
      - Figure
      - Run
    * - Slice slack
-     - setup -10.7 ps at SS (21 of 22,334 endpoints), hold -5.7 ps at FF (1 endpoint); the outputs meet
-     - slice sign-off run 4
+     - hold -5.65 ps at FF (1 endpoint); setup and the outputs meet
+     - slice sign-off run 5 (slice 16c)
    * - Slice routing and LVS
      - 1 M3 spacing and 7 shorts at lanes 2 and 3's west pins from the ECO stage's route, 1 of them an LVS short
-     - slice sign-off run 4
+     - slice sign-off run 5 (slice 16c)
    * - Flat clock tree
      - ``core_clk`` insertion 506.1 to 612.2 ps and skew 106.2 ps at SS (limits 600 and 100); TT and FF pass
-     - ``make clock-tree`` on slice 16
+     - ``make clock-tree`` on slice 16 and 16c (the same figures)
    * - Flat timing
-     - setup -28.7 ps at SS, hold -5.7 ps at FF
-     - ``make flat-sta`` on lane 7 and slice 16
+     - setup -28.8 ps at SS, hold -5.7 ps at FF
+     - ``make flat-sta`` on lane 7 and slice 16c
    * - Compliance
      - clock trunk wire below its layers: lane 194 runs, slice 316 runs
      - ``make compliance`` (runs/compliance.rpt)

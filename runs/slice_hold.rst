@@ -157,3 +157,16 @@ The router named ``ring_clk`` only in its log, not in the session, so the stage'
 The 23 violations that the clean session did not clear sit in two places. At lane 3's west pins (x 6.0 to 6.25 um, M4 to M6) the ECO's hold buffers on the fetch streams (``hold33596``, ``hold33532``) stand at x 3.6 um in the 6 um west strip, beside the pins that they load, and the wires to them run into the lane's obstruction. In the strip east of the lanes (x 189 to 192 um) hold buffers beside the lanes' east edge short on M2.
 
 The hold endpoint above is captured behind ``wire26039``, a wire-repair buffer with 15 loads on the column registers' tree, and its leaf ``clkbuf_leaf_27_clock_column_registers_out`` (64.6 ps at FF for 2.9 fF); the edit session's estimate had every hold endpoint at +5.01 ps or more. ``flow/slice/eco.tcl`` now also has a second pass (``ECO_PASS=2``, writing ``5_4_eco.odb``) that repairs the first pass's routed result with no setup margin, so that it changes few nets. It is not yet in the make flow: each pass's route takes about 50 minutes on this slice, and it was not run in this build.
+
+ECO stage on slice 16c
+----------------------
+
+Slice 16c is slice 16's route with the ECO stage of commit 3da474f. The edit session repeated slice 16b's exactly (the same figures, the same DRT-1231 restart, 142 violations after its first pass). Its clean session was first run with the router's full schedule: iterations 0 to 2 reached 23 violations and stayed there, the first guide-tile iteration again left ``ring_clk`` open ("1 pin not visited", DRT-0206), and the retry now read the net from the log and unrouted it, but its second attempt would have met the same iteration, so it was stopped, and the clean session now ends at its 2nd iteration (``ECO_CLEAN_ITER=2`` in make). That session gave 23 violations, and the stage's report sessions, one a corner on its own extraction:
+
+.. code-block:: text
+
+   eco: eco     SS  setup     3.74 ps  hold    18.17 ps      0 hold endpoints below 0
+   eco: eco     TT  setup   141.64 ps  hold    10.90 ps      0 hold endpoints below 0
+   eco: eco     FF  setup   190.06 ps  hold    -5.65 ps      1 hold endpoints below 0
+
+Slice sign-off run 5 on slice 16c (recorded at commit f1a4cb3): ``SIGNOFF OPEN slice (not signed off): 26 passed; open: routing, lvs, slack``. Setup meets (+3.74 ps at SS); hold misses on the endpoint above (-5.65 ps at FF); routing keeps the 8 violations of run 4 (1 M3 spacing in the west strip, 7 shorts at ``g_port[2..3].u_fetch.in_data`` on lanes 2 and 3's west pins) and LVS its one short. The router reports 23 where sign-off counts 8: the router's M2 shorts beside the lanes' east edge and in the column are not among sign-off's, which was not traced further. Next: keep the ECO's new cells a few microns from the lanes' west pins when it legalizes them, and run the second pass for the last hold endpoint.

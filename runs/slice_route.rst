@@ -164,3 +164,8 @@ The port registers' skew is 32.4 ps at SS (limit 50 ps; run 3: 128.9 ps), no pin
                   fail rules/Short/M4, M5, M6: 2, 2, 3 (g_port[2..3].u_fetch.in_data at x 6.0 to 6.2 um, at lanes 2 and 3)
 
 The outputs meet (run 3: -72.9 ps). The shorts are at the lanes' west pins, where the fetch streams leave each lane for the west edge; they come from the ECO stage's route, which ended at its 4th iteration with 117 violations, while the route before it had only the M3 spacing. The static drop is 0.89% on VDD (6.2 mV) with 159.9 mW, an estimate since the SRAMs have typical-only models. Flat over slice 16 and lane 7: ``make clock-tree`` gives 506.1 to 612.2 ps and 106.2 ps of skew at SS (FAIL, limits 600 and 100 ps), 90.0 ps at TT and 82.2 ps at FF (PASS); ``make flat-sta`` gives setup -28.7 ps at SS (21 endpoints, 20 top to lane), hold +18.0 ps at SS and -5.7 ps at FF (29 endpoints); ``make scan-shift-slice`` passes all 30 chains (49,378 flops); ``make compliance`` gives the slice 316 violations (slice 15: 366) and the lane 194; ``make targets`` meets all its targets.
+
+Slice sign-off run 5
+--------------------
+
+On slice 16c (slice 16's route, ECO stage of commit 3da474f; runs/slice_hold.rst), ``signoff run signoff/slice.toml --record``, recorded at commit f1a4cb3: ``SIGNOFF OPEN slice (not signed off): 26 passed; open: routing, lvs, slack``, against run 4's 23 passed with drc, clocks and electrical failing on stale pending rows. Setup meets at every corner and mode (+3.74 ps at SS); one hold endpoint misses at FF by 5.65 ps; routing and LVS keep run 4's 8 violations and one short at the lanes' west pins; drc, clocks, electrical, IR and the functional checks pass. Flat over slice 16c and lane 7: ``make clock-tree`` gives the figures of slice 16 (SS FAIL at 612.2 ps and 106.2 ps); ``make flat-sta`` setup -28.8 ps at SS (23 endpoints, all top to lane) and hold -5.7 ps at FF (29 endpoints); ``make scan-shift-slice`` passes all 30 chains; ``make compliance-slice`` gives 316 runs, as on slice 16; ``make targets`` meets all its targets.

@@ -4,20 +4,20 @@ niobrara-lmf is one scan slice of a data-analytics accelerator: a late-materiali
 
 ![Routed slice 16: four lanes on the west, the top column with its two SRAM columns on the east](runs/pictures/slice_routed.png)
 
-The picture shows the routed slice 16 of slice sign-off run 4, with the lanes as blocks (`flow/layout_picture.tcl`). The routed lane is in runs/pictures/lane_routed.png and the congestion map of slice 16's first global route in runs/pictures/slice_congestion.png.
+The picture shows the routed slice 16 of slice sign-off run 4 (slice 16c of run 5 differs only by its ECO cells), with the lanes as blocks (`flow/layout_picture.tcl`). The routed lane is in runs/pictures/lane_routed.png and the congestion map of slice 16's first global route in runs/pictures/slice_congestion.png.
 
 ## Status
 
-The lane is signed off, and the slice is not. Lane 7 with its hold ECO passed its whole sign-off run 5 (`SIGNOFF PASS lane: 28 passed`, commit 5d73586); the build of commit 854e370 made it again unchanged, and `signoff run signoff/lane.toml --release` on that build gave `SIGNOFF PASS lane: 29 passed`. The slice's last whole run is slice sign-off run 4, on slice 16 built by the flow of commit 02bcb95 and recorded at commit 7d14440: `SIGNOFF FAIL slice (not signed off): 23 passed; failed: drc, clocks, electrical; open: routing, lvs, slack`. The three failures were pending rows with nothing left under them (port register skew 32.4 ps, no slew over its limit, no deck marker beyond a stock block's classes), and those rows are removed. What remains at sign-off is small: setup -10.7 ps at SS on 21 of 22,334 endpoints, hold -5.7 ps at FF on one endpoint, and 8 routing violations with one LVS short, all from the ECO stage's route (runs/slice_route.rst, Slice sign-off run 4). Slice 16 differs from slice 15 in three fixes: outputs leave the east edge north and south of the east SRAM column instead of behind it, an M7 keep-out along each lane's east edge keeps the global router's vertical runs out of the lane (no overflow at the first global route, from 112), and the tree no longer delays the west strip with the column (runs/slice_global_route.rst, runs/slice_clock_tree.rst). The RTL is frozen at commit 26b1634 (doc/plan.rst, RTL freeze), with the changes listed in runs/rtl_changes.rst. The figures below come from lane sign-off run 5, slice sign-off run 4 and the project's scripts on lane 7 and slice 16 unless a row says otherwise; runs/signoff.csv holds run 4. Release 1.0 is described in doc/release.rst.
+The lane is signed off, and the slice is not. Lane 7 with its hold ECO passed its whole sign-off run 5 (`SIGNOFF PASS lane: 28 passed`, commit 5d73586); the build of commit 854e370 made it again unchanged, and `signoff run signoff/lane.toml --release` on that build gave `SIGNOFF PASS lane: 29 passed`. The slice's last whole run is slice sign-off run 5, on slice 16c (slice 16's route with the ECO stage of commit 3da474f), recorded at commit f1a4cb3: `SIGNOFF OPEN slice (not signed off): 26 passed; open: routing, lvs, slack`. Setup now meets at every corner (+3.74 ps at SS, from -10.7 ps in run 4), since the ECO repairs setup with a 15 ps margin against what its route costs. What remains is one hold endpoint at FF (-5.65 ps) and 8 routing violations with one LVS short at lanes 2 and 3's west pins, where the ECO's hold buffers on the fetch streams stand beside the pins (runs/slice_hold.rst). Slice sign-off run 4 (slice 16, flow of commit 02bcb95) had failed drc, clocks and electrical only on pending rows with nothing left under them, and those rows were removed. Slice 16 differs from slice 15 in three fixes: outputs leave the east edge north and south of the east SRAM column instead of behind it, an M7 keep-out along each lane's east edge keeps the global router's vertical runs out of the lane (no overflow at the first global route, from 112), and the tree no longer delays the west strip with the column (runs/slice_global_route.rst, runs/slice_clock_tree.rst). The RTL is frozen at commit 26b1634 (doc/plan.rst, RTL freeze), with the changes listed in runs/rtl_changes.rst. The figures below come from lane sign-off run 5, slice sign-off run 5 and the project's scripts on lane 7 and slice 16c unless a row says otherwise; runs/signoff.csv holds slice run 5. Release 1.0 is described in doc/release.rst.
 
 Closed: the interface specification (doc/interface.rst), the plan with its sizing, lane budgets, floorplan, outline and clock budget (doc/plan.rst), the review table R1 to R19 (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels), coverage and mutants at both levels (in CI), the constraints of both modes, the lane to SIGNOFF PASS with the release bars, the slice's global route without overflow, its slew, port register skew, IR drop, levels, crossings, gate-level simulation, power and deck at sign-off, the flat clock tree at TT and FF, the hand-off views (`make views`) with the integration notes (doc/integration.rst), and the project's own scripts (scan shift simulation, four-state simulation, flat clock insertion and skew, flat timing, compliance with its self-test, floorplan check, utilization, channels and SLVT share), each in make, with their results below. Stages rebuild when their sources' content changes (flow/stamps.mk).
 
 Open (each also in signoff/pending with its figure and cause):
 
-- Slice timing (slice sign-off run 4): setup -10.7 ps at SS on 21 endpoints (the worst from lane 0 into the enables of the row-position stage's gate copies), hold -5.7 ps at FF on one endpoint. The outputs meet.
-- Slice routing and LVS (slice sign-off run 4): 1 M3 spacing in the west strip and 7 shorts at lanes 2 and 3's west pins, one of them an LVS short. The route before the ECO stage had only the spacing; the ECO stage's route (1,390 hold buffers) ends at its 4th iteration with 117 violations, a limit set after slice 15's router stopped with an internal error at its guide-tile iteration, which slice 16's route passed.
-- Flat clock tree (`make clock-tree` on slice 16): 506.1 to 612.2 ps and 106.2 ps of skew at SS (limits 600 and 100 ps); TT (90.0 ps) and FF (82.2 ps) pass. The latest sinks are lane 1's registers; on the routed wires the lanes' clock pins spread over 51.8 ps at SS (321.2 to 373.0 ps), against 9 ps at the tree stage's estimate.
-- Flat timing (`make flat-sta`, lane 7 and slice 16): setup -28.7 ps at SS (21 endpoints, 20 top to lane), hold +18.0 ps at SS and -5.7 ps at FF (29 endpoints).
+- Slice timing (slice sign-off run 5): hold -5.65 ps at FF on one endpoint (a scan input in the bank queues, captured behind a wire-repair buffer of the column's tree); setup meets. A second ECO pass on the routed result is written (`ECO_PASS=2` in flow/slice/eco.tcl) but not yet in make.
+- Slice routing and LVS (slice sign-off run 5): 1 M3 spacing in the west strip and 7 shorts at lanes 2 and 3's west pins, one of them an LVS short. The route before the ECO stage had only the spacing. The ECO's hold buffers on the fetch streams stand in the 6 um west strip beside the pins that they load; its first route pass ends with 142 router violations, and a clean session takes that to 23 but no further, and its first guide-tile iteration left `ring_clk` open twice, so it stops before it.
+- Flat clock tree (`make clock-tree` on slice 16 and 16c, the same figures): 506.1 to 612.2 ps and 106.2 ps of skew at SS (limits 600 and 100 ps); TT (90.0 ps) and FF (82.2 ps) pass. The latest sinks are lane 1's registers; on the routed wires the lanes' clock pins spread over 51.8 ps at SS (321.2 to 373.0 ps), against 9 ps at the tree stage's estimate. The global router took the H's north leg round the full M7 of the strip on M5 and M4; flow/slice/clock_guides.py gives such nets the plan's guides but is not yet in the flow (runs/slice_clock_tree.rst).
+- Flat timing (`make flat-sta`, lane 7 and slice 16c): setup -28.8 ps at SS (23 endpoints, all top to lane), hold +18.0 ps at SS and -5.7 ps at FF (29 endpoints). The lane's timing model is timed from a sharp input edge, which reads these paths up to 25 ps early at the slews that the slice delivers; a model timed at a 50 ps budget was tried and stopped at global route (setup -119.5 ps on the scan inputs to the lanes, runs/slice_flat_timing.rst).
 - Compliance: clock trunk wire below the trunk layers, lane 194 runs (lane 7), slice 316 runs and 1,554.4 um (slice 16; runs/compliance.rpt). The global router keeps the clock layer range only for clock nets without register pins (runs/clock_layers.rst).
 - Surviving mutants: the mutation check passes on both levels. Every survivor was read against the RTL (runs/mutants.rst): slice 10, 19, 106 and lane 31, 103, 105, 109 cannot change an output, slice 105 and lane 19 change only latencies that the specification leaves free, and lane 21 is now caught by the bench.
 - Scan hang (design fault): a value lane whose repeated RLE run has no survivor for more than a window past its last sent group stops the scan. `make bench-misses` holds the case (`run_hang` fails, its twin `run_short` passes), outside CI and the sign-off bench. The RTL is unchanged.
@@ -31,22 +31,22 @@ Open (each also in signoff/pending with its figure and cause):
 | Top own cells, synthesis | 34,000 x 1.5 | 30,599 (8,825 flops) | `make synth-slice` |
 | Cells as placed, slice in all | about 121,000 | 287,004 cells with 16 SRAMs: 4 x 59,864 lane cells and 47,548 top cells (routed, `make targets`) | slice 16 |
 | Lane setup and hold, every mode and corner | 0 ps | setup +15.0 ps (func, SS), hold +6.5 ps (FF) | lane sign-off run 5 |
-| Slice setup and hold | 0 ps | setup -10.7 ps (func, SS, 21 endpoints), outputs met, hold -5.7 ps (FF, 1 endpoint), with the lane's routed views | slice sign-off run 4 |
+| Slice setup and hold | 0 ps | setup +3.74 ps (SS), outputs met, hold -5.65 ps (FF, 1 endpoint), with the lane's routed views | slice sign-off run 5 |
 | Lane rows per cycle | 0.98 R | 3.970 (0.993 R) | bench `workload` |
 | 64-bit lane rows per cycle | 0.98 R/2 | 1.986 (0.993 R/2) | bench `lane64` |
 | Key rows per cycle, random keys | 0.75 R | 3.899 (0.975 R) | bench `keys` |
 | Probe latency without bank conflicts | 7 cycles | asserted in `lmf_slice` on every qualifying group, all runs pass | bench |
 | Coverage | 90% of lines and branches | lane 99.37% and 98.98%, slice 99.43% and 98.70% | lane sign-off run 2; `signoff --only bench,coverage` on the slice |
 | Partition utilization | 52% | lane 53.3% after routing | lane sign-off runs 3 and 5 |
-| Channels between lanes | 12 um | 10.02 um | `make targets` on slice 16 |
+| Channels between lanes | 12 um | 10.02 um | `make targets` on slice 16 and 16c |
 | Insertion delay, skew (flat) | 600 ps, 100 ps | slice at SS 506.1 to 612.2 ps, skew 106.2 ps; TT 400.4 to 490.4 ps, 90.0 ps; FF 338.9 to 421.0 ps, 82.2 ps (lane 7 169.0 to 219.4 ps behind its pin at SS) | `make clock-tree` on slice 16 |
-| Flat timing across the hierarchy | 0 ps | setup -28.7 ps at SS (21 endpoints, 20 top to lane), hold +18.0 ps at SS and -5.7 ps at FF (29 endpoints) | `make flat-sta` on lane 7 and slice 16 |
-| Clock slew | 60 ps | lane 40.8 ps at TT; slice within the limit (the check passed) | lane sign-off runs 3 and 5, slice sign-off run 4 |
-| Routing and DRC violations | zero | lane 0 and 0; slice 8 routing violations (1 spacing, 7 shorts at the lanes' west pins, from the ECO route) and no deck marker beyond a stock block's classes | lane sign-off run 5, slice sign-off run 4 |
-| SLVT share | 28% | 0% of 287,004 cells (the flow maps to LVT and RVT only) | `make targets` on slice 16 |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (2.1 mV) with the workload's power; slice 0.89% (6.2 mV) on VDD at 159.9 mW, an estimate since the SRAMs have typical-only models | lane sign-off run 3 (run 5 passes ir too), slice sign-off run 4 |
-| Scan shift through every chain | all chains | lane: 6 chains, 10,139 flops, PASS; slice: 30 chains, 49,378 flops, PASS | `make scan-shift-lane`, `make scan-shift-slice` on lane 7 and slice 16 |
-| Compliance report | zero | lane: 0 unpadded cells, 0 shapes on reserved tracks, 194 trunk runs (2,778.9 um) below M5 beyond pin access; slice: 0, 0, 316 trunk runs (1,554.4 um) below M6 | `make compliance` on lane 7 and slice 16 (runs/compliance.rpt) |
+| Flat timing across the hierarchy | 0 ps | setup -28.8 ps at SS (23 endpoints, all top to lane), hold +18.0 ps at SS and -5.7 ps at FF (29 endpoints) | `make flat-sta` on lane 7 and slice 16c |
+| Clock slew | 60 ps | lane 40.8 ps at TT; slice within the limit (the check passed) | lane sign-off runs 3 and 5, slice sign-off runs 4 and 5 |
+| Routing and DRC violations | zero | lane 0 and 0; slice 8 routing violations (1 spacing, 7 shorts at the lanes' west pins, from the ECO route) and no deck marker beyond a stock block's classes | lane sign-off run 5, slice sign-off run 5 |
+| SLVT share | 28% | 0% of 287,004 cells (the flow maps to LVT and RVT only) | `make targets` on slice 16 and 16c |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (2.1 mV) with the workload's power; slice 0.89% (6.2 mV) on VDD at 159.9 mW, an estimate since the SRAMs have typical-only models | lane sign-off run 3 (run 5 passes ir too), slice sign-off run 4 (run 5 passes ir too) |
+| Scan shift through every chain | all chains | lane: 6 chains, 10,139 flops, PASS; slice: 30 chains, 49,378 flops, PASS | `make scan-shift-lane`, `make scan-shift-slice` on lane 7 and slice 16 and 16c |
+| Compliance report | zero | lane: 0 unpadded cells, 0 shapes on reserved tracks, 194 trunk runs (2,778.9 um) below M5 beyond pin access; slice: 0, 0, 316 trunk runs (1,554.4 um) below M6 | `make compliance` on lane 7 and slice 16, `make compliance-slice` on slice 16c with the same figures (runs/compliance.rpt) |
 
 The run table and records are in runs/, and the sign-off figures in runs/signoff.csv.
 
@@ -60,6 +60,6 @@ The test command is `make ci`. It runs `signoff run --only lock,design,bench,cov
 
 `make compliance` writes the compliance report of both levels (build/checks/compliance.rpt, committed as runs/compliance.rpt with the run and commit it comes from).
 
-Hand-off views: `make views` writes into build/views the GDS and databases of both levels, the slice's LEF abstract (M7 open on the reserved tracks), its Liberty at SS, TT and FF with the clock insertion of each corner, the slice netlist with the lane's and a port-only model, SPEF of both levels, and plain SDC of `func` and `shift`, all from the final databases. The views of this release were built at commit 0f24636 from lane 7 and slice 16 (flow of commit 02bcb95); slice 16 is not signed off.
+Hand-off views: `make views` writes into build/views the GDS and databases of both levels, the slice's LEF abstract (M7 open on the reserved tracks), its Liberty at SS, TT and FF with the clock insertion of each corner, the slice netlist with the lane's and a port-only model, SPEF of both levels, and plain SDC of `func` and `shift`, all from the final databases. The views of this release were built at commit 3da474f from lane 7 and slice 16c (slice 16's route with the ECO stage of commit 3da474f); slice 16c is not signed off.
 
 Stage targets: `make synth-lane`, `make place-lane`, `make cts-lane`, `make global-route-lane`, `make route-lane`, `make gds-lane`, `make abstract-lane`, and the same for the slice (`-slice`), which needs the lane's views.
