@@ -428,3 +428,13 @@ Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.r
      - 0
      -
      - 97,456 um2; 57%
+   * - slice 16c
+     - slice
+     - 3da474f (ECO stage), route of slice 16
+     - ECO with its clean session ended at the 2nd iteration (23 router violations); slice sign-off run 5
+     - +3.74
+     -
+     - -5.65 (FF, 1 endpoint)
+     -
+     - 8 at sign-off (7 shorts at the lanes' west pins), no deck marker beyond a stock block's
+     -
