@@ -61,7 +61,25 @@ $(BUILD)/slice/5_3_eco.odb: $(BUILD)/slice/5_2_route.odb $(call stamps,flow/slic
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	if [ $$failed -ne 0 ]; then echo "eco: a report session failed"; exit 1; fi
 
-$(BUILD)/slice/6_final.odb: $(BUILD)/slice/5_3_eco.odb $(call stamps,flow/slice/finish.tcl)
+# The second pass takes the first pass's routed result: it repairs the hold endpoints that its route
+# left and routes again, with M5 to M7 kept out of the gcells on the lanes' west edges, the nets of the
+# first pass's router violations and the nets guided through those gcells. Its clean session runs the
+# router's guide-tile iterations too, which slice 16d's first route of this pass went through.
+$(BUILD)/slice/5_4_eco.odb: $(BUILD)/slice/5_3_eco.odb $(call stamps,flow/slice/eco.tcl)
+	ECO_PASS=2 ECO_STEP=extract CORNER=TT THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_4_eco_extract.log 2>&1
+	ECO_PASS=2 ECO_STEP=edit ECO_LOG=$(LOG)/slice_5_4_eco_edit.log $(REPAIR_CORNERS) THREADS=$(SLICE_ROUTE_THREADS) $(SLICE_ECO) -threads $(SLICE_ROUTE_THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_4_eco_edit.log 2>&1
+	rm -f $@
+	ECO_PASS=2 ECO_STEP=clean ECO_CLEAN_ITER=4 ECO_LOG=$(LOG)/slice_5_4_eco_clean.log THREADS=$(SLICE_ROUTE_THREADS) $(SLICE_ECO) -threads $(SLICE_ROUTE_THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_4_eco_clean.log 2>&1 || \
+	  { echo "eco: the clean route failed (see slice_5_4_eco_clean.log), the first pass of 4 iterations stands"; \
+	    cp $(BUILD)/slice/5_4_eco_first.odb $@; }
+	pids=""; for corner in SS FF TT; do \
+	  ECO_PASS=2 ECO_STEP=report CORNER=$$corner THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco.tcl > $(LOG)/slice_5_4_eco_report_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then echo "eco: a report session failed"; exit 1; fi
+
+$(BUILD)/slice/6_final.odb: $(BUILD)/slice/5_4_eco.odb $(call stamps,flow/slice/finish.tcl)
 	LEVEL=slice $(OPENROAD) flow/slice/finish.tcl > $(LOG)/slice_6_finish.log 2>&1
 
 $(BUILD)/slice/6_final.gds: $(BUILD)/slice/6_final.odb $(BUILD)/lane/6_final.gds $(call stamps,flow/lane/gds.py)
@@ -71,7 +89,7 @@ floorplan-slice: $(BUILD)/slice/2_floorplan.odb
 place-slice: $(BUILD)/slice/3_place.odb
 cts-slice: $(BUILD)/slice/4_cts.odb
 global-route-slice: $(BUILD)/slice/5_1_grt.odb
-eco-slice: $(BUILD)/slice/5_3_eco.odb
+eco-slice: $(BUILD)/slice/5_4_eco.odb
 route-slice: $(BUILD)/slice/6_final.odb
 gds-slice: $(BUILD)/slice/6_final.gds
 

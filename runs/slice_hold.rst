@@ -170,3 +170,34 @@ Slice 16c is slice 16's route with the ECO stage of commit 3da474f. The edit ses
    eco: eco     FF  setup   190.06 ps  hold    -5.65 ps      1 hold endpoints below 0
 
 Slice sign-off run 5 on slice 16c (recorded at commit f1a4cb3): ``SIGNOFF OPEN slice (not signed off): 26 passed; open: routing, lvs, slack``. Setup meets (+3.74 ps at SS); hold misses on the endpoint above (-5.65 ps at FF); routing keeps the 8 violations of run 4 (1 M3 spacing in the west strip, 7 shorts at ``g_port[2..3].u_fetch.in_data`` on lanes 2 and 3's west pins) and LVS its one short. The router reports 23 where sign-off counts 8: the router's M2 shorts beside the lanes' east edge and in the column are not among sign-off's, which was not traced further. Next: keep the ECO's new cells a few microns from the lanes' west pins when it legalizes them, and run the second pass for the last hold endpoint.
+
+Second ECO pass (slice 16d)
+---------------------------
+
+Slice 16d is slice 16c with the ECO stage's second pass (``ECO_PASS=2``), run stage by stage by hand from the working tree that became the flow of this commit. Its build folder was lost with the machine before the pass ended, so its logs are not kept and the figures below are those read from them during the runs.
+
+Two causes were read on slice 16c. The 7 shorts at lanes 2 and 3's west pins come from the first pass's global route. In a session that reads a routed database, ``global_route -start_incremental`` loads no routed net (``-verbose``: "Routed nets: 0", no demand on any layer), so the first pass's changed nets were routed on an empty grid. Their guides took fetch nets such as ``g_port[3].u_fetch.in_data[23]`` from the lanes' M4 pins up to M7 in the gcell column x 5.70 to 6.27 um, which straddles the lane's edge at 6.00 um, and the detailed router dropped the via stacks into the lane's M5 and M6 obstruction. Slice 16's own route had taken these nets on M4 to the column west of it and on M5 in the strip. Eight nets had such guides.
+
+The M3 spacing (``VSS`` against ``net24848``, the scan enable of port 0's skid registers) is present in every route of slice 16. The router ends a pin-access wire on M3 within 14 nm of the M3 via pads (x 1.861 to 2.419 um) of the west strip's ``VSS`` strap on M5, reports it and never repairs it. A keep-out over that pad alone moved the violation to the next pad (y 374.78 to 372.08 um). A keep-out over the whole pad column would move 56 nets, clock nets among them, and was not tried.
+
+The second pass therefore keeps M5 to M7 out of a 0.6 um column on each lane's west edge and keeps M3 off the pads beside a spacing violation, routes again every net of a first-pass violation on M3 and above and every net guided through a lane's edge, and global-routes the unrouted nets in a route of its own instead of the incremental one. It fails if a net is still guided through a lane's edge. The edge keep-outs are taken off before the detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice 16d, second pass
+     - Result
+   * - Edit session, before
+     - setup +4.02 ps (SS), +190.29 ps (FF); hold +18.17 ps (SS), -5.65 ps (FF, 1 endpoint)
+   * - Hold repair
+     - 9 cells (8 ``BUFx2_ASAP7_75t_R``, 1 ``BUFx2_ASAP7_75t_L``), hold at FF +5.02 ps estimated
+   * - Try 1, first route
+     - 121, 38, 30, 8, 8 router violations (2 M5 shorts against edge keep-outs still in place, 3 M3 on ``net24849``), stopped
+   * - Try 2, first route (this commit's edit step)
+     - 10 nets routed again, 30 nets globally routed, 109, 27, 23, 3, 2 router violations over iterations 0 to 4, with no DRT-0206
+   * - Try 2, clean session with windows only (2 iterations)
+     - 26 after iteration 0, stopped
+   * - Try 2, clean session with pad columns at the net's pins (4 iterations, 36 keep-outs)
+     - 88, 85, 83, then ``ring_clk`` left open in the guide-tile iteration, retried from the log, 2 after the retry's iteration 0, outcome lost with the machine
+
+The 2 violations after try 2's first route are an M2 spacing between ``VDD`` and ``clknet_1_0_0_clock_column_out``, a router-only class that sign-off did not count in run 5, and the M3 spacing at the ``VSS`` pad at (2.196, 372.08) um. The clean session stands only when it leaves fewer router violations than the first route; otherwise the Makefile keeps the first route. No sign-off run was made on slice 16d, and its timing after the route was not read.

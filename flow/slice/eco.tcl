@@ -141,6 +141,182 @@ proc route_changed {block iterations report} {
   }
 }
 
+
+# Pass 2 also repairs what the first pass's route left. On slices 16 and 16c the first pass's global
+# route took changed fetch-stream nets from the lanes' west pins (M4) up to M7 in the gcell column that
+# straddles each lane's west edge (x 5.70 to 6.27 um against an edge at 6.00 um), since the strip's M5
+# column beside it was full; the detailed router then dropped the via stack inside the lane's M5 and M6
+# obstruction (7 shorts at sign-off, runs/slice_hold.rst). The route before the ECO had taken the same
+# nets on M4 and M5 within the strip. Pass 2 keeps M5 to M7 out of that column while it routes, routes
+# again every net whose guides use it, and keeps M3 and above off the power via pads beside the one
+# spacing violation that every route of the slice has left (M3, VSS, west strip).
+proc previous_violations {report} {
+  if {![file readable $report]} {
+    error "eco: no router report $report of the first pass"
+  }
+  set file [open $report r]
+  set text [read $file]
+  close $file
+  set violations {}
+  foreach block [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    if {![regexp {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+      $block -> sources x1 y1 x2 y2 layer]} {
+      error "eco: unparsed violation in $report: $block"
+    }
+    set nets {}
+    foreach source $sources {
+      if {[string match net:* $source]} {
+        lappend nets [string range $source 4 end]
+      }
+    }
+    lappend violations [list [string trim [lindex [split $block \n] 0]] $nets $layer $x1 $y1 $x2 $y2]
+  }
+  return $violations
+}
+
+proc keepouts {block violations lane_edges} {
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set obstructions {}
+  # M5 to M7 in the gcell column that straddles each lane's west edge, 0.3 um either side of the edge
+  set half [expr {round(0.3 * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {!$lane_edges || [[$inst getMaster] getName] ne "lmf_lane"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach name {M5 M6 M7} {
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] \
+        [expr {[$box xMin] - $half}] [$box yMin] [expr {[$box xMin] + $half}] [$box yMax]]
+    }
+  }
+  # A power via pad beside a spacing violation on M3 and above is kept out at its width, one rail
+  # pitch either side of the violation. The router ends short M3 wires of pin access within 14 nm of
+  # the pads of the west strip's power straps and does not repair them.
+  set pitch [expr {round(0.54 * $dbu)}]
+  foreach violation $violations {
+    lassign $violation type nets layer x1 y1 x2 y2
+    if {$layer in {M1 M2} || ([lsearch -exact $nets VSS] < 0 && [lsearch -exact $nets VDD] < 0)} {
+      continue
+    }
+    set box [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    set near [expr {round(0.1 * $dbu)}]
+    set low [lindex $box 1]
+    set high [lindex $box 3]
+    set found 0
+    foreach power {VSS VDD} {
+      if {[lsearch -exact $nets $power] < 0} {
+        continue
+      }
+      foreach swire [[$block findNet $power] getSWires] {
+        # the grid's pads on the layer are drawn as rectangles of their own beside the vias
+        foreach pad [$swire getWires] {
+          if {[$pad isVia] || [[$pad getTechLayer] getName] ne $layer} {
+            continue
+          }
+          if {[$pad xMin] > [lindex $box 2] + $near || [$pad xMax] < [lindex $box 0] - $near ||
+              [$pad yMin] > [lindex $box 3] + $near || [$pad yMax] < [lindex $box 1] - $near} {
+            continue
+          }
+          lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [$pad xMin] [expr {$low - $pitch}] [$pad xMax] [expr {$high + $pitch}]]
+          incr found
+          # In the clean session the strap's column is also closed on the layer at every pin of that
+          # net that reaches into it, so that the router reaches those pins beside the strap. On slice
+          # 16d the window alone moved the net's violation to the next pad.
+          if {!$lane_edges} {
+            foreach name $nets {
+              if {$name in {VSS VDD}} {
+                continue
+              }
+              foreach iterm [[find_net $block $name] getITerms] {
+                set pin [$iterm getBBox]
+                if {[$pin xMin] < [$pad xMax] && [$pin xMax] > [$pad xMin]} {
+                  lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+                    [$pad xMin] [expr {[$pin yMin] - $near}] [$pad xMax] [expr {[$pin yMax] + $near}]]
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$found == 0} {
+      error "eco: no power shape on $layer beside the violation at $x1 $y1"
+    }
+  }
+  puts "eco: [llength $obstructions] routing keep-outs"
+  return $obstructions
+}
+
+proc lane_edge_keepouts {obstructions} {
+  set edges {}
+  foreach obstruction $obstructions {
+    if {[[[$obstruction getBBox] getTechLayer] getName] in {M5 M6 M7}} {
+      lappend edges $obstruction
+    }
+  }
+  return $edges
+}
+
+# the router's report prints names without the escapes of the database
+proc find_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+
+proc remove_keepouts {obstructions} {
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
+# the signal nets to route again: those named in a violation on M3 and above, and those whose guides
+# run on a kept-out layer across a keep-out
+proc nets_to_reroute {block violations obstructions} {
+  set names {}
+  foreach violation $violations {
+    lassign $violation type nets layer
+    if {$layer ni {M1 M2}} {
+      lappend names {*}$nets
+    }
+  }
+  set boxes {}
+  foreach obstruction $obstructions {
+    set box [$obstruction getBBox]
+    lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      set g [$guide getBox]
+      foreach box $boxes {
+        lassign $box name x1 y1 x2 y2
+        if {$name eq $layer && [$g xMin] < $x2 && [$g xMax] > $x1 && [$g yMin] < $y2 && [$g yMax] > $y1} {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
+  set result {}
+  foreach name [lsort -unique $names] {
+    set net [find_net $block $name]
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      dict set result [$net getName] $net
+    }
+  }
+  return [dict values $result]
+}
+
 # The first route of the changed nets ends at its 4th iteration, before the router's first pass on
 # guide tiles, where slice 15's ECO stopped on an internal error (vector<bool>::_M_fill_insert, 93
 # violations after the 4th). Slice 16's ECO ended there with 117 violations, which sign-off read as
@@ -153,7 +329,34 @@ if {$step eq "clean"} {
   lassign $rule_clock_trunk_layers trunk_bottom trunk_top
   set_routing_layers -signal M2-$rule_top_layer -clock $trunk_bottom-$trunk_top
   # the guides of the edit session's global route are kept in the database
+  set obstructions {}
+  if {$pass == 2} {
+    # The guides already keep out of the lanes' edges. The power pads beside a spacing violation of
+    # either route so far are kept out, and the signal nets of the first route's such violations are
+    # routed again.
+    set first_violations [previous_violations $build/slice/${stage}_eco_first_drc.rpt]
+    set obstructions [keepouts $block [concat [previous_violations $build/slice/5_3_eco_drc.rpt] $first_violations] 0]
+    foreach violation $first_violations {
+      lassign $violation type nets layer
+      if {$layer in {M1 M2} || ([lsearch -exact $nets VSS] < 0 && [lsearch -exact $nets VDD] < 0)} {
+        continue
+      }
+      foreach name $nets {
+        if {$name ni {VSS VDD} && [unroute [find_net $block $name]]} {
+          puts "eco: $name routed again beside a power pad"
+        }
+      }
+    }
+  }
   route_changed $block $iterations $build/slice/${stage}_eco_drc.rpt
+  remove_keepouts $obstructions
+  # the clean route stands only where it leaves fewer violations than the first
+  set before [llength [previous_violations $build/slice/${stage}_eco_first_drc.rpt]]
+  set report $build/slice/${stage}_eco_drc.rpt
+  set after [expr {[file exists $report] ? [llength [previous_violations $report]] : 0}]
+  if {$after >= $before} {
+    error "eco: the clean route left $after violations against the first route's $before"
+  }
   write_db $eco
   exit
 }
@@ -232,9 +435,19 @@ foreach inst [$block getInsts] {
   dict set places_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# pass 2: the keep-outs stand before the global router reads the grid
+if {$pass == 2} {
+  set violations [previous_violations $build/slice/5_3_eco_drc.rpt]
+  set obstructions [keepouts $block $violations 1]
+} else {
+  set obstructions {}
+}
+
 # The global routes carry the overflow of the first route. Every incremental update must allow it,
 # or the router rips up and reroutes each net through an overflowed gcell, wires and all.
-global_route -start_incremental -allow_congestion
+if {$pass == 1} {
+  global_route -start_incremental -allow_congestion
+}
 
 # slew and setup on the routed wires, then hold with margins in ps
 repair_design -max_wire_length 200 -slew_margin 10
@@ -303,9 +516,41 @@ foreach inst [$block getInsts] {
 foreach port {core_clk ring_clk} {
   incr unrouted [unroute [[$block findBTerm $port] getNet]]
 }
+# pass 2: the nets of the first pass's violations and those guided through a lane's edge are routed
+# again. The incremental global route of a session that reads a routed database knows only the nets
+# that the session itself changes (it found no routed net, and rerouted none that was unrouted by
+# script), so pass 2 routes every unrouted net in a global route of its own, which skips routed nets.
+if {$pass == 2} {
+  set again [nets_to_reroute $block $violations [lane_edge_keepouts $obstructions]]
+  foreach net $again {
+    incr unrouted [unroute $net]
+    $net clearGuides
+    puts "eco: [$net getName] routed again"
+  }
+  puts "eco: [llength $again] nets routed again for the first pass's violations and the keep-outs"
+}
 puts "eco: wires of $unrouted nets removed"
-global_route -end_incremental -allow_congestion
+if {$pass == 1} {
+  global_route -end_incremental -allow_congestion
+} else {
+  global_route -allow_congestion -verbose
+  set edges [lane_edge_keepouts $obstructions]
+  foreach net [nets_to_reroute $block {} $edges] {
+    error "eco: [$net getName] still guided through a lane's edge"
+  }
+  # The lanes' edges only steered the global route. Kept for the detailed route, they would stand on
+  # routed wires beside the edge that are legal without them.
+  remove_keepouts $edges
+  set kept {}
+  foreach obstruction $obstructions {
+    if {$obstruction ni $edges} {
+      lappend kept $obstruction
+    }
+  }
+  set obstructions $kept
+}
 
 # detailed route of the changed nets, first pass
 route_changed $block 4 $build/slice/${stage}_eco_first_drc.rpt
+remove_keepouts $obstructions
 write_db $first
