@@ -32,44 +32,6 @@ fourstate: tests/fourstate/fourstate_tb.sv tests/fourstate/icg_model.v tb/models
 
 .PHONY: fourstate
 
-# bench cases that the present RTL fails, each beside a passing twin, kept out of CI
-
-MISSES = $(CHECKS)/misses
-BENCH_MISSES = run_short run_hang
-BENCH_JOBS ?= 2
-
-$(MISSES)/obj/bench: $(FOURSTATE_RTL) tb/lmf_slice_tb.sv tb/models/fakeram7_64x256.v tests/fourstate/icg_model.v
-	mkdir -p $(MISSES)
-	sed -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(FOURSTATE_KIT_RAM) > $(MISSES)/fakeram_256x64.v
-	grep -q 'mem\[addr_in\] <= wd_in;' $(MISSES)/fakeram_256x64.v || \
-	  { echo "bench-misses: no plain write made in the copy of $(FOURSTATE_KIT_RAM)"; exit 1; }
-	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(MISSES)/obj --cc --main --exe \
-	  --prefix Vbench --top-module lmf_slice_tb -o bench --x-initial unique --x-assign unique \
-	  -Itb -Irtl -I. $(MISSES)/fakeram_256x64.v tb/models/fakeram7_64x256.v tests/fourstate/icg_model.v \
-	  $(FOURSTATE_RTL) tb/lmf_slice_tb.sv > $(MISSES)/verilate.log 2>&1 || \
-	  { tail -n 20 $(MISSES)/verilate.log; echo "bench-misses: verilator failed, see $(MISSES)/verilate.log"; exit 1; }
-	$(MAKE) -s -C $(MISSES)/obj -f Vbench.mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 > $(MISSES)/compile.log 2>&1 || \
-	  { tail -n 20 $(MISSES)/compile.log; echo "bench-misses: compile failed, see $(MISSES)/compile.log"; exit 1; }
-
-# A case passes only on a BENCH PASS line. A scan that stops ends at the bench's cycle limit with a
-# BENCH FAIL line, and the timeout catches a bench that never ends.
-BENCH_MISSES_TIMEOUT ?= 300
-
-bench-misses: $(MISSES)/obj/bench
-	@failed=""; for test in $(BENCH_MISSES); do \
-	  timeout $(BENCH_MISSES_TIMEOUT) $(MISSES)/obj/bench +verilator+seed+1 +test=$$test +cases=tb/misses \
-	    +period_ns=1 > $(MISSES)/$$test.log 2>&1; \
-	  status=$$?; grep '^BENCH' $(MISSES)/$$test.log; \
-	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(MISSES)/$$test.log; then echo "bench-misses: PASS $$test"; continue; fi; \
-	  if [ $$status -eq 124 ]; then reason="no result within $(BENCH_MISSES_TIMEOUT) s"; \
-	  elif [ $$status -ne 0 ]; then reason="simulator exit $$status"; else reason="no BENCH PASS"; fi; \
-	  echo "bench-misses: FAIL $$test ($$reason), see $(MISSES)/$$test.log"; failed="$$failed $$test"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "bench-misses: failed:$$failed"; exit 1; fi
-
-.PHONY: bench-misses
-
 # product rules on the routed databases
 
 COMPLIANCE_LANE_DB ?= $(BUILD)/lane/6_final.odb

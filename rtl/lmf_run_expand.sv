@@ -86,6 +86,7 @@ module lmf_run_expand #(
   logic [31:0]  pend_row;
   logic [31:0]  pend_len;
   logic         pend_end;
+  logic         pend_edge;
   logic         pend_last;
   logic         pend_dict;
   logic         pend_wide;
@@ -182,7 +183,9 @@ module lmf_run_expand #(
     do_flush = 1'b0;
     do_value = 1'b0;
     do_setup = 1'b0;
-    if (pend_valid & pend_end) begin
+    // a drop group that ends on a window boundary is sent at once, because the lane cannot
+    // release the window before it while the group waits for the next value group
+    if (pend_valid & (pend_end | pend_edge)) begin
       do_flush = out_free & ~pend_high_due;
     end else if (cur_valid & ~settle & ~pend_high_due) begin
       if (!pre_zero) begin
@@ -293,6 +296,7 @@ module lmf_run_expand #(
       pend_row <= 32'd0;
       pend_len <= 32'd0;
       pend_end <= 1'b0;
+      pend_edge <= 1'b0;
       pend_last <= 1'b0;
       pend_dict <= 1'b0;
       pend_wide <= 1'b0;
@@ -383,6 +387,7 @@ module lmf_run_expand #(
         resp_seen <= 1'b0;
         pend_valid <= 1'b1;
         pend_end <= drop_done & cur_end;
+        pend_edge <= row_low_sum[13:0] == 14'd0;
         pend_last <= cur_last;
         pend_dict <= cur_dict;
         pend_wide <= cur_wide;
@@ -396,6 +401,7 @@ module lmf_run_expand #(
         pend_valid <= 1'b0;
         pend_len <= 32'd0;
         pend_end <= 1'b0;
+        pend_edge <= 1'b0;
       end
 
       // value groups

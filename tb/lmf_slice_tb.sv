@@ -1281,11 +1281,20 @@ module lmf_slice_tb;
   endtask
 
   task automatic test_rle();
+    string long_runs [3] = '{"run_short", "run_edge", "run_hang"};
     east_mode = 1;
     west_gap = 10;
     load_filter(0);
     run_scan(0, 80000);
     $display("FIGURE rle_lane_rows_per_cycle %0.3f", value_lane_rate(0));
+
+    // a repeated run of lane 0 with no survivor, ending inside window 2, on its last row,
+    // and inside window 3
+    foreach (long_runs[i]) begin
+      load_case(long_runs[i], "tb/cases");
+      load_filter(0);
+      run_scan(0, 80000);
+    end
   endtask
 
   task automatic test_filter();
@@ -1601,14 +1610,6 @@ module lmf_slice_tb;
     run_scan(0, 40000);
   endtask
 
-  // one repeated run of a value lane, with no survivor through a whole window
-  task automatic test_long_run();
-    east_mode = 1;
-    west_gap = 10;
-    load_filter(0);
-    run_scan(0, 80000);
-  endtask
-
   // watchdog
   initial begin
     int limit_us;
@@ -1621,16 +1622,13 @@ module lmf_slice_tb;
 
   initial begin
     int seed;
-    string folder;
     seed = 1;
-    folder = "tests/cases";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("cases=%s", folder));
     if ($test$plusargs("keep_going"))
       keep_going = 1;
     void'($urandom(seed));
-    load_case(test_name, folder);
+    load_case(test_name);
     $display("FIGURE decode_rows 4");
     power_on();
     case (test_name)
@@ -1644,7 +1642,6 @@ module lmf_slice_tb;
       "ring": test_ring();
       "resets": test_resets();
       "edges": test_edges();
-      "run_short", "run_hang": test_long_run();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(negedge core_clk);

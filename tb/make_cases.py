@@ -3,8 +3,7 @@
 
 Every file written here is generated: run this script again rather than
 editing them. The files have the layout of the cases that model/make_cases.py
-writes in tests/cases/. Cases that the present RTL fails go to tb/misses/,
-together with their passing twins, and only make bench-misses runs them.
+writes in tests/cases/.
 """
 
 import os
@@ -86,15 +85,15 @@ def case_summary():
     make_cases.write_case("summary", [scan], [bloom])
 
 
-def long_run(name, quiet_end):
+def long_run(name, run_end):
     """Lane 0 as a value lane with one repeated run of codes from row 100 of window 1 to
-    50 rows before quiet_end, and no survivor in those rows or the 50 after them.
+    run_end, and no survivor in those rows or the 50 after them.
     """
     rng = random.Random(5)
     bloom = BloomFilter()
     scan = Scan(9, [V, K, I, I], rowpos=0, filter_index=0)
     total = 4 * WINDOW_ROWS
-    quiet = (WINDOW_ROWS + 100, quiet_end)
+    quiet = (WINDOW_ROWS + 100, run_end + 50)
     members = [r for r in member_rows(total, 0xD1, lambda w: 0.05) if not quiet[0] <= r < quiet[1]]
     insert_plain_keys(bloom, members, 0xD0)
     plain_key_column(scan, 1, even_pages(total, 2048), False, 0xD0)
@@ -107,25 +106,34 @@ def long_run(name, quiet_end):
     codes = [rng.randrange(64) for _ in range(quiet[0])]
     codes += [5] * (quiet[1] - 50 - quiet[0])
     codes += [rng.randrange(64) for _ in range(total - len(codes))]
-    scan.records[0].append(rle_page(0, codes, width, scan.scan_id, rng, last=True, options=plain))
+    rec = rle_page(0, codes, width, scan.scan_id, rng, last=True, options=plain)
+    runs = rle_runs_of(rec, width)
+    assert any(not run["packed"] and run["row"] + run["rows"] == run_end for run in runs)
+    scan.records[0].append(rec)
     make_cases.write_case(name, [scan], [bloom])
 
 
 def case_run_hang():
-    """The run reaches past the end of window 2, which stops the scan on the present RTL."""
-    long_run("run_hang", 3 * WINDOW_ROWS + 100)
+    """The run reaches past the end of window 2."""
+    long_run("run_hang", 3 * WINDOW_ROWS + 50)
 
 
 def case_run_short():
-    """The run ends in window 2, so the scan completes."""
-    long_run("run_short", 2 * WINDOW_ROWS + 100)
+    """The run ends in window 2."""
+    long_run("run_short", 2 * WINDOW_ROWS + 50)
+
+
+def case_run_edge():
+    """The run ends on the last row of window 2."""
+    long_run("run_edge", 3 * WINDOW_ROWS)
 
 
 CASES = {
     "cut": ("cases", case_cut),
     "summary": ("cases", case_summary),
-    "run_short": ("misses", case_run_short),
-    "run_hang": ("misses", case_run_hang),
+    "run_short": ("cases", case_run_short),
+    "run_hang": ("cases", case_run_hang),
+    "run_edge": ("cases", case_run_edge),
 }
 
 
