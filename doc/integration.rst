@@ -336,9 +336,6 @@ The open items (the pending list, with slice sign-off run 4) are:
    * - Compliance
      - clock trunk wire below its layers: lane 194 runs, slice 316 runs
      - ``make compliance`` (runs/compliance.rpt)
-   * - Scan hang (design fault)
-     - a value lane whose repeated RLE run has no survivor for more than a window past its last sent group stops the scan (survivor beats stay due); the RTL is unchanged
-     - ``make bench-misses``, case ``run_hang`` fails and ``run_short`` passes (runs/mutants.rst)
    * - Chip share of the static drop
      - the chip's drop to the M9 pins has no budget in the plan
      - not set

@@ -32,7 +32,7 @@ The sign-off mutation check passes on both levels, but it reports the mutants th
      - caught by ``test=filter`` after the bench gained a scan in which lane 0 is a value lane with a page from row 16250 to the end of window 0, whose only survivors are in word 254 (``tb/cases``, written by ``tb/make_cases.py`` from the reference model). With the mutant, summary bit 254 of SRAM 0 takes the OR of every other word written to that SRAM and holds when word 254 is written. Word 255 is written last and has no survivor, so the bit is 0 when the page is checked, neither end word shows a survivor, and the page is skipped instead of fetched (``lane 0 answer 9: expected fetch a0000009, seen skip a0000009``). Before the change the bench passed with the mutant on. In an instrumented copy of the RTL, lane 0 read the bit as an inner word of a test 10 times in the ten tests, never with a different answer, and in the new scan it flips the page's answer.
    * - lane 19 (all)
      - ``rtl/lmf_run_expand.sv:257``: ``pend_carry`` stuck at 0 (``u_decode.u_run_expand``)
-     - survives. The register holds the carry out of the low half of a drop group's length, which is added to the high half a cycle later, so the mutant makes a drop group that grows past a multiple of 65,536 rows short by 65,536. The length is read only by the release, which takes the end of the last group out of the aligner as the passed row while a fetched page is still being decoded. Range-test drops after a value group reach at most two windows (32,768 rows) before the lane stalls (see below), so a drop group of 65,536 rows or more starts with rows before a page's first possible survivor row. A value group in the page's first survivor window, which is already complete, follows it within a few cycles and sets the passed row again. So the mutant can only delay a window release by those cycles, and no latency is specified for a release. In an instrumented copy of the RTL the ten tests gave no carry in 5,048 drops over the four lanes. In a scenario outside the bench (a plain page whose first 81,920 rows lie before its start row) the carry occurred once, and the mutant gave the same result and the same scan length (63,192 cycles) as the RTL.
+     - survives. The register holds the carry out of the low half of a drop group's length, which is added to the high half a cycle later, so the mutant makes a drop group that grows past a multiple of 65,536 rows short by 65,536. The length is read only by the release, which takes the end of the last group out of the aligner as the passed row while a fetched page is still being decoded. A drop group is sent once it ends on a window boundary (see below), and a range-test drop never crosses one, so a drop group of 65,536 rows or more starts with rows before a page's first possible survivor row. A value group in the page's first survivor window, which is already complete, follows it within a few cycles and sets the passed row again. So the mutant can only delay a window release by those cycles, and no latency is specified for a release. In an instrumented copy of the RTL the ten tests gave no carry in 5,048 drops over the four lanes. In a scenario outside the bench (a plain page whose first 81,920 rows lie before its start row) the carry occurred once, and the mutant gave the same result and the same scan length (63,192 cycles) as the RTL.
    * - lane 31 (all)
      - ``rtl/lmf_run_expand.sv:335``: ``resp_any`` loaded with 1 instead of ``range_any`` on a range-test answer (``u_decode.u_run_expand``)
      - survives, equivalent by reading. ``resp_any`` is read only where ``part_ok`` is set, together with ``resp_seen`` and a zero ``pre``. An answer without survivors loads ``pre`` with the rows of the tested part, and the drop that clears ``pre`` clears ``resp_seen`` in the same cycle, so ``resp_any`` is never read after such an answer. The tested part is never empty, because every token has at least one row (``row_count`` is at least 1, and the unpacker sends no token for a run of zero rows). In an instrumented copy of the RTL, none of the 264 answers without survivors in the ten tests was read with ``pre`` at zero.
@@ -43,6 +43,8 @@ The sign-off mutation check passes on both levels, but it reports the mutants th
      - ``rtl/lmf_pidx_check.sv:176``: the ``DECIDE`` case match stuck at 1 as the load condition of ``last_window`` (``u_pidx_check``)
      - survives, equivalent by reading. ``last_window`` then follows ``page_end`` in every cycle instead of loading once in ``DECIDE``. It is read only in ``TEST`` (through ``part_hi``) and ``WAIT_RESPONSE``, which are reached only through ``DECIDE``, and ``page_end`` is loaded only in ``IDLE``, the cycle before ``DECIDE``. From ``DECIDE`` to the page's answer both forms of the register therefore hold the value of the same ``page_end``. In an instrumented copy of the RTL they differed in 22,121 cycles of the ten tests in lane 0 (130,299 over the four lanes), none of them in ``TEST`` or ``WAIT_RESPONSE``.
 
-While lane 19 was read, a scan hang was found that the ten tests of the sign-off bench do not cover. By reading, a value lane keeps the dropped parts of a repeated run in one pending drop group until its next value group, and its passed row stays meanwhile at the end of the last group it sent. When the run has no survivor up to two windows past that group, the range test in the second window waits for that window to complete, and the top holds the window until the lane releases the window of its last group, which it cannot do while the drop group is pending. With lane 0 as a value lane holding one repeated RLE run from row 16,484 to 49,201 of a four-window scan and no survivor in it, the unchanged RTL stops with 110 survivor beats due. With the run ending at row 32,817 instead (no survivor up to row 32,867), the same scan passes in 21,072 cycles. The two scans are the bench cases ``run_hang`` and ``run_short`` in ``tb/misses``, written by ``tb/make_cases.py`` from the reference model and run by ``make bench-misses`` alone, not by sign-off or CI. The target fails on the present RTL, because ``run_hang`` reaches the bench's limit of 80,000 cycles (``BENCH FAIL scan 0 did not finish``) while ``run_short`` passes. The hang is left open as a design fault, and ``run_hang`` is listed as a miss until the RTL is changed.
+While lane 19 was read, a scan hang was found that the ten tests of the sign-off bench did not cover. A value lane kept the dropped parts of a repeated run in one pending drop group until its next value group, and its passed row stayed meanwhile at the end of the last group it sent. When the run had no survivor up to two windows past that group, the range test in the second window waited for that window to complete, and the top held the window until the lane released the window of its last group, which it could not do while the drop group was pending. With lane 0 as a value lane holding one repeated RLE run from row 16,484 to 49,201 of a four-window scan and no survivor in it (``run_hang``), the RTL stopped at the bench's limit of 80,000 cycles with 110 survivor beats due. A probe in a copy of the bench showed lane 0's pending drop group from row 16,486 to the end of window 2, its range test of window 3 waiting, and window 1 never released. With the run ending at row 32,817 instead (``run_short``), the scan passed in 21,072 cycles.
+
+The run expander now sends a pending drop group as soon as its rows end on a window boundary (runs/rtl_changes.rst, commit 32846c5). ``run_hang`` passes in 21,070 cycles and ``run_short`` in 21,061. Both cases and a third, whose run ends on the last row of window 2 (``run_edge``), are in ``tb/cases`` and run in ``test=rle`` of the sign-off bench at both levels, and ``make bench-misses`` is gone. On the changed RTL both levels give the mutation counts and coverage below again, with the same survivors.
 
 Mutation counts from the runs that read lane 19, 21, 31, 105 and 109, with the bench extended to catch lane 21: slice ``all`` 28 of 30 caught and 2 proved equivalent, ``control`` 18 of 20 caught and 1 proved equivalent, lane ``all`` 28 of 30 caught and 3 proved equivalent, ``control`` 17 of 20 caught. Coverage is unchanged (slice 99.43% of lines and 98.70% of branches, lane 99.37% and 98.98%). Every bench run passes on both levels, and RTL simulation of the bench takes 14.9 s at the slice and 18.4 s at the lane.

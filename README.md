@@ -20,7 +20,6 @@ Open (each also in signoff/pending with its figure and cause):
 - Flat timing (`make flat-sta`, lane 7 and slice 16c): setup -28.8 ps at SS (23 endpoints, all top to lane), hold +18.0 ps at SS and -5.7 ps at FF (29 endpoints). The lane's timing model is timed from a sharp input edge, which reads these paths up to 25 ps early at the slews that the slice delivers; a model timed at a 50 ps budget was tried and stopped at global route (setup -119.5 ps on the scan inputs to the lanes, runs/slice_flat_timing.rst).
 - Compliance: clock trunk wire below the trunk layers, lane 194 runs (lane 7), slice 316 runs and 1,554.4 um (slice 16; runs/compliance.rpt). The global router keeps the clock layer range only for clock nets without register pins (runs/clock_layers.rst).
 - Surviving mutants: the mutation check passes on both levels. Every survivor was read against the RTL (runs/mutants.rst): slice 10, 19, 106 and lane 31, 103, 105, 109 cannot change an output, slice 105 and lane 19 change only latencies that the specification leaves free, and lane 21 is now caught by the bench.
-- Scan hang (design fault): a value lane whose repeated RLE run has no survivor for more than a window past its last sent group stops the scan. `make bench-misses` holds the case (`run_hang` fails, its twin `run_short` passes), outside CI and the sign-off bench. The RTL is unchanged.
 - The cell counts stay far above the plan at the lowest allowed `DECODE_ROWS` (doc/plan.rst, Sizing).
 
 ## Targets and measured results
