@@ -38,7 +38,11 @@ $(BUILD)/slice/5_1_grt.odb: $(BUILD)/slice/4_cts.odb $(call stamps,flow/slice/gl
 	for layer in all M6; do python3 flow/congestion_picture.py --heatmap $(BUILD)/slice/5_1_congestion_$$layer.csv \
 	  --macros $(BUILD)/slice/5_1_macros.txt --scale 2 --png $(BUILD)/slice/5_1_congestion_$$layer.png || exit 1; done
 
-$(BUILD)/slice/5_2_route.odb: $(BUILD)/slice/5_1_grt.odb $(call stamps,flow/slice/route.tcl)
+# the H's nets that the global router took off their trunk layers get the plan's guides back
+$(BUILD)/slice/5_1_grt_clock.odb: $(BUILD)/slice/5_1_grt.odb $(call stamps,flow/slice/clock_guides.py)
+	BUILD=$(BUILD) openroad -python -exit -no_splash -threads 1 flow/slice/clock_guides.py > $(LOG)/slice_5_1_clock_guides.log 2>&1
+
+$(BUILD)/slice/5_2_route.odb: $(BUILD)/slice/5_1_grt_clock.odb $(call stamps,flow/slice/route.tcl)
 	LEVEL=slice BUILD=$(BUILD) THREADS=$(SLICE_ROUTE_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init -threads $(SLICE_ROUTE_THREADS) flow/slice/route.tcl > $(LOG)/slice_5_2_route.log 2>&1
 

@@ -40,8 +40,11 @@ foreach inst [$block getInsts] {
 # The split gates get a tree of their own, clocked about one gate delay ahead of the registers, and the
 # tree builder balances the registers behind them against the free ones. Only the root net is listed, so
 # that a gate drives its 16 or so registers directly instead of through two more levels of buffers.
+# No dummy loads: one on a leaf net makes it drive a buffer, so the product rule counts it as a trunk,
+# and the global router routes it in the signal range (121 such loads on the lane, runs/clock_layers.rst).
 clock_tree_synthesis -clk_nets $root -root_buf BUFx12f_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable -repair_clock_nets
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable -repair_clock_nets \
+  -dont_use_dummy_load
 
 # leaves of the register tree, reached from the root through buffers alone
 set leaves {}

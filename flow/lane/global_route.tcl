@@ -11,7 +11,7 @@ set_placement_padding -masters $rule_padded_masters -left $rule_padding_sites -r
 lassign $rule_clock_trunk_layers trunk_bottom trunk_top
 set_wire_rc -clock -layer $trunk_bottom
 
-# clock nets on the trunk layers, the leaves too, since the router takes one layer range for every clock net
+# clock nets on the trunk layers, which the router keeps only for nets without a register clock pin
 set_routing_layers -signal M2-$rule_top_layer -clock $trunk_bottom-$trunk_top
 
 # M2 carries the cells' pin access and the rails, so the router is steered upward

@@ -1,19 +1,8 @@
-# Guides of the slice's clock H on its trunk layers, between the global and the detailed route.
-#
-# The tree stage (flow/slice/cts.tcl) builds the H in the vertical strip east of the lanes and in the
-# channels between them: vertical runs on the upper trunk layer, horizontal ones on the lower. The
-# global router does not keep every such net there. On slice 16 it took the north leg
-# (clock_h_north_out) east round the full M7 of the strip and down 40 um of M5 and 15 um of M4, and
-# the lane drivers of lanes 1 and 2 ran 93 um of M2 to the pads at the lanes' west end. Routed, lane 1's
-# clock pin came 51.7 ps after lane 3's at SS against 9 ps at the tree stage's estimate
-# (runs/slice_clock_tree.rst).
-#
-# This script gives each net of the H whose guides leave the trunk layers for more than LIMIT_UM
-# (pin stacks aside) the plan's route instead: from its driver first along the strip (vertical) or the
-# channel (horizontal) that the driver stands in, then across to each sink, with a via stack at every
-# pin. The detailed router then routes those nets on their layers and makes room for them on its
-# own. The other nets' guides are not touched. It reads $BUILD/slice/5_1_grt.odb and writes
-# $BUILD/slice/5_1_grt_clock.odb, and lists each net that it changed.
+# The global router leaves some nets of the H off the trunk layers where M7 is full: on slice 16 the
+# north leg went round the strip on M5 and M4, and the drivers of lanes 1 and 2 ran 92 um of M2, which
+# spread the lanes' clock pins over 52 ps at SS (runs/slice_clock_tree.rst). Such nets get the plan's
+# route as guides: along the strip or channel of their driver, across on the other trunk layer, with a
+# via stack at each pin. The detailed router makes room for them.
 import json
 import os
 import re

@@ -177,12 +177,12 @@ detailed_placement
 # gate copies spread over the whole column, so their macro tree is clustered like the registers' tree;
 # with the stock clusters its long leaf wires were buffered after balancing and ran 300 ps late. The
 # tree builder buffers its own long wires every 80 um, since the wire repair below put an extra buffer
-# in a few branches only (the north-west corner ran 55 ps late).
+# in a few branches only (the north-west corner ran 55 ps late). As in the lane, no dummy loads.
 clock_tree_synthesis -clk_nets [list [$column_root getName] [$column_registers_root getName] ring_clk] \
   -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable -macro_clustering_size 20 -macro_clustering_max_diameter 50 \
-  -distance_between_buffers 80
+  -distance_between_buffers 80 -dont_use_dummy_load
 
 # The stock wire repair splits the trunk's runs, so it is held to wires longer than those.
 estimate_parasitics -placement

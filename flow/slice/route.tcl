@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source $build/rules/slice/rules.tcl
-read_db $build/slice/5_1_grt.odb
+read_db $build/slice/5_1_grt_clock.odb
 set ::clock_tree_built 1
 read_constraints slice
 set_propagated_clock [all_clocks]
