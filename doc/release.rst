@@ -82,5 +82,5 @@ Each item is also a row of ``signoff/pending``.
      - trunk wire below the trunk layers: lane 194 runs, slice 316 runs
      - the global router keeps the clock layer range only for clock nets without register pins
    * - Scan hang
-     - a value lane whose repeated RLE run has no survivor for more than a window past its last sent group stops the scan (``make bench-misses``)
-     - design fault in the lane's RTL, not yet fixed
+     - a value lane whose repeated RLE run has no survivor for more than a window past its last sent group stops the scan
+     - design fault in the RTL of these layouts; the RTL is fixed after the release (runs/rtl_changes.rst, bench cases ``run_hang``, ``run_short`` and ``run_edge``), and no layout of the fixed RTL is signed off yet
