@@ -120,3 +120,32 @@ A trial script (``build/hC2``, not in the flow) rerouted every clock net that dr
      - 34
 
 Routed (72 minutes at 4 threads, 0 violations), the trial still fails the compliance script with 414 runs and 1,886.7 um below M5 outside pin access (the flow's lane: 194 runs, 2,778.9 um). Two mechanisms remain. Where a horizontal gcell edge has no free M6 track, the router's layer assignment lowers that net's lowest layer to M4 for the whole net (34 nets, 707 um, for example ``clknet_4_8__leaf_core_clk_regs`` beside full M6 rows at y 27.93, 49.59, 71.25, 79.23 and 100.89 um). And the detailed router joins the drops of neighbouring flops on M2 to M4 where their pin guides touch, so many more landings reach beyond 0.5 um (673 drops against 326). The trial also cost timing at the global route (setup +2.4 to -0.6 ps, hold +9.7 to -1.8 ps, since the last reroute came after hold repair), and after extraction the routed trial read setup +0.85 ps and hold -2.60 ps. A double-spacing rule on M5 and M6 for the trunks left 11 nets with 273.6 um of M4 guide, and was not taken further. None of this is in the flow. Whether a leaf net whose only buffer load is a dummy load should count as a trunk is left as it is: the compliance script still counts it.
+
+Clock trees without dummy loads
+-------------------------------
+
+The tree builder's dummy loads (``CTS-0207``, 121 on the lane: 9 and 112 in its two passes) are what made 105 leaf nets count as trunks. Both levels now build their trees with ``-dont_use_dummy_load``. Both were measured on one lane placement of the RTL before the scan-hang fix (commit c96794b), once with the flow's tree and once without dummy loads in a trial build outside the flow, each taken through the flow's global route. Trunk nets are counted as the compliance script counts them, and guide below M5 is summed over the gcell guides of those nets, pin stacks included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane, global route
+     - Trunk nets
+     - Trunk guide below M5 (um)
+     - Setup after the tree (ps)
+     - Hold after the tree (ps)
+     - Setup, hold at global route (ps)
+   * - Dummy loads (flow before)
+     - 163
+     - 7,180
+     - +1.34
+     - -12.46
+     - +2.42, +9.71
+   * - No dummy loads
+     - 57
+     - 1,078
+     - +2.27
+     - +7.75
+     - -0.77, +9.08
+
+The register tree's latency and skew were unchanged (105.3 to 272.7 ps against 105.3 to 270.4 ps at SS after the tree). The routed compliance figures of the new trees come from the rebuild at the fixed RTL and are not yet measured.

@@ -8,7 +8,7 @@ The picture shows the routed slice 16 of slice sign-off run 4 (slice 16c of run 
 
 ## Status
 
-The lane is signed off, and the slice is not. Lane 7 with its hold ECO passed its whole sign-off run 5 (`SIGNOFF PASS lane: 28 passed`, commit 5d73586); the build of commit 854e370 made it again unchanged, and `signoff run signoff/lane.toml --release` on that build gave `SIGNOFF PASS lane: 29 passed`. The slice's last whole run is slice sign-off run 5, on slice 16c (slice 16's route with the ECO stage of commit 3da474f), recorded at commit f1a4cb3: `SIGNOFF OPEN slice (not signed off): 26 passed; open: routing, lvs, slack`. Setup now meets at every corner (+3.74 ps at SS, from -10.7 ps in run 4), since the ECO repairs setup with a 15 ps margin against what its route costs. What remains is one hold endpoint at FF (-5.65 ps) and 8 routing violations with one LVS short at lanes 2 and 3's west pins, where the ECO's hold buffers on the fetch streams stand beside the pins (runs/slice_hold.rst). Slice sign-off run 4 (slice 16, flow of commit 02bcb95) had failed drc, clocks and electrical only on pending rows with nothing left under them, and those rows were removed. Slice 16 differs from slice 15 in three fixes: outputs leave the east edge north and south of the east SRAM column instead of behind it, an M7 keep-out along each lane's east edge keeps the global router's vertical runs out of the lane (no overflow at the first global route, from 112), and the tree no longer delays the west strip with the column (runs/slice_global_route.rst, runs/slice_clock_tree.rst). The RTL is frozen at commit 26b1634 (doc/plan.rst, RTL freeze), with the changes listed in runs/rtl_changes.rst. The figures below come from lane sign-off run 5, slice sign-off run 5 and the project's scripts on lane 7 and slice 16c unless a row says otherwise; runs/signoff.csv holds slice run 5. Release 1.0 is described in doc/release.rst.
+The lane is signed off, and the slice is not. Lane 7 with its hold ECO passed its whole sign-off run 5 (`SIGNOFF PASS lane: 28 passed`, commit 5d73586); the build of commit 854e370 made it again unchanged, and `signoff run signoff/lane.toml --release` on that build gave `SIGNOFF PASS lane: 29 passed`. The slice's last whole run is slice sign-off run 5, on slice 16c (slice 16's route with the ECO stage of commit 3da474f), recorded at commit f1a4cb3: `SIGNOFF OPEN slice (not signed off): 26 passed; open: routing, lvs, slack`. Setup now meets at every corner (+3.74 ps at SS, from -10.7 ps in run 4), since the ECO repairs setup with a 15 ps margin against what its route costs. What remains is one hold endpoint at FF (-5.65 ps) and 8 routing violations with one LVS short at lanes 2 and 3's west pins, where the ECO's hold buffers on the fetch streams stand beside the pins (runs/slice_hold.rst). Slice sign-off run 4 (slice 16, flow of commit 02bcb95) had failed drc, clocks and electrical only on pending rows with nothing left under them, and those rows were removed. Slice 16 differs from slice 15 in three fixes: outputs leave the east edge north and south of the east SRAM column instead of behind it, an M7 keep-out along each lane's east edge keeps the global router's vertical runs out of the lane (no overflow at the first global route, from 112), and the tree no longer delays the west strip with the column (runs/slice_global_route.rst, runs/slice_clock_tree.rst). The RTL is frozen at commit 26b1634 (doc/plan.rst, RTL freeze), with the changes listed in runs/rtl_changes.rst. The last of them, the scan-hang fix of commit 32846c5, came after lane 7 and slice 16c were built, so those layouts and every layout figure below are of the RTL before it; the layouts of the fixed RTL (lane 8, slice 17) are being built and are not yet signed off. The figures below come from lane sign-off run 5, slice sign-off run 5 and the project's scripts on lane 7 and slice 16c unless a row says otherwise; runs/signoff.csv holds slice run 5. Release 1.0 is described in doc/release.rst.
 
 Closed: the interface specification (doc/interface.rst), the plan with its sizing, lane budgets, floorplan, outline and clock budget (doc/plan.rst), the review table R1 to R19 (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels), coverage and mutants at both levels (in CI), the constraints of both modes, the lane to SIGNOFF PASS with the release bars, the slice's global route without overflow, its setup at every corner (slice sign-off run 5), slew, port register skew, IR drop, levels, crossings, gate-level simulation, power and deck at sign-off, the flat clock tree at TT and FF, the hand-off views (`make views`) with the integration notes (doc/integration.rst), and the project's own scripts (scan shift simulation, four-state simulation, flat clock insertion and skew, flat timing, compliance with its self-test, floorplan check, utilization, channels and SLVT share), each in make, with their results below. Stages rebuild when their sources' content changes (flow/stamps.mk).
 
