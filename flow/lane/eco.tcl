@@ -82,9 +82,50 @@ if {$step eq "setup"} {
   read_spef $spef
   judge before
 
+  # A net whose slew comes within 20 ps of the Liberty limit (320 ps) gets an LVT driver, which keeps
+  # the footprint, since sign-off extracts on its own. Lane 8 routed 322.6 ps on the scan enable of
+  # the run expander's gate copies, from an RVT BUFx5 that the global route's repair had sized.
+  set_max_transition 300 [current_design]
+  tee -variable slew_report {report_check_types -max_slew -violators}
+  set slew_swaps {}
+  set strong {}
+  foreach line [split $slew_report \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set load [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$load eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set from [[$inst getMaster] getName]
+      if {[lsearch -exact $strong [$inst getName]] >= 0} {
+        continue
+      }
+      lappend strong [$inst getName]
+      if {![string match *_ASAP7_75t_R $from]} {
+        puts "eco: slew at $name, driver [$inst getName] is $from already"
+        continue
+      }
+      set to [string map {_ASAP7_75t_R _ASAP7_75t_L} $from]
+      swap $inst $to
+      lappend slew_swaps "[$inst getName] $from $to"
+    }
+  }
+  puts "eco: [llength $slew_swaps] drivers made LVT for slew"
+  set file [open $swap_list w]
+  foreach item $slew_swaps {
+    puts $file $item
+  }
+  close $file
+  set file [open $report a]
+  puts $file "[llength $slew_swaps] cells made LVT for slew"
+  close $file
+
   set file [open $setup_list w]
   foreach inst [$block getInsts] {
-    if {![string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
+    if {![string match *_ASAP7_75t_L [[$inst getMaster] getName]] || [lsearch -exact $strong [$inst getName]] >= 0} {
       continue
     }
     set slack 1e9
@@ -111,6 +152,15 @@ if {$step eq "hold"} {
     }
   }
   close $file
+  set slew_count [apply_swaps]
+  set swaps {}
+  set file [open $swap_list]
+  foreach line [split [read $file] \n] {
+    if {[llength [split [string trim $line]]] == 3} {
+      lappend swaps [string trim $line]
+    }
+  }
+  close $file
   judge before
 
   # one cell a short path and round, the LVT cell nearest the endpoint whose slow-corner
@@ -119,7 +169,6 @@ if {$step eq "hold"} {
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
     lappend short [list [get_property $path endpoint] [get_property $path slack]]
   }
-  set swaps {}
   set unfixed {}
   for {set round 1} {$round <= 10} {incr round} {
     set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin]
@@ -167,7 +216,7 @@ if {$step eq "hold"} {
   }
   close $file
   set file [open $report a]
-  puts $file "[llength $swaps] cells made RVT"
+  puts $file "[expr {[llength $swaps] - $slew_count}] cells made RVT"
   foreach item $unfixed {
     puts $file "left short: $item"
   }
@@ -177,7 +226,7 @@ if {$step eq "hold"} {
     puts $file [format "  %-60s %7.2f ps -> %7.2f ps" [get_full_name $endpoint] $before $after]
   }
   close $file
-  puts "eco: [llength $swaps] cells made RVT, [llength $unfixed] short paths left"
+  puts "eco: [expr {[llength $swaps] - $slew_count}] cells made RVT, [llength $unfixed] short paths left"
   lassign [judge after] setup hold
   if {$hold < 0} {
     error "eco: hold at $corner still $hold ps"
@@ -188,8 +237,13 @@ if {$step eq "hold"} {
 # check and write
 lassign [judge before] setup_before hold_before
 set count [apply_swaps]
-puts "eco: $count cells made RVT"
+puts "eco: $count cells swapped"
 lassign [judge after] setup hold
+tee -variable slew_report {report_check_types -max_slew -violators}
+set over [llength [regexp -all -inline {\(VIOLATED\)} $slew_report]]
+set file [open $report a]
+puts $file "$corner: $over pins over their slew limit after the swaps"
+close $file
 if {$setup < min(0, $setup_before) || $hold < min(0, $hold_before)} {
   error "eco: setup $setup ps, hold $hold ps at $corner"
 }
