@@ -148,4 +148,4 @@ The tree builder's dummy loads (``CTS-0207``, 121 on the lane: 9 and 112 in its 
      - +7.75
      - -0.77, +9.08
 
-The register tree's latency and skew were unchanged (105.3 to 272.7 ps against 105.3 to 270.4 ps at SS after the tree). The routed compliance figures of the new trees come from the rebuild at the fixed RTL and are not yet measured.
+The register tree's latency and skew were unchanged (105.3 to 272.7 ps against 105.3 to 270.4 ps at SS after the tree). Routed, lane 8 (the fixed RTL with this tree, lane sign-off run 6) gives the compliance script 57 trunk nets and 78 runs with 188.6 um of trunk wire below M5 beyond pin access, against 163 nets and 194 runs with 2,778.9 um on lane 7 (``make compliance-lane``). The check still fails. Of the 78 runs, 38 are drops that end 0.5 to 2 um from their pin, 27 reach 2 to 10 um and 1 more, and 12 are M4 jogs of up to 0.5 um away from a pin, all from the detailed router joining neighbouring drops below the trunk layers.

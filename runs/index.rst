@@ -436,5 +436,45 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      -
      - 8 at sign-off (7 shorts at the lanes' west pins), no deck marker beyond a stock block's
      -
+   * - lane 8
+     - lane
+     - 32846c5 (scan-hang fix), flow of 739a16b
+     - placement
+     - +10.1
+     - 0
+     - -4.4
+     -
+     -
+     - 9,549 um2; 50%
+   * - lane 8
+     - lane
+     - 32846c5, flow of 739a16b
+     - clock tree without dummy loads, repair at SS and FF
+     - +6.8
+     - 0
+     - +5.3
+     -
+     -
+     - 10,139 um2; 53%
+   * - lane 8
+     - lane
+     - 32846c5, flow of 739a16b
+     - global route with repair
+     - +0.7
+     - 0
+     - +9.6
+     - 0
+     -
+     - 10,152 um2; 53%
+   * - lane 8
+     - lane
+     - 32846c5, flow of bada03d
+     - route (0 violations), ECO (one driver made LVT for slew, no hold swap), lane sign-off run 6, SIGNOFF PASS
+     - +8.5
+     - 0
+     - +5.05 (FF)
+     -
+     - 0 router, 0 deck
+     - 8,673 um2 of cells; 53%
 
 Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

@@ -172,3 +172,9 @@ What failed or was not checked
 The first run of the ``hold`` step swapped only the inverter and stopped with -0.47 ps: names with escaped brackets were read from the slack list as Tcl lists, lost their backslashes and matched no instance. The lists are now split on spaces.
 
 The stage was not run through make, since the stamps would rebuild the lane from synthesis. Its five sessions were run by hand with the commands of the rule. The lane's timing views (``make abstract-lane``) were not written again.
+
+Slew on lane 8
+--------------
+
+Lane 8's finish report showed 5 scan-enable pins of the run expander's gate copies (``u_decode.u_run_expand.u_out.u_main_gate.u_icg_17`` to ``_23``) at up to 322.6 ps against the Liberty limit of 320 ps at SS, all on ``net6885`` (58 loads) from the RVT ``BUFx5`` that the global route's repair had placed. The ECO's setup session now lists every pin within 20 ps of the limit (``set_max_transition 300`` in that session alone) and makes the driver LVT, which keeps the footprint. On lane 8 that was ``place6917`` alone; two more nets in that band have LVT drivers already and stay under the limit. The check and write sessions report the pins over the limit after the swaps: none at SS, TT and FF. Lane sign-off run 6 on that database passed (``SIGNOFF PASS lane: 28 passed``), electrical included.
+

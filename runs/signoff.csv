@@ -14,21 +14,21 @@ lane,bench_repeated_key_rows_per_cycle,1.006
 lane,bench_rle_lane_rows_per_cycle,3.719
 lane,bench_same_bank_rows_per_cycle,1.04
 lane,bench_scan_handover_ns,359.1
-lane,bench_windows_lane_rows_per_cycle,2.884
+lane,bench_windows_lane_rows_per_cycle,2.885
 lane,bench_workload_end_ns,21634
 lane,bench_workload_start_ns,848.2
-lane,cell_area_um2,8709.42
+lane,cell_area_um2,8673
 lane,core_area_um2,19105.6
 lane,die_area_um2,19416.5
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.006482
+lane,hold_slack_ns,0.005052
 lane,period_ns,1
-lane,power_mw,26.4341
-lane,setup_slack_ns,0.015044
-lane,synth_cells,57547
-lane,timed_endpoints,43444
-lane,wire_length_um,346840
+lane,power_mw,26.0416
+lane,setup_slack_ns,0.008539
+lane,synth_cells,57665
+lane,timed_endpoints,43468
+lane,wire_length_um,346666
 slice,bench_cycles,20786
 slice,bench_decode_rows,4
 slice,bench_key64_rows_per_cycle,1.992

@@ -64,12 +64,20 @@ repair_timing -setup -repair_tns 20
 # The setup repair's new buffers and moved cells left 74 pins over the slew limit on slice 14, so the
 # wires are repaired once more before the last incremental route.
 repair_design -max_wire_length 200
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+# The wire repair's buffers can undo the setup repair: on slice 17 they took the scan inputs to lane 0
+# from -24.0 to -213.5 ps (RVT wire buffers on 350 um runs). Setup is repaired once more on their routes.
+repair_timing -setup -repair_tns 20
 # Hold repair on the global routes made no step in 35 minutes on 1,568 endpoints (slice 13), and in over
 # 75 minutes on slice 12, so hold is left to the tree stage's repair and to an ECO on the routed slice.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/slice/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
 check_placement -verbose
 global_connect
 
