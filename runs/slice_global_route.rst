@@ -206,3 +206,53 @@ The same build moves the survivor and row-position outputs. In slice sign-off ru
      - -14.9, -13.4 (FF)
 
 The global-route stage now deletes an old congestion report before routing, since the router writes one only when overflow remains: slice 16's first run left slice 15's report in place. The congestion map of slice 16 is ``runs/pictures/slice_congestion.png``; the densest gcells are in the column's west strip level with the channel between lanes 1 and 2, and the output buses fan out to the north-east and south-east corners.
+
+Resistance-aware global route (slice 17)
+----------------------------------------
+
+Slice 17 is the slice of the fixed RTL (commit 32846c5) on lane 8's views, with trees built without dummy loads. Its global-route stage ended at -213.5 ps at SS on ``scan_in[0]`` to ``u_lane0``, after -55.2 ps before repair and -24.0 ps at the end of the setup repair. The path runs from the port at (193.5, 0) um west along the south edge on M4 and then 350 um north up the west strip on M3 to lane 0's pin at (21.2, 359.4) um:
+
+.. code-block:: text
+
+   input1780/Y (BUFx24_ASAP7_75t_L)      33.6 ps   net1780   M4 325 um
+   wire32626/Y (BUFx16f_ASAP7_75t_L)    101.6 ps   net32626  M3 376 um, M2 62 um
+   wire32625/Y (BUFx16f_ASAP7_75t_L)    201.5 ps   net32625  M3 322 um, M4 35 um, M5 19 um
+   u_lane0/scan_in[0]                    84.7 ps   255.7 ps of slew at the pin
+
+The setup repair had removed 11 buffers, and the wire repair that follows it put 16 back on 13 long nets, in worse places. A further setup repair after it reached only -167.5 ps, and one that keeps buffers (``-skip_buffer_removal``) -66.1 ps, since the wire stays on M3 either way. With the router weighing resistance (``global_route -resistance_aware``) and buffers kept, the same stage gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice 17 global route, SS
+     - Setup before repair (ps)
+     - Setup after repair (ps)
+     - Hold (ps)
+     - Overflow
+     - Wire length (um)
+   * - Flow of commit 739a16b
+     - -55.2
+     - -213.5
+     - -16.3
+     - 0
+     - 1,119,405
+   * - Setup repaired again after the wire repair
+     - -55.2
+     - -167.5
+     - -16.3
+     - 0
+     -
+   * - Also keeping buffers
+     - -55.2
+     - -66.1
+     - -16.3
+     - 0
+     -
+   * - Also resistance-aware (in the flow)
+     - -16.1
+     - +0.05
+     - -14.0
+     - 0
+     - 1,103,999
+
+The two trials before the last were run as copies of the stage outside the flow. Hold is left to the ECO stage as before.

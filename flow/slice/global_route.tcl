@@ -24,7 +24,9 @@ pin_access
 # the router writes its congestion report only when it ends with overflow, so an old one goes first
 file delete -force $build/slice/5_1_congestion.rpt $build/slice/5_1_congestion_repaired.rpt
 # Nets that cross a lane have only M7 there. Overflow is reported and left to the detailed router.
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/slice/5_1_congestion.rpt -verbose
+# The router weighs wire resistance, or it runs the scan inputs to lane 0 up the west strip on M3, 350 um
+# that no buffering repairs (slice 17: -213.5 ps at SS after repair, -16.1 ps before repair with it).
+global_route -resistance_aware -congestion_iterations 10 -allow_congestion -congestion_report_file $build/slice/5_1_congestion.rpt -verbose
 
 # The congestion heat map is filled only in a session with the GUI, so make runs this stage with it,
 # off screen. Each map is dumped as gcell usage for flow/congestion_picture.py.
@@ -60,7 +62,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 20
+# Buffers are kept: the wire repair below put removed ones back in worse places on slice 17.
+repair_timing -setup -repair_tns 20 -skip_buffer_removal
 # The setup repair's new buffers and moved cells left 74 pins over the slew limit on slice 14, so the
 # wires are repaired once more before the last incremental route.
 repair_design -max_wire_length 200
@@ -70,7 +73,7 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 # The wire repair's buffers can undo the setup repair: on slice 17 they took the scan inputs to lane 0
 # from -24.0 to -213.5 ps (RVT wire buffers on 350 um runs). Setup is repaired once more on their routes.
-repair_timing -setup -repair_tns 20
+repair_timing -setup -repair_tns 20 -skip_buffer_removal
 # Hold repair on the global routes made no step in 35 minutes on 1,568 endpoints (slice 13), and in over
 # 75 minutes on slice 12, so hold is left to the tree stage's repair and to an ECO on the routed slice.
 global_route -start_incremental
