@@ -476,5 +476,45 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      -
      - 0 router, 0 deck
      - 8,673 um2 of cells; 53%
+   * - slice 17
+     - slice
+     - 32846c5, flow of 739a16b, views of lane 8
+     - placement
+     - -81.9
+     - -0.16
+     - +10.4
+     -
+     -
+     - 96,585 um2; 57%
+   * - slice 17
+     - slice
+     - 32846c5, flow of 739a16b, views of lane 8
+     - clock tree without dummy loads, 6,388 hold buffers
+     - -151.7
+     - -0.56
+     - +3.5
+     -
+     -
+     - 97,420 um2; 57%
+   * - slice 17
+     - slice
+     - 32846c5, flow of 739a16b
+     - global route with repair (stopped before the route: scan inputs to lane 0 on M3)
+     - -213.5
+     - -0.31
+     - -16.3
+     - 0
+     -
+     - 97,459 um2; 57%
+   * - slice 17
+     - slice
+     - 32846c5, flow of 2f7e437
+     - global route, resistance-aware, repair keeping buffers
+     - +0.05
+     - 0
+     - -14.0
+     - 0
+     -
+     - 97,460 um2; 57%
 
 Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.
