@@ -8,11 +8,11 @@ The picture shows the routed slice 16 of slice sign-off run 4 (slice 16c of run 
 
 ## Status
 
-The lane is signed off at the current RTL, and the slice is not. The scan-hang fix of commit 32846c5 (runs/rtl_changes.rst) changed the lane's RTL after release 1.0, so both levels were built again from it. Lane 8, built by the flow of commit bada03d, passed its whole sign-off run 6 (`SIGNOFF PASS lane: 28 passed`, recorded at commit 753806d): setup +8.5 ps at SS, hold +5.05 ps at FF. Its trees are built without the tree builder's dummy loads, which took the compliance script's trunk wire below M5 from 194 runs to 78 (runs/clock_layers.rst), and its ECO stage gives an LVT driver to a net whose slew comes near the limit (runs/lane_eco.rst). Slice 17, the slice of the same RTL on lane 8's views, is being built: its global route, now resistance-aware, ends at +0.05 ps of setup at SS with no overflow (runs/slice_global_route.rst), and its route, ECO passes and sign-off run have not yet been made.
+The lane is signed off at the current RTL, and the slice is not. The scan-hang fix of commit 32846c5 (runs/rtl_changes.rst) changed the lane's RTL after release 1.0, so both levels were built again from it. Lane 8, built by the flow of commit bada03d, passed its whole sign-off run 6 (`SIGNOFF PASS lane: 28 passed`, recorded at commit 753806d): setup +8.5 ps at SS, hold +5.05 ps at FF, and `signoff run signoff/lane.toml --release` on the same build gave `SIGNOFF PASS lane: 29 passed`. Its trees are built without the tree builder's dummy loads, which took the compliance script's trunk wire below M5 from 194 runs to 78 (runs/clock_layers.rst), and its ECO stage gives an LVT driver to a net whose slew comes near the limit (runs/lane_eco.rst). Slice 17, the slice of the same RTL on lane 8's views, is being built: its global route, now resistance-aware, ends at +0.05 ps of setup at SS with no overflow (runs/slice_global_route.rst), and its route, ECO passes and sign-off run have not yet been made.
 
 The slice's last whole sign-off run is therefore slice sign-off run 5, on slice 16c of the RTL before the fix (slice 16's route with the ECO stage of commit 3da474f, on lane 7), recorded at commit f1a4cb3: `SIGNOFF OPEN slice (not signed off): 26 passed; open: routing, lvs, slack`. Setup met at every corner (+3.74 ps at SS); one hold endpoint at FF (-5.65 ps) and 8 routing violations with one LVS short at lanes 2 and 3's west pins remained, where the ECO's hold buffers on the fetch streams stand beside the pins (runs/slice_hold.rst). The ECO stage now takes a second pass on its own routed result for those (runs/slice_hold.rst). The RTL is frozen at commit 26b1634 (doc/plan.rst, RTL freeze), with the changes listed in runs/rtl_changes.rst. Lane figures below come from lane sign-off run 6 and the project's scripts on lane 8 where a row names them, and slice figures from slice sign-off run 5 and the scripts on lane 7 and slice 16c, of the RTL before the fix; runs/signoff.csv holds lane run 6 and slice run 5. Release 1.0 is described in doc/release.rst; its layouts are lane 7 and slice 16c.
 
-Closed: the interface specification (doc/interface.rst), the plan with its sizing, lane budgets, floorplan, outline and clock budget (doc/plan.rst), the review table R1 to R19 (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels), coverage and mutants at both levels (in CI), the constraints of both modes, the lane to SIGNOFF PASS at the current RTL (lane 8; the release bars were passed by lane 7), the scan hang (fixed in the RTL, its cases in the sign-off bench), the slice's global route without overflow, its setup at every corner (slice sign-off run 5), slew, port register skew, IR drop, levels, crossings, gate-level simulation, power and deck at sign-off, the flat clock tree at TT and FF, the hand-off views (`make views`) with the integration notes (doc/integration.rst), and the project's own scripts (scan shift simulation, four-state simulation, flat clock insertion and skew, flat timing, compliance with its self-test, floorplan check, utilization, channels and SLVT share), each in make, with their results below. Stages rebuild when their sources' content changes (flow/stamps.mk).
+Closed: the interface specification (doc/interface.rst), the plan with its sizing, lane budgets, floorplan, outline and clock budget (doc/plan.rst), the review table R1 to R19 (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels), coverage and mutants at both levels (in CI), the constraints of both modes, the lane to SIGNOFF PASS with the release bars at the current RTL (lane 8), the scan hang (fixed in the RTL, its cases in the sign-off bench), the slice's global route without overflow, its setup at every corner (slice sign-off run 5), slew, port register skew, IR drop, levels, crossings, gate-level simulation, power and deck at sign-off, the flat clock tree at TT and FF, the hand-off views (`make views`) with the integration notes (doc/integration.rst), and the project's own scripts (scan shift simulation, four-state simulation, flat clock insertion and skew, flat timing, compliance with its self-test, floorplan check, utilization, channels and SLVT share), each in make, with their results below. Stages rebuild when their sources' content changes (flow/stamps.mk).
 
 Open (each also in signoff/pending with its figure and cause):
 
