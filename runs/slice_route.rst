@@ -169,3 +169,8 @@ Slice sign-off run 5
 --------------------
 
 On slice 16c (slice 16's route, ECO stage of commit 3da474f; runs/slice_hold.rst), ``signoff run signoff/slice.toml --record``, recorded at commit f1a4cb3: ``SIGNOFF OPEN slice (not signed off): 26 passed; open: routing, lvs, slack``, against run 4's 23 passed with drc, clocks and electrical failing on stale pending rows. Setup meets at every corner and mode (+3.74 ps at SS); one hold endpoint misses at FF by 5.65 ps; routing and LVS keep run 4's 8 violations and one short at the lanes' west pins; drc, clocks, electrical, IR and the functional checks pass. Flat over slice 16c and lane 7: ``make clock-tree`` gives the figures of slice 16 (SS FAIL at 612.2 ps and 106.2 ps); ``make flat-sta`` setup -28.8 ps at SS (23 endpoints, all top to lane) and hold -5.7 ps at FF (29 endpoints); ``make scan-shift-slice`` passes all 30 chains; ``make compliance-slice`` gives 316 runs, as on slice 16; ``make targets`` meets all its targets.
+
+Slice 17
+--------
+
+Slice 17 is the slice of the fixed RTL (commit 32846c5) on lane 8's views, with the flow of commit 2f7e437: trees without dummy loads, a resistance-aware global route (runs/slice_global_route.rst) and the H's guides script, which changed no net since the router now kept the H on its layers. Its detailed route (12 threads, 22 iterations) took 42 minutes with a peak of 27.5 GB and ended with one violation, the same M3 spacing between ``VSS`` and a scan-enable net of port 0's skid registers (``net24828``) at the west strip's ``VSS`` via pads, (1.944, 372.617) um, that every route of slices 16 and 17 has left (runs/slice_hold.rst). On the stage's own extraction at TT, before the ECO stage: setup +110.53 ps, hold -40.87 ps on 220 endpoints.
