@@ -201,3 +201,20 @@ The second pass therefore keeps M5 to M7 out of a 0.6 um column on each lane's w
      - 88, 85, 83, then ``ring_clk`` left open in the guide-tile iteration, retried from the log, 2 after the retry's iteration 0, outcome lost with the machine
 
 The 2 violations after try 2's first route are an M2 spacing between ``VDD`` and ``clknet_1_0_0_clock_column_out``, a router-only class that sign-off did not count in run 5, and the M3 spacing at the ``VSS`` pad at (2.196, 372.08) um. The clean session stands only when it leaves fewer router violations than the first route; otherwise the Makefile keeps the first route. No sign-off run was made on slice 16d, and its timing after the route was not read.
+
+ECO stage on slice 17
+---------------------
+
+Slice 17's route (runs/slice_route.rst) went into the ECO stage's first pass with more hold to mend than slice 16's, since the resistance-aware global route and the trees without dummy loads changed the hold picture: 830 endpoints under 0 at FF against one. The edit session, with SS and FF loaded on the route's extraction:
+
+.. code-block:: text
+
+   eco: before  SS  setup   -29.83 ps  hold   -18.05 ps     12 hold endpoints below 0
+   eco: before  FF  setup   167.35 ps  hold   -51.63 ps    830 hold endpoints below 0
+   eco: setup   SS  setup    13.08 ps  hold   -18.05 ps     12 hold endpoints below 0
+   eco: repair  SS  setup    13.08 ps  hold    25.49 ps      0 hold endpoints below 0
+   eco: repair  FF  setup   167.35 ps  hold     5.02 ps      0 hold endpoints below 0
+   eco: 2170 cells added
+   eco: wires of 1882 nets removed
+
+The repair added 2,126 ``BUFx2_ASAP7_75t_R``, 32 ``BUFx2_ASAP7_75t_L`` and 12 ``BUFx3`` cells. The route of the changed nets, the clean session, the second pass and the finish had not ended when this was written, so slice 17 has no routed ECO result and no sign-off run yet.
