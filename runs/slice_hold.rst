@@ -205,7 +205,7 @@ The 2 violations after try 2's first route are an M2 spacing between ``VDD`` and
 ECO stage on slice 17
 ---------------------
 
-Slice 17's route (runs/slice_route.rst) went into the ECO stage's first pass with more hold to mend than slice 16's, since the resistance-aware global route and the trees without dummy loads changed the hold picture: 830 endpoints under 0 at FF against one. The edit session, with SS and FF loaded on the route's extraction:
+Slice 17's route (runs/slice_route.rst) went into the ECO stage's first pass with more hold to mend than slice 16's (2,170 cells added against 1,413). Which of the changes since slice 16 caused that (the RTL fix, lane 8's views, the trees without dummy loads or the resistance-aware global route) was not traced. The edit session, with SS and FF loaded on the route's extraction:
 
 .. code-block:: text
 
