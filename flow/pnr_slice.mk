@@ -67,7 +67,7 @@ $(BUILD)/slice/5_3_eco.odb: $(BUILD)/slice/5_2_route.odb $(call stamps,flow/slic
 	if [ $$failed -ne 0 ]; then echo "eco: a report session failed"; exit 1; fi
 
 # The second pass takes the first pass's routed result: it repairs the hold endpoints that its route
-# left and routes again, with M5 to M7 kept out of the gcells on the lanes' west edges, the nets of the
+# left and routes again, with M5 to M7 kept out of the gcells on the lanes' west and east edges, the nets of the
 # first pass's router violations and the nets guided through those gcells. Its clean session runs the
 # router's guide-tile iterations too, which slice 16d's first route of this pass went through.
 $(BUILD)/slice/5_4_eco.odb: $(BUILD)/slice/5_3_eco.odb $(call stamps,flow/slice/eco.tcl)

@@ -178,16 +178,19 @@ proc keepouts {block violations lane_edges} {
   set tech [ord::get_db_tech]
   set dbu [$tech getDbUnitsPerMicron]
   set obstructions {}
-  # M5 to M7 in the gcell column that straddles each lane's west edge, 0.3 um either side of the edge
+  # M5 to M7 in the gcell columns that straddle each lane's west and east edges, 0.3 um either side of
+  # the edge. Slice 17's first pass met the same at lane 2's east pins (193 violations at x 188 um).
   set half [expr {round(0.3 * $dbu)}]
   foreach inst [$block getInsts] {
     if {!$lane_edges || [[$inst getMaster] getName] ne "lmf_lane"} {
       continue
     }
     set box [$inst getBBox]
-    foreach name {M5 M6 M7} {
-      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] \
-        [expr {[$box xMin] - $half}] [$box yMin] [expr {[$box xMin] + $half}] [$box yMax]]
+    foreach edge [list [$box xMin] [$box xMax]] {
+      foreach name {M5 M6 M7} {
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] \
+          [expr {$edge - $half}] [$box yMin] [expr {$edge + $half}] [$box yMax]]
+      }
     }
   }
   # A power via pad beside a spacing violation on M3 and above is kept out at its width, one rail
