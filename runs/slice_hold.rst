@@ -217,4 +217,12 @@ Slice 17's route (runs/slice_route.rst) went into the ECO stage's first pass wit
    eco: 2170 cells added
    eco: wires of 1882 nets removed
 
-The repair added 2,126 ``BUFx2_ASAP7_75t_R``, 32 ``BUFx2_ASAP7_75t_L`` and 12 ``BUFx3`` cells. The route of the changed nets, the clean session, the second pass and the finish had not ended when this was written, so slice 17 has no routed ECO result and no sign-off run yet.
+The repair added 2,126 ``BUFx2_ASAP7_75t_R``, 32 ``BUFx2_ASAP7_75t_L`` and 12 ``BUFx3`` cells. The first route of the changed nets went 3,812, 674, 294 and 279 router violations over iterations 0 to 3. Its clean session stayed at 296, more than the first route left, so the stage kept the first route (``eco: the clean route left 296 violations against the first route's 279``). Of the 279, 193 stand on lane 2's east edge at x 188 um and 47 just inside it, shorts and end-of-line spacing on M4 to M6 of nets into lane 2's east pins (``lane_probe_hash``) and of the new buffers beside them, 2 at lane 2's west edge and 37 in the strips and channels, the M3 spacing at the ``VSS`` pads among them. It is the mechanism of the west edges on slice 16, at the east edge. The stage's report sessions, one a corner on its own extraction:
+
+.. code-block:: text
+
+   eco: eco     SS  setup  -104.27 ps  hold    24.33 ps      0 hold endpoints below 0
+   eco: eco     TT  setup    33.14 ps  hold    11.51 ps      0 hold endpoints below 0
+   eco: eco     FF  setup   113.53 ps  hold     2.46 ps      0 hold endpoints below 0
+
+Hold now meets at every corner. Setup misses at SS on ``scan_in[1]`` to ``u_lane0`` (-104.3 ps): the wire-repair buffer ``wire32664`` on that path is a ``BUFx2_ASAP7_75t_L`` that drives 31 fF at 157 ps of slew, and the next stage takes 139 ps. The second of the two worst paths, ``u_registers.roles[0]_reg`` to ``u_lane0/probe_ready``, runs through two ``BUFx3_ASAP7_75t_R`` hold buffers at 161 to 186 ps of slew. Why the edit session estimated +13.1 ps for these paths was not traced. The second pass repairs setup with no margin and now keeps both edges of every lane out of M5 to M7 (commit 4dd262b); slice 17's first pass ran with the stage before that commit, whose first-pass code it does not change. The second pass, the finish and slice 17's sign-off run had not ended when this was written.
