@@ -196,13 +196,31 @@ proc keepouts {block violations lane_edges} {
   # A power via pad beside a spacing violation on M3 and above is kept out at its width, one rail
   # pitch either side of the violation. The router ends short M3 wires of pin access within 14 nm of
   # the pads of the west strip's power straps and does not repair them.
+  # Inside a lane the power shape is the lane's own, and the lane's edges and the net's new route
+  # stand for it.
   set pitch [expr {round(0.54 * $dbu)}]
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lmf_lane"} {
+      lappend lanes [$inst getBBox]
+    }
+  }
   foreach violation $violations {
     lassign $violation type nets layer x1 y1 x2 y2
     if {$layer in {M1 M2} || ([lsearch -exact $nets VSS] < 0 && [lsearch -exact $nets VDD] < 0)} {
       continue
     }
     set box [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    set inside 0
+    foreach lane $lanes {
+      if {[lindex $box 0] >= [$lane xMin] && [lindex $box 2] <= [$lane xMax] &&
+          [lindex $box 1] >= [$lane yMin] && [lindex $box 3] <= [$lane yMax]} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      continue
+    }
     set near [expr {round(0.1 * $dbu)}]
     set low [lindex $box 1]
     set high [lindex $box 3]
