@@ -180,16 +180,35 @@ proc keepouts {block violations lane_edges} {
   set obstructions {}
   # M5 to M7 in the gcell columns that straddle each lane's west and east edges, 0.3 um either side of
   # the edge. Slice 17's first pass met the same at lane 2's east pins (193 violations at x 188 um).
+  # The keep-out covers whole gcell columns: the global router only lowers the capacity of a gcell
+  # that a keep-out covers in part, and on slice 17 still ran M7 across lane 1's east edge.
   set half [expr {round(0.3 * $dbu)}]
+  set columns [$block getGCellGrid]
+  if {$columns eq "NULL"} {
+    error "eco: no gcell grid in the routed database"
+  }
+  set grid_x [lsort -integer [$columns getGridX]]
   foreach inst [$block getInsts] {
     if {!$lane_edges || [[$inst getMaster] getName] ne "lmf_lane"} {
       continue
     }
     set box [$inst getBBox]
     foreach edge [list [$box xMin] [$box xMax]] {
+      set low [expr {$edge - $half}]
+      set high [expr {$edge + $half}]
+      foreach line $grid_x {
+        if {$line <= $edge - $half} {
+          set low $line
+        }
+      }
+      foreach line [lreverse $grid_x] {
+        if {$line >= $edge + $half} {
+          set high $line
+        }
+      }
       foreach name {M5 M6 M7} {
         lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] \
-          [expr {$edge - $half}] [$box yMin] [expr {$edge + $half}] [$box yMax]]
+          $low [$box yMin] $high [$box yMax]]
       }
     }
   }
