@@ -225,4 +225,4 @@ The repair added 2,126 ``BUFx2_ASAP7_75t_R``, 32 ``BUFx2_ASAP7_75t_L`` and 12 ``
    eco: eco     TT  setup    33.14 ps  hold    11.51 ps      0 hold endpoints below 0
    eco: eco     FF  setup   113.53 ps  hold     2.46 ps      0 hold endpoints below 0
 
-Hold now meets at every corner. Setup misses at SS on ``scan_in[1]`` to ``u_lane0`` (-104.3 ps): the wire-repair buffer ``wire32664`` on that path is a ``BUFx2_ASAP7_75t_L`` that drives 31 fF at 157 ps of slew, and the next stage takes 139 ps. The second of the two worst paths, ``u_registers.roles[0]_reg`` to ``u_lane0/probe_ready``, runs through two ``BUFx3_ASAP7_75t_R`` hold buffers at 161 to 186 ps of slew. Why the edit session estimated +13.1 ps for these paths was not traced. The second pass repairs setup with no margin and now keeps both edges of every lane out of M5 to M7 (commit 4dd262b); slice 17's first pass ran with the stage before that commit, whose first-pass code it does not change. Two tries of the second pass stopped before its route. The first stopped where it builds its keep-outs, on a ``VDD`` violation on M6 just inside lane 2's east edge, where the power shape is the lane's own (``eco: no power shape on M6 beside the violation at 184.9490 222.4000``); such violations now get no pad keep-out. The second repaired setup to +0.51 ps at SS with 28 cells (27 ``BUFx2_ASAP7_75t_R`` and one ``BUFx6f_ASAP7_75t_L``), kept hold at +5.03 ps at FF estimated, and routed 604 nets again, but its global route still took ``_01679_`` across lane 1's east edge on M7 (``eco: _01679_ still guided through a lane's edge``). The keep-outs covered 0.6 um either side of the edge, which at x 188.52 um covers two gcell columns only in part, and the router only lowers such a gcell's capacity. They now cover whole gcell columns. A third try with that change stopped at the same check on ``_01760_``, with the same 604 nets routed again: a net from a register in the column (y 260 um) to a wire-repair buffer in the channel between lanes 2 and 1 (``wire25191`` at y 240.3 um, channel 232.8 to 242.8 um), like ``_01679_``. Both cross the lanes' east edge at the channel's north side, where the gcell row that straddles lane 1's south edge is covered by the keep-out only in part. This was not traced further, and slice 17 has no second-pass result, no finish and no sign-off run yet.
+Hold now meets at every corner. Setup misses at SS on ``scan_in[1]`` to ``u_lane0`` (-104.3 ps): the wire-repair buffer ``wire32664`` on that path is a ``BUFx2_ASAP7_75t_L`` that drives 31 fF at 157 ps of slew, and the next stage takes 139 ps. The second of the two worst paths, ``u_registers.roles[0]_reg`` to ``u_lane0/probe_ready``, runs through two ``BUFx3_ASAP7_75t_R`` hold buffers at 161 to 186 ps of slew. Why the edit session estimated +13.1 ps for these paths was not traced. The second pass repairs setup with no margin and now keeps both edges of every lane out of M5 to M7 (commit 4dd262b); slice 17's first pass ran with the stage before that commit, whose first-pass code it does not change. Two tries of the second pass stopped before its route. The first stopped where it builds its keep-outs, on a ``VDD`` violation on M6 just inside lane 2's east edge, where the power shape is the lane's own (``eco: no power shape on M6 beside the violation at 184.9490 222.4000``); such violations now get no pad keep-out. The second repaired setup to +0.51 ps at SS with 28 cells (27 ``BUFx2_ASAP7_75t_R`` and one ``BUFx6f_ASAP7_75t_L``), kept hold at +5.03 ps at FF estimated, and routed 604 nets again, but its global route still took ``_01679_`` across lane 1's east edge on M7 (``eco: _01679_ still guided through a lane's edge``). The keep-outs covered 0.6 um either side of the edge, which at x 188.52 um covers two gcell columns only in part, and the router only lowers such a gcell's capacity. They now cover whole gcell columns. A third try with that change stopped at the same check on ``_01760_``, with the same 604 nets routed again: a net from a register in the column (y 260 um) to a wire-repair buffer in the channel between lanes 2 and 1 (``wire25191`` at y 240.3 um, channel 232.8 to 242.8 um), like ``_01679_``. Both cross the lanes' east edge at the channel's north side, where the gcell row that straddles lane 1's south edge is covered by the keep-out only in part. The keep-outs now also cover the gcell rows that straddle each lane's south and north edges. A fourth try with that change passed the check (604 nets routed again, 666 nets globally routed) and was in its detailed route (1,859 violations at 20% of iteration 0) when this was written, so slice 17 has no second-pass result, no finish and no sign-off run yet.

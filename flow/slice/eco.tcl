@@ -188,6 +188,7 @@ proc keepouts {block violations lane_edges} {
     error "eco: no gcell grid in the routed database"
   }
   set grid_x [lsort -integer [$columns getGridX]]
+  set grid_y [lsort -integer [$columns getGridY]]
   foreach inst [$block getInsts] {
     if {!$lane_edges || [[$inst getMaster] getName] ne "lmf_lane"} {
       continue
@@ -206,9 +207,21 @@ proc keepouts {block violations lane_edges} {
           set high $line
         }
       }
+      # the rows that straddle the lane's south and north edges too, or nets from the channels cross there
+      set bottom [$box yMin]
+      set top [$box yMax]
+      foreach line $grid_y {
+        if {$line <= [$box yMin]} {
+          set bottom $line
+        }
+      }
+      foreach line [lreverse $grid_y] {
+        if {$line >= [$box yMax]} {
+          set top $line
+        }
+      }
       foreach name {M5 M6 M7} {
-        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] \
-          $low [$box yMin] $high [$box yMax]]
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] $low $bottom $high $top]
       }
     }
   }

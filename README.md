@@ -16,7 +16,7 @@ Closed: the interface specification (doc/interface.rst), the plan with its sizin
 
 Open (each also in signoff/pending with its figure and cause):
 
-- Slice of the fixed RTL (slice 17, on lane 8): routed with 1 router violation (the M3 spacing below). The ECO stage's first pass (2,170 cells) meets hold at every corner (+2.46 ps at FF) but leaves setup at -104.3 ps at SS on `scan_in[1]` to lane 0, behind an undersized wire-repair buffer, and 279 router violations, 240 of them at lane 2's east pins, where the first pass's global route guided nets into the lane as it did at the west pins of slice 16. The second pass repairs setup to +0.51 ps at SS with 28 cells (estimate), but it stops at its own check because its global route still crosses lane 1's east edge beside a channel, so `make gds-slice` stops there; the finish and the slice's sign-off run are not yet done. At the tree stage the column registers reach 621.8 ps at SS (`u_loader`), over the flat limit of 600 ps, so the flat clock tree is expected to stay open (runs/slice_hold.rst, runs/slice_route.rst).
+- Slice of the fixed RTL (slice 17, on lane 8): routed with 1 router violation (the M3 spacing below). The ECO stage's first pass (2,170 cells) meets hold at every corner (+2.46 ps at FF) but leaves setup at -104.3 ps at SS on `scan_in[1]` to lane 0, behind an undersized wire-repair buffer, and 279 router violations, 240 of them at lane 2's east pins, where the first pass's global route guided nets into the lane as it did at the west pins of slice 16. The second pass repairs setup to +0.51 ps at SS with 28 cells (estimate), and after three tries that stopped at its own lane-edge check, a fourth, with keep-outs over whole gcells at each lane's edges, was routing when these figures were written; its result, the finish and the slice's sign-off run are not yet done. At the tree stage the column registers reach 621.8 ps at SS (`u_loader`), over the flat limit of 600 ps, so the flat clock tree is expected to stay open (runs/slice_hold.rst, runs/slice_route.rst).
 - Slice timing (slice sign-off run 5): hold -5.65 ps at FF on one endpoint (a scan input in the bank queues, captured behind a wire-repair buffer of the column's tree); setup meets. The ECO stage now runs a second pass on its routed result in make (`make eco-slice`), which repairs that endpoint and routes with the lanes' west edges kept out; on slice 16d its first route left 2 router violations, and no sign-off run has been made on it (runs/slice_hold.rst).
 - Slice routing and LVS (slice sign-off run 5): 1 M3 spacing in the west strip and 7 shorts at lanes 2 and 3's west pins, one of them an LVS short. The route before the ECO stage had only the spacing. The ECO's hold buffers on the fetch streams stand in the 6 um west strip beside the pins that they load; its first route pass ends with 142 router violations, and a clean session takes that to 23 but no further, and its first guide-tile iteration left `ring_clk` open twice, so it stops before it.
 - Flat clock tree (`make clock-tree` on slice 16 and 16c, the same figures): 506.1 to 612.2 ps and 106.2 ps of skew at SS (limits 600 and 100 ps); TT (90.0 ps) and FF (82.2 ps) pass. The latest sinks are lane 1's registers; on the routed wires the lanes' clock pins spread over 51.8 ps at SS (321.2 to 373.0 ps), against 9 ps at the tree stage's estimate. The global router took the H's north leg round the full M7 of the strip on M5 and M4; flow/slice/clock_guides.py gives such nets the plan's guides but is not yet in the flow (runs/slice_clock_tree.rst).
