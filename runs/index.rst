@@ -536,5 +536,35 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      -
      - 279 router violations (240 at lane 2's east edge)
      -
+   * - slice 17
+     - slice
+     - 32846c5, ECO stage of 1703f47
+     - ECO stage, second pass: 28 cells, 604 nets routed again, first route kept (6 router violations; clean session 24); finish and GDS
+     - -84.45 (own extraction)
+     - -0.92
+     - -9.02 (FF, 1 endpoint)
+     -
+     - 6 router violations (3 M3 shorts of ``_10096_`` in the strip east of the lanes)
+     - 97,621 um2; 57%
+   * - slice 18a
+     - slice
+     - 32846c5, clock tree of b57af1b, on slice 17's placement
+     - clock tree (the centre drives only the H's legs), 5,845 hold buffers
+     - -171.3
+     - -0.70
+     - +8.0
+     -
+     -
+     - 97,348 um2; 57%
+   * - slice 18a
+     - slice
+     - 32846c5, flow of b57af1b
+     - global route with repair; lanes' clock pins 357.3 to 366.1 ps at SS (slice 17: 373.3 to 411.2)
+     - -17.5
+     - -0.04
+     - -12.8
+     - 0
+     -
+     - 97,389 um2; 57%
 
 Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

@@ -225,4 +225,14 @@ The repair added 2,126 ``BUFx2_ASAP7_75t_R``, 32 ``BUFx2_ASAP7_75t_L`` and 12 ``
    eco: eco     TT  setup    33.14 ps  hold    11.51 ps      0 hold endpoints below 0
    eco: eco     FF  setup   113.53 ps  hold     2.46 ps      0 hold endpoints below 0
 
-Hold now meets at every corner. Setup misses at SS on ``scan_in[1]`` to ``u_lane0`` (-104.3 ps): the wire-repair buffer ``wire32664`` on that path is a ``BUFx2_ASAP7_75t_L`` that drives 31 fF at 157 ps of slew, and the next stage takes 139 ps. The second of the two worst paths, ``u_registers.roles[0]_reg`` to ``u_lane0/probe_ready``, runs through two ``BUFx3_ASAP7_75t_R`` hold buffers at 161 to 186 ps of slew. Why the edit session estimated +13.1 ps for these paths was not traced. The second pass repairs setup with no margin and now keeps both edges of every lane out of M5 to M7 (commit 4dd262b); slice 17's first pass ran with the stage before that commit, whose first-pass code it does not change. Two tries of the second pass stopped before its route. The first stopped where it builds its keep-outs, on a ``VDD`` violation on M6 just inside lane 2's east edge, where the power shape is the lane's own (``eco: no power shape on M6 beside the violation at 184.9490 222.4000``); such violations now get no pad keep-out. The second repaired setup to +0.51 ps at SS with 28 cells (27 ``BUFx2_ASAP7_75t_R`` and one ``BUFx6f_ASAP7_75t_L``), kept hold at +5.03 ps at FF estimated, and routed 604 nets again, but its global route still took ``_01679_`` across lane 1's east edge on M7 (``eco: _01679_ still guided through a lane's edge``). The keep-outs covered 0.6 um either side of the edge, which at x 188.52 um covers two gcell columns only in part, and the router only lowers such a gcell's capacity. They now cover whole gcell columns. A third try with that change stopped at the same check on ``_01760_``, with the same 604 nets routed again: a net from a register in the column (y 260 um) to a wire-repair buffer in the channel between lanes 2 and 1 (``wire25191`` at y 240.3 um, channel 232.8 to 242.8 um), like ``_01679_``. Both cross the lanes' east edge at the channel's north side, where the gcell row that straddles lane 1's south edge is covered by the keep-out only in part. The keep-outs now also cover the gcell rows that straddle each lane's south and north edges. A fourth try with that change passed the check (604 nets routed again, 666 nets globally routed) and was in its detailed route (1,859 violations at 20% of iteration 0) when this was written, so slice 17 has no second-pass result, no finish and no sign-off run yet.
+Hold now meets at every corner. Setup misses at SS on ``scan_in[1]`` to ``u_lane0`` (-104.3 ps): the wire-repair buffer ``wire32664`` on that path is a ``BUFx2_ASAP7_75t_L`` that drives 31 fF at 157 ps of slew, and the next stage takes 139 ps. The second of the two worst paths, ``u_registers.roles[0]_reg`` to ``u_lane0/probe_ready``, runs through two ``BUFx3_ASAP7_75t_R`` hold buffers at 161 to 186 ps of slew. Why the edit session estimated +13.1 ps for these paths was not traced. The second pass repairs setup with no margin and now keeps both edges of every lane out of M5 to M7 (commit 4dd262b); slice 17's first pass ran with the stage before that commit, whose first-pass code it does not change. Two tries of the second pass stopped before its route. The first stopped where it builds its keep-outs, on a ``VDD`` violation on M6 just inside lane 2's east edge, where the power shape is the lane's own (``eco: no power shape on M6 beside the violation at 184.9490 222.4000``); such violations now get no pad keep-out. The second repaired setup to +0.51 ps at SS with 28 cells (27 ``BUFx2_ASAP7_75t_R`` and one ``BUFx6f_ASAP7_75t_L``), kept hold at +5.03 ps at FF estimated, and routed 604 nets again, but its global route still took ``_01679_`` across lane 1's east edge on M7 (``eco: _01679_ still guided through a lane's edge``). The keep-outs covered 0.6 um either side of the edge, which at x 188.52 um covers two gcell columns only in part, and the router only lowers such a gcell's capacity. They now cover whole gcell columns. A third try with that change stopped at the same check on ``_01760_``, with the same 604 nets routed again: a net from a register in the column (y 260 um) to a wire-repair buffer in the channel between lanes 2 and 1 (``wire25191`` at y 240.3 um, channel 232.8 to 242.8 um), like ``_01679_``. Both cross the lanes' east edge at the channel's north side, where the gcell row that straddles lane 1's south edge is covered by the keep-out only in part. The keep-outs now also cover the gcell rows that straddle each lane's south and north edges. A fourth try with that change passed the check (604 nets routed again, 666 nets globally routed) and routed them.
+
+The fourth try's first route went 8,132, 157, 78, 6 and 6 router violations over iterations 0 to 4 (25 minutes at 12 threads, 35.4 GB at its peak). Its clean session routed the two nets beside power pads again (``_10096_``, ``net24828``) and went 225, 146, 146 and 44; its guide-tile iteration again left ``ring_clk`` open (DRT-0206), the retry from the log ended at 24, and the stage kept the first route (``eco: the clean route left 24 violations against the first route's 6``). The 6 are three M3 shorts of ``_10096_`` with ``VDD`` and a gated clock at (195.39, 247.1) um in the strip east of the lanes, M3 spacings of ``_10096_`` and ``net24828`` to ``VSS`` (the second the west strip's recurring one at (1.91, 371.49) um), and an M2 spacing of ``clknet_0_clock_column_registers_out`` to ``VSS``. The stage's report sessions:
+
+.. code-block:: text
+
+   eco: eco     SS  setup   -84.45 ps  hold    23.43 ps      0 hold endpoints below 0
+   eco: eco     TT  setup    47.34 ps  hold    12.17 ps      0 hold endpoints below 0
+   eco: eco     FF  setup   122.11 ps  hold    -9.02 ps      1 hold endpoints below 0
+
+The edit session had estimated +0.51 ps at SS and +5.03 ps at FF. The worst setup path is again ``scan_in[1]`` to ``u_lane0``: the port's 500 ps budget counts from the registers' mean clock (580.7 ps at SS), lane 0's clock pin is at 345.4 ps, and the path runs about 450 um from the south edge through eight buffers, of which ``place24814`` alone takes 85.6 ps for 25 fF on its routed wire. The next, ``u_lane0/rowpos_tvalid`` to a clock gate of ``u_rowpos`` (-33.4 ps), passes two hold buffers at 124 to 136 ps of slew. The finish stage reports 6 pins over the slew limit, 2 of them hold buffers' inputs at 503 and 586 ps (``hold34035``, ``hold34314``). The estimate is not to be trusted across a reroute of 604 nets with the lanes' edges kept out, and a further ECO pass on the same structure would meet the same: the scan input's path is repaired at its cause instead, by starting each lane chain on a top flop beside its port (``flow/scan/chain_heads.py``, slice 18).
