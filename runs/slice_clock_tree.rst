@@ -283,3 +283,79 @@ The routed wires of the H (``build/slice/5_3_eco.odb`` of slice 16, read by laye
 The south leg runs straight on M7. The north leg's guide leaves the spine at x 193.5 um, runs 17 um east on M6, down M7 to y 278, then down 38 um of M5 with jogs on M3 and M4, and back west on M4 to lane 1's feed. M7 in the strip east of the lanes is full where the north leg runs: between y 200 and 280 um the router's usage averages 61 to 89% over 10 um columns at x 190 to 215 um and reaches 100% on many gcells beside the spine, against about 37% (the grid's own straps) over the SRAM column and the lanes (``5_1_congestion_M7.csv``). The router has no room left for the leg on its layer there and lowers it. The lane drivers of lanes 1 and 2 drive a pad or a channel leaf at the lanes' west end, and those nets were given the signal range and run 92 um on M2 (the global router keeps the clock range only for nets without a register's clock pin, ``runs/clock_layers.rst``, and a lane's clock pin appears to count as one; this was not traced in the router).
 
 ``flow/slice/clock_guides.py`` gives every net of the H whose guides leave M6 and M7 for more than 10 um (pin stacks aside) the plan's route instead: from its driver first along the strip or the channel that it stands in, across on the other trunk layer to each sink, with a via stack at each pin, and a lane's clock pin reached from the channel on its own layer (M5). On slice 16's global routes it changes ``clock_h_north_out`` (57.6 um of guide below M6), ``clock_lane_driver_1_out`` (98.0 um), ``clock_lane_driver_2_out`` (100.3 um) and ``clock_west_feed_0_out`` (62.1 um). The script is not yet in the flow. Its one detailed route, in the rebuild with the lane's transition budget (``runs/slice_flat_timing.rst``), was killed for memory in its first iteration while slice sign-off ran beside it, so its effect on the routed clock is not measured.
+
+The centre's net and the H's detours (slice 18)
+-----------------------------------------------
+
+``make clock-tree`` on slice 17 after its first ECO pass (``5_3_eco.odb`` with its own extraction, ``5_4_eco.spef``; the clock nets are not touched by the second pass) fails at SS only:
+
+.. code-block:: text
+
+   core_clk    49312    529.4    646.0    116.6    464.2  FAIL    g_port[3].u_fetch.skid_data[32]_reg/CLK, u_reorder.slot_delay[3]_reg/CLK
+   level     core_clk
+   top        529-646
+   u_lane0    570-620
+   u_lane1    596-646
+   u_lane2    541-590
+   u_lane3    533-583
+   result TT PASS
+   result FF PASS
+
+Traced back from the lanes' clock pins and the latest column register in the same session, at SS:
+
+.. code-block:: text
+
+   pin                       slice 17 routed   global routes   tree estimate   (arrival, ps)
+   clock_center/Y                 212.2            221.0           214.2
+   clock_h_north/A                261.9            264.4           233.7        slew 159.9 routed
+   clock_h_south/A                240.6            246.0           233.9        slew 111.7 routed
+   u_lane0/core_clk               394.8            404.3           354.2
+   u_lane1/core_clk               420.7            411.2           356.0
+   u_lane2/core_clk               361.6            380.2           360.7
+   u_lane3/core_clk               358.2            373.3           356.2
+
+   u_reorder.slot_delay[3]_reg/CLK: clock_center 212.2, clock_delay_0/A 250.0 (slew 132.3),
+   column root 377.2, clkbuf_2_2_0 457.3, five pads 509.6 to 616.5, leaf 642.1, register 646.0
+
+Two causes, both in the top's H:
+
+- ``clock_center`` drove both legs, the column's delay line and the west strip's feed: 413 um of routed wire (303.0 um on M7, 109.7 um on M6). Its net's slew at SS reached 132 to 160 ps at the loads, so every sink behind it lost 25 to 50 ps against the tree's estimate, and the north leg, on the longer branch of that net, 21 ps more than the south leg.
+- The global router took the north leg 58 um beyond the plan's route (``clock_h_north_out``: 107.8 um of M7, 49.7 um of M6 and 8.6 um of M5 routed, against 116.4 um of M7 for the south leg). ``flow/slice/clock_guides.py`` replaced guides only where they left the trunk layers, so this net kept its detour.
+
+Fix: ``clock_center`` now drives the two legs alone, and a second x24 buffer beside it (``clock_side``) on the same trunk net drives the column's roots and the west strip's feed. ``clock_guides.py`` also gives the plan's route to a net of the H whose guides run more than 10 um beyond it. Both were judged on the same placement and lane views as slice 17 (``3_place.odb`` of slice 17, lane 8), in a build of their own (slice 18), at the tree stage and at the global route with the stage's own repairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS
+     - Slice 17
+     - Slice 18
+   * - Lanes' clock pins, tree estimate (ps)
+     - 354.2 to 360.7
+     - 350.7 to 357.3
+   * - Lanes' clock pins, global routes after ``clock_guides.py`` (ps)
+     - 373.3 to 411.2
+     - 357.3 to 366.1
+   * - ``clock_h_north/A`` and ``clock_h_south/A``, global routes (ps)
+     - 264.4, 246.0
+     - 237.2, 237.3
+   * - H nets given the plan's guides
+     - 0
+     - 4 (``clock_center_out``, both legs, ``clock_west_feed_0_out``)
+   * - Column delay line, pads
+     - 4 buffers, 421 pads for 304 groups
+     - 6 buffers, 116 pads for 61 groups
+   * - Latest column register, tree estimate (ps)
+     - 617.5 (``u_reorder.count[4]``)
+     - 589.7 (``u_broadcast.sel_count[3]``)
+   * - Hold buffers of the tree stage
+     - 6,388
+     - 5,845
+   * - Tree stage: setup WNS, hold WNS (ps)
+     - -151.7, +3.5
+     - -171.3, +8.0
+   * - Global route after repair: setup WNS, hold WNS (ps)
+     - +0.05, -14.0
+     - -17.5 (``scan_in[1]`` to lane 0), -12.8 (``g_port[3].u_fetch``)
+
+The global route has no overflow in either build. The slice 18 setup miss is the path that slice 17's ECO stage repaired from -104.3 to +0.51 ps (runs/slice_hold.rst), and its hold misses are inside one port's skid buffer, both within the ECO stage's reach. The routed clock of slice 18 is not yet measured.

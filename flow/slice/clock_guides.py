@@ -1,8 +1,11 @@
 # The global router leaves some nets of the H off the trunk layers where M7 is full: on slice 16 the
 # north leg went round the strip on M5 and M4, and the drivers of lanes 1 and 2 ran 92 um of M2, which
-# spread the lanes' clock pins over 52 ps at SS (runs/slice_clock_tree.rst). Such nets get the plan's
-# route as guides: along the strip or channel of their driver, across on the other trunk layer, with a
-# via stack at each pin. The detailed router makes room for them.
+# spread the lanes' clock pins over 52 ps at SS (runs/slice_clock_tree.rst). On slice 17 the north leg
+# stayed on M6 and M7 but took 58 um more guide than the plan's route, and lanes 0 and 1 got their clock
+# 33 to 63 ps after lanes 2 and 3 on the routed wires. A net of the H whose guides leave the trunk layers
+# for more than 10 um, or run more than 10 um beyond the plan's route, gets the plan's route as guides:
+# along the strip or channel of its driver, across on the other trunk layer, with a via stack at each
+# pin. The detailed router makes room for them.
 import json
 import os
 import re
@@ -11,7 +14,7 @@ import sys
 import odb
 
 LIMIT_UM = 10.0
-H_NAMES = re.compile(r"^clock_(trunk_\d+|center|h_north|h_south|lane_feed_\d+|lane_driver_\d+|west_feed_\d+)$")
+H_NAMES = re.compile(r"^clock_(trunk_\d+|center|side|h_north|h_south|lane_feed_\d+|lane_driver_\d+|west_feed_\d+)$")
 
 build = os.environ["BUILD"]
 with open(f"{build}/rules/slice/rules.json") as rules:
@@ -91,6 +94,22 @@ def off_layer_length(net):
     return total / dbu
 
 
+def run_length(rect):
+    """Length of a guide box that spans more than two gcells, 0 for a pin stack or a jog."""
+    length = max(rect[2] - rect[0], rect[3] - rect[1])
+    return length if length > 2 * (grid_x[1] - grid_x[0]) else 0
+
+
+def guide_length(net):
+    """Guide wire of a net on every layer, pin stacks aside, in um."""
+    return sum(run_length((g.getBox().xMin(), g.getBox().yMin(), g.getBox().xMax(), g.getBox().yMax()))
+               for g in net.getGuides()) / dbu
+
+
+def plan_length(boxes):
+    return sum(run_length(rect) for (_, rect) in boxes) / dbu
+
+
 def plan_guides(net):
     driver = None
     sinks = []
@@ -158,11 +177,12 @@ for inst in block.getInsts():
     if net is None:
         continue
     length = off_layer_length(net)
-    if length <= LIMIT_UM:
-        continue
     boxes = plan_guides(net)
     if boxes is None:
         sys.exit(f"clock_guides: {net.getName()} has no driver and sinks to route between")
+    detour = guide_length(net) - plan_length(boxes)
+    if length <= LIMIT_UM and detour <= LIMIT_UM:
+        continue
     net.clearGuides()
     levels = {}
     for (level, rect) in boxes:
@@ -176,8 +196,8 @@ for inst in block.getInsts():
         if term:
             guide.setIsConnectedToTerm(True)
     changed += 1
-    print(f"clock_guides: {net.getName()}: {length:.1f} um of guide below {bottom_name} replaced by "
-          f"{len(boxes)} guides on {bottom_name} and {top_name}")
+    print(f"clock_guides: {net.getName()}: {length:.1f} um of guide below {bottom_name} and {detour:.1f} um "
+          f"beyond the plan's route replaced by {len(boxes)} guides on {bottom_name} and {top_name}")
 
 print(f"clock_guides: {changed} nets of the H given guides on their trunk layers")
 odb.write_db(db, target)

@@ -83,6 +83,11 @@ set center_y [expr {([lindex $lanes 0 2] + [lindex $lanes end 2]) / 2.0}]
 set net [clock_buffer clock_trunk_0 BUFx24_ASAP7_75t_L [expr {[um [$port_box xMax]] + 2.0}] $strip_y $root]
 set net [clock_buffer clock_trunk_1 BUFx24_ASAP7_75t_L $channel_x $strip_y $net]
 set center [clock_buffer clock_center BUFx24_ASAP7_75t_L $channel_x $center_y $net]
+# The centre drives the two legs of the H alone. On slice 17 it also fed the column's roots and the west
+# strip, 413 um of wire in all: its net had 132 to 160 ps of slew at SS on the routed wires, and the
+# north leg's buffer took its clock 21 ps after the south leg's. The column and the strip hang on a
+# second buffer beside it, on the same trunk net.
+set side [clock_buffer clock_side BUFx24_ASAP7_75t_L [expr {$channel_x + 2.0}] $center_y $net]
 
 # H to the lanes: equal legs north and south in the channel, then a repeater at the mouth of each lane's
 # channel and one driver in the channel. Without the repeater each leg was one net of about 310 um, and on
@@ -105,11 +110,11 @@ foreach lane $lanes channel_y $lane_channels index {0 1 2 3} {
 # along the middle channel, because from the column's tree its sinks ran 100 ps late with slews above
 # 200 ps. The few registers in the lanes' channels are hung on leaves of their own after the tree.
 set column_x [expr {$channel_x + 8.0}]
-set column_root [clock_buffer clock_column BUFx16f_ASAP7_75t_L $column_x $center_y $center]
-set column_registers_root [clock_buffer clock_column_registers BUFx16f_ASAP7_75t_L [expr {$column_x + 2.0}] $center_y $center]
+set column_root [clock_buffer clock_column BUFx16f_ASAP7_75t_L $column_x $center_y $side]
+set column_registers_root [clock_buffer clock_column_registers BUFx16f_ASAP7_75t_L [expr {$column_x + 2.0}] $center_y $side]
 set west_edge [lindex $lanes 0 4]
 set middle_y [lindex $lane_channels 2]
-set net [clock_buffer clock_west_feed_0 BUFx24_ASAP7_75t_L $channel_x $center_y $center]
+set net [clock_buffer clock_west_feed_0 BUFx24_ASAP7_75t_L $channel_x $center_y $side]
 set net [clock_buffer clock_west_feed_1 BUFx24_ASAP7_75t_L [expr {$channel_x / 2.0}] $middle_y $net]
 set west_root [clock_buffer clock_west BUFx16f_ASAP7_75t_L 3.0 $middle_y $net]
 set strip_edge [um [[[[lindex $lanes 0 0] getInst] getBBox] xMin]]
