@@ -345,7 +345,7 @@ Fix: ``clock_center`` now drives the two legs alone, and a second x24 buffer bes
    * - Column delay line, pads
      - 4 buffers, 421 pads for 304 groups
      - 6 buffers, 116 pads for 61 groups
-   * - Latest column register, tree estimate (ps)
+   * - Launch latency of the widest setup skew in the stage report (ps)
      - 617.5 (``u_reorder.count[4]``)
      - 589.7 (``u_broadcast.sel_count[3]``)
    * - Hold buffers of the tree stage
