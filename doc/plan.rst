@@ -310,4 +310,4 @@ Trunk metal may leave the trunk layers only for pin access. A clock pin of a sta
 Test
 ----
 
-Full scan with synchronous resets throughout, except the reset synchronizers. Plain flops are mapped to a flop with a scan twin and swapped by an OpenDB script, since the flow's scan replacement fails on this kit. Chains are stitched by location, one clock domain per chain, at most 2,000 flops each: six in each lane (about 10,000 flops) and six in the top (five on ``core_clk``, one on ``ring_clk``). Clock gates are ``ICGx1_ASAP7_75t_R`` with their test enable on ``scan_en``. In ``func`` mode ``scan_en`` and ``test_mode`` are 0, and in ``shift`` mode both are 1 and both clocks run at 100 MHz.
+Full scan with synchronous resets throughout, except the reset synchronizers. Plain flops are mapped to a flop with a scan twin and swapped by an OpenDB script, since the flow's scan replacement fails on this kit. Chains are stitched by location, one clock domain per chain, at most 2,000 flops each: six in each lane (about 10,000 flops) and six in the top (five on ``core_clk``, one on ``ring_clk``). The slice's scan ports stand on its south edge east of the lanes, and each chain that the RTL runs through a lane begins on the top flop nearest its ``scan_in`` port and ends on the top flop nearest its ``scan_out`` port, so that in ``func`` mode each port's 500 ps budget ends or starts at a register beside the port and the wire to the lane has a whole cycle. Clock gates are ``ICGx1_ASAP7_75t_R`` with their test enable on ``scan_en``. In ``func`` mode ``scan_en`` and ``test_mode`` are 0, and in ``shift`` mode both are 1 and both clocks run at 100 MHz.

@@ -21,9 +21,11 @@ $(BUILD)/slice/2_floorplan.odb: $(BUILD)/slice/2_3_floorplan_scan.odb $(call sta
 $(BUILD)/slice/3_1_place_gp.odb: $(BUILD)/slice/2_floorplan.odb $(call stamps,flow/slice/global_place.tcl)
 	LEVEL=slice $(OPENROAD) flow/slice/global_place.tcl > $(LOG)/slice_3_1_global_place.log 2>&1
 
-$(BUILD)/slice/3_2_place_scan.odb: $(BUILD)/slice/3_1_place_gp.odb $(call stamps,flow/scan/scan.py)
+# the lane chains then begin on a top flop beside their scan_in ports (flow/scan/chain_heads.py)
+$(BUILD)/slice/3_2_place_scan.odb: $(BUILD)/slice/3_1_place_gp.odb $(call stamps,flow/scan/scan.py flow/scan/chain_heads.py)
 	LEVEL=slice SCAN_STEP=stitch SCAN_IN_DB=$< SCAN_OUT_DB=$@ \
 	$(OPENROAD_PYTHON) flow/scan/scan.py > $(LOG)/slice_3_2_scan_stitch.log 2>&1
+	SCAN_OUT_DB=$@ $(OPENROAD_PYTHON) flow/scan/chain_heads.py > $(LOG)/slice_3_2_chain_heads.log 2>&1 || { rm -f $@; exit 1; }
 
 $(BUILD)/slice/3_place.odb: $(BUILD)/slice/3_2_place_scan.odb $(call stamps,flow/slice/place.tcl flow/picture.py)
 	LEVEL=slice $(OPENROAD) flow/slice/place.tcl > $(LOG)/slice_3_3_place.log 2>&1
