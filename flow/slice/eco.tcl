@@ -488,12 +488,14 @@ foreach inst [$block getInsts] {
   dict set places_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# pass 2: the keep-outs stand before the global router reads the grid
+# The keep-outs stand before the global router reads the grid. Pass 1 keeps M5 to M7 out of the
+# lanes' edges too: its incremental global route sees only the nets that the session changes, and on
+# slice 17 it took new nets across lane 2's east edge (240 of its 279 router violations there).
 if {$pass == 2} {
   set violations [previous_violations $build/slice/5_3_eco_drc.rpt]
   set obstructions [keepouts $block $violations 1]
 } else {
-  set obstructions {}
+  set obstructions [keepouts $block {} 1]
 }
 
 # The global routes carry the overflow of the first route. Every incremental update must allow it,
@@ -585,6 +587,10 @@ if {$pass == 2} {
 puts "eco: wires of $unrouted nets removed"
 if {$pass == 1} {
   global_route -end_incremental -allow_congestion
+  # The route before the ECO has legal wires beside the lanes' edges, and the changed nets' guides
+  # now keep off them, so the edges go before the detailed route.
+  remove_keepouts $obstructions
+  set obstructions {}
 } else {
   global_route -allow_congestion -verbose
   set edges [lane_edge_keepouts $obstructions]
