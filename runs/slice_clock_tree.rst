@@ -359,3 +359,5 @@ Fix: ``clock_center`` now drives the two legs alone, and a second x24 buffer bes
      - -17.5 (``scan_in[1]`` to lane 0), -12.8 (``g_port[3].u_fetch``)
 
 The global route has no overflow in either build. The slice 18 setup miss is the path that slice 17's ECO stage repaired from -104.3 to +0.51 ps (runs/slice_hold.rst), and its hold misses are inside one port's skid buffer, both within the ECO stage's reach. The routed clock of slice 18 is not yet measured.
+
+Slice 18, the same tree with the lane chains begun beside their ports (flow of commit 95e51ed, rebuilt from the scan stitch on slice 17's global placement): the tree stage put its column delay line at 6 buffers and 116 pads as in slice 18a and added 5,943 hold buffers; setup at the tree stage is +4.39 ps at SS (slice 18a -171.3 ps, whose worst paths were the scan inputs to the lanes), and the global route with repair ends at +3.69 ps of setup and -11.93 ps of hold at SS (``g_port[3].u_fetch`` skid registers), with no overflow. On its global routes after ``clock_guides.py`` (4 nets of the H given the plan's guides) the lanes' clock pins arrive at 369.5 to 378.4 ps at SS, and both legs' buffers at 249.4 ps. The routed clock is not yet measured.

@@ -236,3 +236,25 @@ The fourth try's first route went 8,132, 157, 78, 6 and 6 router violations over
    eco: eco     FF  setup   122.11 ps  hold    -9.02 ps      1 hold endpoints below 0
 
 The edit session had estimated +0.51 ps at SS and +5.03 ps at FF. The worst setup path is again ``scan_in[1]`` to ``u_lane0``: the port's 500 ps budget counts from the registers' mean clock (580.7 ps at SS), lane 0's clock pin is at 345.4 ps, and the path runs about 450 um from the south edge through eight buffers, of which ``place24814`` alone takes 85.6 ps for 25 fF on its routed wire. The next, ``u_lane0/rowpos_tvalid`` to a clock gate of ``u_rowpos`` (-33.4 ps), passes two hold buffers at 124 to 136 ps of slew. The finish stage reports 6 pins over the slew limit, 2 of them hold buffers' inputs at 503 and 586 ps (``hold34035``, ``hold34314``). The estimate is not to be trusted across a reroute of 604 nets with the lanes' edges kept out, and a further ECO pass on the same structure would meet the same: the scan input's path is repaired at its cause instead, by starting each lane chain on a top flop beside its port (``flow/scan/chain_heads.py``, slice 18).
+
+Slice sign-off run 6 (slice 17)
+-------------------------------
+
+``make signoff-slice`` on slice 17 after both ECO passes (``signoff run signoff/slice.toml --record``, 40 minutes), recorded in runs/signoff.csv:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 6 pins over; worst hold34314/A 0.5859 ns (at most 0.32), hold34035/A 0.5032 ns (at most 0.32)
+   OPEN  slack        42 of 45 items passed
+         fail setup/func/SS: -0.084452 ns (at least 0), scan_in[1] to u_lane0/scan_in[1]; 35 of 22321 endpoints miss, by 0.9206 ns in all
+         fail hold/func/FF: -0.00902 ns (at least 0), u_lane2/probe_hash[74] to u_crossbar.bundle_out[131]_reg/D; 1 of 22318 endpoints miss
+   OPEN  lvs          6 of 7 items passed
+         fail shorts: 1 shorts: VDD to _10096_ to u_reorder.g_slot[11].u_gate.gated_clk
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/func/SS/core_clk: 0.059989 ns (at most 0.05), u_loader.ready_q_reg/CLK at 0.6023, mean 0.5424; 2 of 3153 port registers over
+   OPEN  routing      4 of 7 items passed
+         fail rules/Metal_Spacing/M3: 2; fail rules/Short/M3: 3
+   SIGNOFF FAIL slice (not signed off): 24 passed; failed: clocks, electrical; open: routing, lvs, slack
+
+Power (157.9 mW), IR drop, DRC (on 356 of 1,776 windows), equivalence, crossings, gate-level simulation, coverage and mutants passed. Against run 5 (slice 16c, RTL before the fix), the lane-edge shorts are gone and hold misses by 9.0 ps instead of 5.7 ps; setup, slew and the port registers' skew are new misses, all on nets that the second ECO pass routed again or behind the clock centre's net. The project's scripts on the same database: ``make clock-tree`` fails at SS (643.3 ps, skew 118.9 ps) and passes at TT and FF, ``make scan-shift-slice`` passes (30 chains, 49,382 flops), and ``make compliance-slice`` finds 209 trunk runs (475.8 um) below M6 beyond pin access (slice 16: 316 runs, 1,554.4 um). ``make flat-sta`` was not run on slice 17.
