@@ -2,9 +2,9 @@
 
 niobrara-lmf is one scan slice of a data-analytics accelerator: a late-materialization row dropper with a split-block Bloom-filter probe, built as four hardened lane partitions (`lmf_lane`) and a top (`lmf_slice`) in SystemVerilog for ASAP7 at 1.0 GHz. The key lane hashes every key and probes the filter in the top. The selection vector that comes back is broadcast to all lanes, which skip pages and runs without survivors and send only surviving values and their row positions to the operator array. The slice is built at `DECODE_ROWS` = 4.
 
-![Routed slice 16: four lanes on the west, the top column with its two SRAM columns on the east](runs/pictures/slice_routed.png)
+![Routed slice 17: four lanes on the west, the top column with its two SRAM columns on the east](runs/pictures/slice_routed.png)
 
-The picture shows the routed slice 16 of slice sign-off run 4 (slice 16c of run 5 differs only by its ECO cells), with the lanes as blocks (`flow/layout_picture.tcl`). The routed lane is in runs/pictures/lane_routed.png and the congestion map of slice 16's first global route in runs/pictures/slice_congestion.png.
+The picture shows the routed slice 17 of slice sign-off run 6, with the lanes as blocks (`flow/layout_picture.tcl`, commands of `make pictures` run on slice 17's final database). The routed lane in runs/pictures/lane_routed.png is lane 7, and the congestion map in runs/pictures/slice_congestion.png is that of slice 16's first global route.
 
 ## Status
 
