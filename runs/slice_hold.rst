@@ -257,4 +257,4 @@ Slice sign-off run 6 (slice 17)
          fail rules/Metal_Spacing/M3: 2; fail rules/Short/M3: 3
    SIGNOFF FAIL slice (not signed off): 24 passed; failed: clocks, electrical; open: routing, lvs, slack
 
-Power (157.9 mW), IR drop, DRC (on 356 of 1,776 windows), equivalence, crossings, gate-level simulation, coverage and mutants passed. Against run 5 (slice 16c, RTL before the fix), the lane-edge shorts are gone and hold misses by 9.0 ps instead of 5.7 ps; setup, slew and the port registers' skew are new misses, all on nets that the second ECO pass routed again or behind the clock centre's net. The project's scripts on the same database: ``make clock-tree`` fails at SS (643.3 ps, skew 118.9 ps) and passes at TT and FF, ``make scan-shift-slice`` passes (30 chains, 49,382 flops), and ``make compliance-slice`` finds 209 trunk runs (475.8 um) below M6 beyond pin access (slice 16: 316 runs, 1,554.4 um). ``make flat-sta`` was not run on slice 17.
+Power (157.9 mW), IR drop, DRC (on 356 of 1,776 windows), equivalence, crossings, gate-level simulation, coverage and mutants passed. Against run 5 (slice 16c, RTL before the fix), the lane-edge shorts are gone and hold misses by 9.0 ps instead of 5.7 ps; setup, slew and the port registers' skew are new misses, all on nets that the second ECO pass routed again or behind the clock centre's net. The project's scripts on the same database: ``make clock-tree`` fails at SS (643.3 ps, skew 118.9 ps) and passes at TT and FF, ``make scan-shift-slice`` passes (30 chains, 49,382 flops), and ``make compliance-slice`` finds 209 trunk runs (475.8 um) below M6 beyond pin access (slice 16: 316 runs, 1,554.4 um). ``make flat-sta`` (lane 8 and slice 17 flat) reads setup -109.0 ps at SS on 88 endpoints, the worst ``scan_in[1]`` to lane 0's first chain flop, and hold -16.1 ps at FF on 67 lane-to-top endpoints into ``u_crossbar.bundle_out``.

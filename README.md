@@ -25,7 +25,7 @@ Open (each also in signoff/pending with its figure and cause):
 - Slice slew and port register skew (run 6): 6 pins over 320 ps at SS, the worst two inputs of hold buffers on nets that the second ECO pass routed again (585.9 and 503.2 ps); 2 of 3,153 port registers 60.0 ps off the mean at SS (`u_loader.ready_q_reg`, limit 50 ps).
 - Slice routing and LVS (run 6): 2 M3 spacings to `VSS` (one the west strip's recurring one at the power pads) and 3 M3 shorts of one net with `VDD` and a gated clock in the strip east of the lanes, one LVS short; the ECO's second pass left them, and its clean session ended at 24 router violations against its first route's 6.
 - Flat clock tree (`make clock-tree` on slice 17): 643.3 ps of insertion and 118.9 ps of skew at SS (limits 600 and 100 ps), at the column's `u_reorder` and lane 1; TT and FF pass. Slice 18's routed clock is not yet measured.
-- Flat timing (`make flat-sta`, lane 7 and slice 16c, not run on slice 17): setup -28.8 ps at SS (23 endpoints, all top to lane), hold +18.0 ps at SS and -5.7 ps at FF (29 endpoints). The lane's timing model is timed from a sharp input edge, which reads these paths up to 25 ps early at the slews that the slice delivers (runs/slice_flat_timing.rst).
+- Flat timing (`make flat-sta`, lane 8 and slice 17): setup -109.0 ps at SS (88 endpoints; 56 top to lane, the scan inputs to lane 0 first, 32 lane to top down to -21.9 ps), hold +22.0 ps at SS and -16.1 ps at FF (67 endpoints, lane to top into `u_crossbar`). The lane's timing model is timed from a sharp input edge, which reads such paths up to 25 ps early at the slews that the slice delivers (runs/slice_flat_timing.rst).
 - Compliance: clock trunk wire below the trunk layers, lane 78 runs and 188.6 um (lane 8), slice 209 runs and 475.8 um (slice 17; slice 16: 316 runs, 1,554.4 um). The remaining runs are drops that the detailed router joins below the trunk layers beyond the 0.5 um of pin access (runs/clock_layers.rst).
 - Views and release notes are still those of release 1.0 (lane 7 and slice 16c, the RTL before the fix).
 - Surviving mutants: the mutation check passes on both levels. Every survivor was read against the RTL (runs/mutants.rst): slice 10, 19, 106 and lane 31, 103, 105, 109 cannot change an output, slice 105 and lane 19 change only latencies that the specification leaves free, and lane 21 is now caught by the bench.
@@ -48,7 +48,7 @@ Open (each also in signoff/pending with its figure and cause):
 | Partition utilization | 52% | lane 8: 53.1% after routing (`make targets`); lane 7: 53.3% | `make targets` on lane 8; lane sign-off runs 3 and 5 |
 | Channels between lanes | 12 um | 10.02 um | `make targets` on slice 17 |
 | Insertion delay, skew (flat) | 600 ps, 100 ps | slice at SS up to 643.3 ps, skew 118.9 ps; TT and FF pass (slice 16: 612.2 ps and 106.2 ps at SS, 90.0 ps at TT, 82.2 ps at FF) | `make clock-tree` on slice 17 (build/slice/clock_tree.rpt) |
-| Flat timing across the hierarchy | 0 ps | setup -28.8 ps at SS (23 endpoints, all top to lane), hold +18.0 ps at SS and -5.7 ps at FF (29 endpoints) | `make flat-sta` on lane 7 and slice 16c |
+| Flat timing across the hierarchy | 0 ps | setup -109.0 ps at SS (88 endpoints), hold +22.0 ps at SS and -16.1 ps at FF (67 endpoints, lane to top) | `make flat-sta` on lane 8 and slice 17 |
 | Clock slew | 60 ps | lane 40.8 ps at TT; slice 32.1 ps | lane sign-off runs 3 and 5, slice sign-off run 6 |
 | Routing and DRC violations | zero | lane 0 and 0; slice 5 routing violations (2 M3 spacings to VSS, 3 M3 shorts of one net in the strip east of the lanes, from the ECO stage's second route) and no deck marker beyond a stock block's classes | lane sign-off run 5, slice sign-off run 6 |
 | SLVT share | 28% | 0% of 286,377 cells (the flow maps to LVT and RVT only) | `make targets` on slice 17 |
