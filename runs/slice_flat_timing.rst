@@ -65,3 +65,19 @@ not better. The 861 ps on lane 3's constant inputs cannot be repaired and stood 
 The run was stopped before its detailed route, and the views and flow were left as they are. The
 flat misses stay open (``flat_sta`` in signoff/pending); a budget that the scan inputs can meet, or
 scan inputs left out of the budget, is the next step.
+
+Slice 17 on lane 8
+------------------
+
+``make flat-sta`` on the routed slice 17 and lane 8 (both netlists, each lane's SPEF by ``-path``):
+
+.. code-block:: text
+
+   SS  setup  -109.0 ps  TNS -2926.2 ps   88 violating  scan_in[1] to u_lane0/u_decode.u_unpack.g_slot[1].data[79]_reg
+       setup: lane to top 32 (-21.9), top to lane 56 (-109.0)
+   SS  hold     22.0 ps
+   FF  setup   110.2 ps
+   FF  hold    -16.1 ps  TNS -102.7 ps    67 violating  u_lane2/u_probe_out.u_out.out_data[78]_reg to u_crossbar.bundle_out[131]_reg
+       hold: lane to top 67 (-16.1)
+
+Slice sign-off run 6 read the same hold endpoint at -9.02 ps through the lane's timing model, so flat timing reads lane-to-top hold 7.1 ps worse there. The setup misses from the top into the lanes are the scan inputs, which slice 18 begins on a top flop beside each port (runs/slice_clock_tree.rst).
