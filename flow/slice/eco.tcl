@@ -330,6 +330,27 @@ proc remove_keepouts {obstructions} {
   }
 }
 
+# The lanes' edge keep-outs beside a violation of the first pass, within 1 um. Pass 2 routes again only
+# the nets guided across those: on slice 17 it routed again every net guided across any lane edge, 604
+# nets with legal wires among them, and setup at SS went from +0.51 ps estimated to -84.45 ps routed.
+proc violated_edges {edges violations} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set near [expr {round(1.0 * $dbu)}]
+  set kept {}
+  foreach edge $edges {
+    set box [$edge getBBox]
+    foreach violation $violations {
+      lassign $violation type nets layer x1 y1 x2 y2
+      if {round($x1 * $dbu) - $near < [$box xMax] && round($x2 * $dbu) + $near > [$box xMin] &&
+          round($y1 * $dbu) - $near < [$box yMax] && round($y2 * $dbu) + $near > [$box yMin]} {
+        lappend kept $edge
+        break
+      }
+    }
+  }
+  return $kept
+}
+
 # the signal nets to route again: those named in a violation on M3 and above, and those whose guides
 # run on a kept-out layer across a keep-out
 proc nets_to_reroute {block violations obstructions} {
@@ -492,7 +513,14 @@ foreach inst [$block getInsts] {
 # lanes' edges too: its incremental global route sees only the nets that the session changes, and on
 # slice 17 it took new nets across lane 2's east edge (240 of its 279 router violations there).
 if {$pass == 2} {
-  set violations [previous_violations $build/slice/5_3_eco_drc.rpt]
+  # the first pass's result is its clean session only where that left fewer violations (Makefile)
+  set violations [previous_violations $build/slice/5_3_eco_first_drc.rpt]
+  if {[file exists $build/slice/5_3_eco_drc.rpt]} {
+    set clean [previous_violations $build/slice/5_3_eco_drc.rpt]
+    if {[llength $clean] < [llength $violations]} {
+      set violations $clean
+    }
+  }
   set obstructions [keepouts $block $violations 1]
 } else {
   set obstructions [keepouts $block {} 1]
@@ -576,7 +604,9 @@ foreach port {core_clk ring_clk} {
 # that the session itself changes (it found no routed net, and rerouted none that was unrouted by
 # script), so pass 2 routes every unrouted net in a global route of its own, which skips routed nets.
 if {$pass == 2} {
-  set again [nets_to_reroute $block $violations [lane_edge_keepouts $obstructions]]
+  set edges [violated_edges [lane_edge_keepouts $obstructions] $violations]
+  puts "eco: [llength $edges] of [llength [lane_edge_keepouts $obstructions]] lane-edge keep-outs beside a first-pass violation"
+  set again [nets_to_reroute $block $violations $edges]
   foreach net $again {
     incr unrouted [unroute $net]
     $net clearGuides
@@ -593,10 +623,10 @@ if {$pass == 1} {
   set obstructions {}
 } else {
   global_route -allow_congestion -verbose
-  set edges [lane_edge_keepouts $obstructions]
-  foreach net [nets_to_reroute $block {} $edges] {
+  foreach net [nets_to_reroute $block {} [violated_edges [lane_edge_keepouts $obstructions] $violations]] {
     error "eco: [$net getName] still guided through a lane's edge"
   }
+  set edges [lane_edge_keepouts $obstructions]
   # The lanes' edges only steered the global route. Kept for the detailed route, they would stand on
   # routed wires beside the edge that are legal without them.
   remove_keepouts $edges
