@@ -254,7 +254,7 @@ The west and east edges are the long ones. The top column is 362.88 - 6 - 182.52
 Clock
 -----
 
-``core_clk`` enters at the south-west corner. The top trunk runs east in the strip south of lane 3 and then north to the middle of the lanes' span, in the channel between lanes 1 and 2. From there an H with equal M7 legs drives a buffer in each lane's channel, which drives the clock pin at the middle of the lane's south edge. A spine fed from one end would put lane 0 about 100 ps after lane 3, which the skew limit cannot absorb. A branch from the same center point feeds the top column's registers and SRAMs. The trunks are on M6 and M7 at the top and on M5 and M6 inside a lane. The top's own sinks are balanced to the lanes' registers. ``ring_clk`` feeds the ring node alone.
+``core_clk`` enters at the south-west corner. The top trunk runs east in the strip south of lane 3 and then north to the middle of the lanes' span, in the channel between lanes 1 and 2. From there an H with equal M7 legs drives a buffer in each lane's channel, which drives the clock pin at the middle of the lane's south edge. A spine fed from one end would put lane 0 about 100 ps after lane 3, which the skew limit cannot absorb. A second buffer at the same center point, on the same trunk net, feeds the top column's registers and SRAMs and the west strip, so that the buffer that drives the H's legs drives nothing else and both legs see the same load. The trunks are on M6 and M7 at the top and on M5 and M6 inside a lane. The top's own sinks are balanced to the lanes' registers. ``ring_clk`` feeds the ring node alone.
 
 Clock budget
 ~~~~~~~~~~~~
