@@ -475,6 +475,16 @@ set ::clock_tree_built 1
 read_constraints slice
 set_propagated_clock [all_clocks]
 
+# Flat timing reads lane-to-top hold worse than the lane's timing model does: on slice 17 the endpoint
+# u_crossbar.bundle_out[131]_reg read -16.1 ps at FF flat (make flat-sta) and -9.02 ps in sign-off,
+# through the model. The second pass repairs hold with the lanes' early output delays derated a further
+# 5% (0.90 against the constraints' 0.95), about 8 to 10 ps on a lane output at FF, so that both readings
+# meet. This is a repair setting of this session only; the report sessions and sign-off time the
+# constraints as written.
+if {$step eq "edit" && $pass == 2} {
+  set_timing_derate -early 0.90 -cell_delay [get_cells -filter "ref_name == lmf_lane" *]
+}
+
 if {$step eq "extract"} {
   judge route
   exit
