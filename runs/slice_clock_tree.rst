@@ -361,3 +361,13 @@ Fix: ``clock_center`` now drives the two legs alone, and a second x24 buffer bes
 The global route has no overflow in either build. The slice 18 setup miss is the path that slice 17's ECO stage repaired from -104.3 to +0.51 ps (runs/slice_hold.rst), and its hold misses are inside one port's skid buffer, both within the ECO stage's reach. The routed clock of slice 18 is not yet measured.
 
 Slice 18, the same tree with the lane chains begun beside their ports (flow of commit 95e51ed, rebuilt from the scan stitch on slice 17's global placement): the tree stage put its column delay line at 6 buffers and 116 pads as in slice 18a and added 5,943 hold buffers; setup at the tree stage is +4.39 ps at SS (slice 18a -171.3 ps, whose worst paths were the scan inputs to the lanes), and the global route with repair ends at +3.69 ps of setup and -11.93 ps of hold at SS (``g_port[3].u_fetch`` skid registers), with no overflow. On its global routes after ``clock_guides.py`` (4 nets of the H given the plan's guides) the lanes' clock pins arrive at 369.5 to 378.4 ps at SS, and both legs' buffers at 249.4 ps. The routed clock is not yet measured.
+
+Slice 18 routed, after the ECO stage's first pass (``5_3_eco.odb`` with its own extraction), ``make clock-tree`` with the slice's netlist and SPEF named:
+
+.. code-block:: text
+
+   SS  core_clk  49312  538.7  637.2  skew 98.4  FAIL (insertion)   latest u_crossbar.bundle_out[215]_reg/CLK
+       top 539-637, u_lane0 542-592, u_lane1 567-616, u_lane2 550-600, u_lane3 543-592
+   TT  core_clk  49312  430.2  518.5  skew 88.4  PASS
+
+The skew at SS now meets (98.4 ps against 118.9 ps on slice 17), and the insertion misses by 37.2 ps (643.3 ps on slice 17). The H is balanced up to the lanes' channels: ``clock_h_north/A`` and ``clock_h_south/A`` at 250.2 and 250.5 ps, the four feeds' inputs at 302.1 to 305.0 ps. Lane 1 still comes 18.7 to 24.1 ps after the others (pins 370.7, 394.8, 376.1 and 371.5 ps for lanes 0 to 3), all of it on ``clock_lane_feed_2_out``, its feed's 97 um of M6 along the middle channel: 54.2 ps from the feed's input to the driver's against 38.7 to 39.3 ps for the other three, with 73.4 ps of slew at the driver against 30 to 34 ps. Its extracted capacitance is 22.4 fF against 9.4 to 9.9 fF for the other feeds of the same length, 18.8 fF of it coupling to the signal wires that share the middle channel (6.1 fF to a single net). The other feeds' channels carry far fewer wires. A non-default rule with double spacing on the H's nets would remove most of that coupling; it is not yet in the flow. The remaining insertion is spread over the whole tree: ``clock_center``'s input arrives at 158.8 ps with 168.2 ps of slew at the end of the 180 um trunk run, which now drives two x24 buffers, so that every sink, the lanes' included, starts late, and the column is balanced to the lanes' mean.
