@@ -409,7 +409,12 @@ if {$step eq "clean"} {
     # either route so far are kept out, and the signal nets of the first route's such violations are
     # routed again.
     set first_violations [previous_violations $build/slice/${stage}_eco_first_drc.rpt]
-    set obstructions [keepouts $block [concat [previous_violations $build/slice/5_3_eco_drc.rpt] $first_violations] 0]
+    # the first pass's clean session writes no report where it stops early (slice 18)
+    set earlier {}
+    if {[file exists $build/slice/5_3_eco_drc.rpt]} {
+      set earlier [previous_violations $build/slice/5_3_eco_drc.rpt]
+    }
+    set obstructions [keepouts $block [concat $earlier $first_violations] 0]
     foreach violation $first_violations {
       lassign $violation type nets layer
       if {$layer in {M1 M2} || ([lsearch -exact $nets VSS] < 0 && [lsearch -exact $nets VDD] < 0)} {
