@@ -258,3 +258,28 @@ Slice sign-off run 6 (slice 17)
    SIGNOFF FAIL slice (not signed off): 24 passed; failed: clocks, electrical; open: routing, lvs, slack
 
 Power (157.9 mW), IR drop, DRC (on 356 of 1,776 windows), equivalence, crossings, gate-level simulation, coverage and mutants passed. Against run 5 (slice 16c, RTL before the fix), the lane-edge shorts are gone and hold misses by 9.0 ps instead of 5.7 ps; setup, slew and the port registers' skew are new misses, all on nets that the second ECO pass routed again or behind the clock centre's net. The project's scripts on the same database: ``make clock-tree`` fails at SS (643.3 ps, skew 118.9 ps) and passes at TT and FF, ``make scan-shift-slice`` passes (30 chains, 49,382 flops), and ``make compliance-slice`` finds 209 trunk runs (475.8 um) below M6 beyond pin access (slice 16: 316 runs, 1,554.4 um). ``make flat-sta`` (lane 8 and slice 17 flat) reads setup -109.0 ps at SS on 88 endpoints, the worst ``scan_in[1]`` to lane 0's first chain flop, and hold -16.1 ps at FF on 67 lane-to-top endpoints into ``u_crossbar.bundle_out``.
+
+ECO stage on slice 18
+---------------------
+
+Slice 18 is the same RTL on lane 8's views with each lane chain begun beside its ``scan_in`` port and the clock centre rebuilt (runs/slice_clock_tree.rst). Its route ended with no router violation. The first pass, now with the lanes' edges kept out of its global route:
+
+.. code-block:: text
+
+   eco: before  SS  setup   -51.60 ps  hold    -4.86 ps      1 hold endpoints below 0
+   eco: before  FF  setup   197.61 ps  hold   -28.29 ps    455 hold endpoints below 0
+   eco: repair  SS  setup    18.84 ps  hold    20.27 ps      0 hold endpoints below 0
+   eco: repair  FF  setup   197.61 ps  hold     5.00 ps      0 hold endpoints below 0
+   eco: 932 cells added
+
+Its first route went 2,882, 191, 132, 2 and 0 router violations. The clean session could only keep the first route, so it was stopped by hand after 7 minutes, and the Makefile's fallback kept the first route, as it would have after the session. The report sessions: SS setup +15.91 ps, FF hold +2.23 ps, TT +146.95 and +11.45 ps. Against slice 17's first pass, the cells fell from 2,170 to 932 and the router violations from 279 to 0; the estimate held (+18.84 ps estimated, +15.91 ps routed).
+
+The second pass ran with the lanes' early output delays derated a further 5% (flat timing had read lane-to-top hold 7.1 ps worse than the model on slice 17), and found 63 endpoints below 0 at FF under that derate; it added 278 hold buffers. No lane edge had a first-pass violation beside it, so no net was routed again for the edges. Its first route went 1,003, 98, 5 and 4 router violations: M1 and M2 spacings between the rails and clock nets with a non-default rule (``clknet_0_ring_clk``, ``clknet_0_clock_column_registers_out``, ``clknet_1_1_0_clock_column_out``), the class that the router reports against the rule's spacing and sign-off against the LEF's. Its clean session stopped at once, since it read the first pass's clean report, which the stopped session had not written (``eco: no router report .../5_3_eco_drc.rpt of the first pass``); the stage kept the first route. The clean session now reads that report only where it exists. The report sessions:
+
+.. code-block:: text
+
+   eco: eco     SS  setup    15.50 ps  hold    20.48 ps      0 hold endpoints below 0
+   eco: eco     TT  setup   148.02 ps  hold    10.49 ps      0 hold endpoints below 0
+   eco: eco     FF  setup   199.76 ps  hold     1.74 ps      0 hold endpoints below 0
+
+Two pins stay over the slew limit at SS, both from the first pass: ``hold32807/A`` (469.3 ps) on ``lane_probe_hash[585]``, driven by lane 2's ``probe_hash[193]`` at its east edge, and ``wire25236/A`` (422.0 ps). The first runs 293 um of wire (M3 101.0 um, M7 108.2 um) to a hold buffer in the channel just north of lane 2, and the second 260 um for 52 um of distance: both are nets that the first pass's global route took round the lanes' edge keep-outs, which also cover the gcell rows at the lanes' corners. The repair of the second pass found them and did not mend them (``RSZ-0034`` 5 slew violations, 4 buffers).
