@@ -608,7 +608,7 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      -
    * - slice 18
      - slice
-     - 32846c5, ECO stage of 633acfb with the lane-output hold derate (second pass)
+     - 32846c5, ECO stage of b2902a4 (second pass)
      - ECO stage, second pass: 278 cells, 0 nets routed again for edges, first route 1,003 to 4 router violations; clean session stopped on the missing first-pass clean report, first route kept; finish and GDS
      - +15.50 (own extraction)
      - 0
