@@ -72,8 +72,12 @@ from = ["u_lane*.rowpos_tdata"]
 to = ["u_rowpos.even_data[*]_reg", "u_rowpos.odd_data[*]_reg"]
 reason = "bits 15:14 of each lane row offset are tied to 0 inside the lane, so the lane's view gives them no clock"
 
+# The stitch also rewires the lanes' scan inputs: each lane chain begins on a top flop beside its
+# scan_in port (flow/scan/chain_heads.py), so a lane's scan_in pin is driven by that flop instead of
+# the port. Inside the lane those pins reach only the scan flops' SI pins, which scan_en = 0 deselects,
+# so in functional mode their value is free and they are held like the scan enable.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "lmf_lane/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched by location after placement"
+reason = "scan flops are swapped in and chains stitched by location after placement, the lanes' scan inputs included"
