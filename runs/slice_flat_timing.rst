@@ -81,3 +81,18 @@ Slice 17 on lane 8
        hold: lane to top 67 (-16.1)
 
 Slice sign-off run 6 read the same hold endpoint at -9.02 ps through the lane's timing model, so flat timing reads lane-to-top hold 7.1 ps worse there. The setup misses from the top into the lanes are the scan inputs, which slice 18 begins on a top flop beside each port (runs/slice_clock_tree.rst).
+
+Slice 18 on lane 8
+------------------
+
+``make flat-sta`` on the routed slice 18 (each lane chain begun beside its port, the clock centre rebuilt, the second ECO pass with its lane-output hold derate):
+
+.. code-block:: text
+
+   SS  setup   -43.6 ps  TNS -1021.0 ps   48 violating  u_crossbar.bundle_out[19]_reg to u_lane3/u_probe_out.u_out.u_head_gate.u_icg_1
+       setup: top to lane 48 (-43.6)
+   SS  hold     20.5 ps
+   FF  setup   194.0 ps
+   FF  hold     -6.9 ps  TNS -913.7 ps   324 violating  dma1_pidx_tdata[3] to u_lane1/u_pidx_check.entry_first[3]_reg
+
+The scan inputs no longer miss, and lane-to-top hold now meets flat. What is left are paths into the lanes: setup from the crossbar into lane 3's clock gate enables, and hold from the west ports into the lanes' page-index checks, both of which sign-off through the lane's timing model meets (slice sign-off run 7).
