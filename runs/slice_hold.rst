@@ -283,3 +283,28 @@ The second pass ran with the lanes' early output delays derated a further 5% (fl
    eco: eco     FF  setup   199.76 ps  hold     1.74 ps      0 hold endpoints below 0
 
 Two pins stay over the slew limit at SS, both from the first pass: ``hold32807/A`` (469.3 ps) on ``lane_probe_hash[585]``, driven by lane 2's ``probe_hash[193]`` at its east edge, and ``wire25236/A`` (422.0 ps). The first runs 293 um of wire (M3 101.0 um, M7 108.2 um) to a hold buffer in the channel just north of lane 2, and the second 260 um for 52 um of distance: both are nets that the first pass's global route took round the lanes' edge keep-outs, which also cover the gcell rows at the lanes' corners. The repair of the second pass found them and did not mend them (``RSZ-0034`` 5 slew violations, 4 buffers).
+
+Slice sign-off run 7 (slice 18)
+-------------------------------
+
+``signoff run signoff/slice.toml --record`` on slice 18, from a worktree of commit fdabb88 whose ``build`` is slice 18's own build folder (lane 8 linked in), 35 minutes:
+
+.. code-block:: text
+
+   FAIL  slack        45 of 46 items passed
+         fail pending/*: nothing fails under the pending row slice:slack: remove the row
+   FAIL  equiv        5 of 6 items passed
+         fail macros: 24 of 3888 macro inputs differ from the synthesised netlist: u_lane3/scan_in[0], ...
+   FAIL  rtl          4 of 6 items passed
+         fail registers: 53 of 8842 registers' next states differ from the RTL: u_ring.out_data_q[0], ...
+         fail macros: 24 of 3888 macro inputs differ from the RTL: u_lane3/scan_in[0], ...
+   FAIL  lvs          7 of 8 items passed       (pending row slice:lvs: nothing fails under it)
+   FAIL  clocks       16 of 17 items passed     (pending row slice:clocks: nothing fails under it)
+   FAIL  routing      6 of 7 items passed       (pending row slice:routing: nothing fails under it)
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst hold32807/A 0.4693 ns (at most 0.32), wire25236/A 0.422 ns (at most 0.32)
+   FAIL  levels       0 of 1 items passed
+         fail lmf_lane: no run of its own has judged this GDS
+   SIGNOFF FAIL slice (not signed off): 21 passed; failed: equiv, rtl, routing, lvs, slack, clocks, levels; open: electrical
+
+Setup, hold, routing, LVS and the port registers' skew pass on slice 18. The equivalence and RTL checks compare the lanes' inputs as outputs of the top, and the stitch now drives the lanes' ``scan_in`` pins from the head flops instead of the ports; in functional mode those pins reach only scan inputs that ``scan_en`` = 0 deselects. With them held at 0 in ``[[inserted]]`` (signoff/slice.toml), ``signoff run --only equiv,rtl`` on the same database passed both (6 of 6 each), the 53 ``u_ring`` registers included, whose mismatch followed from the same points. The levels check looks for the lane's own sign-off output in the build folder, which this folder lacked, and the power check counted the lanes at 0 mW for the same reason (53.0 mW in all against 157.9 mW on slice 17); the lane's sign-off folder is now linked in. The pending rows of slack, routing, LVS and clocks are removed. The figures that this run wrote to runs/signoff.csv were not kept, since the power is wrong; run 8 repeats the run with the configuration and rows above.
