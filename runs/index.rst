@@ -616,5 +616,15 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      -
      - 4 router violations (M1 and M2 spacings of clock nets with a non-default rule to the rails)
      - 97,486 um2; 57%
+   * - slice 18
+     - slice
+     - 32846c5, ECO stage of b2902a4, sign-off configuration of 467211d
+     - slice sign-off run 8: SIGNOFF OPEN, 28 passed, open: electrical (2 slew pins)
+     - +15.5
+     - 0
+     - +1.74 (FF)
+     -
+     - 0 (sign-off's routing and deck)
+     - 97,486 um2; 57%
 
 Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

@@ -47,19 +47,19 @@ slice,bench_scan_handover_ns,359.1
 slice,bench_windows_lane_rows_per_cycle,2.885
 slice,bench_workload_end_ns,21634
 slice,bench_workload_start_ns,848.2
-slice,cell_area_um2,7088.26
+slice,cell_area_um2,6953.03
 slice,core_area_um2,170364
 slice,die_area_um2,171265
 slice,excepted_endpoints,2373
 slice,exceptions,8
-slice,hold_slack_ns,-0.00902
+slice,hold_slack_ns,0.001744
 slice,key_rate,0.97475
 slice,lane64_rate,0.993
 slice,lane_rate,0.9925
 slice,max_delays_ns,1
 slice,period_ns,1
-slice,power_mw,157.895
-slice,setup_slack_ns,-0.084452
+slice,power_mw,157.177
+slice,setup_slack_ns,0.0155
 slice,synth_cells,30722
 slice,timed_endpoints,47650
-slice,wire_length_um,1.02743e+06
+slice,wire_length_um,1.027e+06

@@ -308,3 +308,21 @@ Slice sign-off run 7 (slice 18)
    SIGNOFF FAIL slice (not signed off): 21 passed; failed: equiv, rtl, routing, lvs, slack, clocks, levels; open: electrical
 
 Setup, hold, routing, LVS and the port registers' skew pass on slice 18. The equivalence and RTL checks compare the lanes' inputs as outputs of the top, and the stitch now drives the lanes' ``scan_in`` pins from the head flops instead of the ports; in functional mode those pins reach only scan inputs that ``scan_en`` = 0 deselects. With them held at 0 in ``[[inserted]]`` (signoff/slice.toml), ``signoff run --only equiv,rtl`` on the same database passed both (6 of 6 each), the 53 ``u_ring`` registers included, whose mismatch followed from the same points. The levels check looks for the lane's own sign-off output in the build folder, which this folder lacked, and the power check counted the lanes at 0 mW for the same reason (53.0 mW in all against 157.9 mW on slice 17); the lane's sign-off folder is now linked in. The pending rows of slack, routing, LVS and clocks are removed. The figures that this run wrote to runs/signoff.csv were not kept, since the power is wrong; run 8 repeats the run with the configuration and rows above.
+
+Slice sign-off run 8 (slice 18), the same database, from a worktree of commit 467211d with the lane's sign-off output linked into the build folder, ``--record`` (31 minutes):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst hold32807/A 0.4693 ns (at most 0.32), wire25236/A 0.422 ns (at most 0.32)
+   PASS  slack        45 of 45 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF OPEN slice (not signed off): 28 passed; open: electrical
+
+Its figures are in runs/signoff.csv: setup +15.5 ps, hold +1.74 ps, 157.2 mW, IR drop 0.87% (6.12 mV; an estimate, typical-only SRAM models), clock slew 34.0 ps. The two slew pins are the only open item of the slice's sign-off.

@@ -8,7 +8,7 @@ The picture shows the routed slice 17 of slice sign-off run 6, with the lanes as
 
 ## Status
 
-The lane is signed off at the current RTL. The slice is not signed off, and slice 18 is one open item away: every check of slice sign-off run 7 passes except electrical, where 2 pins exceed the slew limit. The scan-hang fix of commit 32846c5 (runs/rtl_changes.rst) changed the lane's RTL after release 1.0, so both levels were built again from it. Lane 8, built by the flow of commit bada03d, passed its whole sign-off run 6 (`SIGNOFF PASS lane: 28 passed`, recorded at commit 753806d): setup +8.5 ps at SS, hold +5.05 ps at FF, and `signoff run signoff/lane.toml --release` on the same build gave `SIGNOFF PASS lane: 29 passed`. Its trees are built without the tree builder's dummy loads, which took the compliance script's trunk wire below M5 from 194 runs to 78 (runs/clock_layers.rst), and its ECO stage gives an LVT driver to a net whose slew comes near the limit (runs/lane_eco.rst).
+The lane is signed off at the current RTL. The slice is not signed off, and slice 18 is one open item away: slice sign-off run 8 gave `SIGNOFF OPEN slice (not signed off): 28 passed; open: electrical`, where 2 pins exceed the slew limit. The scan-hang fix of commit 32846c5 (runs/rtl_changes.rst) changed the lane's RTL after release 1.0, so both levels were built again from it. Lane 8, built by the flow of commit bada03d, passed its whole sign-off run 6 (`SIGNOFF PASS lane: 28 passed`, recorded at commit 753806d): setup +8.5 ps at SS, hold +5.05 ps at FF, and `signoff run signoff/lane.toml --release` on the same build gave `SIGNOFF PASS lane: 29 passed`. Its trees are built without the tree builder's dummy loads, which took the compliance script's trunk wire below M5 from 194 runs to 78 (runs/clock_layers.rst), and its ECO stage gives an LVT driver to a net whose slew comes near the limit (runs/lane_eco.rst).
 
 Slice 17, the fixed RTL on lane 8's views (flow of commit 1703f47), gave slice sign-off run 6: `SIGNOFF FAIL slice (not signed off): 24 passed; failed: clocks, electrical; open: routing, lvs, slack` (runs/slice_hold.rst). Slice 18 (same RTL and lane views, flow of commits 6d7a811 to b2902a4, runs/slice_clock_tree.rst and runs/slice_hold.rst) treats its misses at their causes:
 
@@ -16,13 +16,13 @@ Slice 17, the fixed RTL on lane 8's views (flow of commit 1703f47), gave slice s
 - `clock_center` drives the H's two legs alone, a second buffer feeds the column and the west strip, and the H's nets get the plan's guides where the global router detours. The port registers' skew now passes sign-off, and the flat skew at SS went from 118.9 ps to 98.8 ps.
 - The ECO stage's first pass keeps M5 to M7 out of the lanes' edges during its global route, and its second pass routes again only nets beside a violation and repairs lane-to-top hold with a margin for the lane model's optimism. Slice 18's route and both ECO routes ended with 0, 0 and 4 router violations (the last a router-only class of non-default-rule spacing), against 1, 279 and 6 on slice 17.
 
-Slice sign-off run 7 on slice 18 (run from a worktree of commit fdabb88 on its own build folder, recorded there) passed slack (setup +15.5 ps at SS, hold +1.74 ps at FF in the flow's report), routing, LVS, clocks, IR, power and the rest of its finished checks; it failed electrical (2 slew pins) and failed slack, routing, LVS and clocks only because their pending rows had nothing left to fail under, and equivalence and the RTL check on the lanes' scan inputs, which the stitch now drives from the head flops. The configuration now holds those pins at 0 in the functional comparisons like the scan enable (signoff/slice.toml, reason there; `--only equiv,rtl` then passes), and the rows are removed. The RTL is frozen at commit 26b1634 (doc/plan.rst, RTL freeze), with the changes listed in runs/rtl_changes.rst. Lane figures below come from lane sign-off run 6 and the project's scripts on lane 8, and slice figures from slice sign-off run 7 and the project's scripts on slice 18 where a row names them (earlier rows name slice 17 or 16c). Release 1.0 is described in doc/release.rst; its layouts are lane 7 and slice 16c.
+Slice sign-off run 8 on slice 18 (run from a worktree of commit 467211d whose build folder is slice 18's, with lane 8's build and sign-off output linked in; recorded in runs/signoff.csv) passed 28 checks, slack among them (setup +15.5 ps at SS, hold +1.74 ps at FF), with routing, LVS, DRC, clocks, IR drop (0.87%, 6.12 mV, an estimate on typical-only SRAM models), power (157.2 mW), equivalence and the RTL check, levels and the bench; electrical stays open on 2 slew pins. Run 7 before it failed equivalence and the RTL check on the lanes' scan inputs, which the stitch now drives from the head flops: the configuration now holds those pins at 0 in the functional comparisons like the scan enable (signoff/slice.toml, reason there), and the pending rows of the checks that pass were removed (runs/slice_hold.rst). The RTL is frozen at commit 26b1634 (doc/plan.rst, RTL freeze), with the changes listed in runs/rtl_changes.rst. Lane figures below come from lane sign-off run 6 and the project's scripts on lane 8, and slice figures from slice sign-off run 8 and the project's scripts on slice 18 where a row names them (earlier rows name slice 17 or 16c). Release 1.0 is described in doc/release.rst; its layouts are lane 7 and slice 16c.
 
-Closed: the interface specification (doc/interface.rst), the plan with its sizing, lane budgets, floorplan, outline and clock budget (doc/plan.rst), the review table R1 to R19 (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels), coverage and mutants at both levels (in CI), the constraints of both modes, the lane to SIGNOFF PASS with the release bars at the current RTL (lane 8), the scan hang (fixed in the RTL, its cases in the sign-off bench), the slice's global route without overflow, and at slice sign-off (run 7, slice 18) its setup and hold, routing, LVS, port register skew, IR drop, levels, crossings, gate-level simulation and power, the flat clock tree at TT and FF and its skew at SS, the hand-off views (`make views`) with the integration notes (doc/integration.rst), and the project's own scripts (scan shift simulation, four-state simulation, flat clock insertion and skew, flat timing, compliance with its self-test, floorplan check, utilization, channels and SLVT share), each in make, with their results below. Stages rebuild when their sources' content changes (flow/stamps.mk).
+Closed: the interface specification (doc/interface.rst), the plan with its sizing, lane budgets, floorplan, outline and clock budget (doc/plan.rst), the review table R1 to R19 (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels), coverage and mutants at both levels (in CI), the constraints of both modes, the lane to SIGNOFF PASS with the release bars at the current RTL (lane 8), the scan hang (fixed in the RTL, its cases in the sign-off bench), the slice's global route without overflow, and at slice sign-off (run 8, slice 18) its setup and hold, routing, LVS, DRC, port register skew, IR drop, equivalence, levels, crossings, gate-level simulation and power, the flat clock tree at TT and FF and its skew at SS, the hand-off views (`make views`) with the integration notes (doc/integration.rst), and the project's own scripts (scan shift simulation, four-state simulation, flat clock insertion and skew, flat timing, compliance with its self-test, floorplan check, utilization, channels and SLVT share), each in make, with their results below. Stages rebuild when their sources' content changes (flow/stamps.mk).
 
 Open (each also in signoff/pending with its figure and cause):
 
-- Slice slew (slice sign-off run 7, slice 18): 2 pins over 320 ps at SS, `hold32807/A` (469.3 ps, on a lane 2 output) and `wire25236/A` (422.0 ps), on nets that the ECO stage's first global route took round the lanes' edge keep-outs. No ECO has mended them yet.
+- Slice slew (slice sign-off run 8, slice 18): 2 pins over 320 ps at SS, `hold32807/A` (469.3 ps, on a lane 2 output) and `wire25236/A` (422.0 ps), on nets that the ECO stage's first global route took round the lanes' edge keep-outs. No ECO has mended them yet.
 - Flat clock tree (`make clock-tree` on slice 18): 637.6 ps of insertion at SS (limit 600 ps) with 98.8 ps of skew; TT and FF pass. Lane 1's feed carries twice the others' capacitance from coupling in the middle channel, and the trunk reaches the centre with 168 ps of slew (runs/slice_clock_tree.rst).
 - Flat timing (`make flat-sta`, lane 8 and slice 18): setup -43.6 ps at SS (48 endpoints, top to lane), hold -6.9 ps at FF (324 endpoints, west ports into the lanes); sign-off through the lane's timing model meets both. The model is timed from a sharp input edge and reads such paths early at the slews that the slice delivers (runs/slice_flat_timing.rst).
 - Compliance: clock trunk wire below the trunk layers, lane 78 runs and 188.6 um (lane 8), slice 129 runs and 338.6 um (slice 18; slice 17: 209 runs). The remaining runs are drops that the detailed router joins below the trunk layers beyond the 0.5 um of pin access (runs/clock_layers.rst).
@@ -38,7 +38,7 @@ Open (each also in signoff/pending with its figure and cause):
 | Top own cells, synthesis | 34,000 x 1.5 | 30,599 (8,825 flops) | `make synth-slice` |
 | Cells as placed, slice in all | about 121,000 | 284,666 cells with 16 SRAMs: 4 x 59,517 lane cells and 46,598 top cells (routed, `make targets`) | slice 18 on lane 8 |
 | Lane setup and hold, every mode and corner | 0 ps | setup +8.5 ps (SS), hold +5.05 ps (FF) | lane sign-off run 6 (lane 8) |
-| Slice setup and hold | 0 ps | met in every mode and corner (the flow's report: setup +15.5 ps at SS, hold +1.74 ps at FF), with the lane's routed views; slice 17: -84.5 ps and -9.0 ps | slice sign-off run 7 (slice 18); run 6 (slice 17) |
+| Slice setup and hold | 0 ps | met in every mode and corner (the flow's report: setup +15.5 ps at SS, hold +1.74 ps at FF), with the lane's routed views; slice 17: -84.5 ps and -9.0 ps | slice sign-off run 8 (slice 18); run 6 (slice 17) |
 | Lane rows per cycle | 0.98 R | 3.970 (0.993 R) | bench `workload` |
 | 64-bit lane rows per cycle | 0.98 R/2 | 1.986 (0.993 R/2) | bench `lane64` |
 | Key rows per cycle, random keys | 0.75 R | 3.899 (0.975 R) | bench `keys` |
@@ -48,10 +48,10 @@ Open (each also in signoff/pending with its figure and cause):
 | Channels between lanes | 12 um | 10.02 um | `make targets` on slice 18 |
 | Insertion delay, skew (flat) | 600 ps, 100 ps | slice 18 at SS 538.7 to 637.6 ps, skew 98.8 ps; TT 430.2 to 519.1 ps, 88.9 ps; FF 366.2 to 449.7 ps, 83.5 ps (slice 17: 643.3 ps and 118.9 ps at SS) | `make clock-tree` on slice 18 |
 | Flat timing across the hierarchy | 0 ps | setup -43.6 ps at SS (48 endpoints, top to lane), hold +20.5 ps at SS and -6.9 ps at FF (324 endpoints, west ports into the lanes) | `make flat-sta` on lane 8 and slice 18 |
-| Clock slew | 60 ps | lane 40.8 ps at TT; slice within the limit (the clocks check passed) | lane sign-off runs 3 and 5, slice sign-off run 7 |
-| Routing and DRC violations | zero | lane 0 and 0; slice 0 routing violations (sign-off's count; the router's 4 are non-default-rule spacings that sign-off holds to the LEF's spacing) | lane sign-off run 5, slice sign-off run 7 (deck: see the run's record) |
+| Clock slew | 60 ps | lane 40.8 ps at TT; slice within the limit (the clocks check passed) | lane sign-off runs 3 and 5, slice sign-off run 8 |
+| Routing and DRC violations | zero | lane 0 and 0; slice 0 routing violations (sign-off's count; the router's 4 are non-default-rule spacings that sign-off holds to the LEF's spacing) | lane sign-off run 5, slice sign-off run 8 (deck passed) |
 | SLVT share | 28% | 0% of 284,666 cells (the flow maps to LVT and RVT only) | `make targets` on slice 18 |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (2.1 mV) with the workload's power; slice 0.88% (6.13 mV) on VDD at 157.9 mW, an estimate since the SRAMs have typical-only models | lane sign-off run 3 (run 5 passes ir too), slice sign-off run 6 |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (2.1 mV) with the workload's power; slice 0.87% (6.12 mV) on VDD at 157.2 mW, an estimate since the SRAMs have typical-only models | lane sign-off run 3 (run 5 passes ir too), slice sign-off run 8 |
 | Scan shift through every chain | all chains | lane 8: 6 chains, 10,140 flops, PASS; slice 18: 30 chains, 49,382 flops, PASS (each lane chain with a top flop at both ends) | `make scan-shift-lane` on lane 8, `make scan-shift-slice` on slice 18 |
 | Compliance report | zero | lane 8: 0 unpadded cells, 0 shapes on reserved tracks, 78 trunk runs (188.6 um) below M5 beyond pin access; slice 18: 0, 0, 129 trunk runs (338.6 um) below M6 | `make compliance-lane` on lane 8, `make compliance-slice` on slice 18 (runs/compliance.rpt still holds lane 7 and slice 16) |
 
