@@ -53,7 +53,7 @@ Open (each also in signoff/pending with its figure and cause):
 | SLVT share | 28% | 0% of 284,666 cells (the flow maps to LVT and RVT only) | `make targets` on slice 18 |
 | Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (2.1 mV) with the workload's power; slice 0.87% (6.12 mV) on VDD at 157.2 mW, an estimate since the SRAMs have typical-only models | lane sign-off run 3 (run 5 passes ir too), slice sign-off run 8 |
 | Scan shift through every chain | all chains | lane 8: 6 chains, 10,140 flops, PASS; slice 18: 30 chains, 49,382 flops, PASS (each lane chain with a top flop at both ends) | `make scan-shift-lane` on lane 8, `make scan-shift-slice` on slice 18 |
-| Compliance report | zero | lane 8: 0 unpadded cells, 0 shapes on reserved tracks, 78 trunk runs (188.6 um) below M5 beyond pin access; slice 18: 0, 0, 129 trunk runs (338.6 um) below M6 | `make compliance-lane` on lane 8, `make compliance-slice` on slice 18 (runs/compliance.rpt still holds lane 7 and slice 16) |
+| Compliance report | zero | lane 8: 0 unpadded cells, 0 shapes on reserved tracks, 78 trunk runs (188.6 um) below M5 beyond pin access; slice 18: 0, 0, 129 trunk runs (338.6 um) below M6 | `make compliance-lane` on lane 8, `make compliance-slice` on slice 18 (runs/compliance.rpt holds lane 8 and slice 18) |
 
 The run table and records are in runs/, and the sign-off figures in runs/signoff.csv.
 
