@@ -2,9 +2,11 @@ VIEWS = $(BUILD)/views
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 
-# The views read the final databases as they stand. They are named by their absolute path, which no
-# stage rule matches, so that make views never rebuilds a stage whose sources changed since.
-FINAL = $(abspath $(BUILD))
+# The views read the final databases as they stand. They are named by their absolute path with a
+# trailing "/.", which no stage rule matches, so that make views never rebuilds a stage whose sources
+# changed since. The absolute path alone matched the stage rules when BUILD was itself absolute, and
+# make views then started the ECO stage again on slice 18's build folder.
+FINAL = $(abspath $(BUILD))/.
 
 VIEW_FILES = \
   $(VIEWS)/lmf_lane.gds $(VIEWS)/lmf_lane.odb $(VIEWS)/lmf_slice.gds $(VIEWS)/lmf_slice.odb \
