@@ -272,7 +272,7 @@ Slice 18 is the same RTL on lane 8's views with each lane chain begun beside its
    eco: repair  FF  setup   197.61 ps  hold     5.00 ps      0 hold endpoints below 0
    eco: 932 cells added
 
-Its first route went 2,882, 191, 132, 2 and 0 router violations. The clean session could only keep the first route, so it was stopped by hand after 7 minutes, and the Makefile's fallback kept the first route, as it would have after the session. The report sessions: SS setup +15.91 ps, FF hold +2.23 ps, TT +146.95 and +11.45 ps. Against slice 17's first pass, the cells fell from 2,170 to 932 and the router violations from 279 to 0; the estimate held (+18.84 ps estimated, +15.91 ps routed).
+Its first route went 2,882, 191, 132, 2 and 0 router violations (read from the session's log, which a later ``make views`` with an absolute ``BUILD`` overwrote when it started the stage again; that run was stopped before it wrote a database, and ``flow/views.mk`` no longer matches the stage rules). The clean session could only keep the first route, so it was stopped by hand after 7 minutes, and the Makefile's fallback kept the first route, as it would have after the session. The report sessions: SS setup +15.91 ps, FF hold +2.23 ps, TT +146.95 and +11.45 ps. Against slice 17's first pass, the cells fell from 2,170 to 932 and the router violations from 279 to 0; the estimate held (+18.84 ps estimated, +15.91 ps routed).
 
 The second pass ran with the lanes' early output delays derated a further 5% (flat timing had read lane-to-top hold 7.1 ps worse than the model on slice 17), and found 63 endpoints below 0 at FF under that derate; it added 278 hold buffers. No lane edge had a first-pass violation beside it, so no net was routed again for the edges. Its first route went 1,003, 98, 5 and 4 router violations: M1 and M2 spacings between the rails and clock nets with a non-default rule (``clknet_0_ring_clk``, ``clknet_0_clock_column_registers_out``, ``clknet_1_1_0_clock_column_out``), the class that the router reports against the rule's spacing and sign-off against the LEF's. Its clean session stopped at once, since it read the first pass's clean report, which the stopped session had not written (``eco: no router report .../5_3_eco_drc.rpt of the first pass``); the stage kept the first route. The clean session now reads that report only where it exists. The report sessions:
 
