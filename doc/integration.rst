@@ -3,7 +3,7 @@ Integration of niobrara-lmf
 
 The slice (``lmf_slice``) is a hard block of 362.88 um by 471.96 um in ASAP7, placed 16 times on the die. It holds four lane partitions (``lmf_lane``, ``u_lane0`` at the north to ``u_lane3`` at the south) on its west side and the top's column with eight ``fakeram7_64x256`` filter SRAMs on its east side. Signals are routed on M1 to M7, and M8 and M9 carry the power mesh. The core clock is 1.0 GHz and the ring clock 100 MHz.
 
-The lane is signed off (lane sign-off run 6, lane 8, at the RTL with the scan-hang fix) and the slice is not (slice sign-off run 6, on slice 17: the same RTL on lane 8's views, after both passes of its ECO stage). The views of ``make views`` now come from lane 8 and slice 17; figures measured on earlier builds are named so. Every figure below names the run that produced it, and a figure from a database that did not pass sign-off is an estimate for the block as it will be delivered.
+The lane is signed off (lane sign-off run 6, lane 8, at the RTL with the scan-hang fix) and the slice is not: slice sign-off run 8, on slice 18 (the same RTL on lane 8's views), passed 28 checks and left electrical open on 2 pins over the slew limit. The views of ``make views`` come from lane 8 and slice 18; figures measured on earlier builds are named so. Every figure below names the run that produced it, and a figure from a database that did not pass sign-off is an estimate for the block as it will be delivered.
 
 Outline
 -------
@@ -132,14 +132,14 @@ The chip delivers ``core_clk`` to the corner pin of each slice. Since every slic
      -
      - plan
    * - ``core_clk`` insertion, flat, min to max (ps)
-     - 524.3 to 643.3
-     - 414.6 to 513.8
-     - 350.2 to 444.9
-     - ``make clock-tree`` on slice 17 (slice sign-off run 6, on lane 8)
+     - 538.7 to 637.6
+     - 430.2 to 519.1
+     - 366.2 to 449.7
+     - ``make clock-tree`` on slice 18 (slice sign-off run 8, on lane 8)
    * - ``core_clk`` skew, flat (ps)
-     - 118.9
-     - 99.1
-     - 94.7
+     - 98.8
+     - 88.9
+     - 83.5
      - as above
    * - Lane's own insertion, register mean (ps)
      - 198.1 (168.2 to 217.9)
@@ -152,12 +152,12 @@ The chip delivers ``core_clk`` to the corner pin of each slice. Since every slic
      -
      - lane sign-off run 3 (lane 7)
    * - Lane pins, top column registers (ps)
-     - 344.4 to 403.1, 512.9 to 630.6
-     - 283.1 to 336.0, 407.5 to 505.7
-     - 246.9 to 295.8, 345.4 to 439.3
-     - slice 17, ``lmf_slice_clock_<corner>.txt`` of its views
+     - 358.0 to 382.2, 527.2 to 624.9
+     - 297.7 to 319.4, 423.1 to 511.1
+     - 261.8 to 281.6, 361.5 to 444.1
+     - slice 18, ``lmf_slice_clock_<corner>.txt`` of its views (timed without the port's driving cell)
 
-The slice figures are measured on slice 17, which is not signed off. At SS the flat insertion exceeds 600 ps by 43.3 ps (the column's ``u_reorder`` and lane 1's registers) and the skew exceeds 100 ps by 18.9 ps; TT and FF pass. The clock centre drove both legs of the H, the column and the west strip over 413 um of wire, and the north leg took a detour; the flow now drives the legs from a buffer of their own and gives the H's nets the plan's guides (slice 18, not yet routed). Two port registers lie 60.0 ps from their mean at SS (slice sign-off run 6, limit 50 ps).
+The slice figures are measured on slice 18, which is not signed off. At SS the flat insertion exceeds 600 ps by 37.6 ps (the crossbar's registers and lane 1's), while the skew meets (98.8 ps); TT and FF pass. Lane 1's clock arrives about 20 ps after the other lanes', since its feed in the middle channel carries twice the others' capacitance from coupling to the channel's signal wires (runs/slice_clock_tree.rst). The port registers meet sign-off's skew check (slice sign-off run 8).
 
 Power
 -----
@@ -181,12 +181,12 @@ The slice's budget is 2% static drop of each rail from its M9 pins, shared out a
      - lane sign-off run 3 (lane 7)
    * - Top static drop
      - 1.5%
-     - 0.88% (6.13 mV) on VDD, an estimate (typical-only SRAM models)
-     - slice sign-off run 6 (slice 17)
+     - 0.87% (6.12 mV) on VDD, an estimate (typical-only SRAM models)
+     - slice sign-off run 8 (slice 18)
    * - Slice power
      -
-     - 157.9 mW
-     - slice sign-off run 6
+     - 157.2 mW
+     - slice sign-off run 8
    * - Lane power, workload at TT
      -
      - 26.4 mW
@@ -255,22 +255,22 @@ Every flop is a scan flop except the reset synchronizers. Chains are stitched by
    * - 6n to 6n+5
      - six through lane ``n``
      - ``core_clk``
-     - 1,690, and one top flop at the ``scan_out`` port; the present flow adds one at the ``scan_in`` port too (2 top flops, flow/scan/chain_heads.py)
-     - lane 8 stitch and slice 17; the head flops on slice 18's placed netlist
+     - 1,690 in the lane, and one top flop at each end, beside the ``scan_in`` and the ``scan_out`` port (flow/scan/chain_heads.py)
+     - lane 8 stitch and slice 18
    * - 24 to 28
      - five in the top
      - ``core_clk``
-     - 1,742 on slice 17; 1,719 to 1,742 on slice 18, whose lane chains take 24 of their flops
-     - slice 17 and 18 stitches
+     - 1,719 to 1,742 (24 of their flops begin the lane chains)
+     - slice 18 stitch
    * - 29
      - one in the top
      - ``ring_clk``
      - 88
-     - slice 17 stitch
+     - slice 18 stitch
 
 To shift, ``test_mode`` and ``scan_en`` are held at 1, both clocks run at up to 100 MHz, and the longest chain takes 1,742 shift cycles. Every scan input and output has 4,000 ps of the 10 ns period. The ICG clock gates take ``scan_en`` as their test enable, so the gated clocks run during shift. In ``func`` both controls are 0.
 
-Shift through all 30 chains (49,382 flops) was simulated on the routed netlists of slice 17 and lane 8 with ``make scan-shift-slice`` and passed, and on slice 18's placed netlist with its head flops. Capture is not timed as a mode of its own.
+Shift through all 30 chains (49,382 flops) was simulated on the routed netlists of slice 18 and lane 8 with ``make scan-shift-slice`` and passed (slice 17 too). Capture is not timed as a mode of its own.
 
 Register ring
 -------------
@@ -313,7 +313,7 @@ The port delays of the plain SDC are referenced to register clock pins that the 
 Open items
 ----------
 
-The open items (the pending list, with slice sign-off run 6) are:
+The open items (the pending list, with slice sign-off run 8) are:
 
 .. list-table::
    :header-rows: 1
@@ -321,24 +321,18 @@ The open items (the pending list, with slice sign-off run 6) are:
    * - Item
      - Figure
      - Run
-   * - Slice slack
-     - setup -84.5 ps at SS (35 endpoints, the scan inputs to lane 0 first), hold -9.0 ps at FF (1 endpoint)
-     - slice sign-off run 6 (slice 17)
-   * - Slice slew and port register skew
-     - 6 pins over 320 ps at SS (worst 585.9 ps), 2 port registers 60.0 ps off their mean
-     - slice sign-off run 6 (slice 17)
-   * - Slice routing and LVS
-     - 2 M3 spacings and 3 M3 shorts of one net in the strip east of the lanes, 1 LVS short
-     - slice sign-off run 6 (slice 17)
+   * - Slice slew
+     - 2 pins over 320 ps at SS (hold32807/A 469.3 ps, wire25236/A 422.0 ps), nets that the ECO's global route took round the lanes' edge keep-outs
+     - slice sign-off run 8 (slice 18)
    * - Flat clock tree
-     - ``core_clk`` insertion up to 643.3 ps and skew 118.9 ps at SS (limits 600 and 100); TT and FF pass
-     - ``make clock-tree`` on slice 17
+     - ``core_clk`` insertion up to 637.6 ps at SS (limit 600), skew 98.8 ps; TT and FF pass
+     - ``make clock-tree`` on slice 18
    * - Flat timing
-     - setup -109.0 ps at SS, hold -16.1 ps at FF
-     - ``make flat-sta`` on lane 8 and slice 17
+     - setup -43.6 ps at SS (top to lane), hold -6.9 ps at FF (west ports into the lanes)
+     - ``make flat-sta`` on lane 8 and slice 18
    * - Compliance
-     - clock trunk wire below its layers: lane 78 runs, slice 209 runs
-     - ``make compliance-lane`` on lane 8, ``make compliance-slice`` on slice 17
+     - clock trunk wire below its layers: lane 78 runs, slice 129 runs
+     - ``make compliance`` on lane 8 and slice 18 (runs/compliance.rpt)
    * - Chip share of the static drop
      - the chip's drop to the M9 pins has no budget in the plan
      - not set

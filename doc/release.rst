@@ -33,7 +33,7 @@ The lane is signed off. The slice is not: slice sign-off run 5 passes 26 checks,
 After the release
 -----------------
 
-The scan-hang fix (runs/rtl_changes.rst) came after 1.0, so both levels were built again from the fixed RTL. Lane 8 passed lane sign-off run 6 (``SIGNOFF PASS lane: 28 passed``, setup +8.5 ps at SS, hold +5.05 ps at FF, recorded at commit 753806d) and ``signoff run signoff/lane.toml --release`` on it (``SIGNOFF PASS lane: 29 passed``). Slice 17, on lane 8's views, gave slice sign-off run 6: ``SIGNOFF FAIL slice (not signed off): 24 passed; failed: clocks, electrical; open: routing, lvs, slack`` (setup -84.5 ps at SS on the scan inputs to lane 0, hold -9.0 ps at FF on one endpoint, 6 slew pins, 2 port registers 60.0 ps off their mean, 5 routing violations, 1 LVS short; runs/slice_hold.rst). ``make views`` was run again on lane 8 and slice 17 at commit cbc473b's flow with the records of this build; the views now come from those databases, and the table below still describes release 1.0. Slice 18, whose flow begins each lane chain beside its scan port and rebuilds the clock centre (runs/slice_clock_tree.rst), passed every check of slice sign-off run 7 but electrical (2 pins over the slew limit) once its configuration and pending rows were brought up to date (runs/slice_hold.rst); its views have not been built. No release after 1.0 is made until the slice is signed off.
+The scan-hang fix (runs/rtl_changes.rst) came after 1.0, so both levels were built again from the fixed RTL. Lane 8 passed lane sign-off run 6 (``SIGNOFF PASS lane: 28 passed``, setup +8.5 ps at SS, hold +5.05 ps at FF, recorded at commit 753806d) and ``signoff run signoff/lane.toml --release`` on it (``SIGNOFF PASS lane: 29 passed``). Slice 17, on lane 8's views, gave slice sign-off run 6: ``SIGNOFF FAIL slice (not signed off): 24 passed; failed: clocks, electrical; open: routing, lvs, slack`` (setup -84.5 ps at SS on the scan inputs to lane 0, hold -9.0 ps at FF on one endpoint, 6 slew pins, 2 port registers 60.0 ps off their mean, 5 routing violations, 1 LVS short; runs/slice_hold.rst). ``make views`` was run on lane 8 and slice 17, and then on lane 8 and slice 18 (at commit cf6de52's views scripts, with ``BUILD`` set to slice 18's build folder); the table below still describes release 1.0. Slice 18, whose flow begins each lane chain beside its scan port and rebuilds the clock centre (runs/slice_clock_tree.rst), gave slice sign-off run 8: ``SIGNOFF OPEN slice (not signed off): 28 passed; open: electrical``, 2 pins over the slew limit (runs/slice_hold.rst). ``signoff run --release`` was not run on it, since an open item fails the release bars. No release after 1.0 is made until the slice is signed off.
 
 Views
 -----

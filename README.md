@@ -26,7 +26,7 @@ Open (each also in signoff/pending with its figure and cause):
 - Flat clock tree (`make clock-tree` on slice 18): 637.6 ps of insertion at SS (limit 600 ps) with 98.8 ps of skew; TT and FF pass. Lane 1's feed carries twice the others' capacitance from coupling in the middle channel, and the trunk reaches the centre with 168 ps of slew (runs/slice_clock_tree.rst).
 - Flat timing (`make flat-sta`, lane 8 and slice 18): setup -43.6 ps at SS (48 endpoints, top to lane), hold -6.9 ps at FF (324 endpoints, west ports into the lanes); sign-off through the lane's timing model meets both. The model is timed from a sharp input edge and reads such paths early at the slews that the slice delivers (runs/slice_flat_timing.rst).
 - Compliance: clock trunk wire below the trunk layers, lane 78 runs and 188.6 um (lane 8), slice 129 runs and 338.6 um (slice 18; slice 17: 209 runs). The remaining runs are drops that the detailed router joins below the trunk layers beyond the 0.5 um of pin access (runs/clock_layers.rst).
-- Views and release notes: `make views` was last run on lane 8 and slice 17; release 1.0's note describes lane 7 and slice 16c.
+- Release: `make views` was last run on lane 8 and slice 18 (`make views BUILD=<slice 18's build folder>` at commit cf6de52), and release 1.0's note still describes lane 7 and slice 16c; no release is made until the slice is signed off.
 - Surviving mutants: the mutation check passes on both levels. Every survivor was read against the RTL (runs/mutants.rst): slice 10, 19, 106 and lane 31, 103, 105, 109 cannot change an output, slice 105 and lane 19 change only latencies that the specification leaves free, and lane 21 is now caught by the bench.
 - The cell counts stay far above the plan at the lowest allowed `DECODE_ROWS` (doc/plan.rst, Sizing).
 
@@ -67,6 +67,6 @@ The test command is `make ci`. It runs `signoff run --only lock,design,bench,cov
 
 `make compliance` writes the compliance report of both levels (build/checks/compliance.rpt, committed as runs/compliance.rpt with the run and commit it comes from).
 
-Hand-off views: `make views` writes into build/views the GDS and databases of both levels, the slice's LEF abstract (M7 open on the reserved tracks), its Liberty at SS, TT and FF with the clock insertion of each corner, the slice netlist with the lane's and a port-only model, SPEF of both levels, and plain SDC of `func` and `shift`, all from the final databases. The views of this release were built at commit 3da474f from lane 7 and slice 16c (slice 16's route with the ECO stage of commit 3da474f); slice 16c is not signed off.
+Hand-off views: `make views` writes into build/views the GDS and databases of both levels, the slice's LEF abstract (M7 open on the reserved tracks), its Liberty at SS, TT and FF with the clock insertion of each corner, the slice netlist with the lane's and a port-only model, SPEF of both levels, and plain SDC of `func` and `shift`, all from the final databases. The views of release 1.0 were built at commit 3da474f from lane 7 and slice 16c; the latest were built at commit cf6de52 from lane 8 and slice 18 (slice sign-off run 8, open on 2 slew pins). Neither slice is signed off.
 
 Stage targets: `make synth-lane`, `make place-lane`, `make cts-lane`, `make global-route-lane`, `make route-lane`, `make gds-lane`, `make abstract-lane`, and the same for the slice (`-slice`), which needs the lane's views.
