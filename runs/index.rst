@@ -666,5 +666,25 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      - 0
      - 0 router violations
      -
+   * - slice 20
+     - slice
+     - 32846c5, flow of 8b7bfd1 with the tree of slice 20 (the H's rule, the column's line sized to the flat window, the pads' step from a second pad), on slice 18's placement
+     - detailed route, 0 violations; flat clock at SS 490.6 to 564.1 ps, skew 73.5 ps (before the ECO stage, own extraction)
+     - +0.03 (global route with repair)
+     - 0
+     - +5.15 (global route with repair)
+     - 0
+     - 0 router violations
+     - 97,411 um2; 57%
+   * - slice 20
+     - slice
+     - 32846c5, ECO stage of 8b7bfd1 (first and second passes)
+     - first pass: 480 cells, SS setup -13.19 ps and FF hold -4.16 ps routed (clean session 10 violations against the first route's 1, first route kept); second pass: 266 cells, SS setup +12.20 ps and FF hold +5.01 ps estimated, ring_clk routed again in its clean session
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

@@ -403,3 +403,96 @@ The routed H of slice 18 loses its time on the wires of the top's own clock nets
      - 13.0 fF, 7.4 fF
 
 The rule takes every sink about 40 ps earlier at SS and brings the insertion under 600 ps, and lane 1 is no longer late. The skew at SS moves from 98.5 to 101.7 ps, because the column's spread (496 to 598 ps, the west strip's fetch registers earliest and the crossbar's latest) is now the whole skew: the column was balanced to the lanes' mean at the tree stage, on estimated wires that do not see the rule. The extracted resistance did not fall, although the rule in the database holds 64 nm on M6 and M7 against the layers' 32 nm. The routed DEF writes the net's M6 and M7 segments under the rule with 32 nm end extensions, half the rule's width, so the router drew the wide wire, and the flow's extraction appears to take the layers' default width; sign-off's own extraction was not run on this build. The figures above therefore carry the spacing's gain only. The build was not taken through the ECO stage and sign-off in this session, so the rule is not in the flow, and the signed-off slice 18 stays without it. The next step is the rule with the column balanced to the lanes' routed arrival (or the west strip delayed to the column), judged on the routed clock.
+
+The column's line sized to the flat window (slice 20)
+-----------------------------------------------------
+
+On routed slice 19 the latest 307 column registers (584 to 598 ps at SS) sit behind the gate copies of the crossbar's input registers, the reorder buffer's slots and the broadcast, in the strip east of the lanes (x 192 to 198 um). Traced back from ``u_crossbar.u_input_gate.u_icg_5`` with the route's own extraction:
+
+.. code-block:: text
+
+   SS, slice 19 routed                      arrival (ps)   slew (ps)
+   clkbuf_4_2__f_clock_column_out/A (x 253.9)     437.5        38.1
+   clkbuf_leaf_6_clock_column_out/A (x 197.2)     508.1       108.9   net of 131 um on M6 and M7, 8 pins
+   u_crossbar.u_input_gate.u_icg_5/CLK            555.9        31.7
+   u_crossbar.u_input_gate.u_icg_5/GCLK           596.0        40.8
+   g_bank[4].u_filter.u_access_gate.u_icg_5/CLK   496.0        22.0   (a copy on another branch)
+
+The same branch reads 556.7 ps at the gate's clock pin on the tree stage's estimate, so the tail was already there when the column was balanced. Two choices of the stage then put it beyond 595 ps. The delay line in front of the column's roots was rounded to the nearer count, which left the column's mean 11.5 ps after the lanes' (``balance: ... column late by 11.5 ps``), one buffer of 28.2 ps more than the count that leaves it 14.7 ps early. And the pads only delay, so nothing pulls a late branch in.
+
+Two changes to ``flow/slice/cts.tcl``, judged on slice 19's placement and lane 8's views:
+
+- The line is sized to the flat window. For the two counts on either side of the lanes' mean, the stage computes the window of the lanes' registers (their pins plus the lane's earliest and latest insertion from ``clock_insertion.txt``) and of the column's registers (shifted by the line, their earliest raised to the pads' floor), and keeps the narrower one. On this placement that is one buffer fewer on each root (``flat window 518.9 to 621.3 ps`` against ``518.9 to 649.6 ps``).
+- The pads' step is measured on a second pad. With the column's mean early, the pads have 482 groups to lift instead of 61, and on the first trial the groups whose first pad measured at the 5 ps floor took five more and ended at 631 to 635 ps (``clkbuf_leaf_15`` to ``_21`` of the free-register tree). The first pad also sharpens the slew at the group's driver, so it adds little, while each further pad adds its own delay. A group that is still early after the first pad now takes a second, whose step sets the count for the rest.
+
+The double-width and double-spacing rule on the H's twelve nets (slice 19) is kept.
+
+A first attempt at the same tail, feeding late gate copies from the nearest on-time leaf's input net like late leaf buffers, moved 306 copies, 160 of them onto one net of the free-register tree's second level (``clknet_2_0_0_clock_column_registers_out``), because the column's mean was late and half its gated groups counted as late. It was stopped at the tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS
+     - Slice 19
+     - Slice 20
+   * - Column delay line, pads
+     - 6 buffers, 116 pads
+     - 4 buffers, 579 pads
+   * - Column registers at the tree estimate, min / mean / max (ps)
+     - 518.1 / 562.3 / 596.7
+     - 526.3 / 546.2 / 570.6
+   * - West strip, SRAMs at the tree estimate (ps)
+     - 522.0 to 565.4, 528.3 to 560.8
+     - 521.9 to 557.5, 538.1 to 554.6
+   * - Hold buffers of the tree stage
+     - 5,943
+     - 5,423
+   * - Tree stage: setup WNS, hold WNS (ps)
+     - +4.39, +7.97
+     - +0.89, +7.91
+   * - Global route after repair: setup WNS, hold WNS (ps), overflow
+     - +0.79, -1.88, 0
+     - +0.03, +5.15, 0
+   * - Detailed route: violations
+     - 0
+     - 0
+
+``make clock-tree`` on each route before the ECO stage, with lane 8 and the route's own extraction (``SLICE_NETLIST`` and ``SLICE_SPEF`` set to the route's netlist and SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, before the ECO stage, min to max (skew) in ps
+     - Slice 18
+     - Slice 19
+     - Slice 20
+   * - ``core_clk`` at SS
+     - 538.5 to 637.0 (98.5)
+     - 496.5 to 598.2 (101.7)
+     - 490.6 to 564.1 (73.5)
+   * - at TT
+     - 430.0 to 518.4 (88.4)
+     - 400.8 to 483.7 (83.0)
+     - 388.7 to 456.9 (68.2)
+   * - at FF
+     - 366.1 to 448.9 (82.8)
+     - 342.3 to 417.3 (75.0)
+     - 328.1 to 394.6 (66.4)
+   * - Lanes at SS
+     - 542 to 616
+     - 504 to 566
+     - 491 to 554
+   * - Top at SS
+     - 539 to 637
+     - 496 to 598
+     - 492 to 564
+
+Slice 20 went on through the ECO stage's three passes (746 cells added, no net over the slew limit for the third) and its finish. ``make clock-tree`` on its final database (``6_final.v`` and ``6_final.spef``) passes at every corner:
+
+.. code-block:: text
+
+   SS  core_clk  49312  490.5  566.7  skew 76.2  PASS   top 492-567, u_lane0 491-541, u_lane1 504-554, u_lane2 500-550, u_lane3 491-540
+   TT  core_clk  49312  388.7  459.6  skew 70.9  PASS
+   FF  core_clk  49312  328.1  397.3  skew 69.1  PASS
+
+The earliest sinks are now lane 3's own registers and the west strip's fetch registers, and the latest the crossbar's ``bundle_out`` registers, 566.7 ps at SS against 637.6 ps on slice 18.

@@ -220,6 +220,24 @@ if {[dict get $legs clock_h_north] != [dict get $legs clock_h_south]} {
   puts "H legs: $late fed from [$feed getName] beside $early"
 }
 
+# The H's own nets are runs of up to 190 um on the trunk layers. On slice 18 the centre's net had 33 fF of
+# its 49 fF and lane 2's feed 19 fF of its 22 fF as coupling to signal wires, and lane 1 arrived 19 to 24 ps
+# after the other lanes. Double width and spacing on the trunk layers take most of that coupling away.
+create_ndr -name clock_trunk -width [list M1:$rule_top_layer *1 $trunk_bottom:$trunk_top *2] \
+  -spacing [list M1:$rule_top_layer *1 $trunk_bottom:$trunk_top *2]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^clock_(trunk_[0-9]+|center|side|h_north|h_south|lane_feed_[0-9]+|west_feed_[0-9]+)_out$} [$net getName]]} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_nets
+  }
+}
+puts "H nets with double width and spacing: $trunk_nets"
+if {$trunk_nets != 12} {
+  error "cts: $trunk_nets nets of the H found, 12 expected"
+}
+
 # leaves of the column register tree
 set leaf_buffers {}
 foreach candidate [$block getNets] {
@@ -405,6 +423,27 @@ if {$early > 15.0} {
 # g_port[2].u_fetch); the strip is left to the pads below.
 set column_targets {clock_column clock_column_registers}
 set column_pins [concat $free_pins $gated_pins]
+# A line in front of the column's roots is sized to the flat window, not to the means. On slice 19 the
+# crossbar's, the reorder buffer's and the broadcast's gate copies east of the lanes ran 45 ps after the
+# column's mean, and the pads below lift the column's early groups to the target anyway, so the count
+# that left the column's mean 11.5 ps late put its latest registers at 598 ps on the routed slice. The
+# lanes' registers span the lane's own earliest to latest insertion behind their pins.
+proc flat_window {lane_pins column_pins shift target} {
+  lassign [exec cat $::build/lane/clock_insertion.txt] lane_mean lane_earliest lane_latest
+  set lanes {}
+  foreach pin $lane_pins {
+    lappend lanes [get_property $pin arrival_max_rise]
+  }
+  set columns {}
+  foreach pin $column_pins {
+    lappend columns [expr {[get_property $pin arrival_max_rise] + $shift}]
+  }
+  set low [expr {min([tcl::mathfunc::min {*}$lanes] + $lane_earliest, max([tcl::mathfunc::min {*}$columns], $target - 15.0))}]
+  set high [expr {max([tcl::mathfunc::max {*}$lanes] + $lane_latest, [tcl::mathfunc::max {*}$columns])}]
+  puts [format "balance: column line %+.1f ps, flat window %.1f to %.1f ps" $shift $low $high]
+  return [expr {$high - $low}]
+}
+
 set late [column_late $lane_clock_pins $column_pins $lane_insertion]
 if {abs($late) > 15.0} {
   set targets [expr {$late < 0 ? $column_targets : {clock_h_north clock_h_south}}]
@@ -413,6 +452,14 @@ if {abs($late) > 15.0} {
   for {set round 0} {$round < 3} {incr round} {
     set late [column_late $lane_clock_pins $column_pins $lane_insertion]
     set count [expr {int(abs($late) / $step + 0.5)}]
+    if {$late < 0 && [lindex $targets 0] ne "clock_h_north"} {
+      set target [expr {[mean_arrival $lane_clock_pins] + $lane_insertion}]
+      set count [expr {int(abs($late) / $step)}]
+      if {[flat_window $lane_clock_pins $column_pins [expr {($count + 1) * $step}] $target] <
+          [flat_window $lane_clock_pins $column_pins [expr {$count * $step}] $target]} {
+        incr count
+      }
+    }
     if {$count < 1 || ($late < 0) != ([lindex $targets 0] ne "clock_h_north")} {
       break
     }
@@ -570,9 +617,23 @@ dict for {name mean} $before {
 }
 detailed_placement
 estimate_parasitics -placement
-set after [register_groups]
+# The first pad also sharpens the slew at the group's driver, so it can add under 5 ps, while each further
+# pad adds its own delay. On slice 20's first tree, groups whose first pad measured at the 5 ps floor took
+# five more and ended 80 ps after the target. A group that is still early takes a second pad, which
+# measures the step for the rest.
+set first [register_groups]
+set still_early {}
 foreach name $early {
-  set step [expr {max([dict get $after $name] - [dict get $before $name], 5.0)}]
+  if {[dict get $first $name] < $target - 15.0} {
+    lappend still_early $name
+    add_pads $name 1
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set after [register_groups]
+foreach name $still_early {
+  set step [expr {max([dict get $after $name] - [dict get $first $name], 5.0)}]
   set count [expr {int(($target - [dict get $after $name]) / $step + 0.5)}]
   if {$count > 0} {
     add_pads $name $count
