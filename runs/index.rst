@@ -686,5 +686,25 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      -
      -
      -
+   * - slice 20
+     - slice
+     - 32846c5, ECO stage of 8b7bfd1 (third pass) and finish
+     - third pass: 0 nets over the slew limit; finish and GDS
+     - +10.02 (own extraction)
+     - 0
+     - +4.31 (FF)
+     -
+     - 1 router violation (M2 spacing of a tree root's non-default rule to VDD)
+     - 97,466 um2; 57%
+   * - slice 20
+     - slice
+     - 32846c5, flow of 8b7bfd1 with the tree of e25533a, sign-off configuration of e25533a
+     - slice sign-off run 11: SIGNOFF FAIL, 28 passed, failed: drc (M6.W.3 and M7.W.3, 34 markers on the H's double-width wires); flat clock at SS 490.5 to 566.7 ps, skew 76.2 ps
+     - +10.0
+     - 0
+     - +4.3 (FF)
+     -
+     - 34 deck markers in 356 of 1,776 windows (double width on M6 and M7)
+     - 97,466 um2; 57%
 
 Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

@@ -496,3 +496,18 @@ Slice 20 went on through the ECO stage's three passes (746 cells added, no net o
    FF  core_clk  49312  328.1  397.3  skew 69.1  PASS
 
 The earliest sinks are now lane 3's own registers and the west strip's fetch registers, and the latest the crossbar's ``bundle_out`` registers, 566.7 ps at SS against 637.6 ps on slice 18.
+
+Slice sign-off run 11 on slice 20 (``signoff run --record`` from a worktree of commit 8b7bfd1 with the tree of commit e25533a, on a build folder of its own with lane 8 linked in) passed every check but one, ``SIGNOFF FAIL slice (not signed off): 28 passed; failed: drc``, with setup +10.0 ps at SS, hold +4.3 ps at FF and 158.1 mW:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 5 items passed, 1753 s
+         fail rule/M6.W.3: 28 of 'M6 vertical width may not be an even integer multiple of its minimum width'
+           at (194.16, 242.26) in lmf_slice, (194.25, 242.26) in lmf_slice, (194.22, 238.35) in lmf_slice and 25 more
+         fail rule/M7.W.3: 6 of 'M7 horizontal width may not be an even integer multiple of its minimum width'
+           at (263.57, 183.41) in lmf_slice, (263.57, 183.15) in lmf_slice, (195.98, 183.28) in lmf_slice and 3 more
+         note: the deck ran on 356 of the die's 1776 windows; --seed draws others
+
+The markers lie on the H's nets (the channel east of the lanes at x 194 um, and ``clock_side`` and the column's roots near y 183 um). The rule's double width, 64 nm on M6 and M7, is an even multiple of the layers' 32 nm minimum width, which the deck forbids. The rule in ``flow/slice/cts.tcl`` now keeps the layers' width and doubles the spacing only. The flow's extraction had read these nets at the default width throughout (slice 19 above), so the clock figures of slices 19 and 20 already rest on the spacing alone. The figures of this run are in this record and not in runs/signoff.csv, which keeps slice sign-off run 10 of the signed-off slice 18.
+
+The project's other scripts on slice 20's final database: ``make scan-shift-slice`` passes (30 chains, 49,382 flops), ``make targets`` meets every target (channels 10.02 um, lane utilization 53.1%, SLVT 0%), and ``make flat-sta`` reads setup -26.7 ps at SS (50 endpoints, all top to lane, the worst ``u_registers.roles[7]_reg`` to a clock gate enable in lane 3's probe output), hold +20.0 ps at SS and -3.9 ps at FF (96 endpoints, the worst ``dma1_pidx_tdata[32]`` to lane 1's ``u_pidx_check``), and the one slew pin inside lane 1 (501.3 ps). ``make compliance-slice`` counts 247 trunk runs below M6 (694.1 um) against slice 18's 130: the pads in front of gate copies are buffers, so 126 leaf nets of the gate copies' tree that now drive a pad count as trunks, and the router takes their drops to the gates below M6.

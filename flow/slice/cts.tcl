@@ -222,9 +222,10 @@ if {[dict get $legs clock_h_north] != [dict get $legs clock_h_south]} {
 
 # The H's own nets are runs of up to 190 um on the trunk layers. On slice 18 the centre's net had 33 fF of
 # its 49 fF and lane 2's feed 19 fF of its 22 fF as coupling to signal wires, and lane 1 arrived 19 to 24 ps
-# after the other lanes. Double width and spacing on the trunk layers take most of that coupling away.
-create_ndr -name clock_trunk -width [list M1:$rule_top_layer *1 $trunk_bottom:$trunk_top *2] \
-  -spacing [list M1:$rule_top_layer *1 $trunk_bottom:$trunk_top *2]
+# after the other lanes. Double spacing on the trunk layers takes most of that coupling away. The width
+# stays at the layer's own, since the deck forbids an even multiple of the minimum width on M6 and M7
+# (M6.W.3 and M7.W.3, 34 markers in slice sign-off run 11 with double width).
+create_ndr -name clock_trunk -spacing [list M1:$rule_top_layer *1 $trunk_bottom:$trunk_top *2]
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 foreach net [$block getNets] {
@@ -233,7 +234,7 @@ foreach net [$block getNets] {
     incr trunk_nets
   }
 }
-puts "H nets with double width and spacing: $trunk_nets"
+puts "H nets with double spacing: $trunk_nets"
 if {$trunk_nets != 12} {
   error "cts: $trunk_nets nets of the H found, 12 expected"
 }

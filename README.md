@@ -8,7 +8,7 @@ The picture shows the routed slice 18 of slice sign-off run 10, with the lanes a
 
 ## Status
 
-Both levels pass their sign-off runs at the current RTL (frozen at commit 26b1634, with the changes in runs/rtl_changes.rst). Lane 8 (flow of commit bada03d) passed lane sign-off run 6, `SIGNOFF PASS lane: 28 passed` (recorded at commit 753806d), and `signoff run signoff/lane.toml --release` on it, `SIGNOFF PASS lane: 29 passed`. Slice 18 on lane 8's views (flow of commit c3acc2b) passed slice sign-off run 10, `SIGNOFF PASS slice: 29 passed` (setup +15.5 ps at SS, hold +2.1 ps at FF, 157.2 mW, IR drop 0.87%, an estimate on typical-only SRAM models), recorded in runs/signoff.csv at commit eb72a9d, and `signoff run signoff/slice.toml --release` on the same build gave `SIGNOFF PASS slice: 30 passed`. Both runs were made from a worktree of commit 32c194c with the flow of commit c3acc2b and the pending list of commit eb72a9d, on a build folder of its own with lane 8's build and sign-off output linked in (runs/slice_hold.rst). The design is not yet done: three of the project's own scripts still miss their targets on these databases (below and in signoff/pending).
+Both levels pass their sign-off runs at the current RTL (frozen at commit 26b1634, with the changes in runs/rtl_changes.rst). Lane 8 (flow of commit bada03d) passed lane sign-off run 6, `SIGNOFF PASS lane: 28 passed` (recorded at commit 753806d), and `signoff run signoff/lane.toml --release` on it, `SIGNOFF PASS lane: 29 passed`. Slice 18 on lane 8's views (flow of commit c3acc2b) passed slice sign-off run 10, `SIGNOFF PASS slice: 29 passed` (setup +15.5 ps at SS, hold +2.1 ps at FF, 157.2 mW, IR drop 0.87%, an estimate on typical-only SRAM models), recorded in runs/signoff.csv at commit eb72a9d, and `signoff run signoff/slice.toml --release` on the same build gave `SIGNOFF PASS slice: 30 passed`. Both runs were made from a worktree of commit 32c194c with the flow of commit c3acc2b and the pending list of commit eb72a9d, on a build folder of its own with lane 8's build and sign-off output linked in (runs/slice_hold.rst). The design is not yet done: three of the project's own scripts still miss their targets on these databases (below and in signoff/pending). Since commit e25533a the slice's clock tree stage differs from the one that built slice 18, so `make signoff` from this checkout builds a slice that has not itself been signed off (slice 20 of that tree failed only the deck, runs/slice_clock_tree.rst).
 
 Slice 18 treats the misses of slice 17 at their causes (runs/slice_clock_tree.rst, runs/slice_hold.rst):
 
@@ -20,7 +20,7 @@ Closed: the interface specification (doc/interface.rst), the plan with its sizin
 
 Open (each also in signoff/pending with its figure and cause):
 
-- Flat clock tree (`make clock-tree` on slice 18): 637.6 ps of insertion at SS (limit 600 ps) with 98.8 ps of skew; TT and FF pass. Lane 1's feed carries twice the others' capacitance from coupling in the middle channel, and the trunk reaches the centre with 168 ps of slew (runs/slice_clock_tree.rst). A routed attempt with a non-default rule on the H's nets (slice 19, double width and spacing, though its extracted resistance did not fall) brought the insertion to 598.2 ps at SS with 101.7 ps of skew, which is now the column's own spread; it was not taken through the ECO stage and sign-off, and is not in the flow.
+- Flat clock tree (`make clock-tree` on slice 18): 637.6 ps of insertion at SS (limit 600 ps) with 98.8 ps of skew; TT and FF pass. The tree of the present flow (commit e25533a and the fix after it: double spacing on the H's nets, the column's delay line sized to the flat window, the pads' step measured on a second pad) passes at every corner on slice 20's final database, 490.5 to 566.7 ps with 76.2 ps of skew at SS (runs/slice_clock_tree.rst). Slice 20 itself failed slice sign-off run 11 on the deck only (M6.W.3 and M7.W.3: the H's rule had double width, an even multiple of the minimum width, and now keeps the layers' width), so the signed-off database is still slice 18. Slice 21, the same flow with the corrected rule, has not yet been through sign-off.
 - Flat timing (`make flat-sta`, lane 8 and slice 18): setup -43.6 ps at SS (48 endpoints, top to lane), hold -7.0 ps at FF (333 endpoints, west ports into the lanes), and one slew pin inside lane 1 on an input that the slice drives from an AND3x1; sign-off through the lane's timing model meets all three. The model is timed from a sharp input edge and reads such paths early at the slews that the slice delivers (runs/slice_flat_timing.rst).
 - Compliance: clock trunk wire below the trunk layers, lane 78 runs and 188.6 um (lane 8), slice 130 runs and 346.2 um (slice 18). The remaining runs are drops that the detailed router joins below the trunk layers beyond the 0.5 um of pin access (runs/clock_layers.rst).
 - Release: the release bars pass on both levels, and doc/release.rst describes release 1.1 (lane 8 and slice 18). The design is released with the three misses above listed as open. The README's commands have not yet been run from a clean checkout as a new user would (`make signoff` and `make views` take several hours); the figures here come from the build folders named above.
