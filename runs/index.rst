@@ -706,5 +706,15 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      -
      - 34 deck markers in 356 of 1,776 windows (double width on M6 and M7)
      - 97,466 um2; 57%
+   * - slice 21
+     - slice
+     - 32846c5, flow of 5765b57 (the H's rule at single width, double spacing), on slice 18's placement
+     - detailed route, 0 violations; flat clock at SS 498.6 to 572.9 ps, skew 74.3 ps (before the ECO stage, own extraction); ECO stage and sign-off not finished in this session
+     - +3.36 (global route with repair)
+     - 0
+     - -13.71 (global route with repair)
+     - 0
+     - 0 router violations
+     - 97,408 um2; 57%
 
 Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

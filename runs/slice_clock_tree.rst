@@ -511,3 +511,5 @@ Slice sign-off run 11 on slice 20 (``signoff run --record`` from a worktree of c
 The markers lie on the H's nets (the channel east of the lanes at x 194 um, and ``clock_side`` and the column's roots near y 183 um). The rule's double width, 64 nm on M6 and M7, is an even multiple of the layers' 32 nm minimum width, which the deck forbids. The rule in ``flow/slice/cts.tcl`` now keeps the layers' width and doubles the spacing only. The flow's extraction had read these nets at the default width throughout (slice 19 above), so the clock figures of slices 19 and 20 already rest on the spacing alone. The figures of this run are in this record and not in runs/signoff.csv, which keeps slice sign-off run 10 of the signed-off slice 18.
 
 The project's other scripts on slice 20's final database: ``make scan-shift-slice`` passes (30 chains, 49,382 flops), ``make targets`` meets every target (channels 10.02 um, lane utilization 53.1%, SLVT 0%), and ``make flat-sta`` reads setup -26.7 ps at SS (50 endpoints, all top to lane, the worst ``u_registers.roles[7]_reg`` to a clock gate enable in lane 3's probe output), hold +20.0 ps at SS and -3.9 ps at FF (96 endpoints, the worst ``dma1_pidx_tdata[32]`` to lane 1's ``u_pidx_check``), and the one slew pin inside lane 1 (501.3 ps). ``make compliance-slice`` counts 247 trunk runs below M6 (694.1 um) against slice 18's 130: the pads in front of gate copies are buffers, so 126 leaf nets of the gate copies' tree that now drive a pad count as trunks, and the router takes their drops to the gates below M6.
+
+Slice 21 is the present flow (commit 5765b57, the rule at the layers' width) on the same placement. Its tree stage is the same as slice 20's on estimated wires (4 buffers in the column's line, 579 pads), its global route ends at +3.36 ps of setup and -13.71 ps of hold at SS with no overflow, and its detailed route at 0 violations. ``make clock-tree`` on the route before the ECO stage reads 498.6 to 572.9 ps with 74.3 ps of skew at SS (pass). Its ECO stage, sign-off and the project's scripts on its final database had not finished when this record was written.
