@@ -20,7 +20,7 @@ Closed: the interface specification (doc/interface.rst), the plan with its sizin
 
 Open (each also in signoff/pending with its figure and cause):
 
-- Flat clock tree (`make clock-tree` on slice 18): 637.6 ps of insertion at SS (limit 600 ps) with 98.8 ps of skew; TT and FF pass. The tree of the present flow (commit e25533a and the fix after it: double spacing on the H's nets, the column's delay line sized to the flat window, the pads' step measured on a second pad) passes at every corner on slice 20's final database, 490.5 to 566.7 ps with 76.2 ps of skew at SS (runs/slice_clock_tree.rst). Slice 20 itself failed slice sign-off run 11 on the deck only (M6.W.3 and M7.W.3: the H's rule had double width, an even multiple of the minimum width, and now keeps the layers' width), so the signed-off database is still slice 18. Slice 21, the same flow with the corrected rule, has not yet been through sign-off.
+- Flat clock tree (`make clock-tree` on slice 18): 637.6 ps of insertion at SS (limit 600 ps) with 98.8 ps of skew; TT and FF pass. The tree of the present flow (commit e25533a and the fix after it: double spacing on the H's nets, the column's delay line sized to the flat window, the pads' step measured on a second pad) passes at every corner on slice 20's final database, 490.5 to 566.7 ps with 76.2 ps of skew at SS (runs/slice_clock_tree.rst). Slice 20 itself failed slice sign-off run 11 on the deck only (M6.W.3 and M7.W.3: the H's rule had double width, an even multiple of the minimum width, and now keeps the layers' width), so the signed-off database is still slice 18. Slice 21, the same flow with the corrected rule, routes with 0 violations and reads 498.6 to 572.9 ps with 74.3 ps of skew at SS before its ECO stage; it has not yet been through the ECO stage and sign-off.
 - Flat timing (`make flat-sta`, lane 8 and slice 18): setup -43.6 ps at SS (48 endpoints, top to lane), hold -7.0 ps at FF (333 endpoints, west ports into the lanes), and one slew pin inside lane 1 on an input that the slice drives from an AND3x1; sign-off through the lane's timing model meets all three. The model is timed from a sharp input edge and reads such paths early at the slews that the slice delivers (runs/slice_flat_timing.rst).
 - Compliance: clock trunk wire below the trunk layers, lane 78 runs and 188.6 um (lane 8), slice 130 runs and 346.2 um (slice 18). The remaining runs are drops that the detailed router joins below the trunk layers beyond the 0.5 um of pin access (runs/clock_layers.rst).
 - Release: the release bars pass on both levels, and doc/release.rst describes release 1.1 (lane 8 and slice 18). The design is released with the three misses above listed as open. The README's commands have not yet been run from a clean checkout as a new user would (`make signoff` and `make views` take several hours); the figures here come from the build folders named above.
