@@ -68,7 +68,7 @@ reason = "asserted asynchronously and released through a reset synchronizer in e
 
 [[crossing]]
 scheme = "static"
-from = ["u_lane*.rowpos_tdata"]
+from = ["u_lane*.rowpos_tdata[14]", "u_lane*.rowpos_tdata[15]", "u_lane*.rowpos_tdata[30]", "u_lane*.rowpos_tdata[31]", "u_lane*.rowpos_tdata[46]", "u_lane*.rowpos_tdata[47]", "u_lane*.rowpos_tdata[62]", "u_lane*.rowpos_tdata[63]", "u_lane*.rowpos_tdata[78]", "u_lane*.rowpos_tdata[79]", "u_lane*.rowpos_tdata[94]", "u_lane*.rowpos_tdata[95]", "u_lane*.rowpos_tdata[110]", "u_lane*.rowpos_tdata[111]", "u_lane*.rowpos_tdata[126]", "u_lane*.rowpos_tdata[127]"]
 to = ["u_rowpos.even_data[*]_reg", "u_rowpos.odd_data[*]_reg"]
 reason = "bits 15:14 of each lane row offset are tied to 0 inside the lane, so the lane's view gives them no clock"
 
