@@ -222,7 +222,7 @@ No shape of the routed slice lies on a reserved track (``make compliance-slice``
 Resets
 ------
 
-Both resets are low active, asserted asynchronously and released through two-flop synchronizers in every domain that they reach, so a pulse shorter than a clock period has its full effect. The first transfer can be offered in the first cycle after the release.
+Both resets are low active, asserted asynchronously and released through two-flop synchronizers in every domain that they reach, so a pulse shorter than a clock period has its full effect. The first transfer can be offered in the first cycle after the release, as Interface of niobrara-lmf, Resets, defines it.
 
 .. list-table::
    :header-rows: 1

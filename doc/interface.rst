@@ -176,7 +176,7 @@ The pages of one lane's column are in increasing row order and together cover ro
 Page-index handling
 -------------------
 
-A lane accepts entries only while the filter is scanning and its role is key or value. An entry whose ``scan_id`` differs from ``SCAN_ID`` is dropped with no answer and counted in ``STATUS.stale``. Every accepted entry gets exactly one answer on the fetch stream, in entry order.
+A lane accepts entries only while the filter is scanning and its role is key or value. An entry whose ``scan_id`` differs from ``SCAN_ID`` is dropped with no answer and counted in ``STATUS.stale``. Every accepted entry gets exactly one answer on the fetch stream, in entry order. Answers still held by ``fetch_tready`` when a scan ends are sent before any answer of the next scan, whatever the lane's new role.
 
 .. list-table::
    :header-rows: 1
@@ -195,14 +195,14 @@ A lane accepts entries only while the filter is scanning and its role is key or 
      - skip, at once
    * - any
      - 5 to 7
-     - skip, and ``STATUS.error`` is set
+     - skip, and ``STATUS.error`` is set. In a key lane the page's rows pass (selection bit 1).
 
-The DMA sends the fetched pages on the page stream in the order of the fetch answers. A page starts at a beat boundary with ``tuser[0]`` set and ends with ``tlast``. A lane drops page beats until one arrives with ``tuser[0]`` set and ``tuser[4:1]`` equal to ``SCAN_ID``, and drops every page whose first beat carries another scan number. After a core reset the lane therefore accepts nothing from an earlier scan.
+A fetch answer waits while four fetched pages of the lane are not yet fully decoded. The DMA sends the fetched pages on the page stream in the order of the fetch answers. A page starts at a beat boundary with ``tuser[0]`` set and ends with ``tlast``. A lane drops page beats until one arrives with ``tuser[0]`` set and ``tuser[4:1]`` equal to ``SCAN_ID``, and drops every page whose first beat carries another scan number. After a core reset the lane therefore accepts nothing from an earlier scan.
 
 Page encodings
 --------------
 
-A plain 32-bit page holds its values as 4-byte little-endian words from the first byte of its first beat, eight to a beat. A plain 64-bit page holds 8-byte words, four to a beat. Dictionary pages hold their entries in the same two forms.
+A plain 32-bit page holds its values as 4-byte little-endian words from the first byte of its first beat, eight to a beat. A plain 64-bit page holds 8-byte words, four to a beat. The bytes after a plain page's last value, up to ``tlast``, are ignored. Dictionary pages hold their entries in the same two forms.
 
 An RLE page holds dictionary codes of ``bit_width_m1 + 1`` bits in the RLE/bit-packed hybrid form:
 
@@ -211,7 +211,7 @@ An RLE page holds dictionary codes of ``bit_width_m1 + 1`` bits in the RLE/bit-p
 - A header with bit 0 set is a bit-packed run of ``header >> 1`` groups of eight codes. Each group takes ``width`` bytes, and codes are packed from the least significant bit of the first byte upwards.
 - Decoding stops when ``row_count`` codes have been taken. Codes beyond that in the last group are ignored, and so are the bytes up to ``tlast``.
 
-A run of zero rows or zero groups is legal and takes no rows. A page whose ``tlast`` comes before ``row_count`` values sets ``STATUS.error``, and its remaining rows are taken as the value 0.
+A run of zero rows or zero groups is legal and takes no rows. A page whose ``tlast`` comes before ``row_count`` values sets ``STATUS.error``. Such a short page keeps every code whose bits have all arrived, and its remaining rows are taken as the value 0.
 
 Decoded rows
 ------------
@@ -238,7 +238,7 @@ The key lane hashes every key with an H3 hash to 49 bits. Bits 8:0 are the block
 
 A key passes when, in its block, bit ``32*j + position_j`` is set for every ``j``. Block ``k`` is beat ``k`` of a filter load and is held in bank ``k[2:0]`` at word ``k[8:3]``.
 
-Plain keys are hashed row by row and probed. For a dictionary-coded key column, each dictionary page's first 256 entries are hashed and probed as dictionary groups, whose results are written to a 256-entry pass table in the key lane. Entries from 256 upwards are not probed. The codes of a following RLE page are then looked up ``R`` at a time. A code below 256 takes its pass-table bit, and a code of 256 or more passes. After a dictionary page, the key lane holds every code lookup until each dictionary group of that page has returned and been written to the pass table.
+Plain keys are hashed row by row and probed. For a dictionary-coded key column, each dictionary page's first 256 entries are hashed and probed as dictionary groups, whose results are written to a 256-entry pass table in the key lane. Entries from 256 upwards are not probed. The codes of a following RLE page are then looked up ``R`` at a time. A code below 256 takes its pass-table bit, and a code of 256 or more passes. Codes must be below the dictionary's entry count. After a dictionary page, the key lane holds every code lookup until each dictionary group of that page has returned and been written to the pass table.
 
 Probe groups leave the key lane in row order. A group holds 1 to ``R`` rows of one page and one window, so groups end at page and window boundaries.
 
@@ -298,14 +298,16 @@ The aligner takes the decoded rows of each fetched page, with their row numbers,
      - the code, zero-extended to 32 bits
      - 8 of 32 bits
 
-The lane configured as row-position source also sends each survivor's row offset within its window (16 bits, zero-extended from 14) on the row-position stream, eight to a beat. Every survivor stream of a value lane, and the row-position stream, ends each window of the scan with ``tlast``, also a window without survivors, which gives one beat with ``tkeep`` all zero and ``tlast`` set. The n-th survivor of every value lane and the n-th row offset are the same row, because all streams are packed from slot 0 and cut only at window ends.
+The pages of one value column in a scan must give slots of one width, so plain 64-bit pages are not mixed with plain 32-bit or RLE pages.
+
+The lane configured as row-position source also sends each survivor's row offset within its window (16 bits, zero-extended from 14) on the row-position stream, eight to a beat. A row-position source that is not a value lane sends nothing. Every survivor stream of a value lane, and the row-position stream, ends each window of the scan with ``tlast``, also a window without survivors, which gives one beat with ``tkeep`` all zero and ``tlast`` set. The n-th survivor of every value lane and the n-th row offset are the same row, because all streams are packed from slot 0 and cut only at window ends.
 
 A value lane does not read the selection bits of a dictionary-coded column's dictionary. It answers skip to its dictionary pages and sends codes.
 
 Key and idle lanes
 ------------------
 
-A key lane fetches every page, sends probes and sends nothing on its survivor stream. An idle lane accepts no entries and no page beats and sends nothing.
+A key lane fetches every page, sends probes and sends nothing on its survivor stream. An idle lane accepts no entries and no page beats and sends nothing beyond the fetch answers held from the previous scan.
 
 Filter states
 -------------
@@ -363,11 +365,11 @@ The ring carries 16-bit flits, one per ``ring_clk`` cycle with ``ring_in_valid``
    * - 1
      - 15:0
      - write data bits 31:16
-     - read data bits 31:16
+     - read data bits 31:16, 0 for a write
    * - 2
      - 15:0
      - write data bits 15:0
-     - read data bits 15:0
+     - read data bits 15:0, 0 for a write
 
 A node takes a request whose hop count is 0 and forwards other requests with the hop count one less. Answers are forwarded unchanged. The node that took a request sends its answer on its output when it is ready. The host keeps one request outstanding on the whole ring, and sends the next request only after the answer to the previous one has come back, so an answer never meets another message. A request to a register of the core domain crosses to ``core_clk`` by a request and acknowledge handshake through two-flop synchronizers.
 
@@ -385,15 +387,15 @@ A node takes a request whose hop count is 0 and forwards other requests with the
    * - 0x01
      - ``CONFIG``
      - read, write
-     - bits 7:0 role of lane ``n`` in bits ``2n+1:2n`` (0 idle, 1 value, 2 key), bits 9:8 row-position source lane, bits 15:12 ``SCAN_ID``
+     - bits 7:0 role of lane ``n`` in bits ``2n+1:2n`` (0 idle, 1 value, 2 key, 3 taken as idle), bits 9:8 row-position source lane, bits 15:12 ``SCAN_ID``
    * - 0x02
      - ``COMMAND``
      - write
-     - bit 0 starts a scan
+     - bit 0 starts a scan. It reads 0, and outside a scan a write with bit 0 clear does nothing and is answered done.
    * - 0x03
      - ``STATUS``
      - read, write 1 to clear bits 4 to 6
-     - bits 1:0 filter state, bit 2 scan busy, bit 4 ``load_error``, bit 5 ``error`` (a lane's decode or entry error), bit 6 ``stale``
+     - bits 1:0 filter state, bit 2 scan busy (1 exactly in the scanning state), bit 4 ``load_error``, bit 5 ``error`` (a lane's decode or entry error), bit 6 ``stale``
    * - 0x10 + n
      - ``FETCHED{n}``
      - read
@@ -405,7 +407,7 @@ A node takes a request whose hop count is 0 and forwards other requests with the
    * - 0x18 + n
      - ``BEATS{n}``
      - read
-     - survivor beats sent by lane ``n``
+     - survivor beats sent by lane ``n``, the empty ``tlast`` beats included
    * - 0x20
      - ``PROBES``
      - read
@@ -415,7 +417,7 @@ A node takes a request whose hop count is 0 and forwards other requests with the
      - read
      - filter loads ended in ready since the last scan start or core reset
 
-A write to ``CONFIG`` or ``COMMAND`` while the filter is scanning is answered refused and changes nothing. A ``SCAN`` command is accepted only in the ready state with exactly one key lane, and otherwise answered refused. A scan start clears every counter, ``LOADS`` included. A write to a read-only register is ignored and answered done. An address outside the table is answered bad address.
+A write to ``CONFIG`` or ``COMMAND`` while the filter is scanning is answered refused and changes nothing. A ``SCAN`` command is accepted only in the ready state with exactly one key lane, and otherwise answered refused. A scan start clears every counter, ``LOADS`` included. A write to a read-only register is ignored and answered done. An address outside the table is answered bad address. Bits not listed read 0 and are ignored on writes.
 
 Resets
 ------
@@ -426,11 +428,11 @@ Resets
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Every core register returns to its reset value: filter empty, configuration cleared (every lane idle), counters and status cleared. Every core ready and valid output is low from the assertion until the first ``core_clk`` edge after the release. The ring keeps running. A core register access that is in flight, or that arrives while the core domain is in reset, is answered not ready. After the release the ring side answers not ready until the core side has seen the old request withdrawn.
+     - Every core register returns to its reset value: filter empty, configuration cleared (every lane idle), counters and status cleared. Every core ready and valid output is low from the assertion until the first ``core_clk`` edge after the release. The ring keeps running. A core register access that is in flight, or that arrives while the core domain is in reset, is answered not ready. ``ID`` is held in the ring domain and is answered during a core reset, and so is an address outside the table. After the release the ring side answers not ready until the core side has seen the old request withdrawn.
    * - ``ring_rst_n``
      - ``ring_out_valid`` is low and ring input is ignored. The core domain keeps running, and an access in flight completes or not in the core domain, with no answer. After the release the node ignores flits until it has seen ``ring_in_valid`` low for one cycle.
 
-Both resets are asserted asynchronously and released synchronously to each clock domain they affect, so a pulse shorter than a clock period has its full effect. The first transfer can be offered in the first cycle after the release.
+Both resets are asserted asynchronously and released synchronously to each clock domain they affect, so a pulse shorter than a clock period has its full effect. The release is the second rising edge of the domain's clock after the reset pin rises. The first transfer can be offered in the first cycle after the release.
 
 Where requests meet
 -------------------
@@ -444,6 +446,8 @@ Where requests meet
      - not accepted (``tready`` low) until the scan ends, then loaded
    * - ``SCAN`` command during a load, or while empty
      - refused
+   * - ``SCAN`` command and the first beat of a load at one edge
+     - the scan starts on the old filter, and the beat is taken and held until the scan ends, when the load goes on
    * - two probes of one group to one bank
      - both queued, read in row order, results retired together
    * - a group whose probes do not fit the bank queues

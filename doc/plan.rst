@@ -101,7 +101,7 @@ A scan proceeds in windows of 16,384 rows. While the key lane builds the selecti
 1. The key lane builds window w+1 in the buffer of window w-1 once every value lane has released window w-1. The top enforces this by holding the retirement of window w+1's first group.
 2. A value lane releases a window when its page-index checker and its aligner have both passed the window's last row. Rows that the checker has found to hold no survivor count as passed.
 3. A value lane starts a page as soon as the window of its first row is complete, and waits at each window boundary inside the page until the next window is complete.
-4. The page-index checker answers fetch as soon as a complete window shows a survivor in the page, and skip when every window of the page is complete and shows none.
+4. The page-index checker answers fetch as soon as a complete window shows a survivor in the page and the lane has room for another fetched page (Interface of niobrara-lmf, Page-index handling), and skip when every window of the page is complete and shows none.
 5. With each fetched page, the checker gives the first row at which a survivor can lie. Rows before it are dropped without reading the selection vector, because their window may already hold newer bits.
 
 A value lane can only wait for the window that the key lane is building, and the key lane can only wait for the window behind it, so the pipeline cannot deadlock for any page length. A page can be longer than a window. The scan ends only when every value lane has released the last window and sent its last ``tlast`` beats, so the next scan cannot overwrite a window that is still being read.
