@@ -307,7 +307,7 @@ A value lane does not read the selection bits of a dictionary-coded column's dic
 Key and idle lanes
 ------------------
 
-A key lane fetches every page, sends probes and sends nothing on its survivor stream. An idle lane accepts no entries and no page beats and sends nothing beyond the fetch answers held from the previous scan.
+A key lane fetches every page of encoding 0 to 4, sends probes and sends nothing on its survivor stream. An idle lane accepts no entries and no page beats and sends nothing beyond the fetch answers held from the previous scan.
 
 Filter states
 -------------
