@@ -379,6 +379,7 @@ module lmf_lane #(
     .page_fetched  (page_fetched),
     .last_skipped  (last_skipped),
     .scan_end      (scan_end),
+    .complete_count(complete_count),
     .group_valid   (aligned_valid),
     .group_pop     (aligned_pop),
     .group_drop    (aligned_drop),
@@ -476,7 +477,7 @@ module lmf_lane #(
         if (value_mode) begin
           stat_done <= all_released & compact_idle;
         end else if (key_mode) begin
-          stat_done <= last_sent | last_skipped;
+          stat_done <= last_sent;
         end else begin
           stat_done <= 1'b1;
         end

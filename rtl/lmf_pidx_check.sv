@@ -90,6 +90,7 @@ module lmf_pidx_check (
   logic        reserved;
   logic        dictionary;
   logic        answer_done;
+  logic        answer_queued;
   logic        queue_push;
   logic        queue_pop;
   logic [32:0] entry_end;
@@ -105,9 +106,11 @@ module lmf_pidx_check (
   assign dictionary = (entry_encoding == 3'd2) | (entry_encoding == 3'd3);
   assign entry_end = {1'b0, entry_first} + {1'b0, entry_count};
 
-  assign answer_done = (state == ANSWER) & ~fetch_valid_q & (~answer_fetch | (queue_count != QUEUE_DEPTH));
+  // a key lane queues its skipped pages too, since their rows must still reach the broadcast
+  assign answer_queued = answer_fetch | (key_mode & reserved);
+  assign answer_done = (state == ANSWER) & ~fetch_valid_q & (~answer_queued | (queue_count != QUEUE_DEPTH));
   assign entry_pop = answer_done | ((state == IDLE) & entry_valid & stale);
-  assign queue_push = answer_done & answer_fetch;
+  assign queue_push = answer_done & answer_queued;
   assign queue_pop = desc_ready & (queue_count != 3'd0);
 
   // part of the page inside the current window
@@ -146,7 +149,7 @@ module lmf_pidx_check (
       stat_error <= 1'b0;
     end else begin
       ready_q <= enable & ~finished & ~(entry_valid & ~entry_pop) & ~entry_take & ~(answer_done & entry_last);
-      page_fetched <= queue_push;
+      page_fetched <= answer_done & answer_fetch;
       stat_fetch <= answer_done & answer_fetch;
       stat_skip <= answer_done & ~answer_fetch;
       stat_stale <= (state == IDLE) & entry_valid & stale;

@@ -8,6 +8,7 @@ module lmf_release (
   input  logic                      page_fetched,
   input  logic                      last_skipped,
   input  logic [32:0]               scan_end,
+  input  logic [18:0]               complete_count,
 
   input  logic                      group_valid,
   output logic                      group_pop,
@@ -30,6 +31,7 @@ module lmf_release (
   logic        align_last;
   logic [32:0] passed;
   logic [18:0] close_window;
+  logic [18:0] close_target;
   logic [18:0] close_limit;
   logic [18:0] window_count;
   logic        last_passed;
@@ -59,6 +61,7 @@ module lmf_release (
       align_last <= 1'b0;
       passed <= 33'd0;
       close_window <= 19'd0;
+      close_target <= 19'd0;
       close_limit <= 19'd0;
       window_count <= 19'd0;
       released <= 1'b0;
@@ -81,7 +84,11 @@ module lmf_release (
         passed <= check_frontier;
       end
       window_count <= scan_end[32:14] + {18'd0, scan_end[13:0] != 14'd0};
-      close_limit <= last_passed ? window_count : passed[32:14];
+      close_target <= last_passed ? window_count : passed[32:14];
+
+      // no window closes before it is complete, because a skipped page passes rows of the
+      // window that the key lane is still building
+      close_limit <= (close_target < complete_count) ? close_target : complete_count;
 
       released <= close_now;
       if (close_now) begin

@@ -67,7 +67,8 @@ module lmf_unpack #(
     RUN   = 3'd1,
     DRAIN = 3'd2,
     POP   = 3'd3,
-    FILL  = 3'd4
+    FILL  = 3'd4,
+    PASS  = 3'd5
   } state_t;
 
   typedef enum logic [1:0] {
@@ -244,9 +245,11 @@ module lmf_unpack #(
   assign cur_rows_max = cur_wide ? 32'(R / 2) : 32'(R);
 
   logic         desc_dict;
+  logic         desc_reserved;
   logic [8:0]   desc_emit;
 
   assign desc_dict = desc_encoding[1] & ~desc_encoding[2];
+  assign desc_reserved = desc_encoding[2] & (desc_encoding[1] | desc_encoding[0]);
   assign desc_emit = (desc_row_count > 32'd256) ? 9'd256 : desc_row_count[8:0];
 
   // bit offsets of codes 1, 3, 5 and 7 in a packed group
@@ -417,6 +420,7 @@ module lmf_unpack #(
   logic [7:0]   cut_keep;
   logic         cut_group;
   logic         tok_free;
+  logic         pass_send;
   logic         truncated;
   logic         finish;
   logic         resolve;
@@ -430,6 +434,7 @@ module lmf_unpack #(
   logic [2:0]   offset;
 
   assign tok_free = ~tok_valid | tok_ready;
+  assign pass_send = (state == PASS) & tok_free;
   assign take = view_valid & view_ready & (state == RUN) & tok_free & (~truncated | cut_seen);
   assign truncated = view_gone | (token_len > view_avail);
   assign finish = take & (truncated | final_token);
@@ -707,7 +712,7 @@ module lmf_unpack #(
       case (state)
         IDLE: begin
           if (desc_valid) begin
-            state <= RUN;
+            state <= desc_reserved ? PASS : RUN;
           end
         end
         DRAIN: begin
@@ -727,6 +732,11 @@ module lmf_unpack #(
             end
           end
         end
+        PASS: begin
+          if (tok_free) begin
+            state <= POP;
+          end
+        end
         default: begin
         end
       endcase
@@ -742,6 +752,24 @@ module lmf_unpack #(
         tok_count <= left;
         tok_start_row <= start_ahead ? cfg_start_row : row;
         tok_end <= 1'b1;
+      end
+
+      // a skipped key page has no beats, and its rows go out as one run of a code above 255,
+      // which passes without a pass-table entry
+      if (pass_send) begin
+        tok_valid <= 1'b1;
+        tok_run <= 1'b1;
+        tok_group <= 1'b0;
+        tok_fill <= 1'b0;
+        tok_row <= row;
+        tok_count <= left;
+        tok_start_row <= row;
+        tok_end <= 1'b1;
+        tok_last <= cfg_last;
+        tok_wide <= 1'b0;
+        tok_dict <= 1'b0;
+        tok_code <= 1'b1;
+        tok_width_m1 <= 5'd31;
       end
 
       // the view taken in the same cycle is past the page end
@@ -791,7 +819,7 @@ module lmf_unpack #(
 
   lmf_clock_gate u_bytes_gate (
     .clk      (clk),
-    .enable   (take),
+    .enable   (take | pass_send),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .gated_clk(bytes_clk)
@@ -799,7 +827,7 @@ module lmf_unpack #(
 
   always_ff @(posedge bytes_clk) begin
     for (int b = 0; b < 32; b++) begin
-      tok_bytes[8 * b +: 8] <= view[b + 32'(offset)] & keep_mask[b];
+      tok_bytes[8 * b +: 8] <= (view[b + 32'(offset)] & keep_mask[b]) | {8{pass_send & (b < 4)}};
     end
   end
 
