@@ -41,6 +41,7 @@ module lmf_ring_node (
   logic [2:0]  state;
   logic        acknowledge_seen;
   logic        armed_seen;
+  logic        core_rst_n_seen;
   logic        local_address;
   logic        core_address;
   logic [1:0]  result_status;
@@ -48,12 +49,13 @@ module lmf_ring_node (
   logic        out_valid_q;
   logic [15:0] out_data_q;
 
+  // the core reset asserts asynchronously, so START takes a synchronized copy
   lmf_sync #(
-    .WIDTH(2)
+    .WIDTH(3)
   ) u_core_sync (
     .clk     (clk),
-    .async_in({acknowledge, armed}),
-    .sync_out({acknowledge_seen, armed_seen})
+    .async_in({acknowledge, armed, core_rst_n}),
+    .sync_out({acknowledge_seen, armed_seen, core_rst_n_seen})
   );
 
   // framing, ignoring input after a ring reset until the ring has been idle
@@ -141,7 +143,7 @@ module lmf_ring_node (
             result_status <= BAD_ADDRESS;
             result_data <= '0;
             state <= SEND0;
-          end else if (!core_rst_n || !armed_seen) begin
+          end else if (!core_rst_n_seen || !armed_seen) begin
             result_status <= NOT_READY;
             result_data <= '0;
             state <= SEND0;
@@ -151,8 +153,7 @@ module lmf_ring_node (
           end
         end
         WAIT: begin
-          if (!core_rst_n) begin
-            request <= 1'b0;
+          if (!request) begin
             result_status <= NOT_READY;
             result_data <= '0;
             state <= SEND0;
@@ -178,6 +179,13 @@ module lmf_ring_node (
           state <= IDLE;
         end
       endcase
+
+      // A request must not be raised or held into a core reset, or the core side could take
+      // it once out of reset. Request is the one register that samples the raw reset, and WAIT
+      // answers not ready once it has fallen without an acknowledge.
+      if (!core_rst_n) begin
+        request <= 1'b0;
+      end
     end
   end
 
