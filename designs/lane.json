@@ -3,6 +3,7 @@
  "files": [
   "rtl/lmf_align.sv",
   "rtl/lmf_bitpack.sv",
+  "rtl/lmf_build_pkg.sv",
   "rtl/lmf_clock_gate.sv",
   "rtl/lmf_compact.sv",
   "rtl/lmf_decode.sv",

@@ -5,6 +5,7 @@
   "rtl/lmf_bank_queue.sv",
   "rtl/lmf_bitpack.sv",
   "rtl/lmf_broadcast.sv",
+  "rtl/lmf_build_pkg.sv",
   "rtl/lmf_clock_gate.sv",
   "rtl/lmf_compact.sv",
   "rtl/lmf_decode.sv",

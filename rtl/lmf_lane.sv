@@ -1,5 +1,5 @@
 module lmf_lane #(
-  parameter int DECODE_ROWS = 4
+  parameter int DECODE_ROWS = lmf_build_pkg::DECODE_ROWS
 ) (
   input  logic                      core_clk,
   input  logic                      core_rst_n,

@@ -1,6 +1,4 @@
-module lmf_slice #(
-  parameter int DECODE_ROWS = 4
-) (
+module lmf_slice (
   input  logic         core_clk,
   input  logic         ring_clk,
   input  logic         core_rst_n,
@@ -88,7 +86,7 @@ module lmf_slice #(
   output logic [29:0]  scan_out
 );
 
-  localparam int R = DECODE_ROWS;
+  localparam int R = lmf_build_pkg::DECODE_ROWS;
 
   logic core_reset_n;
   logic core_reset_ring_n;
