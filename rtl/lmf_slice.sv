@@ -136,6 +136,13 @@ module lmf_slice (
   logic [3:0]            lane_probe_last;
   logic [3:0][49*R-1:0]  lane_probe_hash;
   logic [3:0][R-1:0]     lane_probe_bits;
+  logic [3:0]            stat_release;
+  logic [3:0]            stat_done;
+  logic [3:0]            stat_error;
+  logic [3:0]            stat_fetch;
+  logic [3:0]            stat_skip;
+  logic [3:0]            stat_beat;
+  logic [3:0]            stat_stale;
   logic [3:0]            lane_release;
   logic [3:0]            lane_done;
   logic [3:0]            lane_error;
@@ -447,13 +454,13 @@ module lmf_slice (
     .cfg_rowpos   (lane_rowpos[0]),
     .cfg_scan_id  (scan_id),
     .cfg_start    (cfg_start),
-    .stat_release (lane_release[0]),
-    .stat_done    (lane_done[0]),
-    .stat_error   (lane_error[0]),
-    .stat_fetch   (lane_fetch[0]),
-    .stat_skip    (lane_skip[0]),
-    .stat_beat    (lane_beat[0]),
-    .stat_stale   (lane_stale[0]),
+    .stat_release (stat_release[0]),
+    .stat_done    (stat_done[0]),
+    .stat_error   (stat_error[0]),
+    .stat_fetch   (stat_fetch[0]),
+    .stat_skip    (stat_skip[0]),
+    .stat_beat    (stat_beat[0]),
+    .stat_stale   (stat_stale[0]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in[5:0]),
@@ -503,13 +510,13 @@ module lmf_slice (
     .cfg_rowpos   (lane_rowpos[1]),
     .cfg_scan_id  (scan_id),
     .cfg_start    (cfg_start),
-    .stat_release (lane_release[1]),
-    .stat_done    (lane_done[1]),
-    .stat_error   (lane_error[1]),
-    .stat_fetch   (lane_fetch[1]),
-    .stat_skip    (lane_skip[1]),
-    .stat_beat    (lane_beat[1]),
-    .stat_stale   (lane_stale[1]),
+    .stat_release (stat_release[1]),
+    .stat_done    (stat_done[1]),
+    .stat_error   (stat_error[1]),
+    .stat_fetch   (stat_fetch[1]),
+    .stat_skip    (stat_skip[1]),
+    .stat_beat    (stat_beat[1]),
+    .stat_stale   (stat_stale[1]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in[11:6]),
@@ -559,13 +566,13 @@ module lmf_slice (
     .cfg_rowpos   (lane_rowpos[2]),
     .cfg_scan_id  (scan_id),
     .cfg_start    (cfg_start),
-    .stat_release (lane_release[2]),
-    .stat_done    (lane_done[2]),
-    .stat_error   (lane_error[2]),
-    .stat_fetch   (lane_fetch[2]),
-    .stat_skip    (lane_skip[2]),
-    .stat_beat    (lane_beat[2]),
-    .stat_stale   (lane_stale[2]),
+    .stat_release (stat_release[2]),
+    .stat_done    (stat_done[2]),
+    .stat_error   (stat_error[2]),
+    .stat_fetch   (stat_fetch[2]),
+    .stat_skip    (stat_skip[2]),
+    .stat_beat    (stat_beat[2]),
+    .stat_stale   (stat_stale[2]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in[17:12]),
@@ -615,18 +622,29 @@ module lmf_slice (
     .cfg_rowpos   (lane_rowpos[3]),
     .cfg_scan_id  (scan_id),
     .cfg_start    (cfg_start),
-    .stat_release (lane_release[3]),
-    .stat_done    (lane_done[3]),
-    .stat_error   (lane_error[3]),
-    .stat_fetch   (lane_fetch[3]),
-    .stat_skip    (lane_skip[3]),
-    .stat_beat    (lane_beat[3]),
-    .stat_stale   (lane_stale[3]),
+    .stat_release (stat_release[3]),
+    .stat_done    (stat_done[3]),
+    .stat_error   (stat_error[3]),
+    .stat_fetch   (stat_fetch[3]),
+    .stat_skip    (stat_skip[3]),
+    .stat_beat    (stat_beat[3]),
+    .stat_stale   (stat_stale[3]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in[23:18]),
     .scan_out     (scan_out[23:18])
   );
+
+  // A lane leaves reset two edges after the top, so after a reset pulse with no core_clk edge
+  // inside it a lane can still send a status pulse from before the reset once the top's
+  // registers run again. The lane's reset copy masks its status until the lane has caught up.
+  assign lane_release = stat_release & lane_reset_n;
+  assign lane_done = stat_done & lane_reset_n;
+  assign lane_error = stat_error & lane_reset_n;
+  assign lane_fetch = stat_fetch & lane_reset_n;
+  assign lane_skip = stat_skip & lane_reset_n;
+  assign lane_beat = stat_beat & lane_reset_n;
+  assign lane_stale = stat_stale & lane_reset_n;
 
   // the top's own chains are stitched after synthesis
   assign scan_out[29:24] = '0;
