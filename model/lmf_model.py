@@ -463,17 +463,28 @@ class ScanResult:
     pass
 
 
-def row_pages(records, scan_id):
+def row_pages(records, scan_id, reserved=False):
     return [r for r in records
             if r.data_kind != DATA_RAW and r.scan_id == scan_id
-            and not r.is_dictionary and r.encoding <= ENC_RLE]
+            and not r.is_dictionary and (reserved or r.encoding <= ENC_RLE)]
+
+
+def window_groups(first, count):
+    """The fewest probe groups over rows first to first + count - 1, cut at window ends."""
+    groups = 0
+    end = first + count
+    while first < end:
+        stop = min(end, (first // WINDOW_ROWS + 1) * WINDOW_ROWS)
+        groups += (stop - first + DECODE_ROWS - 1) // DECODE_ROWS
+        first = stop
+    return groups
 
 
 def evaluate(scan, bloom):
     """Answers, selection bits, survivor streams and counters of one scan."""
     result = ScanResult()
     key = scan.key_lane
-    key_pages = row_pages(scan.records[key], scan.scan_id)
+    key_pages = row_pages(scan.records[key], scan.scan_id, reserved=True)
     total = max(p.first_row + p.row_count for p in key_pages)
     result.total_rows = total
     windows = (total + WINDOW_ROWS - 1) // WINDOW_ROWS
@@ -504,7 +515,16 @@ def evaluate(scan, bloom):
             probes_min += (probed + DECODE_ROWS - 1) // DECODE_ROWS
             probes_max += probed
             continue
-        assert rec.encoding <= ENC_RLE, "reserved encoding in the key lane"
+        # a skipped page of the key lane passes every row
+        if rec.encoding > ENC_RLE:
+            rec.answer = ANSWER_SKIP
+            for row in range(rec.first_row, rec.first_row + rec.row_count):
+                assert not covered[row], "key pages overlap"
+                covered[row] = 1
+                sel[row] = 1
+            probes_min += window_groups(rec.first_row, rec.row_count)
+            probes_max += rec.row_count
+            continue
         values = rec.values()
         for i, v in enumerate(values):
             row = rec.first_row + i
@@ -520,12 +540,7 @@ def evaluate(scan, bloom):
                 bit = bloom.test(v, wide)
             sel[row] = 1 if bit else 0
         key_rows += rec.row_count
-        start = rec.first_row
-        end = rec.first_row + rec.row_count
-        while start < end:
-            stop = min(end, (start // WINDOW_ROWS + 1) * WINDOW_ROWS)
-            probes_min += (stop - start + DECODE_ROWS - 1) // DECODE_ROWS
-            start = stop
+        probes_min += window_groups(rec.first_row, rec.row_count)
         probes_max += rec.row_count
     assert all(covered), "key pages leave a gap"
     result.sel = sel

@@ -337,7 +337,7 @@ def write_case(name, scans, filters):
         write_lines(os.path.join(OUT, "%s_data%d.hex" % (name, lane)), data[lane])
         write_lines(os.path.join(OUT, "%s_vals%d.hex" % (name, lane)), [hexline(v, 8) for v in vals[lane]])
         assert len(side[lane]) <= 2048 and len(data[lane]) <= 16384 and len(vals[lane]) <= 65536
-    assert len(sel) <= 8192 and len(filters) <= 4
+    assert len(sel) <= 8192 and len(filters) <= 4 and len(scans) <= 8
     print(name)
     print("\n".join(summary))
 

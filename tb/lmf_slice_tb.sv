@@ -198,7 +198,7 @@ module lmf_slice_tb;
 
   // case data
   string test_name = "workload";
-  logic [31:0] ctl_mem [0:16 + SCAN_WORDS * 4 - 1];
+  logic [31:0] ctl_mem [0:16 + SCAN_WORDS * 8 - 1];
   logic [255:0] filter_mem [0:2047];
   logic [63:0] sel_mem [0:8191];
   logic [127:0] pidx_mem [0:4 * RECORDS - 1];
@@ -241,6 +241,7 @@ module lmf_slice_tb;
   endfunction
 
   // bench state
+  int decode_rows = 4;
   int unsigned cycle = 0;
   int unsigned ring_cycle = 0;
   int errors = 0;
@@ -276,6 +277,8 @@ module lmf_slice_tb;
   int offer_q [4][$];
   int expect_q [4][$];
   int page_q [4][$];
+  int page_due [4][$];
+  int page_delay [4];
   int page_beat [4];
   bit pidx_fire [4];
   bit page_fire [4];
@@ -291,6 +294,7 @@ module lmf_slice_tb;
   initial begin
     for (int n = 0; n < 4; n++) begin
       page_beat[n] = 0;
+      page_delay[n] = 0;
       pidx_fire[n] = 0;
       page_fire[n] = 0;
       first_beat_cycle[n] = -1;
@@ -363,8 +367,10 @@ module lmf_slice_tb;
         if (answer != ANSWER_NONE)
           expect_q[n].push_back(r);
       end
-      while (offer_q[n].size() > 0 && record_kind(n, offer_q[n][0]) == DATA_RAW)
+      while (offer_q[n].size() > 0 && record_kind(n, offer_q[n][0]) == DATA_RAW) begin
         page_q[n].push_back(offer_q[n].pop_front());
+        page_due[n].push_back(0);
+      end
       if (junk_lane[n] && junk_live) begin
         pidx_tvalid[n] = 1'b1;
         pidx_tdata[n] = {19'd0, current_scan_id, 1'b0, 8'd0, 32'hDEAD0000, 32'd8, 32'd0};
@@ -397,6 +403,7 @@ module lmf_slice_tb;
           if (expected[32]) begin
             fetched_seen[n]++;
             page_q[n].push_back(r);
+            page_due[n].push_back(cycle + page_delay[n]);
           end else begin
             skipped_seen[n]++;
           end
@@ -423,6 +430,7 @@ module lmf_slice_tb;
             rows_done[n] += longint'(pidx_mem[n * RECORDS + r][63:32]);
           page_beat[n] = 0;
           void'(page_q[n].pop_front());
+          void'(page_due[n].pop_front());
         end
       end
       if (junk_lane[n] && junk_live) begin
@@ -432,7 +440,7 @@ module lmf_slice_tb;
         page_tlast[n] = 1'b1;
         if (page_tready[n])
           fail($sformatf("idle lane %0d accepted a page beat", n));
-      end else if (page_q[n].size() > 0 && (page_tvalid[n] || !chance(west_gap))) begin
+      end else if (page_q[n].size() > 0 && page_due[n][0] <= cycle && (page_tvalid[n] || !chance(west_gap))) begin
         word = page_word(n, page_q[n][0], page_beat[n]);
         if (page_beat[n] == 0 && record_offer_cycle[n * RECORDS + page_q[n][0]] < 0)
           record_offer_cycle[n * RECORDS + page_q[n][0]] = cycle;
@@ -759,6 +767,18 @@ module lmf_slice_tb;
     scan_active = 0;
   endtask
 
+  // entries and pages of the scan withdrawn at the DMA
+  task automatic drop_west();
+    for (int n = 0; n < 4; n++) begin
+      offer_q[n].delete();
+      page_q[n].delete();
+      page_due[n].delete();
+      page_beat[n] = 0;
+      pidx_fire[n] = 0;
+      page_fire[n] = 0;
+    end
+  endtask
+
   // ring host
   logic [47:0] ring_rx_q [$];
   int ring_rx_cycle [$];
@@ -902,8 +922,41 @@ module lmf_slice_tb;
     fail($sformatf("%s: read of %02h still not ready", what, address));
   endtask
 
+  // fewest probe groups of a scan at R rows a group, cut at page and window ends
+  function automatic int probes_floor(input int s);
+    int k;
+    int groups;
+    int first;
+    int count;
+    int stop;
+    logic [127:0] entry;
+    k = key_lane(s);
+    groups = 0;
+    for (int r = ctl(s, 4 + k); r < ctl(s, 4 + k) + ctl(s, 8 + k); r++) begin
+      entry = pidx_mem[k * RECORDS + r];
+      if (record_kind(k, r) == DATA_RAW || entry[108:105] != 4'(ctl(s, 43)))
+        continue;
+      count = int'(entry[63:32]);
+      if (entry[98:96] == 3'd2 || entry[98:96] == 3'd3) begin
+        groups += ((count < 256 ? count : 256) + decode_rows - 1) / decode_rows;
+        continue;
+      end
+      first = int'(entry[31:0]);
+      while (count > 0) begin
+        stop = WINDOW_ROWS - first % WINDOW_ROWS;
+        if (stop > count)
+          stop = count;
+        groups += (stop + decode_rows - 1) / decode_rows;
+        first += stop;
+        count -= stop;
+      end
+    end
+    return groups;
+  endfunction
+
   // scans
   int scan_start_cycle = 0;
+  int probes_seen = 0;
   int scan_end_cycle = 0;
   real scan_start_ns = 0.0;
   real scan_end_ns = 0.0;
@@ -964,6 +1017,15 @@ module lmf_slice_tb;
       if (cycle - start > limit) begin
         report_progress($sformatf("scan %0d did not finish", s));
         abort_scan();
+
+        // a core reset frees the slice for the next case
+        if (keep_going) begin
+          drop_west();
+          assert_core_reset();
+          repeat (5) @(negedge core_clk);
+          core_rst_n = 1'b1;
+          repeat (20) @(negedge core_clk);
+        end
         return;
       end
     end
@@ -991,8 +1053,11 @@ module lmf_slice_tb;
       ring_expect(REG_BEATS + n, '1, ctl(s, 24 + n), $sformatf("BEATS%0d", n));
     end
     ring_read(REG_PROBES, data, "PROBES");
-    if (int'(data) < ctl(s, 29) || int'(data) > ctl(s, 30))
-      fail($sformatf("PROBES %0d outside %0d to %0d", data, ctl(s, 29), ctl(s, 30)));
+    probes_seen = int'(data);
+    if (decode_rows == 4 && probes_floor(s) != ctl(s, 29))
+      fail($sformatf("bench and model disagree on the fewest probe groups: %0d against %0d", probes_floor(s), ctl(s, 29)));
+    if (int'(data) < probes_floor(s) || int'(data) > ctl(s, 30))
+      fail($sformatf("PROBES %0d outside %0d to %0d", data, probes_floor(s), ctl(s, 30)));
     for (int n = 0; n < 4; n++)
       if (surv_tvalid[n])
         fail($sformatf("lane %0d survivor valid after the scan", n));
@@ -1014,6 +1079,12 @@ module lmf_slice_tb;
   function automatic real record_rate(input int n, input int r);
     return real'(pidx_mem[n * RECORDS + r][63:32]) /
            real'(record_last_cycle[n * RECORDS + r] - record_first_cycle[n * RECORDS + r] + 1);
+  endfunction
+
+  // rows of a page per cycle from its first beat to the next page's, both taken as the lane frees room
+  function automatic real paced_rate(input int n, input int r);
+    return real'(pidx_mem[n * RECORDS + r][63:32]) /
+           real'(record_first_cycle[n * RECORDS + r + 1] - record_first_cycle[n * RECORDS + r]);
   endfunction
 
   function automatic real value_lane_rate(input int s);
@@ -1082,9 +1153,9 @@ module lmf_slice_tb;
     if (scan_drained())
       fail($sformatf("scan %0d drained under full east back-pressure", a));
     ring_read(REG_PROBES, data, "PROBES with the value lanes held");
-    if (int'(data) < ctl(a, 29) || int'(data) > ctl(a, 30))
+    if (int'(data) < probes_floor(a) || int'(data) > ctl(a, 30))
       fail($sformatf("scan %0d: PROBES %0d with the value lanes held, expected every group retired (%0d to %0d)",
-                     a, data, ctl(a, 29), ctl(a, 30)));
+                     a, data, probes_floor(a), ctl(a, 30)));
     ring_expect(REG_CONFIG, 32'h0000_F3FF, ctl(a, 0), "CONFIG after refused writes");
 
     // poll back to back; the first STATUS that shows ready must find scan a complete
@@ -1196,6 +1267,85 @@ module lmf_slice_tb;
     ring_expect(REG_STATUS, 32'h07, 32'h0, "status after a short core reset");
   endtask
 
+  // core reset 1 ps before a ring_clk edge, at it and 1 ps after it, while a read of STATUS or a
+  // write of CONFIG waits for the core side
+  task automatic reset_at_ring_edges();
+    logic [31:0] data;
+    int status;
+    string what;
+    for (int edges = 0; edges < 6; edges++) begin
+      for (int phase = -1; phase <= 1; phase++) begin
+        for (int write = 0; write < 2; write++) begin
+          what = $sformatf("%s cut by a core reset %0d ps from ring edge %0d after its last flit",
+                           write ? "CONFIG write" : "STATUS read", phase, edges);
+          fork
+            ring_access(write, write ? REG_CONFIG : REG_STATUS, 32'h0000_B080, status, data);
+            begin
+              repeat (3 + edges) @(negedge ring_clk);
+              #(ring_period_ns / 2.0 + 0.001 * phase);
+              assert_core_reset();
+              #1.95;
+              core_rst_n = 1'b1;
+            end
+          join
+          if (status != RING_NOT_READY && status != RING_DONE)
+            fail($sformatf("%s: answered %s", what, ring_status_name(status)));
+          ring_read_settled(REG_CONFIG, data, what);
+          if (data !== 0)
+            fail($sformatf("%s: CONFIG %08h after the reset, expected 0", what, data));
+          ring_write(REG_CONFIG, 32'h0000_B080, RING_DONE, what);
+          ring_expect(REG_CONFIG, 32'h0000_F3FF, 32'h0000_B080, what);
+          ring_expect(REG_STATUS, 32'h77, 32'h0, what);
+        end
+      end
+    end
+  endtask
+
+  // every core register at its reset value
+  task automatic expect_reset_values(input string what);
+    int address [16] = '{REG_CONFIG, REG_STATUS, REG_FETCHED, REG_FETCHED + 1, REG_FETCHED + 2, REG_FETCHED + 3,
+                         REG_SKIPPED, REG_SKIPPED + 1, REG_SKIPPED + 2, REG_SKIPPED + 3, REG_BEATS, REG_BEATS + 1,
+                         REG_BEATS + 2, REG_BEATS + 3, REG_PROBES, REG_LOADS};
+    logic [31:0] data;
+    ring_read_settled(REG_ID, data, what);
+    if (data !== 32'h4C4D0001)
+      fail($sformatf("%s: ID %08h", what, data));
+    foreach (address[i])
+      ring_expect(address[i], address[i] == REG_CONFIG ? 32'h0000_F3FF : address[i] == REG_STATUS ? 32'h77 : '1,
+                  32'h0, what);
+  endtask
+
+  // core reset pulses between two core_clk edges, 20 to 120 ps after the first, each while every
+  // lane of scan s moves
+  task automatic short_pulses_mid_traffic(input int s, input int pulses);
+    int start;
+    int offset_ps;
+    int width_ps;
+    east_mode = 0;
+    fetch_mode = 0;
+    west_gap = 0;
+    for (int p = 0; p < pulses; p++) begin
+      offset_ps = 20 + $urandom % 101;
+      width_ps = 50 + $urandom % 651;
+      load_filter(ctl(s, 3));
+      start_scan(s);
+      start = cycle;
+      while (surv_seen[0] < 40 + 13 * p && cycle - start < 20000)
+        @(negedge core_clk);
+      repeat ($urandom % 4) @(negedge core_clk);
+      @(posedge core_clk);
+      #(offset_ps / 1000.0);
+      abort_scan();
+      drop_west();
+      assert_core_reset();
+      #((width_ps - 50) / 1000.0);
+      core_rst_n = 1'b1;
+      repeat (20) @(negedge core_clk);
+      expect_reset_values($sformatf("core reset of %0d ps, %0d ps after a core_clk edge, %0d survivor beats into scan %0d",
+                                    width_ps, offset_ps, surv_seen[0], s));
+    end
+  endtask
+
   // tests
   task automatic test_workload();
     load_filter(0);
@@ -1223,6 +1373,14 @@ module lmf_slice_tb;
     k = key_lane(0);
     $display("FIGURE key_rows_per_cycle %0.3f", lane_rate(k));
     $display("FIGURE keys_value_rows_per_cycle %0.3f", value_lane_rate(0));
+    $display("FIGURE key_rows_per_group %0.3f", real'(ctl(0, 40)) / real'(probes_seen));
+
+    // plain keys fill every group up to page and window ends
+    if (probes_seen > probes_floor(0) + probes_floor(0) / 100)
+      fail($sformatf("scan 0: PROBES %0d for %0d random plain keys, expected about %0d at %0d rows a group",
+                     probes_seen, ctl(0, 40), probes_floor(0), decode_rows));
+    if (lane_rate(k) <= decode_rows / 2.0)
+      fail($sformatf("scan 0: key lane at %0.3f rows per cycle, at most half of %0d", lane_rate(k), decode_rows));
 
     load_filter(1);
     junk_lane = 4'b0100;
@@ -1593,6 +1751,10 @@ module lmf_slice_tb;
     if (data !== 0)
       fail($sformatf("CONFIG %08h after a core reset in test mode, expected 0", data));
     ring_expect(REG_STATUS, 32'h77, 32'h0, "status after a test-mode reset");
+
+    reset_at_ring_edges();
+    load_case("pulses", "tb/cases");
+    short_pulses_mid_traffic(0, 12);
   endtask
 
   // pages that start, end or stop at unusual points, and columns that end with a dictionary
@@ -1610,6 +1772,74 @@ module lmf_slice_tb;
     run_scan(0, 40000);
   endtask
 
+  // reserved encodings in the key lane and in a value lane, every flow at full rate
+  task automatic test_reserved();
+    int only;
+    only = -1;
+    void'($value$plusargs("scan=%d", only));
+    east_mode = 0;
+    fetch_mode = 0;
+    west_gap = 0;
+    for (int s = 0; s < int'(ctl_mem[0]); s++) begin
+      if (only >= 0 && s != only)
+        continue;
+      load_filter(ctl(s, 3));
+
+      // the last scan's lane 2 takes each page 6,000 cycles after its answer
+      page_delay[2] = s == 4 ? 6000 : 0;
+      run_scan(s, 40000);
+    end
+    page_delay[2] = 0;
+  endtask
+
+  // rows of a value lane per cycle, from its first page beat to its last survivor beat
+  function automatic real drain_rate(input int n);
+    return real'(rows_done[n]) / real'(surv_cycle[n] - first_beat_cycle[n] + 1);
+  endfunction
+
+  task automatic bar(input string figure, input real value, input real least);
+    $display("FIGURE %s %0.3f", figure, value);
+    if (value < least)
+      fail($sformatf("%s %0.3f, expected at least %0.3f", figure, value, least));
+  endtask
+
+  // decode rates on RLE pages
+  task automatic test_rates();
+    int k;
+    int r;
+    logic [263:0] word;
+    east_mode = 0;
+    fetch_mode = 0;
+    west_gap = 0;
+
+    for (int s = 0; s < 4; s++) begin
+      if (s < 3)
+        load_filter(s);
+      run_scan(s, 60000);
+      case (s)
+
+        // a run of eight rows takes two cycles at R = 4
+        0: bar("value_runs_of_eight_rows_per_cycle", drain_rate(1), 0.9 * decode_rows);
+
+        // runs of one row without a survivor, one a cycle
+        1: bar("value_empty_runs_per_cycle", drain_rate(1), 0.8);
+
+        // the key lane looks up R codes a cycle on any run length
+        2: begin
+          k = key_lane(2);
+          for (int i = 2; i < ctl(2, 8 + k); i += 2) begin
+            r = ctl(2, 4 + k) + i;
+            word = page_word(k, r, 0);
+            bar($sformatf("key_runs_of_%0d_rows_per_cycle", word[7:1]), paced_rate(k, r), 0.9 * decode_rows);
+          end
+        end
+
+        // the plan's workload behind a key column coded as Parquet writers code it
+        default: bar("parquet_lane_rows_per_cycle", value_lane_rate(3), 0.98 * decode_rows);
+      endcase
+    end
+  endtask
+
   // watchdog
   initial begin
     int limit_us;
@@ -1625,11 +1855,12 @@ module lmf_slice_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("decode_rows=%d", decode_rows));
     if ($test$plusargs("keep_going"))
       keep_going = 1;
     void'($urandom(seed));
-    load_case(test_name);
-    $display("FIGURE decode_rows 4");
+    load_case(test_name, test_name inside {"reserved", "rates"} ? "tb/cases" : "tests/cases");
+    $display("FIGURE decode_rows %0d", decode_rows);
     power_on();
     case (test_name)
       "workload": test_workload();
@@ -1642,6 +1873,8 @@ module lmf_slice_tb;
       "ring": test_ring();
       "resets": test_resets();
       "edges": test_edges();
+      "reserved": test_reserved();
+      "rates": test_rates();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(negedge core_clk);

@@ -14,7 +14,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import make_cases  # noqa: E402
-from lmf_model import WINDOW_ROWS, BloomFilter, Scan, dictionary_page, rle_page  # noqa: E402
+from lmf_model import (  # noqa: E402
+    DATA_PLAIN32, ENC_RLE, FILTER_BLOCKS, WINDOW_ROWS, BloomFilter, Record, Scan, dictionary_page,
+    leb128, plain_page, rle_decode, rle_page)
 from make_cases import (  # noqa: E402
     I, K, V, dictionary_entries, even_pages, insert_plain_keys, key_selection,
     member_rows, pages_around, plain_column, plain_key_column, rle_runs_of)
@@ -128,12 +130,223 @@ def case_run_edge():
     long_run("run_edge", 3 * WINDOW_ROWS)
 
 
+def reserved_column(scan, lane, pages, seed, reserved):
+    """Plain 32-bit pages, those that start at a row of reserved with that reserved encoding."""
+    scan.seeds[lane] = seed
+    for i, (first, count) in enumerate(pages):
+        rec = plain_page(first, count, False, seed, scan.scan_id, last=i == len(pages) - 1)
+        rec.encoding = reserved.get(first, rec.encoding)
+        scan.records[lane].append(rec)
+
+
+def case_reserved():
+    """Pages of encoding 5 to 7, answered skip at once, in the key lane and in a value lane.
+
+    Scans 0 to 2 put a reserved key page inside window 0, over window 0's last row, and
+    last. Scan 3 puts a reserved value page first, over window 0's last row, and scan 4 a
+    reserved value page last, after a page that ends early in window 1.
+    """
+    keyed = BloomFilter()
+    insert_plain_keys(keyed, member_rows(20000, 0xE1, lambda w: 0.3), 0xE0)
+    scans = []
+    for scan_id, total, first, encoding in [(3, 10000, 4000, 6), (4, 20000, 16000, 6),
+                                            (5, 20000, 18000, 7)]:
+        scan = Scan(scan_id, [K, V, V, I], rowpos=1, filter_index=0)
+        reserved_column(scan, 0, even_pages(total, 2000), 0xE0, {first: encoding})
+        plain_column(scan, 1, even_pages(total, 7000), False, 0xE01)
+        plain_column(scan, 2, even_pages(total, 4000), False, 0xE02)
+        scans.append(scan)
+
+    # no survivor in the rows of a reserved value page
+    first_quiet = BloomFilter()
+    total = 20000
+    insert_plain_keys(first_quiet, [r for r in member_rows(total, 0xE9, lambda w: 0.3) if r >= 17000], 0xE8)
+    scan = Scan(6, [K, V, V, I], rowpos=2, filter_index=1)
+    plain_key_column(scan, 0, even_pages(total, 3000), False, 0xE8)
+    scan.seeds[1] = 0xE81
+    scan.records[1].append(Record(5, 0, 17000, scan_id=scan.scan_id, data_kind=DATA_PLAIN32, seed=0xE81))
+    scan.records[1].append(plain_page(17000, total - 17000, False, 0xE81, scan.scan_id, last=True))
+    plain_column(scan, 2, even_pages(total, 5000), False, 0xE82)
+    scans.append(scan)
+
+    last_quiet = BloomFilter()
+    total = 2 * WINDOW_ROWS + 2232
+    split = 26455
+    insert_plain_keys(last_quiet, [r for r in member_rows(total, 0xEB, lambda w: 0.1) if r < split], 0xEA)
+    scan = Scan(7, [K, V, V, I], rowpos=2, filter_index=2)
+    plain_key_column(scan, 0, even_pages(total, 3000), False, 0xEA)
+    scan.seeds[1] = 0xEA1
+    scan.records[1].append(plain_page(0, split, False, 0xEA1, scan.scan_id))
+    scan.records[1].append(Record(6, split, total - split, last=True, scan_id=scan.scan_id,
+                                  data_kind=DATA_PLAIN32, seed=0xEA1))
+    plain_column(scan, 2, even_pages(total, 5000), False, 0xEA2)
+    scans.append(scan)
+    make_cases.write_case("reserved", scans, [keyed, first_quiet, last_quiet])
+
+
+def repeated_runs_page(first, runs, width, scan_id, last=False):
+    """An RLE page of repeated runs alone, given as (code, rows) pairs."""
+    data = bytearray()
+    codes = []
+    for code, rows in runs:
+        data += bytes(leb128(rows << 1)) + code.to_bytes((width + 7) // 8, "little")
+        codes += [code] * rows
+    rec = Record(ENC_RLE, first, len(codes), width=width, last=last, scan_id=scan_id)
+    assert rle_decode(bytes(data) + bytes(-len(data) % 32), width, len(codes)) == (codes, False)
+    rec.content = codes
+    rec.set_bytes(data)
+    return rec
+
+
+def parquet_page(first, codes, width, scan_id, last=False):
+    """An RLE page as Parquet writers code it: a repeat of eight or more codes that starts on
+    a group boundary is a repeated run, and everything else is bit-packed in groups of eight."""
+    code_bytes = (width + 7) // 8
+    data = bytearray()
+    i = 0
+    n = len(codes)
+
+    def repeat_at(k):
+        rep = 1
+        while k + rep < n and codes[k + rep] == codes[k]:
+            rep += 1
+        return rep
+
+    while i < n:
+        run = repeat_at(i)
+        if run >= 8:
+            data += bytes(leb128(run << 1)) + codes[i].to_bytes(code_bytes, "little")
+            i += run
+            continue
+        start = i
+        groups = 0
+        while i < n and groups < 63:
+            i = min(n, i + 8)
+            groups += 1
+            if i < n and repeat_at(i) >= 8:
+                break
+        packed = 0
+        for g, code in enumerate(codes[start:start + 8 * groups]):
+            packed |= code << (g * width)
+        data += bytes(leb128((groups << 1) | 1)) + packed.to_bytes(groups * width, "little")
+    rec = Record(ENC_RLE, first, n, width=width, last=last, scan_id=scan_id)
+    assert rle_decode(bytes(data) + bytes(-len(data) % 32), width, n) == (list(codes), False)
+    rec.content = list(codes)
+    rec.set_bytes(data)
+    return rec
+
+
+def all_ones_filter():
+    bloom = BloomFilter()
+    bloom.blocks = [(1 << 256) - 1] * FILTER_BLOCKS
+    return bloom
+
+
+def case_rates():
+    """Decode rates on RLE pages.
+
+    Scan 0: a value lane on repeated runs of eight rows, every row a survivor. Scan 1: a value
+    lane on repeated runs of one row, with one survivor, at the first row of each page. Scan 2:
+    the key lane alone on repeated runs of 2, 3, 9 and 12 rows, each length in a short page and
+    then a long one, both of whole beats, so that the long page's rate can be taken from its
+    first beat to the next page's first beat with the lane's input buffers full. Scan 3:
+    three value lanes on plain pages behind a key column coded as Parquet writers code it, half
+    the rows surviving.
+    """
+    rng = random.Random(13)
+    width = 4
+
+    def distinct_codes(count):
+        codes = [rng.randrange(16)]
+        while len(codes) < count:
+            code = rng.randrange(16)
+            if code != codes[-1]:
+                codes.append(code)
+        return codes
+
+    eights = Scan(3, [K, V, I, I], rowpos=1, filter_index=0)
+    total = 8192
+    plain_key_column(eights, 0, even_pages(total, 4096), False, 0xF0)
+    eights.records[1].append(dictionary_page(dictionary_entries(rng, 16, False), False, eights.scan_id))
+    for first, count in even_pages(total, 4096):
+        runs = [(code, 8) for code in distinct_codes(count // 8)]
+        eights.records[1].append(repeated_runs_page(first, runs, width, eights.scan_id,
+                                                    last=first + count == total))
+
+    sparse_filter = BloomFilter()
+    ones = Scan(4, [K, V, I, I], rowpos=1, filter_index=1)
+    total = 2048
+    pages = even_pages(total, 1024)
+    insert_plain_keys(sparse_filter, [first for first, _ in pages], 0xF1)
+    plain_key_column(ones, 0, even_pages(total, 1024), False, 0xF1)
+    ones.records[1].append(dictionary_page(dictionary_entries(rng, 16, False), False, ones.scan_id))
+    for first, count in pages:
+        runs = [(code, 1) for code in distinct_codes(count)]
+        ones.records[1].append(repeated_runs_page(first, runs, width, ones.scan_id,
+                                                  last=first + count == total))
+    sel = key_selection(ones, sparse_filter)
+    assert [r for r in range(total) if sel[r]] == [first for first, _ in pages]
+
+    # a dictionary whose first half passes
+    dictionary_filter = BloomFilter()
+    entries = dictionary_entries(rng, 200, False)
+    for e in entries[:100]:
+        dictionary_filter.insert(e)
+    passing = [c for c in range(200) if dictionary_filter.test(entries[c])]
+    failing = [c for c in range(200) if not dictionary_filter.test(entries[c])]
+    assert len(passing) < 110
+
+    runs = Scan(5, [I, I, K, I], rowpos=0, filter_index=2)
+    runs.records[2].append(dictionary_page(entries[:16], False, runs.scan_id))
+    first = 0
+    for length in (2, 3, 9, 12):
+        for beats in (8, 24):
+            page = repeated_runs_page(first, [(code, length) for code in distinct_codes(16 * beats)], width,
+                                      runs.scan_id)
+            assert len(page.beats) == beats
+            runs.records[2].append(page)
+            first += page.row_count
+    runs.records[2].append(rle_page(first, [rng.randrange(16) for _ in range(1024)], width, runs.scan_id, rng,
+                                    last=True, options={"bitpack": 1.0, "pad": 0.0, "zero_runs": 0.0, "junk": 0}))
+
+    parquet = Scan(6, [V, K, V, V], rowpos=0, filter_index=2)
+    total = 3 * WINDOW_ROWS
+    codes = []
+    while len(codes) < total:
+        if rng.random() < 0.5:
+            codes += [rng.choice(passing) if rng.random() < 0.5 else rng.choice(failing)] * rng.randint(8, 24)
+        else:
+            codes += [rng.choice(passing) if rng.random() < 0.5 else rng.choice(failing)
+                      for _ in range(rng.randint(4, 28))]
+    parquet.records[1].append(dictionary_page(entries, False, parquet.scan_id))
+    for first, count in even_pages(total, 8192):
+        parquet.records[1].append(parquet_page(first, codes[first:first + count], 8, parquet.scan_id,
+                                               last=first + count == total))
+    for lane in (0, 2, 3):
+        plain_column(parquet, lane, even_pages(total, 2048), False, 0xF30 + lane)
+    make_cases.write_case("rates", [eights, ones, runs, parquet],
+                          [all_ones_filter(), sparse_filter, dictionary_filter])
+
+
+def case_pulses():
+    """Four lanes on plain 32-bit pages, every row a survivor."""
+    scan = Scan(2, [V, V, K, V], rowpos=0, filter_index=0)
+    total = 4000
+    plain_key_column(scan, 2, even_pages(total, 1000), False, 0xF8)
+    for lane in (0, 1, 3):
+        plain_column(scan, lane, even_pages(total, 1000), False, 0xF80 + lane)
+    make_cases.write_case("pulses", [scan], [all_ones_filter()])
+
+
 CASES = {
     "cut": ("cases", case_cut),
     "summary": ("cases", case_summary),
     "run_short": ("cases", case_run_short),
     "run_hang": ("cases", case_run_hang),
     "run_edge": ("cases", case_run_edge),
+    "reserved": ("cases", case_reserved),
+    "rates": ("cases", case_rates),
+    "pulses": ("cases", case_pulses),
 }
 
 
