@@ -32,6 +32,50 @@ fourstate: tests/fourstate/fourstate_tb.sv tests/fourstate/icg_model.v tb/models
 
 .PHONY: fourstate
 
+# the slice testbench at DECODE_ROWS = 8, for the throughput runs
+
+# The sign-off bench may not override a parameter of its dut, so the slice is compiled from a
+# copy of its source whose default is 8, and the bench is told the rows with +decode_rows.
+ROWS8 = $(CHECKS)/rows8
+ROWS8_TESTS ?= workload lane64 keys
+ROWS8_TIMEOUT ?= 300
+
+$(ROWS8)/obj/bench: $(FOURSTATE_RTL) tb/lmf_slice_tb.sv tb/models/fakeram7_64x256.v tests/fourstate/icg_model.v
+	mkdir -p $(ROWS8)
+	sed -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(FOURSTATE_KIT_RAM) > $(ROWS8)/fakeram_256x64.v
+	grep -q 'mem\[addr_in\] <= wd_in;' $(ROWS8)/fakeram_256x64.v || \
+	  { echo "bench-rows8: no plain write made in the copy of $(FOURSTATE_KIT_RAM)"; exit 1; }
+	sed -e 's/^\( *parameter int DECODE_ROWS = \)4$$/\18/' rtl/lmf_slice.sv > $(ROWS8)/lmf_slice.sv
+	grep -q '^ *parameter int DECODE_ROWS = 8$$' $(ROWS8)/lmf_slice.sv || \
+	  { echo "bench-rows8: no DECODE_ROWS default of 4 found in rtl/lmf_slice.sv"; exit 1; }
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(ROWS8)/obj --cc --main --exe \
+	  --prefix Vbench --top-module lmf_slice_tb -o bench --x-initial unique --x-assign unique \
+	  --output-groups 4 --output-split-cfuncs 1000 -Itb -Irtl -I. \
+	  $(ROWS8)/fakeram_256x64.v tb/models/fakeram7_64x256.v tests/fourstate/icg_model.v \
+	  $(filter-out rtl/lmf_slice.sv,$(FOURSTATE_RTL)) $(ROWS8)/lmf_slice.sv tb/lmf_slice_tb.sv \
+	  > $(ROWS8)/verilate.log 2>&1 || \
+	  { tail -n 20 $(ROWS8)/verilate.log; echo "bench-rows8: verilator failed, see $(ROWS8)/verilate.log"; exit 1; }
+	$(MAKE) -s -C $(ROWS8)/obj -f Vbench.mk -j 3 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > $(ROWS8)/compile.log 2>&1 || \
+	  { tail -n 20 $(ROWS8)/compile.log; echo "bench-rows8: compile failed, see $(ROWS8)/compile.log"; exit 1; }
+
+# A run passes only on a last line BENCH PASS. The bench's own limits end a scan that stops, and
+# the timeout a run that never ends.
+bench-rows8: $(ROWS8)/obj/bench
+	@failed=""; for test in $(ROWS8_TESTS); do \
+	  timeout $(ROWS8_TIMEOUT) $(ROWS8)/obj/bench +verilator+seed+1 +test=$$test +decode_rows=8 +period_ns=1 \
+	    > $(ROWS8)/$$test.log 2>&1; \
+	  status=$$?; grep '^BENCH\|^FIGURE' $(ROWS8)/$$test.log | head -n 20; \
+	  if [ $$status -eq 0 ] && grep -v '^-\|^SIGNOFF\|^$$' $(ROWS8)/$$test.log | tail -n 1 | grep -q '^BENCH PASS'; then \
+	    echo "bench-rows8: PASS $$test"; continue; fi; \
+	  if [ $$status -eq 124 ]; then reason="no result within $(ROWS8_TIMEOUT) s"; \
+	  elif [ $$status -ne 0 ]; then reason="simulator exit $$status"; else reason="no BENCH PASS"; fi; \
+	  echo "bench-rows8: FAIL $$test ($$reason), see $(ROWS8)/$$test.log"; failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-rows8: failed:$$failed"; exit 1; fi
+
+.PHONY: bench-rows8
+
 # product rules on the routed databases
 
 COMPLIANCE_LANE_DB ?= $(BUILD)/lane/6_final.odb
