@@ -73,7 +73,9 @@
    "+test=filter",
    "+test=ring",
    "+test=resets",
-   "+test=edges"
+   "+test=edges",
+   "+test=reserved",
+   "+test=rates"
   ],
   "timescale": "1ns/1ps"
  },

@@ -45,15 +45,15 @@ $(ROWS8)/obj/bench: $(FOURSTATE_RTL) tb/lmf_slice_tb.sv tb/models/fakeram7_64x25
 	sed -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(FOURSTATE_KIT_RAM) > $(ROWS8)/fakeram_256x64.v
 	grep -q 'mem\[addr_in\] <= wd_in;' $(ROWS8)/fakeram_256x64.v || \
 	  { echo "bench-rows8: no plain write made in the copy of $(FOURSTATE_KIT_RAM)"; exit 1; }
-	sed -e 's/^\( *parameter int DECODE_ROWS = \)4$$/\18/' rtl/lmf_slice.sv > $(ROWS8)/lmf_slice.sv
-	grep -q '^ *parameter int DECODE_ROWS = 8$$' $(ROWS8)/lmf_slice.sv || \
-	  { echo "bench-rows8: no DECODE_ROWS default of 4 found in rtl/lmf_slice.sv"; exit 1; }
+	sed -e 's/^\( *localparam int DECODE_ROWS = \)4;$$/\18;/' rtl/lmf_build_pkg.sv > $(ROWS8)/lmf_build_pkg.sv
+	grep -q '^ *localparam int DECODE_ROWS = 8;$$' $(ROWS8)/lmf_build_pkg.sv || \
+	  { echo "bench-rows8: no DECODE_ROWS of 4 found in rtl/lmf_build_pkg.sv"; exit 1; }
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(ROWS8)/obj --cc --main --exe \
 	  --prefix Vbench --top-module lmf_slice_tb -o bench --x-initial unique --x-assign unique \
 	  --output-groups 4 --output-split-cfuncs 1000 -Itb -Irtl -I. \
 	  $(ROWS8)/fakeram_256x64.v tb/models/fakeram7_64x256.v tests/fourstate/icg_model.v \
-	  $(filter-out rtl/lmf_slice.sv,$(FOURSTATE_RTL)) $(ROWS8)/lmf_slice.sv tb/lmf_slice_tb.sv \
+	  $(ROWS8)/lmf_build_pkg.sv $(filter-out rtl/lmf_build_pkg.sv,$(FOURSTATE_RTL)) tb/lmf_slice_tb.sv \
 	  > $(ROWS8)/verilate.log 2>&1 || \
 	  { tail -n 20 $(ROWS8)/verilate.log; echo "bench-rows8: verilator failed, see $(ROWS8)/verilate.log"; exit 1; }
 	$(MAKE) -s -C $(ROWS8)/obj -f Vbench.mk -j 3 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > $(ROWS8)/compile.log 2>&1 || \
