@@ -14,7 +14,7 @@ include flow/stamps.mk
 
 # the test command
 ci:
-	$(MAKE) -j3 ci-lane ci-slice ci-lane-flow
+	$(MAKE) -j4 ci-lane ci-slice ci-lane-flow bench-rows8
 
 ci-lane:
 	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants

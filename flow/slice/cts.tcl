@@ -616,6 +616,37 @@ dict for {name mean} $before {
     add_pads $name 1
   }
 }
+
+# A first pad on a leaf net that still drives gates or registers makes that net a trunk with clock
+# pins, which the global router keeps to the signal layers. Such a pad is fed instead from the input
+# of the leaf's buffer, a trunk that drives buffers only, and the step measured below makes up the
+# buffer's delay.
+set rehung 0
+foreach inst [$block getInsts] {
+  if {![string match clock_pad_* [$inst getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set clock_pins 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+      incr clock_pins
+    }
+  }
+  if {$clock_pins == 0} {
+    continue
+  }
+  set feed [[[$driver getInst] findITerm A] getNet]
+  $input disconnect
+  $input connect $feed
+  incr rehung
+}
+puts "pads fed from above their leaf: $rehung"
 detailed_placement
 estimate_parasitics -placement
 # The first pad also sharpens the slew at the group's driver, so it can add under 5 ps, while each further
