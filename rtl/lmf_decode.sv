@@ -44,6 +44,13 @@ module lmf_decode #(
   input  logic                      range_resp_valid,
   input  logic                      range_any,
 
+  output logic                      quick_valid,
+  output logic [31:0]               quick_row,
+  output logic [13:0]               quick_stop,
+  input  logic                      quick_complete,
+  input  logic                      quick_none,
+  input  logic                      quick_any,
+
   output logic                      decode_error
 );
 
@@ -89,6 +96,9 @@ module lmf_decode #(
   logic         raw_code;
   logic [4:0]   raw_width_m1;
   logic [31:0]  raw_code_shift;
+  logic [31:0]  raw_test_stop;
+  logic         raw_test_ok;
+  logic         raw_test_whole;
 
   lmf_unpack #(
     .DECODE_ROWS(DECODE_ROWS)
@@ -117,6 +127,8 @@ module lmf_decode #(
     .tok_row       (raw_row),
     .tok_count     (raw_count),
     .tok_start_row (raw_start_row),
+    .tok_test_stop (raw_test_stop),
+    .tok_test_ok   (raw_test_ok),
     .tok_end       (raw_end),
     .tok_last      (raw_last),
     .tok_wide      (raw_wide),
@@ -146,6 +158,13 @@ module lmf_decode #(
     .out_pre     (tok_pre)
   );
 
+  // summary test of the arriving token
+  // a run is tested when it ends in the window of its first possible survivor row
+  assign raw_test_whole = raw_test_ok & (raw_test_stop[31:14] == raw_start_row[31:14]);
+  assign quick_valid = tok_valid & raw_run & raw_test_whole & ~key_mode;
+  assign quick_row = raw_start_row;
+  assign quick_stop = raw_test_stop[13:0];
+
   // groups and range tests
   lmf_run_expand #(
     .DECODE_ROWS(DECODE_ROWS)
@@ -166,6 +185,10 @@ module lmf_decode #(
     .tok_wide        (raw_wide),
     .tok_dict        (raw_dict),
     .tok_code        (raw_code),
+    .tok_test_whole  (raw_test_whole),
+    .quick_complete  (quick_complete),
+    .quick_none      (quick_none),
+    .quick_any       (quick_any),
     .range_valid     (range_valid),
     .range_ready     (range_ready),
     .range_lo        (range_lo),

@@ -147,6 +147,12 @@ module lmf_lane #(
   logic [31:0] range_hi;
   logic        range_resp_valid;
   logic        range_any;
+  logic        quick_valid;
+  logic [31:0] quick_row;
+  logic [13:0] quick_stop;
+  logic        quick_complete;
+  logic        quick_none;
+  logic        quick_any;
   logic        check_valid;
   logic        check_ready;
   logic [31:0] check_lo;
@@ -277,6 +283,12 @@ module lmf_lane #(
     .range_hi        (range_hi),
     .range_resp_valid(range_resp_valid),
     .range_any       (range_any),
+    .quick_valid     (quick_valid),
+    .quick_row       (quick_row),
+    .quick_stop      (quick_stop),
+    .quick_complete  (quick_complete),
+    .quick_none      (quick_none),
+    .quick_any       (quick_any),
     .decode_error    (decode_error)
   );
 
@@ -328,6 +340,12 @@ module lmf_lane #(
     .range_hi        (range_hi),
     .range_resp_valid(range_resp_valid),
     .range_any       (range_any),
+    .quick_valid     (quick_valid),
+    .quick_row       (quick_row),
+    .quick_stop      (quick_stop),
+    .quick_complete  (quick_complete),
+    .quick_none      (quick_none),
+    .quick_any       (quick_any),
     .check_valid     (check_valid),
     .check_ready     (check_ready),
     .check_lo        (check_lo),

@@ -18,6 +18,11 @@ module lmf_run_expand #(
   input  logic                      tok_wide,
   input  logic                      tok_dict,
   input  logic                      tok_code,
+  input  logic                      tok_test_whole,
+
+  input  logic                      quick_complete,
+  input  logic                      quick_none,
+  input  logic                      quick_any,
 
   output logic                      range_valid,
   input  logic                      range_ready,
@@ -74,6 +79,7 @@ module lmf_run_expand #(
   logic [31:0]  row;
   logic [31:0]  rem;
   logic [31:0]  pre;
+  logic         pre_all;
   logic [2:0]   index;
 
   // range test and pending drop
@@ -103,9 +109,14 @@ module lmf_run_expand #(
   logic [16:0]  pend_low_sum;
   logic [15:0]  rem_high_next;
 
-  assign row_low_sum = {1'b0, row[15:0]} + {1'b0, pre[15:0]};
-  assign rem_low_diff16 = {1'b0, rem[15:0]} - {1'b0, pre[15:0]};
-  assign pend_low_sum = {1'b0, pend_len[15:0]} + {1'b0, pre[15:0]};
+  // a run that the quick test clears is dropped whole, which keeps the verdict off the wide
+  // registers
+  logic [31:0]  drop_rows;
+
+  assign drop_rows = pre_all ? rem : pre;
+  assign row_low_sum = {1'b0, row[15:0]} + {1'b0, drop_rows[15:0]};
+  assign rem_low_diff16 = {1'b0, rem[15:0]} - {1'b0, drop_rows[15:0]};
+  assign pend_low_sum = {1'b0, pend_len[15:0]} + {1'b0, drop_rows[15:0]};
   assign rem_high_next = rem[31:16] - drop_high - {15'd0, rem_borrow};
 
   localparam logic [2:0] TEST_IDLE = 3'd0;
@@ -175,8 +186,20 @@ module lmf_run_expand #(
   logic         do_setup;
   logic         finishing;
 
-  assign pre_zero = pre == 32'd0;
+  assign pre_zero = ~pre_all & (pre == 32'd0);
   assign need_test = cur_run & ~key_mode & ~part_ok;
+
+  // A repeated run that the quick test finds without a survivor is dropped whole in its first
+  // cycle, and one that it finds with a survivor, or of at most 64 rows, is expanded at once.
+  // Other runs, and runs reaching into the next window, take the range test.
+  logic         tok_small;
+  logic         tok_drop;
+  logic         tok_expand;
+
+  assign tok_small = (tok_count[31:6] == 26'd0) | (tok_count == 32'd64);
+  assign tok_drop = ~key_mode & tok_run & tok_test_whole & quick_none;
+  assign tok_expand = ~key_mode & tok_run & tok_test_whole & quick_complete & ~quick_none &
+                      (quick_any | tok_small);
 
   always_comb begin
     do_drop = 1'b0;
@@ -187,7 +210,7 @@ module lmf_run_expand #(
     // release the window before it while the group waits for the next value group
     if (pend_valid & (pend_end | pend_edge)) begin
       do_flush = out_free & ~pend_high_due;
-    end else if (cur_valid & ~settle & ~pend_high_due) begin
+    end else if (cur_valid & ~settle & (~pre_zero | ~pend_high_due)) begin
       if (!pre_zero) begin
         do_drop = pre_clamped;
       end else if (need_test) begin
@@ -223,6 +246,8 @@ module lmf_run_expand #(
   logic         spare_wide;
   logic         spare_dict;
   logic         spare_code;
+  logic         spare_drop;
+  logic         spare_expand;
 
   assign accept = tok_valid & ready_q;
   assign cur_free = ~cur_valid | finishing;
@@ -230,6 +255,40 @@ module lmf_run_expand #(
   assign spare_load = accept & ~cur_free;
   assign spare_valid_next = spare_load | (spare_valid & ~cur_free);
   assign tok_ready = ready_q;
+
+  // A key lane fills the rest of a group that ends inside a page with the first codes of the
+  // token waiting in the spare, so that probe groups do not end at every run of a code page.
+  logic [3:0]           join_room;
+  logic                 join_ok;
+  logic                 join_whole;
+  logic [3:0]           join_rows;
+  logic [3:0]           skip;
+  logic [255:0]         joined;
+  logic [3:0]           skip_row_low;
+  logic [3:0]           skip_rem_low;
+  logic [28:0]          spare_row_up;
+  logic [28:0]          spare_count_down;
+  logic [31:0]          row_after_skip;
+  logic [31:0]          rem_after_skip;
+  logic                 tail_after_skip;
+  logic                 below16_after_skip;
+
+  assign join_room = value_cap - value_len;
+  assign join_ok = key_mode & cur_valid & cur_code & ~cur_dict & ~cur_end & value_done & (value_len != value_cap) &
+                   spare_valid & spare_code & ~spare_dict;
+  assign join_whole = (spare_count[31:4] == 28'd0) & (spare_count[3:0] <= join_room);
+  assign join_rows = join_whole ? spare_count[3:0] : join_room;
+  assign skip = join_ok ? join_rows : 4'd0;
+  assign joined = spare_slots << {value_len, 5'd0};
+  // The skip only selects between the spare's high bits and their neighbours, which are loaded
+  // with the spare, so that no carry chain follows it.
+  assign skip_row_low = {1'b0, spare_row[2:0]} + {1'b0, skip[2:0]};
+  assign skip_rem_low = {1'b0, spare_count[2:0]} - {1'b0, skip[2:0]};
+  assign row_after_skip = {skip_row_low[3] ? spare_row_up : spare_row[31:3], skip_row_low[2:0]};
+  assign rem_after_skip = {skip_rem_low[3] ? spare_count_down : spare_count[31:3], skip_rem_low[2:0]};
+  assign tail_after_skip = skip_row_low[3] ? (spare_row[13:3] == 11'h7fe) : (&spare_row[13:3]);
+  assign below16_after_skip = skip_rem_low[3] ? ((spare_count[31:3] == 29'd1) | (spare_count[31:3] == 29'd2))
+                                              : (spare_count[31:4] == 28'd0);
 
   // value lanes
   logic [3:0]           slot_shift;
@@ -241,7 +300,9 @@ module lmf_run_expand #(
 
   always_comb begin
     for (int i = 0; i < R; i++) begin
-      if (cur_run) begin
+      if (join_ok & (4'(i) >= value_len)) begin
+        values[64 * i +: 64] = {32'd0, spare_run ? spare_slots[31:0] : joined[32 * i +: 32]};
+      end else if (cur_run) begin
         values[64 * i +: 64] = cur_wide ? cur_slots[63:0] : {32'd0, cur_slots[31:0]};
       end else if (cur_wide) begin
         values[64 * i +: 64] = (i < 4) ? shifted[64 * (i % 4) +: 64] : 64'd0;
@@ -270,6 +331,10 @@ module lmf_run_expand #(
       spare_row <= 32'd0;
       spare_count <= 32'd0;
       spare_pre <= 32'd0;
+      spare_drop <= 1'b0;
+      spare_expand <= 1'b0;
+      spare_row_up <= 29'd0;
+      spare_count_down <= 29'd0;
       cur_valid <= 1'b0;
       cur_run <= 1'b0;
       cur_end <= 1'b0;
@@ -283,6 +348,7 @@ module lmf_run_expand #(
       row_tail <= 1'b0;
       settle <= 1'b0;
       pre <= 32'd0;
+      pre_all <= 1'b0;
       pre_clamped <= 1'b0;
       pre_covers <= 1'b0;
       part_whole <= 1'b0;
@@ -381,9 +447,10 @@ module lmf_run_expand #(
         rem_borrow <= rem_low_diff16[16];
         pend_len[15:0] <= pend_low_sum[15:0];
         pend_carry <= pend_low_sum[16];
-        drop_high <= pre[31:16];
-        index <= index + pre[2:0];
+        drop_high <= drop_rows[31:16];
+        index <= index + drop_rows[2:0];
         pre <= 32'd0;
+        pre_all <= 1'b0;
         resp_seen <= 1'b0;
         pend_valid <= 1'b1;
         pend_end <= drop_done & cur_end;
@@ -425,22 +492,30 @@ module lmf_run_expand #(
 
       if (take) begin
         cur_valid <= 1'b1;
-        pre_clamped <= 1'b0;
         index <= 3'd0;
-        part_ok <= 1'b0;
         if (spare_valid) begin
+          cur_valid <= ~(join_ok & join_whole);
+          index <= skip[2:0];
+          pre_clamped <= spare_drop;
+          pre_covers <= spare_drop;
+          pre_all <= spare_drop;
+          part_ok <= spare_expand;
           cur_run <= spare_run;
           cur_end <= spare_end;
           cur_last <= spare_last;
           cur_wide <= spare_wide;
           cur_dict <= spare_dict;
           cur_code <= spare_code;
-          row <= spare_row;
-          row_tail <= &spare_row[13:3];
-          rem <= spare_count;
-          rem_below16 <= spare_count[31:4] == 28'd0;
+          row <= row_after_skip;
+          row_tail <= tail_after_skip;
+          rem <= rem_after_skip;
+          rem_below16 <= below16_after_skip;
           pre <= spare_pre;
         end else begin
+          pre_clamped <= tok_drop;
+          pre_covers <= tok_drop;
+          pre_all <= tok_drop;
+          part_ok <= tok_expand;
           cur_run <= tok_run;
           cur_end <= tok_end;
           cur_last <= tok_last;
@@ -465,6 +540,10 @@ module lmf_run_expand #(
         spare_row <= tok_row;
         spare_count <= tok_count;
         spare_pre <= tok_pre;
+        spare_drop <= tok_drop;
+        spare_expand <= tok_expand;
+        spare_row_up <= tok_row[31:3] + 29'd1;
+        spare_count_down <= tok_count[31:3] - 29'd1;
       end
 
     end
@@ -499,10 +578,10 @@ module lmf_run_expand #(
       out_wide = cur_wide;
       out_code = cur_code;
       out_row = row;
-      out_length = {28'd0, value_len};
-      out_count = value_len;
-      out_page_end = value_done & cur_end;
-      out_last = value_done & cur_end & cur_last;
+      out_length = {28'd0, value_len + skip};
+      out_count = value_len + skip;
+      out_page_end = (value_done & cur_end) | (join_ok & join_whole & spare_end);
+      out_last = ((value_done & cur_end) | (join_ok & join_whole & spare_end)) & cur_last;
       out_run = cur_run & key_mode;
     end
   end

@@ -22,6 +22,13 @@ module lmf_sv_read (
   output logic         range_resp_valid,
   output logic         range_any,
 
+  input  logic         quick_valid,
+  input  logic [31:0]  quick_row,
+  input  logic [13:0]  quick_stop,
+  output logic         quick_complete,
+  output logic         quick_none,
+  output logic         quick_any,
+
   input  logic         check_valid,
   output logic         check_ready,
   input  logic [31:0]  check_lo,
@@ -81,6 +88,155 @@ module lmf_sv_read (
   assign port_free = ~(align_read & (align_sram == sram));
   assign engine_read = port_free & ((state == READ_LO) | (state == READ_HI));
   assign engine_addr = (state == READ_LO) ? lo_word : hi_word;
+
+  // Quick test of an arriving run, from the rows of its first possible survivor to the row
+  // before its stop offset, with the summary bits and a one-word cache of end words. A run whose
+  // end word is set in the summary but not cached asks for that word, so that the runs after it
+  // in the same word find it.
+  logic [7:0]   quick_lo_word;
+  logic [7:0]   quick_hi_word;
+  logic         quick_ordered;
+  logic         quick_one_group;
+  logic         quick_one_word;
+  logic         quick_sram;
+  logic [15:0]  quick_lo_pick;
+  logic [15:0]  quick_hi_pick;
+  logic [15:0]  quick_groups [2];
+  logic [15:0]  quick_lo_part [2];
+  logic [15:0]  quick_hi_part [2];
+  logic [15:0]  quick_between;
+  logic [15:0]  quick_lo_group;
+  logic [15:0]  quick_hi_group;
+  logic [15:0]  quick_lo_from;
+  logic [15:0]  quick_lo_after;
+  logic [15:0]  quick_hi_to;
+  logic [15:0]  quick_hi_before;
+  logic         quick_hits;
+  logic         quick_inner;
+  logic         quick_lo_set;
+  logic         quick_hi_set;
+  logic         quick_lo_hit;
+  logic         quick_hi_hit;
+  logic [63:0]  quick_lo_mask;
+  logic [63:0]  quick_hi_mask;
+  logic         quick_lo_any;
+  logic         quick_hi_any;
+  logic         quick_lo_known;
+  logic         quick_hi_known;
+  logic         need_lo;
+  logic         need_hi;
+
+  logic         word_valid;
+  logic [25:0]  word_tag;
+  logic [63:0]  word_data;
+  logic         fetch_valid;
+  logic [25:0]  fetch_tag;
+  logic         fetch_sram;
+  logic         fetch_read;
+  logic [1:0]   fetch_return;
+  logic         fetch_pending;
+
+  assign quick_lo_word = quick_row[13:6];
+  assign quick_hi_word = quick_stop[13:6];
+  assign quick_ordered = quick_lo_word <= quick_hi_word;
+  assign quick_one_group = quick_lo_word[7:4] == quick_hi_word[7:4];
+  assign quick_one_word = quick_lo_word == quick_hi_word;
+  assign quick_complete = {1'b0, quick_row[31:14]} < complete_count;
+  assign quick_sram = quick_row[14];
+
+  // Both summaries are cut into 16 groups of 16 words, and the two end groups are picked out by
+  // one-hot selects, before the window's summary is chosen. A select of the whole summary by the
+  // window would load one register with 256 multiplexers.
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      quick_lo_pick[g] = quick_lo_word[7:4] == 4'(g);
+      quick_hi_pick[g] = quick_hi_word[7:4] == 4'(g);
+      quick_between[g] = (4'(g) > quick_lo_word[7:4]) & (4'(g) < quick_hi_word[7:4]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      quick_lo_part[k] = '0;
+      quick_hi_part[k] = '0;
+      for (int g = 0; g < 16; g++) begin
+        quick_groups[k][g] = |summary[k][16 * g +: 16];
+        quick_lo_part[k] = quick_lo_part[k] | (summary[k][16 * g +: 16] & {16{quick_lo_pick[g]}});
+        quick_hi_part[k] = quick_hi_part[k] | (summary[k][16 * g +: 16] & {16{quick_hi_pick[g]}});
+      end
+    end
+    quick_lo_group = quick_sram ? quick_lo_part[1] : quick_lo_part[0];
+    quick_hi_group = quick_sram ? quick_hi_part[1] : quick_hi_part[0];
+    for (int w = 0; w < 16; w++) begin
+      quick_lo_from[w] = 4'(w) >= quick_lo_word[3:0];
+      quick_lo_after[w] = 4'(w) > quick_lo_word[3:0];
+      quick_hi_to[w] = 4'(w) <= quick_hi_word[3:0];
+      quick_hi_before[w] = 4'(w) < quick_hi_word[3:0];
+    end
+    for (int b = 0; b < 64; b++) begin
+      quick_lo_mask[b] = (6'(b) >= quick_row[5:0]) & (~quick_one_word | (6'(b) < quick_stop[5:0]));
+      quick_hi_mask[b] = 6'(b) < quick_stop[5:0];
+    end
+  end
+
+  always_comb begin
+    if (quick_one_group) begin
+      quick_hits = |(quick_lo_group & quick_lo_from & quick_hi_to);
+      quick_inner = |(quick_lo_group & quick_lo_after & quick_hi_before);
+    end else begin
+      quick_hits = |(quick_groups[quick_sram] & quick_between) | |(quick_lo_group & quick_lo_from) |
+                   |(quick_hi_group & quick_hi_to);
+      quick_inner = |(quick_groups[quick_sram] & quick_between) | |(quick_lo_group & quick_lo_after) |
+                    |(quick_hi_group & quick_hi_before);
+    end
+  end
+
+  assign quick_lo_set = quick_ordered & quick_lo_group[quick_lo_word[3:0]];
+  assign quick_hi_set = quick_ordered & quick_hi_group[quick_hi_word[3:0]] & ~quick_one_word &
+                        (quick_stop[5:0] != 6'd0);
+  assign quick_lo_hit = word_valid & (word_tag == {quick_row[31:14], quick_lo_word});
+  assign quick_hi_hit = word_valid & (word_tag == {quick_row[31:14], quick_hi_word});
+  assign quick_lo_any = quick_lo_set & quick_lo_hit & |(word_data & quick_lo_mask);
+  assign quick_hi_any = quick_hi_set & quick_hi_hit & |(word_data & quick_hi_mask);
+  assign quick_lo_known = ~quick_lo_set | quick_lo_hit;
+  assign quick_hi_known = ~quick_hi_set | quick_hi_hit;
+
+  assign quick_any = quick_complete & ((quick_ordered & quick_inner) | quick_lo_any | quick_hi_any);
+  assign quick_none = quick_complete & (~quick_ordered | ~quick_hits | (~quick_inner & quick_lo_known &
+                                        quick_hi_known & ~quick_lo_any & ~quick_hi_any));
+
+  // end-word reads, last in line for the port and dropped when they find it taken
+  assign need_lo = quick_lo_set & ~quick_lo_hit;
+  assign need_hi = quick_hi_set & ~quick_hi_hit;
+  assign fetch_pending = fetch_valid | (fetch_return != 2'b00);
+  assign fetch_sram = fetch_tag[8];
+  assign fetch_read = fetch_valid & ~(align_read & (align_sram == fetch_sram)) &
+                      ~(engine_read & (sram == fetch_sram)) & ~write_en[fetch_sram];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      word_valid <= 1'b0;
+      word_tag <= 26'd0;
+      fetch_valid <= 1'b0;
+      fetch_tag <= 26'd0;
+      fetch_return <= 2'b00;
+    end else begin
+      fetch_valid <= 1'b0;
+      fetch_return <= {fetch_return[0], fetch_read};
+      if (quick_valid & quick_complete & ~quick_inner & (need_lo | need_hi) & ~fetch_pending) begin
+        fetch_valid <= 1'b1;
+        fetch_tag <= {quick_row[31:14], need_lo ? quick_lo_word : quick_hi_word};
+      end
+      if (fetch_return[1]) begin
+        word_valid <= 1'b1;
+        word_tag <= fetch_tag;
+      end
+    end
+  end
+
+  // last end word read
+  always_ff @(posedge clk) begin
+    if (fetch_return[1]) begin
+      word_data <= read_data[fetch_sram];
+    end
+  end
 
   assign returned = read_data[sram];
   assign inner_hits = summary[sram] & inner_mask;
@@ -192,8 +348,16 @@ module lmf_sv_read (
     logic read_en;
     logic [7:0] read_addr;
 
-    assign read_en = (align_read & (align_sram == s)) | (engine_read & (sram == s));
-    assign read_addr = (align_read & (align_sram == s)) ? align_addr : engine_addr;
+    assign read_en = (align_read & (align_sram == s)) | (engine_read & (sram == s)) | (fetch_read & (fetch_sram == s));
+    always_comb begin
+      if (align_read & (align_sram == s)) begin
+        read_addr = align_addr;
+      end else if (engine_read & (sram == s)) begin
+        read_addr = engine_addr;
+      end else begin
+        read_addr = fetch_tag[7:0];
+      end
+    end
 
     lmf_sv_ram u_ram (
       .clk       (clk),

@@ -28,6 +28,8 @@ module lmf_unpack #(
   output logic [31:0]  tok_row,
   output logic [31:0]  tok_count,
   output logic [31:0]  tok_start_row,
+  output logic [31:0]  tok_test_stop,
+  output logic         tok_test_ok,
   output logic         tok_end,
   output logic         tok_last,
   output logic         tok_wide,
@@ -436,6 +438,71 @@ module lmf_unpack #(
   assign resolve = take & (view_kind == HEADER | view_kind == FIRST);
   assign resolve_end = {3'd0, ptr} + {2'd0, token_len};
 
+  // A repeated run whose successor is also a repeated run within the view hands the view on,
+  // shifted past itself, instead of waiting a cycle for a capture at the new position. Nine
+  // bytes (a five-byte header and a 32-bit code) must remain valid in the view for the next run.
+  logic [5:0]   view_used;
+  logic [2:0]   slide_bytes;
+  logic [7:0]   slide1 [VIEW];
+  logic [7:0]   slide2 [VIEW];
+  logic [7:0]   slide4 [VIEW];
+  logic [7:0]   view_after [VIEW];
+  logic [4:0]   next_cont;
+  logic [2:0]   next_header_len;
+  logic [34:0]  next_header;
+  logic [33:0]  next_run_count;
+  logic [6:0]   chain_used;
+  logic         chain;
+
+  // a repeated run takes two to nine bytes
+  assign slide_bytes = 3'(view_len - 6'd2);
+
+  always_comb begin
+    for (int j = 0; j < VIEW; j++) begin
+      slide1[j] = slide_bytes[0] ? ((j + 1 < VIEW) ? view[j + 1] : 8'd0) : view[j];
+    end
+    for (int j = 0; j < VIEW; j++) begin
+      slide2[j] = slide_bytes[1] ? ((j + 2 < VIEW) ? slide1[j + 2] : 8'd0) : slide1[j];
+    end
+    for (int j = 0; j < VIEW; j++) begin
+      slide4[j] = slide_bytes[2] ? ((j + 4 < VIEW) ? slide2[j + 4] : 8'd0) : slide2[j];
+    end
+    for (int j = 0; j < VIEW; j++) begin
+      view_after[j] = (j + 2 < VIEW) ? slide4[j + 2] : 8'd0;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      next_cont[i] = view_after[i][7];
+    end
+  end
+
+  always_comb begin
+    if (!next_cont[0]) begin
+      next_header_len = 3'd1;
+    end else if (!next_cont[1]) begin
+      next_header_len = 3'd2;
+    end else if (!next_cont[2]) begin
+      next_header_len = 3'd3;
+    end else if (!next_cont[3]) begin
+      next_header_len = 3'd4;
+    end else begin
+      next_header_len = 3'd5;
+    end
+  end
+
+  assign next_header[6:0] = view_after[0][6:0];
+  assign next_header[13:7] = view_after[1][6:0] & {7{next_cont[0]}};
+  assign next_header[20:14] = view_after[2][6:0] & {7{&next_cont[1:0]}};
+  assign next_header[27:21] = view_after[3][6:0] & {7{&next_cont[2:0]}};
+  assign next_header[34:28] = view_after[4][6:0] & {7{&next_cont[3:0]}};
+  assign next_run_count = next_header[34:1];
+
+  assign chain_used = {1'b0, view_used} + {1'b0, view_len};
+  // a run that ends the page also loads the view, which its finish then drops
+  assign chain = resolve & is_run & ~view_after[0][0] & (chain_used <= 7'(VIEW - 9));
+
   // a bit-packed group cut by the page end still gives its whole codes, the rest of the page is 0
   logic         group_token;
   logic [5:0]   group_avail;
@@ -491,6 +558,13 @@ module lmf_unpack #(
 
   assign start_lead = select_sum(cfg_start_row, ~row, 1'b1);
   assign start_ahead = start_lead[32] & ~cur_dict;
+
+  // row after a repeated run, valid for the quick test of its rows when the run is not cut
+  logic [31:0]  test_first;
+  logic [32:0]  test_stop;
+
+  assign test_first = start_ahead ? cfg_start_row : row;
+  assign test_stop = select_sum(row, view_step, 1'b0);
 
   assign dict_rows = ({23'd0, emit} < plain_rows) ? {23'd0, emit} : plain_rows;
   assign dict_end = {23'd0, emit} <= plain_rows;
@@ -555,6 +629,7 @@ module lmf_unpack #(
       view_kind <= FIRST;
       view_avail <= 6'd0;
       view_gone <= 1'b0;
+      view_used <= 6'd0;
       cfg_encoding <= 3'd0;
       cfg_width_m1 <= 5'd0;
       cfg_start_row <= 32'd0;
@@ -575,6 +650,8 @@ module lmf_unpack #(
       tok_row <= 32'd0;
       tok_count <= 32'd0;
       tok_start_row <= 32'd0;
+      tok_test_stop <= 32'd0;
+      tok_test_ok <= 1'b0;
       tok_end <= 1'b0;
       tok_last <= 1'b0;
       tok_wide <= 1'b0;
@@ -623,6 +700,7 @@ module lmf_unpack #(
         view_valid <= 1'b0;
       end
       if (capture) begin
+        view_used <= 6'd0;
         cut_seen <= 1'b0;
         view_valid <= 1'b1;
         view_kind <= capture_kind;
@@ -680,7 +758,9 @@ module lmf_unpack #(
           tok_fill <= filled;
           tok_row <= row;
           tok_count <= send_rows;
-          tok_start_row <= start_ahead ? cfg_start_row : row;
+          tok_start_row <= test_first;
+          tok_test_stop <= test_stop[31:0];
+          tok_test_ok <= ~filled & (view_run_count[33:32] == 2'd0) & ~test_stop[32];
           tok_end <= send_end;
           tok_last <= cfg_last;
           tok_wide <= cur_wide;
@@ -700,6 +780,20 @@ module lmf_unpack #(
         end
         if (last_in & (resolve_end[7:5] == {1'b0, last_index} + 3'd1)) begin
           tail_gone <= 1'b1;
+        end
+      end
+
+      // the next run comes from the view itself
+      if (chain) begin
+        pos_known <= 1'b0;
+        view_valid <= 1'b1;
+        view_used <= chain_used[5:0];
+        view_kind <= HEADER;
+        view_is_header <= 1'b1;
+        view_len <= {3'd0, next_header_len} + {3'd0, cur_value_bytes};
+        view_step <= next_run_count[31:0];
+        if (view_avail != 6'd63) begin
+          view_avail <= view_avail - view_len;
         end
       end
 
@@ -741,6 +835,7 @@ module lmf_unpack #(
         tok_row <= row;
         tok_count <= left;
         tok_start_row <= start_ahead ? cfg_start_row : row;
+        tok_test_ok <= 1'b0;
         tok_end <= 1'b1;
       end
 
@@ -770,20 +865,30 @@ module lmf_unpack #(
 
   lmf_clock_gate u_view_gate (
     .clk      (clk),
-    .enable   (capture),
+    .enable   (capture | chain),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .gated_clk(view_clk)
   );
 
   always_ff @(posedge view_clk) begin
-    for (int j = 0; j < VIEW; j++) begin
-      view[j] <= rot0[j];
+    if (chain) begin
+      for (int j = 0; j < VIEW; j++) begin
+        view[j] <= view_after[j];
+      end
+      view_header_len <= next_header_len;
+      view_run_count <= next_run_count;
+      view_run_zero <= next_run_count == 34'd0;
+      view_bp <= 1'b0;
+    end else begin
+      for (int j = 0; j < VIEW; j++) begin
+        view[j] <= rot0[j];
+      end
+      view_header_len <= header_len;
+      view_run_count <= run_count;
+      view_run_zero <= run_zero;
+      view_bp <= rot0[0][0];
     end
-    view_header_len <= header_len;
-    view_run_count <= run_count;
-    view_run_zero <= run_zero;
-    view_bp <= rot0[0][0];
   end
 
   // token bytes start after the run header
