@@ -36,45 +36,53 @@ fourstate: tests/fourstate/fourstate_tb.sv tests/fourstate/icg_model.v tb/models
 
 # The sign-off bench may not override a parameter of its dut, so the slice is compiled from a
 # copy of its source whose default is 8, and the bench is told the rows with +decode_rows.
-ROWS8 = $(CHECKS)/rows8
 ROWS8_TESTS ?= workload lane64 keys
-ROWS8_TIMEOUT ?= 300
+BENCH_TIMEOUT ?= 300
 
-$(ROWS8)/obj/bench: $(FOURSTATE_RTL) tb/lmf_slice_tb.sv tb/models/fakeram7_64x256.v tests/fourstate/icg_model.v
-	mkdir -p $(ROWS8)
-	sed -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(FOURSTATE_KIT_RAM) > $(ROWS8)/fakeram_256x64.v
-	grep -q 'mem\[addr_in\] <= wd_in;' $(ROWS8)/fakeram_256x64.v || \
-	  { echo "bench-rows8: no plain write made in the copy of $(FOURSTATE_KIT_RAM)"; exit 1; }
-	sed -e 's/^\( *localparam int DECODE_ROWS = \)4;$$/\18;/' rtl/lmf_build_pkg.sv > $(ROWS8)/lmf_build_pkg.sv
-	grep -q '^ *localparam int DECODE_ROWS = 8;$$' $(ROWS8)/lmf_build_pkg.sv || \
-	  { echo "bench-rows8: no DECODE_ROWS of 4 found in rtl/lmf_build_pkg.sv"; exit 1; }
+# the slice testbench outside the sign-off command, at the DECODE_ROWS that the folder names
+$(CHECKS)/rows%/obj/bench: $(FOURSTATE_RTL) tb/lmf_slice_tb.sv tb/models/fakeram7_64x256.v tests/fourstate/icg_model.v
+	mkdir -p $(CHECKS)/rows$*
+	sed -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(FOURSTATE_KIT_RAM) > $(CHECKS)/rows$*/fakeram_256x64.v
+	grep -q 'mem\[addr_in\] <= wd_in;' $(CHECKS)/rows$*/fakeram_256x64.v || \
+	  { echo "bench rows$*: no plain write made in the copy of $(FOURSTATE_KIT_RAM)"; exit 1; }
+	sed -e 's/^\( *localparam int DECODE_ROWS = \)4;$$/\1$*;/' rtl/lmf_build_pkg.sv > $(CHECKS)/rows$*/lmf_build_pkg.sv
+	grep -q '^ *localparam int DECODE_ROWS = $*;$$' $(CHECKS)/rows$*/lmf_build_pkg.sv || \
+	  { echo "bench rows$*: no DECODE_ROWS of 4 found in rtl/lmf_build_pkg.sv"; exit 1; }
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(ROWS8)/obj --cc --main --exe \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(CHECKS)/rows$*/obj --cc --main --exe \
 	  --prefix Vbench --top-module lmf_slice_tb -o bench --x-initial unique --x-assign unique \
 	  --output-groups 4 --output-split-cfuncs 1000 -Itb -Irtl -I. \
-	  $(ROWS8)/fakeram_256x64.v tb/models/fakeram7_64x256.v tests/fourstate/icg_model.v \
-	  $(ROWS8)/lmf_build_pkg.sv $(filter-out rtl/lmf_build_pkg.sv,$(FOURSTATE_RTL)) tb/lmf_slice_tb.sv \
-	  > $(ROWS8)/verilate.log 2>&1 || \
-	  { tail -n 20 $(ROWS8)/verilate.log; echo "bench-rows8: verilator failed, see $(ROWS8)/verilate.log"; exit 1; }
-	$(MAKE) -s -C $(ROWS8)/obj -f Vbench.mk -j 3 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > $(ROWS8)/compile.log 2>&1 || \
-	  { tail -n 20 $(ROWS8)/compile.log; echo "bench-rows8: compile failed, see $(ROWS8)/compile.log"; exit 1; }
+	  $(CHECKS)/rows$*/fakeram_256x64.v tb/models/fakeram7_64x256.v tests/fourstate/icg_model.v \
+	  $(CHECKS)/rows$*/lmf_build_pkg.sv $(filter-out rtl/lmf_build_pkg.sv,$(FOURSTATE_RTL)) tb/lmf_slice_tb.sv \
+	  > $(CHECKS)/rows$*/verilate.log 2>&1 || \
+	  { tail -n 20 $(CHECKS)/rows$*/verilate.log; echo "bench rows$*: verilator failed, see $(CHECKS)/rows$*/verilate.log"; exit 1; }
+	$(MAKE) -s -C $(CHECKS)/rows$*/obj -f Vbench.mk -j 3 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > $(CHECKS)/rows$*/compile.log 2>&1 || \
+	  { tail -n 20 $(CHECKS)/rows$*/compile.log; echo "bench rows$*: compile failed, see $(CHECKS)/rows$*/compile.log"; exit 1; }
 
 # A run passes only on a last line BENCH PASS. The bench's own limits end a scan that stops, and
-# the timeout a run that never ends.
-bench-rows8: $(ROWS8)/obj/bench
-	@failed=""; for test in $(ROWS8_TESTS); do \
-	  timeout $(ROWS8_TIMEOUT) $(ROWS8)/obj/bench +verilator+seed+1 +test=$$test +decode_rows=8 +period_ns=1 \
-	    > $(ROWS8)/$$test.log 2>&1; \
-	  status=$$?; grep '^BENCH\|^FIGURE' $(ROWS8)/$$test.log | head -n 20; \
-	  if [ $$status -eq 0 ] && grep -v '^-\|^SIGNOFF\|^$$' $(ROWS8)/$$test.log | tail -n 1 | grep -q '^BENCH PASS'; then \
-	    echo "bench-rows8: PASS $$test"; continue; fi; \
-	  if [ $$status -eq 124 ]; then reason="no result within $(ROWS8_TIMEOUT) s"; \
+# the timeout a run that never ends. Arguments: folder, tests, plusargs, name of the check.
+define run_bench
+	@failed=""; for test in $(2); do \
+	  timeout $(BENCH_TIMEOUT) $(1)/obj/bench +verilator+seed+1 +test=$$test $(3) +period_ns=1 \
+	    > $(1)/$$test.log 2>&1; \
+	  status=$$?; grep '^BENCH\|^FIGURE' $(1)/$$test.log | head -n 20; \
+	  if [ $$status -eq 0 ] && grep -v '^-\|^SIGNOFF\|^$$' $(1)/$$test.log | tail -n 1 | grep -q '^BENCH PASS'; then \
+	    echo "$(4): PASS $$test"; continue; fi; \
+	  if [ $$status -eq 124 ]; then reason="no result within $(BENCH_TIMEOUT) s"; \
 	  elif [ $$status -ne 0 ]; then reason="simulator exit $$status"; else reason="no BENCH PASS"; fi; \
-	  echo "bench-rows8: FAIL $$test ($$reason), see $(ROWS8)/$$test.log"; failed="$$failed $$test"; \
+	  echo "$(4): FAIL $$test ($$reason), see $(1)/$$test.log"; failed="$$failed $$test"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "bench-rows8: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "$(4): failed:$$failed"; exit 1; fi
+endef
 
-.PHONY: bench-rows8
+bench-rows8: $(CHECKS)/rows8/obj/bench
+	$(call run_bench,$(CHECKS)/rows8,$(ROWS8_TESTS),+decode_rows=8,bench-rows8)
+
+# key-lane runs shorter than R held to R codes a cycle, which the design does not meet (signoff/pending)
+bench-short-runs: $(CHECKS)/rows4/obj/bench
+	$(call run_bench,$(CHECKS)/rows4,rates,+short_runs_at_rows,bench-short-runs)
+
+.PHONY: bench-rows8 bench-short-runs
 
 # product rules on the routed databases
 

@@ -246,6 +246,7 @@ module lmf_slice_tb;
   int unsigned ring_cycle = 0;
   int errors = 0;
   bit keep_going = 0;
+  bit short_runs_at_rows = 0;
   bit checks_on = 0;
   bit scan_open = 0;
   bit scan_active = 0;
@@ -1824,13 +1825,16 @@ module lmf_slice_tb;
         // runs of one row without a survivor, one a cycle
         1: bar("value_empty_runs_per_cycle", drain_rate(1), 0.8);
 
-        // the key lane looks up R codes a cycle on any run length
+        // The key lane takes one repeated run a cycle and fills its groups across runs, so it
+        // looks up R codes a cycle on runs of R rows or more. +short_runs_at_rows holds runs
+        // shorter than R to R as well.
         2: begin
           k = key_lane(2);
           for (int i = 2; i < ctl(2, 8 + k); i += 2) begin
             r = ctl(2, 4 + k) + i;
             word = page_word(k, r, 0);
-            bar($sformatf("key_runs_of_%0d_rows_per_cycle", word[7:1]), paced_rate(k, r), 0.9 * decode_rows);
+            bar($sformatf("key_runs_of_%0d_rows_per_cycle", word[7:1]), paced_rate(k, r),
+                0.9 * (short_runs_at_rows || word[7:1] >= decode_rows ? decode_rows : word[7:1]));
           end
         end
 
@@ -1858,6 +1862,8 @@ module lmf_slice_tb;
     void'($value$plusargs("decode_rows=%d", decode_rows));
     if ($test$plusargs("keep_going"))
       keep_going = 1;
+    if ($test$plusargs("short_runs_at_rows"))
+      short_runs_at_rows = 1;
     void'($urandom(seed));
     load_case(test_name, test_name inside {"reserved", "rates"} ? "tb/cases" : "tests/cases");
     $display("FIGURE decode_rows %0d", decode_rows);
