@@ -1808,6 +1808,8 @@ module lmf_slice_tb;
   task automatic test_rates();
     int k;
     int r;
+    int run_rows;
+    real run_bar;
     logic [263:0] word;
     east_mode = 0;
     fetch_mode = 0;
@@ -1833,8 +1835,12 @@ module lmf_slice_tb;
           for (int i = 2; i < ctl(2, 8 + k); i += 2) begin
             r = ctl(2, 4 + k) + i;
             word = page_word(k, r, 0);
-            bar($sformatf("key_runs_of_%0d_rows_per_cycle", word[7:1]), paced_rate(k, r),
-                0.9 * (short_runs_at_rows || word[7:1] >= decode_rows ? decode_rows : word[7:1]));
+            run_rows = int'(word[7:1]);
+            if (!short_runs_at_rows && run_rows < decode_rows)
+              run_bar = 0.9 * run_rows;
+            else
+              run_bar = 0.9 * decode_rows;
+            bar($sformatf("key_runs_of_%0d_rows_per_cycle", run_rows), paced_rate(k, r), run_bar);
           end
         end
 
