@@ -1,7 +1,7 @@
 Interface of niobrara-lmf
 =========================
 
-This manual gives what is seen at the ports and registers of the slice (``lmf_slice``) and of the lane partition (``lmf_lane``). It is complete enough to verify from. ``R`` is the parameter ``DECODE_ROWS``, the rows decoded per lane per cycle (4 to 8, built at 4). A window is 16,384 consecutive rows of a scan, and window ``w`` holds rows ``16384*w`` to ``16384*w + 16383``. Every bus is little-endian: byte ``i`` of a 256-bit beat is ``tdata[8*i+7:8*i]``.
+This manual gives what is seen at the ports and registers of the slice (``lmf_slice``) and of the lane partition (``lmf_lane``). It is complete enough to verify from. ``R`` is ``DECODE_ROWS`` of the package ``lmf_build_pkg``, which the slice and the lanes both read, the rows decoded per lane per cycle (4 to 8). The slice is built and verified at ``R`` = 4. A window is 16,384 consecutive rows of a scan, and window ``w`` holds rows ``16384*w`` to ``16384*w + 16383``. Every bus is little-endian: byte ``i`` of a 256-bit beat is ``tdata[8*i+7:8*i]``.
 
 Slice ports
 -----------
@@ -216,7 +216,33 @@ A run of zero rows or zero groups is legal and takes no rows. A page whose ``tla
 Decoded rows
 ------------
 
-A lane decodes ``R`` rows per cycle from plain 32-bit pages and RLE pages, and ``R/2`` from plain 64-bit pages. A repeated RLE run in a value lane whose rows all lack a survivor is dropped in one cycle. Rows of a fetched page that lie before the page's first possible survivor row (see the page-index checker) are dropped without reading the selection vector.
+A lane decodes ``R`` rows per cycle from plain 32-bit pages and from the bit-packed runs of RLE pages, and ``R/2`` from plain 64-bit pages. A repeated run takes one cycle for each ``R`` of its rows. A key lane takes at most one repeated run per cycle and fills its probe groups across runs, so runs shorter than ``R`` rows give fewer than ``R`` rows per cycle.
+
+A repeated run in a value lane whose rows all lack a survivor is dropped in one cycle when it lies in one complete window and the window's summary bits, with the end word that the lane read last, show no survivor. Otherwise a run of 64 rows or fewer is expanded, and a longer one is tested against the selection vector in the SRAM, which takes about 12 cycles. Rows of a fetched page that lie before the page's first possible survivor row (see the page-index checker) are dropped without reading the selection vector.
+
+The plan's throughput figures, from the slice testbench with every west stream valid and every east stream ready (the sign-off bench at ``R`` = 4, ``make bench-rows8`` at ``R`` = 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - ``R`` = 4
+     - ``R`` = 8
+   * - ``lane_rows_per_cycle``
+     - 0.98 ``R``
+     - 3.972
+     - 7.632 (0.954 ``R``)
+   * - ``lane64_rows_per_cycle``
+     - 0.98 ``R/2``
+     - 1.986
+     - 3.941
+   * - ``key_rows_per_cycle``
+     - 0.75 ``R``
+     - 3.899
+     - 6.791
+
+``R`` = 4 meets every goal. ``R`` = 8 misses the goal of ``lane_rows_per_cycle``, and the lane is not hardened at 8.
 
 Key lane and filter probe
 -------------------------

@@ -30,7 +30,7 @@ Levels
      - 17,000 own
      - 8 x ``fakeram7_64x256``, 4 lanes
 
-The sign-off configurations are ``signoff/lane.toml`` and ``signoff/slice.toml``. The modes are ``func`` and ``shift``, and the clocks are ``core_clk`` and ``ring_clk``. ``DECODE_ROWS`` (R), the rows decoded per lane per cycle, is the only sizing parameter. It is built at 4 (see Sizing).
+The sign-off configurations are ``signoff/lane.toml`` and ``signoff/slice.toml``. The modes are ``func`` and ``shift``, and the clocks are ``core_clk`` and ``ring_clk``. ``DECODE_ROWS`` (R), the rows decoded per lane per cycle, is the only sizing parameter. It is set once in the package ``lmf_build_pkg``, which both levels read, and is built at 4 (see Sizing).
 
 Sizing
 ------
@@ -229,14 +229,14 @@ RTL freeze
 
 The RTL is frozen at commit 26b1634. A later change to it needs a reason from a report, a review or a failing test, and is recorded with that reason in ``runs/``.
 
-The outline follows from the lane at 52% utilization and from the top column:
+The outline was set at the freeze from the lane at 52% utilization and from the top column, and it is fixed. The lane's utilization follows its cells (``make targets``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Lane die (core at 52% of cells and SRAMs)
+   * - Lane die (core at 52% of the frozen RTL's cells and SRAMs)
      - 182.52 um by 106.38 um
    * - Slice height needed (10 + 4 x 106.38 + 3 x 10 + 4)
      - 469.52 um
