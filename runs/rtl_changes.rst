@@ -26,6 +26,30 @@ The RTL was frozen at commit 26b1634. Each later change and its reason:
      - ``tb/lmf_slice_tb.sv``, ``tb/make_cases.py`` (testbench)
      - ``test=rle`` runs three more scans from ``tb/cases``: ``run_short``, ``run_edge`` (the run ends on the last row of window 2) and ``run_hang``. The cases moved from ``tb/misses``, and ``make bench-misses`` was removed with them.
      - The hang is tested by the sign-off bench at both levels.
+   * - 5fc6629
+     - ``rtl/lmf_release.sv``, ``rtl/lmf_pidx_check.sv``, ``rtl/lmf_unpack.sv``, ``rtl/lmf_lane.sv``
+     - A lane closes a window only once its own count of complete windows has passed it (``close_limit`` is the smaller of the old limit, now registered as ``close_target``, and ``complete_count``). A key lane's entry of encoding 5 to 7 is queued as a descriptor, still answered skip, and the unpacker turns it into one run over the page's rows with a code that always passes (state ``PASS``), carrying the entry's last flag.
+     - Scan hangs on reserved encodings. A value lane answered such an entry skip, moved its frontier to the page end and released windows that the key lane was still building, so the top's 2-bit unreleased count wrapped and held the next window for good. A key lane sent no group for the page's rows, so the window (or, for a last entry, the scan) never completed, and value lanes read selection bits that no group wrote. Bench ``reserved`` (below) failed in all five scans before the change.
+   * - d328721
+     - ``rtl/lmf_build_pkg.sv`` (new), ``rtl/lmf_slice.sv``, ``rtl/lmf_lane.sv``
+     - ``DECODE_ROWS`` is set once in the package ``lmf_build_pkg``, which the top and the lanes read. The slice's parameter is removed.
+     - A slice built at ``DECODE_ROWS`` = 8 kept its lanes at their default of 4 while the crossbar, queues, reorder buffer and broadcast took 8 (probe buses of 392 and 196 bits joined). Passing the parameter down fails the lane's design check, since the lane is hardened at its own default. ``make bench-rows8`` failed before the change (``PROBES 8192 for 32768 random plain keys``, key lane at 3.988 rows per cycle).
+   * - d3f6661
+     - ``rtl/lmf_slice.sv``
+     - The seven status outputs of each lane enter the top through an AND with that lane's reset copy ``lane_reset_n[n]``.
+     - A core reset pulse with no ``core_clk`` edge inside it released the top two edges before the lanes, and a lane's status pulse from before the reset reached counters that had left reset (``BEATS{n}`` read 1). Bench ``resets`` failed before the change (9 of 12 pulses).
+   * - 3fb1a4b
+     - ``rtl/lmf_ring_node.sv``
+     - ``request`` is the only register that samples the core reset directly. ``WAIT`` answers not ready once ``request`` has fallen without an acknowledge, and ``START`` takes the reset through a third bit of the node's two-stage synchronizer.
+     - A core reset asserted at a ``ring_clk`` edge could resolve differently in ``request`` and ``state`` (state to ``SEND0``, request left at 1), after which every access to a core register was answered not ready until a ring reset. The bench cannot force this race from the ports; a scratch simulation that held ``request`` for that edge showed 0 of 5 later reads answered done before the change and 5 of 5 after it.
+   * - f6da51b
+     - ``rtl/lmf_unpack.sv``, ``rtl/lmf_decode.sv``, ``rtl/lmf_sv_read.sv``, ``rtl/lmf_run_expand.sv``, ``rtl/lmf_lane.sv``
+     - A value lane tests each repeated run in the cycle it leaves the unpacker, from the summary bits and a one-word cache of end words, and drops or expands it at once. The unpacker decodes the next repeated-run header from its view, so a run token leaves every cycle, and the run expander fills a group across runs.
+     - A value lane spent about 12 cycles on every repeated run (a range test through the SRAM for each, with no overlap), and a key lane two cycles on every run with a probe group ending at each. Bench ``rates`` before and after, at R = 4: value runs of eight rows 0.615 and 3.967 rows per cycle, value runs without survivors 0.083 and 0.928 runs per cycle, key runs of 2, 3, 9 and 12 rows 0.997, 1.496, 3.000, 4.000 and 1.864, 2.796, 4.000, 4.000, the plan's workload behind a key column coded as Parquet writers code it 3.888 and 3.972. The lane's synthesis grew from 57,667 to 63,618 cells.
+   * - 5d854d6, 2f0ea2e, 4c7a868, a97fe66
+     - ``tb/lmf_slice_tb.sv``, ``tb/make_cases.py``, ``model/lmf_model.py``, ``designs/*.json``, ``flow/checks.mk`` (testbench)
+     - Runs ``reserved`` and ``rates`` and two cases at the end of ``resets`` (short core reset pulses, core resets at the edges of a ring access). The model passes the rows of a key lane's skipped page. ``make bench-rows8`` builds the bench at ``DECODE_ROWS`` = 8, and ``make bench-short-runs`` holds key-lane runs shorter than R to R codes a cycle.
+     - Each case failed on the RTL before the changes above, except the core resets at ring edges, which pass on both (the race needs two registers to resolve one edge differently, which a zero-delay simulation cannot show). ``bench-short-runs`` still fails (key runs of 2 and 3 rows at 1.864 and 2.796 rows per cycle against 3.6), and is listed in ``signoff/pending``.
 
 Lane 7 and slice 16c were built from the RTL before commit 32846c5, so their sign-off runs do not cover it. On the changed RTL, ``signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants`` and the same for the slice give:
 
