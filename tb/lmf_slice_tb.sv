@@ -1454,6 +1454,14 @@ module lmf_slice_tb;
       load_filter(0);
       run_scan(0, 80000);
     end
+
+    // repeated runs against the summary bits and cached end words, runs across window ends
+    // and into windows not yet complete, and repeated runs with headers of two to five bytes
+    load_case("run_words", "tb/cases");
+    for (int s = 0; s < int'(ctl_mem[0]); s++) begin
+      load_filter(ctl(s, 3));
+      run_scan(s, 80000);
+    end
   endtask
 
   task automatic test_filter();
@@ -1815,9 +1823,9 @@ module lmf_slice_tb;
     fetch_mode = 0;
     west_gap = 0;
 
-    for (int s = 0; s < 4; s++) begin
-      if (s < 3)
-        load_filter(s);
+    for (int s = 0; s < int'(ctl_mem[0]); s++) begin
+      if (s == 0 || ctl(s, 3) != ctl(s - 1, 3))
+        load_filter(ctl(s, 3));
       run_scan(s, 60000);
       case (s)
 
@@ -1845,7 +1853,13 @@ module lmf_slice_tb;
         end
 
         // the plan's workload behind a key column coded as Parquet writers code it
-        default: bar("parquet_lane_rows_per_cycle", value_lane_rate(3), 0.98 * decode_rows);
+        3: bar("parquet_lane_rows_per_cycle", value_lane_rate(3), 0.98 * decode_rows);
+
+        // Each run of a word is expanded at R rows a cycle until the word's end word is cached,
+        // and a run without a survivor after that is dropped in a cycle. The runs are 4R rows
+        // long at R = 4 only, so other builds are held to R.
+        default: bar("value_runs_in_survivor_words_rows_per_cycle", record_rate(0, ctl(4, 4) + 1),
+                     (decode_rows == 4 ? 1.2 : 1.0) * decode_rows);
       endcase
     end
   endtask
