@@ -25,8 +25,10 @@ estimate_parasitics -global_routing
 tee -file $build/lane/5_1_grt_before_repair.rpt {report_worst_slack -max}
 tee -append -file $build/lane/5_1_grt_before_repair.rpt {report_worst_slack -min}
 
-# repair on the global routes, each round legalized and rerouted incrementally
-repair_design
+# Repair on the global routes, each round legalized and rerouted incrementally. The routes read
+# slews about 7% low against the routed extraction (lane 9: 311 ps on the scan enable of the summary
+# gates, 331.7 ps at sign-off against 320), so the repair keeps a margin of 10%.
+repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
