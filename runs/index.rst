@@ -709,12 +709,72 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
    * - slice 21
      - slice
      - 32846c5, flow of 5765b57 (the H's rule at single width, double spacing), on slice 18's placement
-     - detailed route, 0 violations; flat clock at SS 498.6 to 572.9 ps, skew 74.3 ps (before the ECO stage, own extraction); ECO stage and sign-off not finished in this session
+     - detailed route, 0 violations; flat clock at SS 498.6 to 572.9 ps, skew 74.3 ps (before the ECO stage, own extraction); then the ECO stage's three passes (SS setup +3.80 ps, FF hold +5.00 ps, own extraction), make clock-tree at SS 498.8 to 572.6 ps with 73.8 ps of skew, and slice sign-off run 12, SIGNOFF PASS (29 passed); the build folder and run 12's report were lost with the machine before they were recorded, so runs/signoff.csv has no row of run 12
      - +3.36 (global route with repair)
      - 0
      - -13.71 (global route with repair)
      - 0
      - 0 router violations
      - 97,408 um2; 57%
+   * - slice 21b
+     - slice
+     - 32846c5, flow of 5d9c5cb with the pads of a415ebc, on slice 21's placement (rebuilt)
+     - clock tree and global route only: 142 first pads fed from above their leaf; clock nets that drive a buffer and a clock pin 1 (7.4 um of guide below M6) against 43 (961.6 um) on slice 21; top sinks at SS 523.4 to 571.2 ps at the tree (slice 21: 521.9 to 570.6); detailed route stopped in its second iteration to free the memory for lane 9
+     - +0.05 (global route with repair; slice 21 +3.36)
+     - 0
+     - -2.84 (slice 21 -13.71)
+     - 0
+     -
+     - 97,450 um2 at the tree; 57%
+   * - lane 9
+     - lane
+     - 440543d (the changes after sign-off in rtl_changes.rst), flow of 4c7a868 (the frozen outline)
+     - placement
+     - +3.1
+     - 0
+     - -5.6
+     -
+     -
+     - 63,618 cells at synthesis (lane 8: 57,665); 10,207 um2; 53% (54.2% of cells and SRAMs at the floorplan)
+   * - lane 9
+     - lane
+     - 440543d, flow of 4c7a868
+     - clock tree, repair at SS and FF
+     - -0.85
+     - -0.004
+     - +2.6
+     -
+     -
+     - 10,792 um2; 56%
+   * - lane 9
+     - lane
+     - 440543d, flow of 4c7a868
+     - global route with repair; the worst paths run from ``u_sv_store.complete_count`` through a magnitude compare to the enables of ``u_align.u_head_gate``'s copies
+     - -8.46
+     - -0.068
+     - +6.8
+     - 0
+     -
+     - 10,842 um2; 57%
+   * - lane 9
+     - lane
+     - 440543d, flow of 4c7a868
+     - route (0 violations), ECO (3 drivers made LVT for slew, no hold swap), abstract
+     - +4.24
+     - 0
+     - +7.13 (FF)
+     -
+     - 0 router
+     - 10,842 um2; 57%
+   * - lane 9
+     - lane
+     - 440543d, flow of 4c7a868, sign-off configuration of 7a8e33d
+     - lane sign-off run 7: SIGNOFF FAIL, 27 passed, failed: electrical (slew at SS in both modes, 8 scan-enable pins of ``u_sv_store``'s summary gate copies, worst 331.7 ps against 320, on a net of 55 loads from an LVT BUFx6f; the global route had read 311 ps); 27.1 mW
+     - +3.07
+     - 0
+     - +7.13 (FF)
+     -
+     - 0 (deck passed)
+     - 9,363 um2 of cells; 57% (``make targets``: 56.7%)
 
 Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

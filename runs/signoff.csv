@@ -1,34 +1,43 @@
 name,figure,value
-lane,bench_cycles,20786
+lane,bench_cycles,20770
 lane,bench_decode_rows,4
 lane,bench_key64_rows_per_cycle,1.992
 lane,bench_key_rows_per_cycle,3.899
+lane,bench_key_rows_per_group,4
+lane,bench_key_runs_of_12_rows_per_cycle,4
+lane,bench_key_runs_of_2_rows_per_cycle,1.864
+lane,bench_key_runs_of_3_rows_per_cycle,2.796
+lane,bench_key_runs_of_9_rows_per_cycle,4
 lane,bench_key_runs_of_eight_rows_per_cycle,1.006
 lane,bench_keys_value_rows_per_cycle,3.945
-lane,bench_lane0_rows_per_cycle,3.97
-lane,bench_lane2_rows_per_cycle,3.97
-lane,bench_lane3_rows_per_cycle,3.97
+lane,bench_lane0_rows_per_cycle,3.972
+lane,bench_lane2_rows_per_cycle,3.972
+lane,bench_lane3_rows_per_cycle,3.972
 lane,bench_lane64_rows_per_cycle,1.986
-lane,bench_lane_rows_per_cycle,3.97
+lane,bench_lane_rows_per_cycle,3.972
+lane,bench_parquet_lane_rows_per_cycle,3.973
 lane,bench_repeated_key_rows_per_cycle,1.006
-lane,bench_rle_lane_rows_per_cycle,3.719
+lane,bench_rle_lane_rows_per_cycle,4.084
 lane,bench_same_bank_rows_per_cycle,1.04
 lane,bench_scan_handover_ns,359.1
-lane,bench_windows_lane_rows_per_cycle,2.885
-lane,bench_workload_end_ns,21634
+lane,bench_value_empty_runs_per_cycle,0.928
+lane,bench_value_runs_in_survivor_words_rows_per_cycle,5.883
+lane,bench_value_runs_of_eight_rows_per_cycle,3.967
+lane,bench_windows_lane_rows_per_cycle,2.935
+lane,bench_workload_end_ns,21618
 lane,bench_workload_start_ns,848.2
-lane,cell_area_um2,8673
+lane,cell_area_um2,9363.26
 lane,core_area_um2,19105.6
 lane,die_area_um2,19416.5
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.005052
+lane,hold_slack_ns,0.007132
 lane,period_ns,1
-lane,power_mw,26.0416
-lane,setup_slack_ns,0.008539
-lane,synth_cells,57665
-lane,timed_endpoints,43468
-lane,wire_length_um,346666
+lane,power_mw,27.1217
+lane,setup_slack_ns,0.00307
+lane,synth_cells,63616
+lane,timed_endpoints,44428
+lane,wire_length_um,398642
 slice,bench_cycles,20786
 slice,bench_decode_rows,4
 slice,bench_key64_rows_per_cycle,1.992
