@@ -776,5 +776,15 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      -
      - 0 (deck passed)
      - 9,363 um2 of cells; 57% (``make targets``: 56.7%)
+   * - slice 22a
+     - slice
+     - 440543d, flow of becc9ca, on lane 9's views
+     - placement, clock tree (46 first pads fed from above their leaf, 580 pads), global route with repair (first route 30 gcells of overflow at the H's centre net, none after repair; 1 clock net with a buffer load and clock pins, 6.3 um of guide below M6); stopped before detailed routing when lane 9 failed sign-off
+     - +0.01 (place -14.74, tree +2.03)
+     - 0
+     - -7.51 (tree +7.71)
+     - 0
+     -
+     - 30,801 own cells at synthesis; 97,432 um2; 57%
 
 Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

@@ -48,3 +48,47 @@ While lane 19 was read, a scan hang was found that the ten tests of the sign-off
 The run expander now sends a pending drop group as soon as its rows end on a window boundary (runs/rtl_changes.rst, commit 32846c5). ``run_hang`` passes in 21,070 cycles and ``run_short`` in 21,061. Both cases and a third, whose run ends on the last row of window 2 (``run_edge``), are in ``tb/cases`` and run in ``test=rle`` of the sign-off bench at both levels, and ``make bench-misses`` is gone. On the changed RTL both levels give the mutation counts and coverage below again, with the same survivors.
 
 Mutation counts from the runs that read lane 19, 21, 31, 105 and 109, with the bench extended to catch lane 21: slice ``all`` 28 of 30 caught and 2 proved equivalent, ``control`` 18 of 20 caught and 1 proved equivalent, lane ``all`` 28 of 30 caught and 3 proved equivalent, ``control`` 17 of 20 caught. Coverage is unchanged (slice 99.43% of lines and 98.70% of branches, lane 99.37% and 98.98%). Every bench run passes on both levels, and RTL simulation of the bench takes 14.9 s at the slice and 18.4 s at the lane.
+
+Draw on the RTL of commit becc9ca
+---------------------------------
+
+The changes after sign-off (runs/rtl_changes.rst) move the draw. The CI run of commit becc9ca (``make ci`` from a clean clone with an empty HOME, 19 minutes) gives slice ``all`` 28 of 30 caught and 2 proved equivalent, ``control`` 17 of 20 caught and 1 proved equivalent, and lane ``all`` 28 of 30 caught and 1 proved equivalent, ``control`` 17 of 20 caught. Coverage: slice 99.47% of lines and 98.67% of branches, lane 99.43% and 98.91%. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Fault
+     - State
+   * - slice 11 (all)
+     - ``rtl/lmf_pass_table.sv:52``: bit 2 of ``block + 5'd1`` stuck at 0
+     - survives, the same fault as slice 10 above: no pass-table write spills into the next block at ``DECODE_ROWS`` = 4.
+   * - slice 19 (all)
+     - ``rtl/lmf_probe_out.sv:132``: ``head_count[1]`` stuck at 1 in ``i < head_count``
+     - survives, as slice 19 above: the store masks the bits above a group's count.
+   * - slice 97 (control)
+     - ``rtl/lmf_unpack.sv:913``: the load of view byte 34 from ``rot0`` stuck on (``u_lane3``)
+     - survives, not decided by the prover. By reading, the byte then takes the ring byte at the same header offset in cycles where it would hold, and that byte is either equal to the held one or lies past the part of the view that a token or a chained header reads. A copy of the RTL with the fault in every lane (outside the repository) passed ``rle``, ``rates``, ``dictkey``, ``workload``, ``edges`` and ``windows``.
+   * - slice 108 (control)
+     - ``rtl/lmf_compact.sv:190``: the compactor's ``idle`` inverted
+     - survives, as slice 105 above: it changes only the latency of the scan end, which the specification leaves free.
+   * - slice 109 (control)
+     - ``rtl/lmf_unpack.sv:685``: ``(state == IDLE) & desc_valid`` stuck at 1 as the load condition of ``cfg_width_m1``
+     - survives, equivalent by reading, as slice 106 above.
+   * - lane 6 (all)
+     - ``rtl/lmf_sv_read.sv:161``: ``quick_lo_pick[7]`` stuck at 1 in the selection of the quick test's low end group
+     - survives. The fault ORs the summary group 7 into the low end group, so the quick test can only see a survivor that is not there. Such a run is expanded or sent to the range test, which give the same rows, so only a rate can change, and the bench's runs do not place a run's low end in a group whose group 7 holds a survivor while its own does not.
+   * - lane 20 (all)
+     - ``rtl/lmf_run_expand.sv:321``: ``pend_carry`` stuck at 0
+     - survives, as lane 19 above: the carry out of the low half of a pending drop's length is not reached within a window.
+   * - lane 106 (control)
+     - ``rtl/lmf_unpack.sv:741``: the load condition of ``cut_partial`` stuck at 1
+     - survives, equivalent by reading, as lane 103 above.
+   * - lane 108 (control)
+     - ``rtl/lmf_run_expand.sv:199``: ``tok_count == 32'd64`` stuck at 0 in ``tok_small``
+     - survives. A run of exactly 64 rows that the quick test does not decide is then sent to the range test instead of being expanded, which gives the same rows a few cycles later.
+   * - lane 109 (control)
+     - ``rtl/lmf_run_expand.sv:394``: ``test_state == TEST_RANGE`` stuck at 1 as the load condition of ``range_lo``
+     - survives, equivalent by reading, as lane 105 above.
+
+Slice 3, 92 and lane 18 of the draws on the RTL of commit 440543d, in the new quick test, are caught since the ``run_words`` scans of ``test=rle`` and the bar ``value_runs_in_survivor_words_rows_per_cycle`` of ``test=rates`` (commit 59e0575).

@@ -73,3 +73,5 @@ Lane 7 and slice 16c were built from the RTL before commit 32846c5, so their sig
      - 18 of 20 caught, 1 proved equivalent
 
 Every check that was run passes. The survivors are those read in runs/mutants.rst, and no mutant was drawn in the changed lines. The bench's ten runs take 16.5 s at the lane and 17.2 s at the slice, and ``make fourstate`` passes (``FOURSTATE PASS``).
+
+Lane 8 and slice 18, the signed-off databases, were built from the RTL before commit 5fc6629, so their sign-off runs do not cover the changes from 5fc6629 on. On the changed RTL, ``make ci`` from a clean clone of commit becc9ca with an empty HOME passed in 19 minutes: both levels pass design, bench, coverage and mutants (slice 99.47% of lines and 98.67% of branches, lane 99.43% and 98.91%, mutants in runs/mutants.rst), the lane's early check and floorplan check pass on its placement, and ``make bench-rows8`` passes. The twelve bench runs took 29.1 s together on a quiet machine. Lane 9 is the first layout of the changed RTL (runs/index.rst).
