@@ -779,7 +779,7 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
    * - slice 22a
      - slice
      - 440543d, flow of becc9ca, on lane 9's views
-     - placement, clock tree (46 first pads fed from above their leaf, 580 pads), global route with repair (first route 30 gcells of overflow at the H's centre net, none after repair; 1 clock net with a buffer load and clock pins, 6.3 um of guide below M6); stopped before detailed routing when lane 9 failed sign-off
+     - placement, clock tree (46 first pads fed from above their leaf, 580 pads), global route with repair (first route 30 gcells of overflow at the H's centre net, none after repair; 1 clock net with a buffer load and clock pins, 6.3 um of guide below M6); stopped before detailed routing when lane 9 failed sign-off; the crossing check with the row-position entry narrowed to bits 15:14 of each offset (commit 1614eee), run on this global route through a copy of the configuration outside the repository that names 5_1_grt.odb, passes 8 of 8 items, so no live bit of ``rowpos_tdata`` crosses
      - +0.01 (place -14.74, tree +2.03)
      - 0
      - -7.51 (tree +7.71)
