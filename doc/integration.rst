@@ -3,7 +3,7 @@ Integration of niobrara-lmf
 
 The slice (``lmf_slice``) is a hard block of 362.88 um by 471.96 um in ASAP7, placed 16 times on the die. It holds four lane partitions (``lmf_lane``, ``u_lane0`` at the north to ``u_lane3`` at the south) on its west side and the top's column with eight ``fakeram7_64x256`` filter SRAMs on its east side. Signals are routed on M1 to M7, and M8 and M9 carry the power mesh. The core clock is 1.0 GHz and the ring clock 100 MHz.
 
-Both levels are signed off at the RTL with the scan-hang fix: the lane by lane sign-off run 6 (lane 8) and the slice by slice sign-off run 10 (slice 18, on lane 8's views). The views of ``make views`` come from lane 8 and slice 18; figures measured on earlier builds are named so. Every figure below names the run that produced it. Three of the project's own targets are still missed on these databases (flat insertion at SS, flat timing into the lanes, and clock trunk wire below its layers), and are listed under Open items.
+Both levels are signed off at the RTL with the scan-hang fix (commit 32846c5): the lane by lane sign-off run 6 (lane 8) and the slice by slice sign-off run 10 (slice 18, on lane 8's views). The views of release 1.1 come from lane 8 and slice 18; figures measured on earlier builds are named so. That RTL has seven defects that the present RTL mends (runs/rtl_changes.rst): scan hangs on pages of the reserved encodings, ``DECODE_ROWS`` not reaching the lanes, slow repeated RLE runs, lane status counted after a short core reset, and a ring request that a core reset at a ``ring_clk`` edge can leave raised. No views of the present RTL are released yet. Every figure below names the run that produced it. Three of the project's own targets are still missed on these databases (flat insertion at SS, flat timing into the lanes, and clock trunk wire below its layers), and are listed under Open items.
 
 Outline
 -------
