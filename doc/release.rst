@@ -1,7 +1,7 @@
 niobrara-lmf 1.1 release note
 =============================
 
-niobrara-lmf 1.1 is the scan slice ``lmf_slice`` with its four lane partitions ``lmf_lane``, in ASAP7 at 1.0 GHz, built at ``DECODE_ROWS`` = 4. Its layouts are lane 8 (flow of commit bada03d) and slice 18 on lane 8's views (flow of commit c3acc2b), both from the RTL with the scan-hang fix (runs/rtl_changes.rst). The figures below come from the runs named in each row.
+niobrara-lmf 1.1 is the scan slice ``lmf_slice`` with its four lane partitions ``lmf_lane``, in ASAP7 at 1.0 GHz, built at ``DECODE_ROWS`` = 4. Its layouts are lane 8 (flow of commit bada03d) and slice 18 on lane 8's views (flow of commit c3acc2b), both from the RTL with the scan-hang fix (runs/rtl_changes.rst). That RTL has the seven defects that the changes from commit 5fc6629 on mend (reserved-encoding hangs, ``DECODE_ROWS`` at the lanes, slow repeated RLE runs, status after a short core reset, the ring request after a core reset at a ``ring_clk`` edge), so this release should not take pages of encodings 5 to 7. The figures below come from the runs named in each row.
 
 Status
 ------
