@@ -786,5 +786,25 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      - 0
      -
      - 30,801 own cells at synthesis; 97,432 um2; 57%
+   * - lane 9b
+     - lane
+     - 440543d, flow of 13ae961 (global-route repair with a 10% slew margin), on lane 9's clock tree
+     - global route with repair; the worst paths are lane 9's (``u_sv_store.complete_count`` to the enables of ``u_align``'s clock-gate copies)
+     - -13.14
+     - -0.283
+     - +5.80
+     - 0
+     -
+     - 10,845 um2; 57%
+   * - lane 9b
+     - lane
+     - 440543d, flow of 13ae961, sign-off configuration of the commit that records it
+     - route (0 violations), ECO (1 driver made LVT for slew, 0 pins over the slew limit at SS, TT and FF), abstract; lane sign-off run 8: ``SIGNOFF PASS lane: 28 passed`` (a first try was stopped when it reported the pending row of lane 9's slew, which nothing failed under); 27.1 mW
+     - +1.53
+     - 0
+     - +7.16 (FF)
+     -
+     - 0 router, 0 deck
+     - 65,668 cells; 57% (``make targets``: 56.8%)
 
 Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

@@ -26,18 +26,18 @@ lane,bench_value_runs_of_eight_rows_per_cycle,3.967
 lane,bench_windows_lane_rows_per_cycle,2.935
 lane,bench_workload_end_ns,21618
 lane,bench_workload_start_ns,848.2
-lane,cell_area_um2,9363.26
+lane,cell_area_um2,9366.16
 lane,core_area_um2,19105.6
 lane,die_area_um2,19416.5
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.007132
+lane,hold_slack_ns,0.007157
 lane,period_ns,1
-lane,power_mw,27.1217
-lane,setup_slack_ns,0.00307
+lane,power_mw,27.1241
+lane,setup_slack_ns,0.001531
 lane,synth_cells,63616
 lane,timed_endpoints,44428
-lane,wire_length_um,398642
+lane,wire_length_um,398559
 slice,bench_cycles,20786
 slice,bench_decode_rows,4
 slice,bench_key64_rows_per_cycle,1.992

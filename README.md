@@ -8,9 +8,9 @@ The picture shows the routed slice 18 of slice sign-off run 10, with the lanes a
 
 ## Status
 
-The design is not signed off at its present RTL. The RTL was changed after sign-off to mend seven defects that simulation from the ports found (runs/rtl_changes.rst): scan hangs on page-index entries of the reserved encodings in a value lane and in the key lane, `DECODE_ROWS` not reaching the lanes (now set once in a package that both levels read), repeated RLE runs at about 12 cycles a run in a value lane and two in the key lane, lane status pulses counted after a core reset shorter than a clock period, and a ring request that a core reset at a `ring_clk` edge could leave raised for good. The bench has a case for each (runs `reserved` and `rates`, cases added to `resets` and `rle`, and `make bench-rows8` at `DECODE_ROWS` = 8). Each failed on the earlier RTL, except the ring race, which no zero-delay simulation from the ports can show; a simulation that forced the race is described with the change. On this RTL both levels pass `signoff run --only design,bench,coverage,mutants` (figures below).
+The design is not signed off at its present RTL: the lane passes, the slice is not yet built. The RTL was changed after sign-off to mend seven defects that simulation from the ports found (runs/rtl_changes.rst): scan hangs on page-index entries of the reserved encodings in a value lane and in the key lane, `DECODE_ROWS` not reaching the lanes (now set once in a package that both levels read), repeated RLE runs at about 12 cycles a run in a value lane and two in the key lane, lane status pulses counted after a core reset shorter than a clock period, and a ring request that a core reset at a `ring_clk` edge could leave raised for good. The bench has a case for each (runs `reserved` and `rates`, cases added to `resets` and `rle`, and `make bench-rows8` at `DECODE_ROWS` = 8). Each failed on the earlier RTL, except the ring race, which no zero-delay simulation from the ports can show; a simulation that forced the race is described with the change. On this RTL both levels pass `signoff run --only design,bench,coverage,mutants` (figures below).
 
-The present RTL is laid out as lane 9 (RTL of commit 440543d, the lane at the outline fixed at the freeze, flow of commit 4c7a868). It routes with 0 violations, and lane sign-off run 7 gives `SIGNOFF FAIL lane (not signed off): 27 passed`, failing only electrical: 8 scan-enable pins of the summary gate copies at up to 331.7 ps against 320 ps at SS (setup +3.07 ps at SS, hold +7.13 ps at FF, 27.1 mW, recorded in runs/signoff.csv). The lane's global-route repair now keeps a slew margin of 10% (commit 13ae961), and lane 9b, built with it, was in detailed routing when this README was written. The slice of the present RTL went through placement, clock tree and global route on lane 9's views (slice 22a: +0.01 ps setup and -7.51 ps hold at SS before the ECO stage, no overflow after repair) and is to be built again on lane 9b's. No slice of the present RTL has been routed or signed off.
+The present RTL is laid out as lane 9b (RTL of commit 440543d, the lane at the outline fixed at the freeze, flow of commit 13ae961), which passes lane sign-off run 8, `SIGNOFF PASS lane: 28 passed` (setup +1.53 ps at SS, hold +7.16 ps at FF, 27.1 mW, recorded in runs/signoff.csv). Lane 9, the same without the slew margin that the lane's global-route repair now keeps, failed lane sign-off run 7 only on electrical (8 scan-enable pins at up to 331.7 ps against 320 ps at SS). The slice of the present RTL went through placement, clock tree and global route on lane 9's views (slice 22a: +0.01 ps setup and -7.51 ps hold at SS before the ECO stage, no overflow after repair), and slice 22 on lane 9b's views was in placement when this README was written. No slice of the present RTL has been routed or signed off.
 
 The signed-off databases are those of the earlier RTL (commit 32846c5), and they carry the seven defects: lane 8 (lane sign-off run 6, `SIGNOFF PASS lane: 28 passed`, and `--release`, 29 passed) and slice 18 on lane 8's views (slice sign-off run 10, `SIGNOFF PASS slice: 29 passed`, setup +15.5 ps at SS, hold +2.1 ps at FF, 157.2 mW, IR drop 0.87%, an estimate on typical-only SRAM models, and `--release`, 30 passed). Release 1.1 (doc/release.rst, doc/integration.rst) holds them. Slice 21, the same RTL with the present slice clock tree, passed slice sign-off run 12 (`SIGNOFF PASS slice: 29 passed`) and `make clock-tree` at every corner (SS 498.8 to 572.6 ps, skew 73.8 ps), but its build folder was lost with the machine before the run was recorded, so runs/signoff.csv holds run 10 as the slice's last record (runs/index.rst).
 
@@ -18,9 +18,9 @@ Closed: the interface specification (doc/interface.rst) with the rules of the se
 
 Open (each miss also in signoff/pending with its figure and cause):
 
-- Sign-off of both levels on the present RTL, and then `make views` and a release from them.
+- Sign-off of the slice on the present RTL (the lane passes, lane 9b), and then `make views` and a release from them.
 - Key-lane repeated runs shorter than R: the unpacker gives one repeated-run token a cycle, so runs of 2 and 3 rows give 1.864 and 2.796 rows per cycle at R = 4 against R (`make bench-short-runs`). Runs of R rows or more, and the plan's workload behind a key column coded as Parquet writers code it (3.973), meet R.
-- Lane utilization: 56.7% on lane 9 against 52% within 4 points (`make targets`). The lane keeps the outline fixed at the freeze, and the RLE changes added about 6,000 cells (57,665 to 63,618 at synthesis).
+- Lane utilization: 56.8% on lane 9b against 52% within 4 points (`make targets`). The lane keeps the outline fixed at the freeze, and the RLE changes added about 6,000 cells (57,665 to 63,618 at synthesis).
 - Flat clock tree (`make clock-tree`), on slice 18: 637.6 ps of insertion at SS (limit 600 ps) with 98.8 ps of skew; TT and FF pass. The present tree passed on slices 20 and 21 (runs/slice_clock_tree.rst). Since commit a415ebc a first pad on a leaf net that also drives gates or registers is fed from above the leaf, so no leaf net drives a buffer; on slice 21's placement this left 1 clock net with a buffer load and clock pins at global route, against 43.
 - Flat timing (`make flat-sta`, lane 8 and slice 18): setup -43.6 ps at SS (48 endpoints, top to lane), hold -7.0 ps at FF (333 endpoints, west ports into the lanes), and one slew pin inside lane 1; sign-off through the lane's timing model meets all three, because the model is timed from a sharp input edge (runs/slice_flat_timing.rst).
 - Compliance: clock trunk wire below the trunk layers, lane 78 runs and 188.6 um (lane 8), slice 130 runs and 346.2 um (slice 18) (runs/clock_layers.rst).
@@ -34,22 +34,22 @@ Open (each miss also in signoff/pending with its figure and cause):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane cells, synthesis | 52,000 x 1.5 | 63,616 on the present RTL; 57,665 on the earlier RTL (lane 8) | lane sign-off run 7 (lane 9); run 6 (lane 8) |
+| Lane cells, synthesis | 52,000 x 1.5 | 63,616 on the present RTL; 57,665 on the earlier RTL (lane 8) | lane sign-off run 8 (lane 9b); run 6 (lane 8) |
 | Top own cells, synthesis | 34,000 x 1.5 | 30,801 on the present RTL; 30,599 on the earlier RTL | `make synth-slice` (slice 22a; slice 18) |
-| Cells as placed, slice in all | about 121,000 | 284,666 cells with 16 SRAMs: 4 x 59,517 lane cells and 46,598 top cells (routed, `make targets`); lane 9 has 65,659 cells as routed | slice 18 on lane 8 (earlier RTL); lane 9 |
-| Lane setup and hold, every mode and corner | 0 ps | lane 9: setup +3.07 ps (SS), hold +7.13 ps (FF); lane 8: +8.5 ps and +5.05 ps | lane sign-off run 7 (lane 9, failed electrical); run 6 (lane 8) |
+| Cells as placed, slice in all | about 121,000 | 284,666 cells with 16 SRAMs: 4 x 59,517 lane cells and 46,598 top cells (routed, `make targets`); lane 9b has 65,668 cells as routed | slice 18 on lane 8 (earlier RTL); lane 9b |
+| Lane setup and hold, every mode and corner | 0 ps | lane 9b: setup +1.53 ps (SS), hold +7.16 ps (FF); lane 8: +8.5 ps and +5.05 ps | lane sign-off run 8 (lane 9b); run 6 (lane 8) |
 | Slice setup and hold | 0 ps | earlier RTL: met in every mode and corner, setup +15.5 ps at SS, hold +2.1 ps at FF, with the lane's routed views; present RTL: not yet routed (slice 22a at global route +0.01 ps, hold -7.51 ps before the ECO stage) | slice sign-off run 10 (slice 18); runs/index.rst (slice 22a) |
 | Lane rows per cycle | 0.98 R | 3.972 (0.993 R); 3.973 behind a key column coded as Parquet writers code it | bench `workload`, `rates` |
 | 64-bit lane rows per cycle | 0.98 R/2 | 1.986 (0.993 R/2) | bench `lane64` |
 | Key rows per cycle, random keys | 0.75 R | 3.899 (0.975 R) | bench `keys` |
 | Probe latency without bank conflicts | 7 cycles | asserted in `lmf_slice` on every qualifying group, all runs pass | bench |
 | Coverage | 90% of lines and branches | lane 99.43% and 98.91%, slice 99.47% and 98.67% | `make ci` at commit becc9ca |
-| Partition utilization | 52% | lane 9: 56.7% after routing, missed (52% within 4 points, at the frozen outline); lane 8: 53.1% | `make targets` on lane 9 and lane 8 |
+| Partition utilization | 52% | lane 9b: 56.8% after routing, missed (52% within 4 points, at the frozen outline); lane 8: 53.1% | `make targets` on lane 9b and lane 8 |
 | Channels between lanes | 12 um | 10.02 um | `make targets` on slice 18 |
 | Insertion delay, skew (flat) | 600 ps, 100 ps | slice 18 at SS 538.7 to 637.6 ps, skew 98.8 ps; TT 430.2 to 519.1 ps, 88.9 ps; FF 366.2 to 449.7 ps, 83.4 ps (slice 17: 643.3 ps and 118.9 ps at SS) | `make clock-tree` on slice 18 after its third ECO pass |
 | Flat timing across the hierarchy | 0 ps | setup -43.6 ps at SS (48 endpoints, top to lane), hold +20.4 ps at SS and -7.0 ps at FF (333 endpoints, west ports into the lanes), 1 slew pin inside lane 1 at SS (512.2 ps) | `make flat-sta` on lane 8 and slice 18 after its third ECO pass |
 | Clock slew | 60 ps | lane 40.8 ps at TT; slice 34.0 ps at TT | lane sign-off runs 3 and 5, slice sign-off run 10 |
-| Slew of every net | Liberty limit (320 ps) | lane 9: 8 scan-enable pins at up to 331.7 ps at SS, missed; lane 8 and slice 18 met | lane sign-off run 7; runs 6 and 10 |
+| Slew of every net | Liberty limit (320 ps) | lane 9b met (lane 9: 8 scan-enable pins at up to 331.7 ps at SS); lane 8 and slice 18 met | lane sign-off run 8 (run 7); runs 6 and 10 |
 | Routing and DRC violations | zero | lane 0 and 0; slice 0 routing violations (sign-off's count; the router's 4 are non-default-rule spacings that sign-off holds to the LEF's spacing) | lane sign-off run 5, slice sign-off run 10 (deck passed) |
 | SLVT share | 28% | 0% of 284,666 cells (the flow maps to LVT and RVT only) | `make targets` on slice 18 |
 | Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (2.1 mV) with the workload's power; slice 0.87% (6.12 mV) on VDD at 157.2 mW, an estimate since the SRAMs have typical-only models | lane sign-off run 3 (run 5 passes ir too), slice sign-off run 10 |
