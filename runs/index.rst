@@ -806,5 +806,15 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      -
      - 0 router, 0 deck
      - 65,668 cells; 57% (``make targets``: 56.8%)
+   * - slice 22
+     - slice
+     - 440543d, flow of b45f9e4, on lane 9b's views
+     - placement (+0.55 ps), clock tree (59 first pads fed from above their leaf, 599 pads; +4.08 ps, hold +8.11 ps), global route with repair, then detailed route started
+     - +1.49 (global route with repair)
+     - 0
+     - -6.34 (global route with repair)
+     - 0
+     -
+     - 97,504 um2; 57%
 
 Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

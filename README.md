@@ -10,7 +10,7 @@ The picture shows the routed slice 18 of slice sign-off run 10, with the lanes a
 
 The design is not signed off at its present RTL: the lane passes, the slice is not yet built. The RTL was changed after sign-off to mend seven defects that simulation from the ports found (runs/rtl_changes.rst): scan hangs on page-index entries of the reserved encodings in a value lane and in the key lane, `DECODE_ROWS` not reaching the lanes (now set once in a package that both levels read), repeated RLE runs at about 12 cycles a run in a value lane and two in the key lane, lane status pulses counted after a core reset shorter than a clock period, and a ring request that a core reset at a `ring_clk` edge could leave raised for good. The bench has a case for each (runs `reserved` and `rates`, cases added to `resets` and `rle`, and `make bench-rows8` at `DECODE_ROWS` = 8). Each failed on the earlier RTL, except the ring race, which no zero-delay simulation from the ports can show; a simulation that forced the race is described with the change. On this RTL both levels pass `signoff run --only design,bench,coverage,mutants` (figures below).
 
-The present RTL is laid out as lane 9b (RTL of commit 440543d, the lane at the outline fixed at the freeze, flow of commit 13ae961), which passes lane sign-off run 8, `SIGNOFF PASS lane: 28 passed` (setup +1.53 ps at SS, hold +7.16 ps at FF, 27.1 mW, recorded in runs/signoff.csv). Lane 9, the same without the slew margin that the lane's global-route repair now keeps, failed lane sign-off run 7 only on electrical (8 scan-enable pins at up to 331.7 ps against 320 ps at SS). The slice of the present RTL went through placement, clock tree and global route on lane 9's views (slice 22a: +0.01 ps setup and -7.51 ps hold at SS before the ECO stage, no overflow after repair), and slice 22 on lane 9b's views was in placement when this README was written. No slice of the present RTL has been routed or signed off.
+The present RTL is laid out as lane 9b (RTL of commit 440543d, the lane at the outline fixed at the freeze, flow of commit 13ae961), which passes lane sign-off run 8, `SIGNOFF PASS lane: 28 passed` (setup +1.53 ps at SS, hold +7.16 ps at FF, 27.1 mW, recorded in runs/signoff.csv). Lane 9, the same without the slew margin that the lane's global-route repair now keeps, failed lane sign-off run 7 only on electrical (8 scan-enable pins at up to 331.7 ps against 320 ps at SS). The slice of the present RTL went through placement, clock tree and global route on lane 9's views (slice 22a: +0.01 ps setup and -7.51 ps hold at SS before the ECO stage, no overflow after repair), and slice 22 on lane 9b's views (+1.49 ps setup and -6.34 ps hold at SS at global route) was in detailed routing when this README was written. No slice of the present RTL has been routed or signed off.
 
 The signed-off databases are those of the earlier RTL (commit 32846c5), and they carry the seven defects: lane 8 (lane sign-off run 6, `SIGNOFF PASS lane: 28 passed`, and `--release`, 29 passed) and slice 18 on lane 8's views (slice sign-off run 10, `SIGNOFF PASS slice: 29 passed`, setup +15.5 ps at SS, hold +2.1 ps at FF, 157.2 mW, IR drop 0.87%, an estimate on typical-only SRAM models, and `--release`, 30 passed). Release 1.1 (doc/release.rst, doc/integration.rst) holds them. Slice 21, the same RTL with the present slice clock tree, passed slice sign-off run 12 (`SIGNOFF PASS slice: 29 passed`) and `make clock-tree` at every corner (SS 498.8 to 572.6 ps, skew 73.8 ps), but its build folder was lost with the machine before the run was recorded, so runs/signoff.csv holds run 10 as the slice's last record (runs/index.rst).
 
