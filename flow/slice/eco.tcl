@@ -505,6 +505,49 @@ if {$step eq "report"} {
 
 judge before
 
+# The tree stage balances the top's register groups on estimated clock wires, which on slice 22 read
+# the column's long east runs up to 46 ps slow against the routed extraction. A leaf buffer whose
+# registers now arrive more than 15 ps before the lanes' earliest registers (lane pin plus the lane's
+# own earliest insertion) is swapped to RVT, which keeps its footprint and wires and adds about 16 ps
+# on a BUFx16f at SS.
+lassign [exec cat $build/lane/clock_insertion.txt] lane_mean lane_earliest lane_latest
+set lane_low 1e9
+foreach pin [get_pins u_lane*/core_clk] {
+  set lane_low [expr {min($lane_low, [get_property $pin arrival_max_rise] + $lane_earliest)}]
+}
+set sink_cells [concat [get_cells -filter "ref_name =~ SDF*"] [get_cells -filter "ref_name =~ DFF*"]]
+set sink_pins [concat [get_pins -of_objects $sink_cells -filter "name == CLK"] \
+  [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_64x256"] -filter "name == clk"]]
+set group_low [dict create]
+foreach pin $sink_pins {
+  if {[lsearch -exact [get_name [get_property $pin clocks]] core_clk] < 0} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  set arrival [get_property $pin arrival_max_rise]
+  set name [[$driver getInst] getName]
+  if {![dict exists $group_low $name] || $arrival < [dict get $group_low $name]} {
+    dict set group_low $name $arrival
+  }
+}
+set swapped 0
+dict for {name arrival} $group_low {
+  if {$arrival >= $lane_low - 15.0} {
+    continue
+  }
+  set leaf [$block findInst $name]
+  set master [[$leaf getMaster] getName]
+  if {![regsub {^(BUF.*)_ASAP7_75t_L$} $master {\1_ASAP7_75t_R} slower]} {
+    puts [format "eco: clock group of %s (%s) at %.1f ps against the lanes' %.1f ps, left" $name $master $arrival $lane_low]
+    continue
+  }
+  $leaf swapMaster [[ord::get_db] findMaster $slower]
+  puts [format "eco: clock group of %s at %.1f ps against the lanes' %.1f ps, %s to %s" $name $arrival $lane_low $master $slower]
+  incr swapped
+}
+puts "eco: $swapped early clock leaves swapped to RVT"
+judge clock
+
 # routing settings of the global-route stage
 set_dont_use $dont_use_cells
 set_placement_padding -masters $rule_padded_masters -left $rule_padding_sites -right $rule_padding_sites
