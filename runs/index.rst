@@ -808,13 +808,13 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      - 65,668 cells; 57% (``make targets``: 56.8%)
    * - slice 22
      - slice
-     - 440543d, flow of b45f9e4, on lane 9b's views
-     - placement (+0.55 ps), clock tree (59 first pads fed from above their leaf, 599 pads; +4.08 ps, hold +8.11 ps), global route with repair, then detailed route started
-     - +1.49 (global route with repair)
+     - 440543d, flow of 1432db2, on lane 9b's views
+     - placement (+0.55 ps), clock tree (59 first pads fed from above their leaf, 599 pads; +4.08 ps, hold +8.11 ps), global route with repair (+1.49 ps, hold -6.34 ps, no overflow), detailed route (0 violations), ECO pass 1 (one early clock leaf swapped to RVT, 372 cells, 2 router violations, its clean session left 14 and was dropped), pass 2 (261 cells, 1 router violation, a non-default-rule spacing of ``clock_column_out`` to VDD on M2; its clean session was stopped at its first iteration and the first route stands, as the Makefile does when that session fails), pass 3 (no net over the slew limit), finish; slice sign-off run 13: ``SIGNOFF PASS slice: 29 passed``, 162.7 mW, IR drop 0.91% on VDD (an estimate, typical-only SRAM models)
+     - +10.54
      - 0
-     - -6.34 (global route with repair)
+     - +4.90 (FF)
      - 0
-     -
-     - 97,504 um2; 57%
+     - 1 router, 0 sign-off, deck passed
+     - 97,550 um2; 57%; 310,051 cells in all
 
 Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

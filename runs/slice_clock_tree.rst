@@ -513,3 +513,35 @@ The markers lie on the H's nets (the channel east of the lanes at x 194 um, and 
 The project's other scripts on slice 20's final database: ``make scan-shift-slice`` passes (30 chains, 49,382 flops), ``make targets`` meets every target (channels 10.02 um, lane utilization 53.1%, SLVT 0%), and ``make flat-sta`` reads setup -26.7 ps at SS (50 endpoints, all top to lane, the worst ``u_registers.roles[7]_reg`` to a clock gate enable in lane 3's probe output), hold +20.0 ps at SS and -3.9 ps at FF (96 endpoints, the worst ``dma1_pidx_tdata[32]`` to lane 1's ``u_pidx_check``), and the one slew pin inside lane 1 (501.3 ps). ``make compliance-slice`` counts 247 trunk runs below M6 (694.1 um) against slice 18's 130: the pads in front of gate copies are buffers, so 126 leaf nets of the gate copies' tree that now drive a pad count as trunks, and the router takes their drops to the gates below M6.
 
 Slice 21 is the present flow (commit 5765b57, the rule at the layers' width) on the same placement. Its tree stage is the same as slice 20's on estimated wires (4 buffers in the column's line, 579 pads), its global route ends at +3.36 ps of setup and -13.71 ps of hold at SS with no overflow, and its detailed route at 0 violations. ``make clock-tree`` on the route before the ECO stage reads 498.6 to 572.9 ps with 74.3 ps of skew at SS (pass). Its ECO stage, sign-off and the project's scripts on its final database had not finished when this record was written.
+
+Slice 22
+--------
+
+Slice 22 is the present RTL (commit 440543d) on lane 9b's views, with the tree of commit a415ebc (59 first pads fed from above their leaf, 599 pads, toward a target of 554.2 ps at SS). ``make clock-tree-slice-SS`` on its route before the ECO stage (netlist written from ``5_2_route.odb``, the ECO stage's extraction ``5_3_eco.spef``) failed by 2.0 ps:
+
+.. code-block:: text
+
+   core_clk    50284    477.2    579.2    102.0    417.4  FAIL    g_port[3].u_surv.g_select[0].select_q[1]_reg/CLK, u_lane1/u_sv_read.g_ram[0].u_ram.u_macro/clk
+   failure: core_clk skew 102.0 ps over 100 ps
+
+One group of the top stood apart. Of the top's 979 register groups (registers by the cell that drives their clock pins, routed extraction at SS), the 12 registers behind ``clkbuf_leaf_45_clock_column_registers_out`` arrived at 477.2 to 477.9 ps and the next group at 498.8 ps. At the tree stage's pad decision this group read within 15 ps of the target and took no pad. It read 523 ps at the end of the tree stage and 477 ps once routed, so the tree stage's clock wire estimate (``set_wire_rc -clock`` on M6 and M7) reads the column's long east runs up to 46 ps slow against the extraction (about 23 ps on slice 21).
+
+The ECO stage's first pass now holds each top group to the lanes' earliest registers, the lane pin's arrival plus the lane's own earliest insertion (174.8 ps on lane 9b, so 496.8 ps on slice 22). A group that arrives more than 15 ps before that has its leaf buffer swapped to RVT, which keeps the footprint and the wires. A scratch session on the route measured the swap on this group: 477.2 ps with ``BUFx16f_ASAP7_75t_L``, 493.5 ps with ``BUFx16f_ASAP7_75t_R`` (488.1 ps with ``BUFx12f_ASAP7_75t_R``). The first pass swapped this one leaf only, and the later passes found none:
+
+.. code-block:: text
+
+   eco: clock group of clkbuf_leaf_45_clock_column_registers_out at 477.2 ps against the lanes' 496.8 ps, BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_R
+   eco: 1 early clock leaves swapped to RVT
+
+``make clock-tree`` on slice 22's final database (``6_final.v``, ``6_final.spef``, lane 9b's netlist and SPEF) passes at every corner:
+
+.. code-block:: text
+
+   SS  core_clk  50284  493.6  579.1  skew 85.6  PASS   top 494-574, u_lane0 499-569, u_lane1 509-579, u_lane2 502-572, u_lane3 501-570
+   TT  core_clk  50284  393.6  469.4  skew 75.8  PASS
+   FF  core_clk  50284  332.9  408.4  skew 75.5  PASS
+   SS  ring_clk     94  177.9  181.7  skew  3.8  PASS
+
+The earliest sink at SS is still the swapped group (493.6 ps), and the latest lane 1's SRAM clock pin (579.1 ps). Lane 1 again arrives about 10 ps after the other lanes.
+
+Slice 22's ECO stage then ran its three passes. The first pass added 372 cells and its route left 2 router violations; its clean session left 14 and was dropped, as the flow does when that session leaves more than the first route. The second added 261 cells and left 1 router violation (a spacing of ``clock_column_out`` to VDD on M2, on a net with a non-default rule). Its clean session was stopped at its first iteration to save its hour, and the first route stands, as the Makefile does when that session fails. The third found no net over the slew limit. The ECO stage's own report after the second pass reads setup +10.54 ps at SS and hold +4.90 ps at FF. Slice sign-off run 13 (``signoff run signoff/slice.toml --record``) passes, ``SIGNOFF PASS slice: 29 passed``, with setup +10.5 ps at SS, hold +4.9 ps at FF, 162.7 mW, IR drop 0.91% on VDD (an estimate, typical-only SRAM models) and 0 routing violations (the router's 1 is held to the LEF's spacing).

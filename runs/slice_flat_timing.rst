@@ -96,3 +96,18 @@ Slice 18 on lane 8
    FF  hold     -6.9 ps  TNS -913.7 ps   324 violating  dma1_pidx_tdata[3] to u_lane1/u_pidx_check.entry_first[3]_reg
 
 The scan inputs no longer miss, and lane-to-top hold now meets flat. What is left are paths into the lanes: setup from the crossbar into lane 3's clock gate enables, and hold from the west ports into the lanes' page-index checks, both of which sign-off through the lane's timing model meets (slice sign-off run 7).
+
+Slice 22 on lane 9b
+-------------------
+
+``make flat-sta`` on slice 22's final database with lane 9b's netlist and SPEF (the present RTL) meets setup and hold at both corners:
+
+.. code-block:: text
+
+   SS  setup     5.0 ps   u_lane1/u_align.queue_read[0]_reg to u_lane1/u_compact.u_staged_gate.u_icg_1
+   SS  hold     20.5 ps   scan_in[27] to g_bank[7].u_queue.g_group[4].mask[2]_reg
+   FF  setup   186.3 ps   u_core_reset.stage2_reg to op1_surv_tvalid
+   FF  hold      1.7 ps   u_lane2/u_compact.u_surv_out.out_data[243]_reg to g_port[2].u_surv.even_data[243]_reg
+   SS  max slew violations 3: u_lane1/input385/A 397.0 ps, u_lane1/hold13316/A 352.7 ps, u_lane0/hold13193/A 323.1 ps (limit 320 ps)
+
+The setup misses from the top into the lanes' clock gate enables and the hold misses from the west ports, which slice 18 showed, are gone. The three slew pins are lane input buffers that the slice drives over its channel wires, where the lane's own runs assume the constraints' input transition; sign-off reads the slice through the lane's model and meets slew at both levels (lane sign-off run 8, slice sign-off run 13). They stay open in signoff/pending. The fast corner has no slew violation.
