@@ -806,7 +806,7 @@ module lmf_unpack #(
       case (state)
         IDLE: begin
           if (desc_valid) begin
-            state <= desc_reserved ? PASS : RUN;
+            state <= state_t'(desc_reserved ? PASS : RUN);
           end
         end
         DRAIN: begin
