@@ -50,6 +50,10 @@ The RTL was frozen at commit 26b1634. Each later change and its reason:
      - ``tb/lmf_slice_tb.sv``, ``tb/make_cases.py``, ``model/lmf_model.py``, ``designs/*.json``, ``flow/checks.mk`` (testbench)
      - Runs ``reserved`` and ``rates`` and two cases at the end of ``resets`` (short core reset pulses, core resets at the edges of a ring access). The model passes the rows of a key lane's skipped page. ``make bench-rows8`` builds the bench at ``DECODE_ROWS`` = 8, and ``make bench-short-runs`` holds key-lane runs shorter than R to R codes a cycle.
      - Each case failed on the RTL before the changes above, except the core resets at ring edges, which pass on both (the race needs two registers to resolve one edge differently, which a zero-delay simulation cannot show). ``bench-short-runs`` still fails (key runs of 2 and 3 rows at 1.864 and 2.796 rows per cycle against 3.6), and is listed in ``signoff/pending``.
+   * - 29158af
+     - ``rtl/lmf_unpack.sv``
+     - The state chosen for a new page (``PASS`` for a reserved entry, else ``RUN``) is cast to ``state_t``. The logic is unchanged.
+     - ``make fourstate`` failed to compile from commit 5fc6629 on, since Icarus rejects the conditional of two ``state_t`` constants assigned to ``state`` without a cast. With the cast it passes. Lane 9b and slice 22 were built before the cast, and ``signoff run --only rtl,equiv`` passes on both routed netlists against the cast RTL.
 
 Lane 7 and slice 16c were built from the RTL before commit 32846c5, so their sign-off runs do not cover it. On the changed RTL, ``signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants`` and the same for the slice give:
 

@@ -8,7 +8,7 @@ The picture shows the routed slice 22 of slice sign-off run 13, with the lanes a
 
 ## Status
 
-Both levels are signed off at the present RTL (commit 440543d), with the flow of commit 1432db2. Lane 9b passes lane sign-off run 8, `SIGNOFF PASS lane: 28 passed` (setup +1.53 ps at SS, hold +7.16 ps at FF, 27.1 mW), and slice 22 on lane 9b's views passes slice sign-off run 13, `SIGNOFF PASS slice: 29 passed` (setup +10.5 ps at SS, hold +4.9 ps at FF, 162.7 mW, IR drop 0.91% on VDD). Power and IR drop are estimates, since the SRAMs have typical-only models. Both runs are recorded in runs/signoff.csv. Of the project's own scripts on these databases, the four-state simulation, the scan shift through every chain, the flat clock tree at every corner and flat timing at both corners pass; the compliance report, the lane utilization and the key lane on repeated runs shorter than R miss, and flat timing reads 3 slew pins inside lanes at SS (open items below).
+Both levels are signed off at the present RTL. The layouts were built from the RTL of commit 440543d with the flow of commit 1432db2; the present RTL differs from it only by a cast in `lmf_unpack` (commit 29158af, runs/rtl_changes.rst), and `signoff run --only rtl,equiv` passes on both routed netlists against the present RTL. Lane 9b passes lane sign-off run 8, `SIGNOFF PASS lane: 28 passed` (setup +1.53 ps at SS, hold +7.16 ps at FF, 27.1 mW), and slice 22 on lane 9b's views passes slice sign-off run 13, `SIGNOFF PASS slice: 29 passed` (setup +10.5 ps at SS, hold +4.9 ps at FF, 162.7 mW, IR drop 0.91% on VDD). Power and IR drop are estimates, since the SRAMs have typical-only models. Both runs are recorded in runs/signoff.csv. Of the project's own scripts, the four-state simulation (on the present RTL), and on these databases the scan shift through every chain, the flat clock tree at every corner and flat setup and hold at both corners pass; the compliance report, the lane utilization and the key lane on repeated runs shorter than R miss, and flat timing reads 3 slew pins inside lanes at SS (open items below).
 
 The RTL was changed after the first sign-off to mend seven defects that simulation from the ports found (runs/rtl_changes.rst): scan hangs on page-index entries of the reserved encodings in a value lane and in the key lane, `DECODE_ROWS` not reaching the lanes (now set once in a package that both levels read), repeated RLE runs at about 12 cycles a run in a value lane and two in the key lane, lane status pulses counted after a core reset shorter than a clock period, and a ring request that a core reset at a `ring_clk` edge could leave raised for good. The bench has a case for each (runs `reserved` and `rates`, cases added to `resets` and `rle`, and `make bench-rows8` at `DECODE_ROWS` = 8). Each failed on the earlier RTL, except the ring race, which no zero-delay simulation from the ports can show; a simulation that forced the race is described with the change.
 
