@@ -8,19 +8,18 @@ The picture shows the routed slice 22 of slice sign-off run 13, with the lanes a
 
 ## Status
 
-Both levels are signed off at the present RTL. The layouts were built from the RTL of commit 440543d with the flow of commit 1432db2; the present RTL differs from it only by a cast in `lmf_unpack` (commit 29158af, runs/rtl_changes.rst), and `signoff run --only rtl,equiv` passes on both routed netlists against the present RTL. Lane 9b passes lane sign-off run 8, `SIGNOFF PASS lane: 28 passed` (setup +1.53 ps at SS, hold +7.16 ps at FF, 27.1 mW), and slice 22 on lane 9b's views passes slice sign-off run 13, `SIGNOFF PASS slice: 29 passed` (setup +10.5 ps at SS, hold +4.9 ps at FF, 162.7 mW, IR drop 0.91% on VDD). Power and IR drop are estimates, since the SRAMs have typical-only models. Both runs are recorded in runs/signoff.csv. Of the project's own scripts, the four-state simulation (on the present RTL), and on these databases the scan shift through every chain, the flat clock tree at every corner and flat setup and hold at both corners pass; the compliance report, the lane utilization and the key lane on repeated runs shorter than R miss, and flat timing reads 3 slew pins inside lanes at SS (open items below).
+Both levels pass sign-off at the present RTL, but the design is not signed off as a whole, since three of the project's own scripts still miss (compliance, lane utilization and the key lane on repeated runs shorter than R) and the results come from stage-by-stage builds, not from one `make signoff` run. The layouts were built from the RTL of commit 440543d with the flow of commit 1432db2; the present RTL differs from it only by a cast in `lmf_unpack` (commit 29158af, runs/rtl_changes.rst), and `signoff run --only rtl,equiv` passes on both routed netlists against the present RTL. Lane 9b passes lane sign-off run 8, `SIGNOFF PASS lane: 28 passed` (setup +1.53 ps at SS, hold +7.16 ps at FF, 27.1 mW), and slice 22 on lane 9b's views passes slice sign-off run 13, `SIGNOFF PASS slice: 29 passed` (setup +10.5 ps at SS, hold +4.9 ps at FF, 162.7 mW, IR drop 0.91% on VDD). Power and IR drop are estimates, since the SRAMs have typical-only models. Both runs are recorded in runs/signoff.csv. Of the project's own scripts, the four-state simulation (on the present RTL), and on these databases the scan shift through every chain, the flat clock tree at every corner and flat setup and hold at both corners pass; the compliance report, the lane utilization and the key lane on repeated runs shorter than R miss, and flat timing reads 3 slew pins inside lanes at SS (open items below).
 
 The RTL was changed after the first sign-off to mend seven defects that simulation from the ports found (runs/rtl_changes.rst): scan hangs on page-index entries of the reserved encodings in a value lane and in the key lane, `DECODE_ROWS` not reaching the lanes (now set once in a package that both levels read), repeated RLE runs at about 12 cycles a run in a value lane and two in the key lane, lane status pulses counted after a core reset shorter than a clock period, and a ring request that a core reset at a `ring_clk` edge could leave raised for good. The bench has a case for each (runs `reserved` and `rates`, cases added to `resets` and `rle`, and `make bench-rows8` at `DECODE_ROWS` = 8). Each failed on the earlier RTL, except the ring race, which no zero-delay simulation from the ports can show; a simulation that forced the race is described with the change.
 
 Slice 22 reached the flat skew limit only after a change to the ECO stage. On its route the flat tree read 102.0 ps of skew at SS, because the tree stage's clock wire estimate had read one column register group's east run slow; the ECO stage's first pass now swaps to RVT the leaf buffer of any top group that arrives more than 15 ps before the lanes' earliest registers, and on slice 22 it swapped one (runs/slice_clock_tree.rst, Slice 22). The second ECO pass's clean route session was stopped at its first iteration, and its first route (1 router violation, a non-default-rule spacing that sign-off holds to the LEF's spacing and passes) stands, as the Makefile does when that session fails; a `make signoff` from a clean checkout runs that session in full, and its result has not been compared.
 
-Earlier signed-off databases, of the RTL before the seven changes (commit 32846c5), are lane 8 and slice 18 (lane sign-off run 6, slice sign-off run 10). Release 1.1 (doc/release.rst) holds them and carries the seven defects.
+Release 1.2 (doc/release.rst, doc/integration.rst) holds the views of lane 9b and slice 22, built with `make views` at commit 1432db2; `signoff run --release` passes on both (lane 29 passed, slice 30 passed). The earlier signed-off databases, lane 8 and slice 18 of release 1.1, are of the RTL before the seven changes and carry its defects.
 
-Closed: the interface specification (doc/interface.rst) with the rules of the seven changes and the throughput at both values of `DECODE_ROWS`, the plan (doc/plan.rst), the review table (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels), coverage and mutants at both levels (in CI), the constraints of both modes, sign-off of both levels on the present RTL, the flat clock tree, flat setup and hold, the scan shift simulation, the four-state simulation, the floorplan check, channels and SLVT share, each in make. Stages rebuild when their sources' content changes (flow/stamps.mk).
+Closed: the interface specification (doc/interface.rst) with the rules of the seven changes and the throughput at both values of `DECODE_ROWS`, the plan (doc/plan.rst), the review table (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels), coverage and mutants at both levels (in CI), the constraints of both modes, sign-off of both levels on the present RTL, the views and release 1.2, the flat clock tree, flat setup and hold, the scan shift simulation, the four-state simulation, the floorplan check, channels and SLVT share, each in make. Stages rebuild when their sources' content changes (flow/stamps.mk).
 
 Open (each miss also in signoff/pending with its figure and cause):
 
-- Views and a release of the present layouts: `make views` on lane 9b and slice 22, and release notes for them.
 - Key-lane repeated runs shorter than R: the unpacker gives one repeated-run token a cycle, so runs of 2 and 3 rows give 1.864 and 2.796 rows per cycle at R = 4 against R (`make bench-short-runs`). Runs of R rows or more, and the plan's workload behind a key column coded as Parquet writers code it (3.973), meet R.
 - Lane utilization: 56.8% on lane 9b against 52% within 4 points (`make targets`). The lane keeps the outline fixed at the freeze, and the RLE changes added about 6,000 cells (57,665 to 63,618 at synthesis).
 - Flat timing (`make flat-sta`, lane 9b and slice 22): setup and hold meet at both corners, but 3 pins inside lanes are over the slew limit at SS (the worst `u_lane1/input385/A`, 397.0 ps against 320 ps), on lane inputs that the slice drives with slower edges than the lane's own runs assume; sign-off through the lane's timing model meets slew.
@@ -69,6 +68,6 @@ The test command is `make ci`. It runs `signoff run --only lock,design,bench,cov
 
 `make compliance` writes the compliance report of both levels (build/checks/compliance.rpt, committed as runs/compliance.rpt with the run and commit it comes from).
 
-Hand-off views: `make views` writes into build/views the GDS and databases of both levels, the slice's LEF abstract (M7 open on the reserved tracks), its Liberty at SS, TT and FF with the clock insertion of each corner, the slice netlist with the lane's and a port-only model, SPEF of both levels, and plain SDC of `func` and `shift`, all from the final databases. The views of release 1.1 were built at commit eb72a9d from lane 8 and slice 18 (the RTL before the seven changes); doc/release.rst lists them.
+Hand-off views: `make views` writes into build/views the GDS and databases of both levels, the slice's LEF abstract (M7 open on the reserved tracks), its Liberty at SS, TT and FF with the clock insertion of each corner, the slice netlist with the lane's and a port-only model, SPEF of both levels, and plain SDC of `func` and `shift`, all from the final databases. The views of release 1.2 were built at commit 1432db2 from lane 9b and slice 22; doc/release.rst lists them.
 
 Stage targets: `make synth-lane`, `make place-lane`, `make cts-lane`, `make global-route-lane`, `make route-lane`, `make gds-lane`, `make abstract-lane`, and the same for the slice (`-slice`), which needs the lane's views.
