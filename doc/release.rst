@@ -16,7 +16,7 @@ Both levels pass sign-off and the release bars. Four of the project's own target
    * - lane sign-off run 8 (lane 9b, ``--record``, recorded at commit b45f9e4)
      - ``SIGNOFF PASS lane: 28 passed``, setup +1.53 ps at SS, hold +7.16 ps at FF, 27.1 mW
    * - ``signoff run signoff/lane.toml --release`` on lane 9b
-     - ``SIGNOFF PASS lane: 29 passed``
+     - ``SIGNOFF PASS lane: 29 passed``, run on the present RTL
    * - slice sign-off run 13 (slice 22, ``--record``, recorded at commit 79a15cf)
      - ``SIGNOFF PASS slice: 29 passed``, setup +10.5 ps at SS, hold +4.9 ps at FF, 162.7 mW, IR drop 0.91% on VDD, clock slew 31.7 ps at TT
    * - ``signoff run signoff/slice.toml --release`` on slice 22

@@ -799,7 +799,7 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
    * - lane 9b
      - lane
      - 440543d, flow of 13ae961, sign-off configuration of the commit that records it
-     - route (0 violations), ECO (1 driver made LVT for slew, 0 pins over the slew limit at SS, TT and FF), abstract; lane sign-off run 8: ``SIGNOFF PASS lane: 28 passed`` (a first try was stopped when it reported the pending row of lane 9's slew, which nothing failed under); 27.1 mW
+     - route (0 violations), ECO (1 driver made LVT for slew, 0 pins over the slew limit at SS, TT and FF), abstract; lane sign-off run 8: ``SIGNOFF PASS lane: 28 passed`` (a first try was stopped when it reported the pending row of lane 9's slew, which nothing failed under); 27.1 mW; ``make clock-tree-lane`` passes at every corner (SS 202.6 to 272.7 ps, skew 70.1 ps), ``make scan-shift-lane`` passes (6 chains, 10,383 flops), ``make compliance-lane`` counts 106 trunk runs below M5 (320.1 um); ``signoff run --release``: ``SIGNOFF PASS lane: 29 passed``
      - +1.53
      - 0
      - +7.16 (FF)
@@ -809,7 +809,7 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
    * - slice 22
      - slice
      - 440543d, flow of 1432db2, on lane 9b's views
-     - placement (+0.55 ps), clock tree (59 first pads fed from above their leaf, 599 pads; +4.08 ps, hold +8.11 ps), global route with repair (+1.49 ps, hold -6.34 ps, no overflow), detailed route (0 violations), ECO pass 1 (one early clock leaf swapped to RVT, 372 cells, 2 router violations, its clean session left 14 and was dropped), pass 2 (261 cells, 1 router violation, a non-default-rule spacing of ``clock_column_out`` to VDD on M2; its clean session was stopped at its first iteration and the first route stands, as the Makefile does when that session fails), pass 3 (no net over the slew limit), finish; slice sign-off run 13: ``SIGNOFF PASS slice: 29 passed``, 162.7 mW, IR drop 0.91% on VDD (an estimate, typical-only SRAM models)
+     - placement (+0.55 ps), clock tree (59 first pads fed from above their leaf, 599 pads; +4.08 ps, hold +8.11 ps), global route with repair (+1.49 ps, hold -6.34 ps, no overflow), detailed route (0 violations), ECO pass 1 (one early clock leaf swapped to RVT, 372 cells, 2 router violations, its clean session left 14 and was dropped), pass 2 (261 cells, 1 router violation, a non-default-rule spacing of ``clock_column_out`` to VDD on M2; its clean session was stopped at its first iteration and the first route stands, as the Makefile does when that session fails), pass 3 (no net over the slew limit), finish; slice sign-off run 13: ``SIGNOFF PASS slice: 29 passed``, 162.7 mW, IR drop 0.91% on VDD (an estimate, typical-only SRAM models); ``make clock-tree`` passes at every corner (SS 493.6 to 579.1 ps, skew 85.6 ps), ``make flat-sta`` meets setup and hold at SS and FF with 3 slew pins inside lanes at SS; ``signoff run --release``: ``SIGNOFF PASS slice: 30 passed``
      - +10.54
      - 0
      - +4.90 (FF)

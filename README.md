@@ -14,7 +14,7 @@ The RTL was changed after the first sign-off to mend seven defects that simulati
 
 Slice 22 reached the flat skew limit only after a change to the ECO stage. On its route the flat tree read 102.0 ps of skew at SS, because the tree stage's clock wire estimate had read one column register group's east run slow; the ECO stage's first pass now swaps to RVT the leaf buffer of any top group that arrives more than 15 ps before the lanes' earliest registers, and on slice 22 it swapped one (runs/slice_clock_tree.rst, Slice 22). The second ECO pass's clean route session was stopped at its first iteration, and its first route (1 router violation, a non-default-rule spacing that sign-off holds to the LEF's spacing and passes) stands, as the Makefile does when that session fails; a `make signoff` from a clean checkout runs that session in full, and its result has not been compared.
 
-Release 1.2 (doc/release.rst, doc/integration.rst) holds the views of lane 9b and slice 22, built with `make views` at commit 1432db2; `signoff run --release` passes on both (lane 29 passed, slice 30 passed). The earlier signed-off databases, lane 8 and slice 18 of release 1.1, are of the RTL before the seven changes and carry its defects.
+Release 1.2 (doc/release.rst, doc/integration.rst) holds the views of lane 9b and slice 22, built with `make views` at commit 1432db2; `signoff run --release` passes on both against the present RTL (lane 29 passed, slice 30 passed). The earlier signed-off databases, lane 8 and slice 18 of release 1.1, are of the RTL before the seven changes and carry its defects.
 
 Closed: the interface specification (doc/interface.rst) with the rules of the seven changes and the throughput at both values of `DECODE_ROWS`, the plan (doc/plan.rst), the review table (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels), coverage and mutants at both levels (in CI), the constraints of both modes, sign-off of both levels on the present RTL, the views and release 1.2, the flat clock tree, flat setup and hold, the scan shift simulation, the four-state simulation, the floorplan check, channels and SLVT share, each in make. Stages rebuild when their sources' content changes (flow/stamps.mk).
 
@@ -43,7 +43,7 @@ Open (each miss also in signoff/pending with its figure and cause):
 | 64-bit lane rows per cycle | 0.98 R/2 | 1.986 (0.993 R/2) | bench `lane64` |
 | Key rows per cycle, random keys | 0.75 R | 3.899 (0.975 R) | bench `keys` |
 | Probe latency without bank conflicts | 7 cycles | asserted in `lmf_slice` on every qualifying group, all runs pass | bench |
-| Coverage | 90% of lines and branches | lane 99.43% and 98.91%, slice 99.47% and 98.67% | `make ci` at commit becc9ca |
+| Coverage | 90% of lines and branches | lane 99.43% and 98.91%, slice 99.47% and 98.67% | `make ci` from a clean clone of commit d576545 (the present RTL), the same at becc9ca |
 | Partition utilization | 52% | 56.8% after routing, missed (52% within 4 points, at the frozen outline) | `make targets` on lane 9b |
 | Channels between lanes | 12 um | 10.02 um | `make targets` on slice 22 |
 | Insertion delay, skew (flat) | 600 ps, 100 ps | SS 493.6 to 579.1 ps, skew 85.6 ps; TT 393.6 to 469.4 ps, 75.8 ps; FF 332.9 to 408.4 ps, 75.5 ps | `make clock-tree` on slice 22 and lane 9b |
