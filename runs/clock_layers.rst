@@ -150,4 +150,4 @@ The tree builder's dummy loads (``CTS-0207``, 121 on the lane: 9 and 112 in its 
 
 The register tree's latency and skew were unchanged (105.3 to 272.7 ps against 105.3 to 270.4 ps at SS after the tree). Routed, lane 8 (the fixed RTL with this tree, lane sign-off run 6) gives the compliance script 57 trunk nets and 78 runs with 188.6 um of trunk wire below M5 beyond pin access, against 163 nets and 194 runs with 2,778.9 um on lane 7 (``make compliance-lane``). The check still fails. Of the 78 runs, 38 are drops that end 0.5 to 2 um from their pin, 27 reach 2 to 10 um and 1 more, and 12 are M4 jogs of up to 0.5 um away from a pin, all from the detailed router joining neighbouring drops below the trunk layers.
 
-On the present RTL the compliance script counts, for lane 9b, 57 trunk nets and 106 runs with 320.1 um below M5 beyond pin access, and for slice 22, 305 trunk nets and 233 runs with 575.8 um below M6 (runs/compliance.rpt). Most are runs of under 2 um (66 of the lane's, 167 of the slice's). The longest on the slice is 88.8 um of ``ring_clk`` on M1 to M3 (``net26005``, between the wire-repair buffers ``wire26005`` and ``wire26004``, which stand in the database from before the global route). The run came with the ECO stage: on the route before it (``5_2_route.odb``) the script counts 227 runs and 411.2 um, one over 10 um, and none on this net, whose global-route guides lie on M6 and M7 with pin drops at both ends. Which ECO step rerouted the net was not traced. Neither level has an unpadded listed cell or a shape on a reserved track.
+On the present RTL the compliance script counts, for lane 9b, 57 trunk nets and 106 runs with 320.1 um below M5 beyond pin access, and for slice 22, 305 trunk nets and 233 runs with 575.8 um below M6 (runs/compliance.rpt). Most are runs of under 2 um (66 of the lane's, 167 of the slice's). The longest on the slice is 88.8 um of ``ring_clk`` on M1 to M3 (``net26005``, between the wire-repair buffers ``wire26005`` and ``wire26004``, which stand in the database from before the global route). The run came with the ECO stage's first pass (its result, ``5_3_eco.odb``, already counts 233 runs and 574.6 um with this one): on the route before it (``5_2_route.odb``) the script counts 227 runs and 411.2 um, one over 10 um, and none on this net, whose global-route guides lie on M6 and M7 with pin drops at both ends. Which ECO step rerouted the net was not traced. Neither level has an unpadded listed cell or a shape on a reserved track.
