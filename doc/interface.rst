@@ -232,7 +232,7 @@ The plan's throughput figures, from the slice testbench with every west stream v
    * - ``lane_rows_per_cycle``
      - 0.98 ``R``
      - 3.972
-     - 7.632 (0.954 ``R``)
+     - 6.25 to 7.63 (0.78 to 0.95 ``R``)
    * - ``lane64_rows_per_cycle``
      - 0.98 ``R/2``
      - 1.986
@@ -240,9 +240,9 @@ The plan's throughput figures, from the slice testbench with every west stream v
    * - ``key_rows_per_cycle``
      - 0.75 ``R``
      - 3.899
-     - 6.791
+     - 5.44 to 6.79
 
-``R`` = 4 meets every goal. ``R`` = 8 misses the goal of ``lane_rows_per_cycle``, and the lane is not hardened at 8.
+``R`` = 4 meets every goal. ``R`` = 8 misses the goals of ``lane_rows_per_cycle`` (0.78 to 0.95 ``R``, by the key column's coding) and ``key_rows_per_cycle`` (5.4 to 6.8, lower with value lanes running), and the lane is not hardened at 8.
 
 Key lane and filter probe
 -------------------------

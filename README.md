@@ -24,7 +24,7 @@ Open (each miss also in signoff/pending with its figure and cause):
 - Lane utilization: 56.8% on lane 9b against 52% within 4 points (`make targets`). The lane keeps the outline fixed at the freeze, and the RLE changes added about 6,000 cells (57,665 to 63,618 at synthesis).
 - Flat timing (`make flat-sta`, lane 9b and slice 22): setup and hold meet at both corners, but 3 pins inside lanes are over the slew limit at SS (the worst `u_lane1/input385/A`, 397.0 ps against 320 ps), on lane inputs that the slice drives with slower edges than the lane's own runs assume; sign-off through the lane's timing model meets slew.
 - Compliance: clock trunk wire below the trunk layers beyond pin access, lane 106 runs and 320.1 um (lane 9b), slice 233 runs and 575.8 um (slice 22), among them an 88.8 um run of `ring_clk` on M1 to M3 between two wire-repair buffers; no unpadded cell and no shape on a reserved track at either level (runs/compliance.rpt, runs/clock_layers.rst).
-- At `DECODE_ROWS` = 8 the lane rate misses its goal (7.632 rows per cycle, 0.954 R, doc/interface.rst, Decoded rows), and the lane is not hardened at 8.
+- At `DECODE_ROWS` = 8 the lane rate and the key-lane rate miss their goals (doc/interface.rst, Decoded rows), and the lane is not hardened at 8.
 - A race found by reading `lmf_register_file`: if the ring raises `request` within the setup window of the first `core_clk` edge after a core reset is asserted, `armed` can be set from a stale synchronized request of 0, and one access would then be served after the reset. It needs three edges within tens of picoseconds and is not mended or tested.
 - The README's commands have not been run from a clean checkout as a new user would (`make signoff` and `make views` take about eight hours); the figures here come from the build folders named in runs/index.rst.
 - Surviving mutants: the mutation check passes on both levels; the survivors are read in runs/mutants.rst.
