@@ -2,6 +2,9 @@ module lmf_bitpack (
   input  logic         in_run,
   input  logic         in_group,
   input  logic         in_fill,
+  input  logic         in_multi,
+  input  logic [3:0]   in_split_first,
+  input  logic [3:0]   in_split_second,
   input  logic         in_dict,
   input  logic [255:0] in_bytes,
   input  logic [4:0]   in_width_m1,
@@ -68,12 +71,29 @@ module lmf_bitpack (
     end
   end
 
+  // short runs taken together, one code for each row
+  logic [255:0] multi_codes;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      if (4'(i) < in_split_first) begin
+        multi_codes[32 * i +: 32] = in_bytes[31:0] & mask;
+      end else if (4'(i) < in_split_second) begin
+        multi_codes[32 * i +: 32] = in_bytes[63:32] & mask;
+      end else begin
+        multi_codes[32 * i +: 32] = in_bytes[95:64] & mask;
+      end
+    end
+  end
+
   always_comb begin
     out_slots = in_bytes;
     if (in_group) begin
       out_slots = codes;
     end else if (in_run) begin
       out_slots = {224'd0, in_bytes[31:0] & mask & {32{~in_fill}}};
+    end else if (in_multi) begin
+      out_slots = multi_codes;
     end
   end
 

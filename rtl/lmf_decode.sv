@@ -99,6 +99,9 @@ module lmf_decode #(
   logic [31:0]  raw_test_stop;
   logic         raw_test_ok;
   logic         raw_test_whole;
+  logic         raw_multi;
+  logic [3:0]   raw_split_first;
+  logic [3:0]   raw_split_second;
 
   lmf_unpack #(
     .DECODE_ROWS(DECODE_ROWS)
@@ -136,6 +139,9 @@ module lmf_decode #(
     .tok_code      (raw_code),
     .tok_width_m1  (raw_width_m1),
     .tok_code_shift(raw_code_shift),
+    .tok_multi     (raw_multi),
+    .tok_split_first(raw_split_first),
+    .tok_split_second(raw_split_second),
     .decode_error  (decode_error)
   );
 
@@ -147,6 +153,9 @@ module lmf_decode #(
     .in_run      (raw_run),
     .in_group    (raw_group),
     .in_fill     (raw_fill),
+    .in_multi    (raw_multi),
+    .in_split_first(raw_split_first),
+    .in_split_second(raw_split_second),
     .in_dict     (raw_dict),
     .in_bytes    (raw_bytes),
     .in_width_m1 (raw_width_m1),

@@ -248,6 +248,7 @@ module lmf_run_expand #(
   logic         spare_code;
   logic         spare_drop;
   logic         spare_expand;
+  logic         spare_pre_zero;
 
   assign accept = tok_valid & ready_q;
   assign cur_free = ~cur_valid | finishing;
@@ -256,8 +257,9 @@ module lmf_run_expand #(
   assign spare_valid_next = spare_load | (spare_valid & ~cur_free);
   assign tok_ready = ready_q;
 
-  // A key lane fills the rest of a group that ends inside a page with the first codes of the
-  // token waiting in the spare, so that probe groups do not end at every run of a code page.
+  // A group of codes that ends inside a page is filled with the first codes of the token waiting in
+  // the spare, so that groups do not end at every run of a code page. A value lane joins only a
+  // spare without rows before its start row, and a repeated run only when it is to be expanded.
   logic [3:0]           join_room;
   logic                 join_ok;
   logic                 join_whole;
@@ -274,8 +276,9 @@ module lmf_run_expand #(
   logic                 below16_after_skip;
 
   assign join_room = value_cap - value_len;
-  assign join_ok = key_mode & cur_valid & cur_code & ~cur_dict & ~cur_end & value_done & (value_len != value_cap) &
-                   spare_valid & spare_code & ~spare_dict;
+  assign join_ok = cur_valid & cur_code & ~cur_dict & ~cur_end & value_done & (value_len != value_cap) &
+                   pre_zero & ~need_test & ~pend_valid & spare_valid & spare_code & ~spare_dict &
+                   (key_mode | (spare_pre_zero & (~spare_run | spare_expand)));
   assign join_whole = (spare_count[31:4] == 28'd0) & (spare_count[3:0] <= join_room);
   assign join_rows = join_whole ? spare_count[3:0] : join_room;
   assign skip = join_ok ? join_rows : 4'd0;
@@ -333,6 +336,7 @@ module lmf_run_expand #(
       spare_pre <= 32'd0;
       spare_drop <= 1'b0;
       spare_expand <= 1'b0;
+      spare_pre_zero <= 1'b0;
       spare_row_up <= 29'd0;
       spare_count_down <= 29'd0;
       cur_valid <= 1'b0;
@@ -542,6 +546,7 @@ module lmf_run_expand #(
         spare_pre <= tok_pre;
         spare_drop <= tok_drop;
         spare_expand <= tok_expand;
+        spare_pre_zero <= tok_pre == 32'd0;
         spare_row_up <= tok_row[31:3] + 29'd1;
         spare_count_down <= tok_count[31:3] - 29'd1;
       end

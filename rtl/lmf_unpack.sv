@@ -37,6 +37,9 @@ module lmf_unpack #(
   output logic         tok_code,
   output logic [4:0]   tok_width_m1,
   output logic [31:0]  tok_code_shift,
+  output logic         tok_multi,
+  output logic [3:0]   tok_split_first,
+  output logic [3:0]   tok_split_second,
 
   output logic         decode_error
 );
@@ -363,6 +366,25 @@ module lmf_unpack #(
   assign run_left = {3'd0, left} + ~{1'b0, view_run_count};
   assign run_covers = run_left[34];
 
+  // A front run of fewer than eight rows takes the one or two repeated runs after it into its
+  // token when their headers are one byte long and the runs hold at most eight rows together. The
+  // token then carries a code for each row, so that runs shorter than R do not take a cycle each.
+  logic [2:0]   follow_len;
+  logic [7:0]   second_header;
+  logic [7:0]   third_header;
+  logic [31:0]  second_code;
+  logic [31:0]  third_code;
+  logic         front_short;
+  logic [3:0]   front_rows;
+  logic [6:0]   second_rows;
+  logic [6:0]   third_rows;
+  logic         left_small;
+  logic         second_ok;
+  logic         third_ok;
+  logic         multi;
+  logic [3:0]   multi_shift;
+  logic [3:0]   multi_rows;
+
   // token length, rows and page end
   logic         is_header;
   logic         is_group;
@@ -404,6 +426,9 @@ module lmf_unpack #(
       token_rows = run_covers ? left : view_run_count[31:0];
       final_token = run_covers;
       token_empty = view_run_zero;
+      if (multi) begin
+        token_rows = {28'd0, multi_rows};
+      end
     end else if (view_run_zero) begin
       token_rows = 32'd0;
       final_token = 1'b0;
@@ -441,7 +466,7 @@ module lmf_unpack #(
   assign truncated = view_gone | (token_len > view_avail);
   assign finish = take & (truncated | final_token);
   assign resolve = take & (view_kind == HEADER | view_kind == FIRST);
-  assign resolve_end = {3'd0, ptr} + {2'd0, token_len};
+  assign resolve_end = {3'd0, ptr} + {2'd0, token_len} + {4'd0, multi_shift};
 
   // A repeated run whose successor is also a repeated run within the view hands the view on,
   // shifted past itself, instead of waiting a cycle for a capture at the new position. Nine
@@ -451,11 +476,16 @@ module lmf_unpack #(
   logic [7:0]   slide1 [VIEW];
   logic [7:0]   slide2 [VIEW];
   logic [7:0]   slide4 [VIEW];
+  logic [7:0]   past_front [VIEW];
+  logic [7:0]   past1 [VIEW];
+  logic [7:0]   past2 [VIEW];
+  logic [7:0]   past4 [VIEW];
   logic [7:0]   view_after [VIEW];
   logic [4:0]   next_cont;
   logic [2:0]   next_header_len;
   logic [34:0]  next_header;
   logic [33:0]  next_run_count;
+  logic [6:0]   front_used;
   logic [6:0]   chain_used;
   logic         chain;
 
@@ -472,8 +502,23 @@ module lmf_unpack #(
     for (int j = 0; j < VIEW; j++) begin
       slide4[j] = slide_bytes[2] ? ((j + 4 < VIEW) ? slide2[j + 4] : 8'd0) : slide2[j];
     end
+  end
+
+  always_comb begin
     for (int j = 0; j < VIEW; j++) begin
-      view_after[j] = (j + 2 < VIEW) ? slide4[j + 2] : 8'd0;
+      past_front[j] = (j + 2 < VIEW) ? slide4[j + 2] : 8'd0;
+    end
+    for (int j = 0; j < VIEW; j++) begin
+      past1[j] = multi_shift[0] ? ((j + 1 < VIEW) ? past_front[j + 1] : 8'd0) : past_front[j];
+    end
+    for (int j = 0; j < VIEW; j++) begin
+      past2[j] = multi_shift[1] ? ((j + 2 < VIEW) ? past1[j + 2] : 8'd0) : past1[j];
+    end
+    for (int j = 0; j < VIEW; j++) begin
+      past4[j] = multi_shift[2] ? ((j + 4 < VIEW) ? past2[j + 4] : 8'd0) : past2[j];
+    end
+    for (int j = 0; j < VIEW; j++) begin
+      view_after[j] = multi_shift[3] ? ((j + 8 < VIEW) ? past4[j + 8] : 8'd0) : past4[j];
     end
   end
 
@@ -504,7 +549,53 @@ module lmf_unpack #(
   assign next_header[34:28] = view_after[4][6:0] & {7{&next_cont[3:0]}};
   assign next_run_count = next_header[34:1];
 
-  assign chain_used = {1'b0, view_used} + {1'b0, view_len};
+  // following runs
+  assign follow_len = cur_value_bytes + 3'd1;
+  assign second_header = slide4[2];
+  assign second_code = {slide4[6], slide4[5], slide4[4], slide4[3]};
+
+  always_comb begin
+    case (cur_value_bytes)
+      3'd1: begin
+        third_header = slide4[4];
+        third_code = {slide4[8], slide4[7], slide4[6], slide4[5]};
+      end
+      3'd2: begin
+        third_header = slide4[5];
+        third_code = {slide4[9], slide4[8], slide4[7], slide4[6]};
+      end
+      3'd3: begin
+        third_header = slide4[6];
+        third_code = {slide4[10], slide4[9], slide4[8], slide4[7]};
+      end
+      default: begin
+        third_header = slide4[7];
+        third_code = {slide4[11], slide4[10], slide4[9], slide4[8]};
+      end
+    endcase
+  end
+
+  assign front_short = is_run & (view_run_count[33:3] == 31'd0) & ~view_run_zero;
+  assign front_rows = {1'b0, view_run_count[2:0]};
+  assign second_rows = {3'd0, front_rows} + {1'b0, second_header[6:1]};
+  assign third_rows = second_rows + {1'b0, third_header[6:1]};
+  assign left_small = left[31:4] == 28'd0;
+  assign front_used = {1'b0, view_used} + {1'b0, view_len};
+
+  // each following run lies in the view and before the page end, and leaves rows of the page after it
+  assign second_ok = front_short & ~view_gone & ~second_header[0] & ~second_header[7] & (second_header[6:1] != 6'd0) &
+                     (second_rows <= 7'd8) & (front_used + {4'd0, follow_len} <= 7'(VIEW)) &
+                     ({1'b0, view_len} + {4'd0, follow_len} <= {1'b0, view_avail}) &
+                     (~left_small | (left[3:0] > second_rows[3:0]));
+  assign third_ok = second_ok & ~third_header[0] & ~third_header[7] & (third_header[6:1] != 6'd0) &
+                    (third_rows <= 7'd8) & (front_used + {3'd0, follow_len, 1'b0} <= 7'(VIEW)) &
+                    ({1'b0, view_len} + {3'd0, follow_len, 1'b0} <= {1'b0, view_avail}) &
+                    (~left_small | (left[3:0] > third_rows[3:0]));
+  assign multi = second_ok;
+  assign multi_shift = third_ok ? {follow_len, 1'b0} : (second_ok ? {1'b0, follow_len} : 4'd0);
+  assign multi_rows = third_ok ? third_rows[3:0] : second_rows[3:0];
+
+  assign chain_used = front_used + {3'd0, multi_shift};
   // a run that ends the page also loads the view, which its finish then drops
   assign chain = resolve & is_run & ~view_after[0][0] & (chain_used <= 7'(VIEW - 9));
 
@@ -566,9 +657,11 @@ module lmf_unpack #(
 
   // row after a repeated run, valid for the quick test of its rows when the run is not cut
   logic [31:0]  test_first;
+  logic [31:0]  take_step;
   logic [32:0]  test_stop;
 
   assign test_first = start_ahead ? cfg_start_row : row;
+  assign take_step = multi ? {28'd0, multi_rows} : view_step;
   assign test_stop = select_sum(row, view_step, 1'b0);
 
   assign dict_rows = ({23'd0, emit} < plain_rows) ? {23'd0, emit} : plain_rows;
@@ -609,7 +702,7 @@ module lmf_unpack #(
       pos_next = {2'(head + pops[1:0]), 5'd0};
     end else if (resolve) begin
       pops = resolve_end[7:5];
-      pos_next = pos + {1'b0, token_len};
+      pos_next = pos + {1'b0, token_len} + {3'd0, multi_shift};
     end else if (advance) begin
       pops = advance_end[7:5];
       pos_next = pos + {1'b0, known_len};
@@ -664,6 +757,9 @@ module lmf_unpack #(
       tok_code <= 1'b0;
       tok_width_m1 <= 5'd0;
       tok_code_shift <= 32'd0;
+      tok_multi <= 1'b0;
+      tok_split_first <= 4'd0;
+      tok_split_second <= 4'd0;
       decode_error <= 1'b0;
       view_ready <= 1'b0;
       view_is_header <= 1'b0;
@@ -751,14 +847,17 @@ module lmf_unpack #(
 
       if (take) begin
         if (!empty_group_run) begin
-          row <= 32'(select_sum(row, view_step, 1'b0));
-          left <= 32'(select_sum(left, ~view_step, 1'b1));
+          row <= 32'(select_sum(row, take_step, 1'b0));
+          left <= 32'(select_sum(left, ~take_step, 1'b1));
         end
         emit <= emit - dict_rows[8:0];
 
         if (send) begin
           tok_valid <= 1'b1;
-          tok_run <= is_run | filled;
+          tok_run <= (is_run & ~multi) | filled;
+          tok_multi <= multi & ~filled;
+          tok_split_first <= front_rows;
+          tok_split_second <= second_rows[3:0];
           tok_group <= token_group & ~filled;
           tok_fill <= filled;
           tok_row <= row;
@@ -798,7 +897,7 @@ module lmf_unpack #(
         view_len <= {3'd0, next_header_len} + {3'd0, cur_value_bytes};
         view_step <= next_run_count[31:0];
         if (view_avail != 6'd63) begin
-          view_avail <= view_avail - view_len;
+          view_avail <= view_avail - view_len - {2'd0, multi_shift};
         end
       end
 
@@ -842,6 +941,7 @@ module lmf_unpack #(
         tok_run <= 1'b1;
         tok_group <= 1'b0;
         tok_fill <= 1'b1;
+        tok_multi <= 1'b0;
         tok_row <= row;
         tok_count <= left;
         tok_start_row <= start_ahead ? cfg_start_row : row;
@@ -856,6 +956,7 @@ module lmf_unpack #(
         tok_run <= 1'b1;
         tok_group <= 1'b0;
         tok_fill <= 1'b0;
+        tok_multi <= 1'b0;
         tok_row <= row;
         tok_count <= left;
         tok_start_row <= row;
@@ -933,6 +1034,10 @@ module lmf_unpack #(
   always_ff @(posedge bytes_clk) begin
     for (int b = 0; b < 32; b++) begin
       tok_bytes[8 * b +: 8] <= (view[b + 32'(offset)] & keep_mask[b]) | {8{pass_send & (b < 4)}};
+    end
+    if (take & multi) begin
+      tok_bytes[63:32] <= second_code;
+      tok_bytes[95:64] <= third_code;
     end
   end
 
