@@ -46,7 +46,7 @@ REPAIR_CORNERS = CORNERS="SS FF"
 ROUTE_THREADS ?= 8
 OPENROAD_ROUTE = BUILD=$(BUILD) THREADS=$(ROUTE_THREADS) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(ROUTE_THREADS)
 
-$(BUILD)/lane/4_cts.odb: $(BUILD)/lane/3_place.odb $(call stamps,flow/lane/cts.tcl flow/lane/clock_gates.tcl)
+$(BUILD)/lane/4_cts.odb: $(BUILD)/lane/3_place.odb $(call stamps,flow/lane/cts.tcl flow/lane/clock_gates.tcl flow/scan/regroup.tcl)
 	LEVEL=lane $(REPAIR_CORNERS) $(OPENROAD) flow/lane/cts.tcl > $(LOG)/lane_4_cts.log 2>&1
 
 $(BUILD)/lane/5_1_grt.odb: $(BUILD)/lane/4_cts.odb $(call stamps,flow/lane/global_route.tcl)

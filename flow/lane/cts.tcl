@@ -100,6 +100,9 @@ foreach pin $late_sinks {
   puts [format "%s clock on %s, driver %.1f um away" [[$pin getInst] getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
+source flow/scan/regroup.tcl
+regroup_scan_chains $block
+
 # timing with the tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
