@@ -246,7 +246,6 @@ module lmf_slice_tb;
   int unsigned ring_cycle = 0;
   int errors = 0;
   bit keep_going = 0;
-  bit short_runs_at_rows = 0;
   bit checks_on = 0;
   bit scan_open = 0;
   bit scan_active = 0;
@@ -1817,7 +1816,6 @@ module lmf_slice_tb;
     int k;
     int r;
     int run_rows;
-    real run_bar;
     logic [263:0] word;
     east_mode = 0;
     fetch_mode = 0;
@@ -1835,20 +1833,14 @@ module lmf_slice_tb;
         // runs of one row without a survivor, one a cycle
         1: bar("value_empty_runs_per_cycle", drain_rate(1), 0.8);
 
-        // The key lane takes one repeated run a cycle and fills its groups across runs, so it
-        // looks up R codes a cycle on runs of R rows or more. +short_runs_at_rows holds runs
-        // shorter than R to R as well.
+        // key-lane runs of 2, 3, 9 and 12 rows, R codes a cycle whatever their length
         2: begin
           k = key_lane(2);
           for (int i = 2; i < ctl(2, 8 + k); i += 2) begin
             r = ctl(2, 4 + k) + i;
             word = page_word(k, r, 0);
             run_rows = int'(word[7:1]);
-            if (!short_runs_at_rows && run_rows < decode_rows)
-              run_bar = 0.9 * run_rows;
-            else
-              run_bar = 0.9 * decode_rows;
-            bar($sformatf("key_runs_of_%0d_rows_per_cycle", run_rows), paced_rate(k, r), run_bar);
+            bar($sformatf("key_runs_of_%0d_rows_per_cycle", run_rows), paced_rate(k, r), 0.9 * decode_rows);
           end
         end
 
@@ -1882,8 +1874,6 @@ module lmf_slice_tb;
     void'($value$plusargs("decode_rows=%d", decode_rows));
     if ($test$plusargs("keep_going"))
       keep_going = 1;
-    if ($test$plusargs("short_runs_at_rows"))
-      short_runs_at_rows = 1;
     void'($urandom(seed));
     load_case(test_name, test_name inside {"reserved", "rates"} ? "tb/cases" : "tests/cases");
     $display("FIGURE decode_rows %0d", decode_rows);
