@@ -1811,6 +1811,27 @@ module lmf_slice_tb;
       fail($sformatf("%s %0.3f, expected at least %0.3f", figure, value, least));
   endtask
 
+  // least rate of a value lane: 0.95 of its key lane's pace, at most 0.9 R
+  function automatic real paced_bar(input int k);
+    real least;
+    least = 0.95 * lane_rate(k);
+    return least < 0.9 * decode_rows ? least : 0.9 * decode_rows;
+  endfunction
+
+  // rows of an RLE page's first run, from its header
+  function automatic int first_run_rows(input int n, input int r);
+    logic [263:0] word;
+    longint rows;
+    word = page_word(n, r, 0);
+    rows = 0;
+    for (int i = 0; i < 5; i++) begin
+      rows |= longint'(word[8 * i +: 7]) << (7 * i);
+      if (!word[8 * i + 7])
+        break;
+    end
+    return int'(rows >> 1);
+  endfunction
+
   // decode rates on RLE pages
   task automatic test_rates();
     int k;
@@ -1853,6 +1874,30 @@ module lmf_slice_tb;
         default: bar("value_runs_in_survivor_words_rows_per_cycle", record_rate(0, ctl(4, 4) + 1),
                      (decode_rows == 4 ? 1.2 : 1.0) * decode_rows);
       endcase
+    end
+
+    // whole columns of runs shorter than R, then runs with one survivor each in their first word
+    load_case("rates_runs", "tb/cases");
+    for (int s = 0; s < int'(ctl_mem[0]); s++) begin
+      if (s == 0 || ctl(s, 3) != ctl(s - 1, 3))
+        load_filter(ctl(s, 3));
+      run_scan(s, 60000);
+      k = key_lane(s);
+
+      // the key lane alone, from its first page beat to its last
+      if (s < 2) begin
+        run_rows = first_run_rows(k, ctl(s, 4 + k) + 1);
+        bar($sformatf("key_lane_runs_of_%0d_rows_per_cycle", run_rows), lane_rate(k), 0.9 * decode_rows);
+        continue;
+      end
+
+      // lane 1 from its first page beat to its last survivor beat, behind plain keys in lane 0
+      run_rows = first_run_rows(1, ctl(s, 5) + 1);
+      $display("FIGURE value_runs_of_%0d_key_rows_per_cycle %0.3f", run_rows, lane_rate(k));
+      if (s < 4)
+        bar($sformatf("value_runs_of_%0d_rows_per_cycle", run_rows), drain_rate(1), paced_bar(k));
+      else
+        bar($sformatf("value_runs_of_%0d_one_survivor_rows_per_cycle", run_rows), drain_rate(1), paced_bar(k));
     end
   endtask
 

@@ -16,7 +16,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import make_cases  # noqa: E402
 from lmf_model import (  # noqa: E402
     DATA_PLAIN32, ENC_RLE, FILTER_BLOCKS, WINDOW_ROWS, BloomFilter, Record, Scan, dictionary_page,
-    leb128, plain_page, rle_decode, rle_page)
+    leb128, mix32, plain_page, rle_decode, rle_page, stored_plain_page)
 from make_cases import (  # noqa: E402
     I, K, V, dictionary_entries, even_pages, insert_plain_keys, key_selection,
     member_rows, pages_around, plain_column, plain_key_column, rle_runs_of, split_rows)
@@ -239,6 +239,16 @@ def parquet_page(first, codes, width, scan_id, last=False):
     return rec
 
 
+def distinct_codes(rng, count):
+    """Codes of four bits, each other than the one before."""
+    codes = [rng.randrange(16)]
+    while len(codes) < count:
+        code = rng.randrange(16)
+        if code != codes[-1]:
+            codes.append(code)
+    return codes
+
+
 def all_ones_filter():
     bloom = BloomFilter()
     bloom.blocks = [(1 << 256) - 1] * FILTER_BLOCKS
@@ -261,20 +271,12 @@ def case_rates():
     rng = random.Random(13)
     width = 4
 
-    def distinct_codes(count):
-        codes = [rng.randrange(16)]
-        while len(codes) < count:
-            code = rng.randrange(16)
-            if code != codes[-1]:
-                codes.append(code)
-        return codes
-
     eights = Scan(3, [K, V, I, I], rowpos=1, filter_index=0)
     total = 8192
     plain_key_column(eights, 0, even_pages(total, 4096), False, 0xF0)
     eights.records[1].append(dictionary_page(dictionary_entries(rng, 16, False), False, eights.scan_id))
     for first, count in even_pages(total, 4096):
-        runs = [(code, 8) for code in distinct_codes(count // 8)]
+        runs = [(code, 8) for code in distinct_codes(rng, count // 8)]
         eights.records[1].append(repeated_runs_page(first, runs, width, eights.scan_id,
                                                     last=first + count == total))
 
@@ -286,7 +288,7 @@ def case_rates():
     plain_key_column(ones, 0, even_pages(total, 1024), False, 0xF1)
     ones.records[1].append(dictionary_page(dictionary_entries(rng, 16, False), False, ones.scan_id))
     for first, count in pages:
-        runs = [(code, 1) for code in distinct_codes(count)]
+        runs = [(code, 1) for code in distinct_codes(rng, count)]
         ones.records[1].append(repeated_runs_page(first, runs, width, ones.scan_id,
                                                   last=first + count == total))
     sel = key_selection(ones, sparse_filter)
@@ -306,7 +308,7 @@ def case_rates():
     first = 0
     for length in (2, 3, 9, 12):
         for beats in (8, 24):
-            page = repeated_runs_page(first, [(code, length) for code in distinct_codes(16 * beats)], width,
+            page = repeated_runs_page(first, [(code, length) for code in distinct_codes(rng, 16 * beats)], width,
                                       runs.scan_id)
             assert len(page.beats) == beats
             runs.records[2].append(page)
@@ -340,10 +342,97 @@ def case_rates():
     assert [r for r in range(total) if sel[r]] == list(range(0, total, 64))
     words.records[0].append(dictionary_page(dictionary_entries(rng, 16, False), False, words.scan_id))
     for first, count in [(0, WINDOW_ROWS), (WINDOW_ROWS, total - WINDOW_ROWS)]:
-        word_runs = [(code, 16) for code in distinct_codes(count // 16)]
+        word_runs = [(code, 16) for code in distinct_codes(rng, count // 16)]
         words.records[0].append(repeated_runs_page(first, word_runs, width, words.scan_id, last=first > 0))
     make_cases.write_case("rates", [eights, ones, runs, parquet, words],
                           [all_ones_filter(), sparse_filter, dictionary_filter, word_filter])
+    case_rates_runs()
+
+
+def runs_of(codes):
+    """Repeated runs of a list of codes, each as long as its codes stay equal."""
+    runs = []
+    for code in codes:
+        if runs and runs[-1][0] == code:
+            runs[-1] = (code, runs[-1][1] + 1)
+        else:
+            runs.append((code, 1))
+    return runs
+
+
+def short_runs_column(scan, lane, rng, pages, page_rows, length):
+    """A 16-entry dictionary page, then RLE pages of 4-bit codes in repeated runs of length rows.
+
+    Each page is cut to a whole number of runs, so that every run has exactly length rows.
+    """
+    page_rows -= page_rows % length
+    total = pages * page_rows
+    scan.records[lane].append(dictionary_page(dictionary_entries(rng, 16, False), False, scan.scan_id))
+    for first, count in even_pages(total, page_rows):
+        runs = [(code, length) for code in distinct_codes(rng, count // length)]
+        scan.records[lane].append(repeated_runs_page(first, runs, 4, scan.scan_id,
+                                                     last=first + count == total))
+    return total
+
+
+def spaced_survivors(scan_id, spacing, member, filter_index):
+    """One survivor every spacing rows, on rows r with r mod spacing = 1, against a value column
+    of repeated runs of spacing rows that start on multiples of spacing.
+
+    Lane 0 holds stored plain keys, the filter's one key on the survivor rows and other keys
+    elsewhere. Lane 1 has code (r / spacing) mod 16 on row r.
+    """
+    total = 2 * WINDOW_ROWS
+    scan = Scan(scan_id, [K, V, I, I], rowpos=1, filter_index=filter_index)
+    keys = [member if r % spacing == 1 else mix32(r, 0xF60 + spacing) for r in range(total)]
+    assert keys.count(member) == len(range(1, total, spacing))
+    pages = even_pages(total, 4000)
+    for first, count in pages:
+        scan.records[0].append(stored_plain_page(first, keys[first:first + count], False, scan_id,
+                                                 last=first + count == total))
+    rng = random.Random(spacing)
+    scan.records[1].append(dictionary_page(dictionary_entries(rng, 16, False), False, scan_id))
+    codes = [(r // spacing) % 16 for r in range(total)]
+    for first, count in pages:
+        scan.records[1].append(repeated_runs_page(first, runs_of(codes[first:first + count]), 4, scan_id,
+                                                  last=first + count == total))
+    return scan
+
+
+def case_rates_runs():
+    """Decode rates on repeated RLE runs shorter than R, and on long runs with one survivor each.
+
+    Scans 0 and 1: the key lane alone on a 16-entry dictionary page, then RLE pages of about
+    5,000 rows in repeated runs of exactly 2 rows, and of 3 rows, every code passing.
+    Scans 2 and 3: random plain keys in lane 0, every row a survivor, and lane 1 on a 16-entry
+    dictionary page, then RLE pages of about 4,000 rows in repeated runs of 2 rows, and of 3.
+    Scans 4 to 6: a filter of one key, one survivor every 100, 128 and 200 rows, and lane 1 on
+    runs of that length that start on multiples of it, each holding one survivor in its first
+    64-row word (spaced_survivors).
+    """
+    rng = random.Random(17)
+    scans = []
+    for scan_id, length in [(8, 2), (9, 3)]:
+        scan = Scan(scan_id, [K, I, I, I], rowpos=0, filter_index=0)
+        total = short_runs_column(scan, 0, rng, 4, 5000, length)
+        assert 16384 <= total <= 32768
+        scans.append(scan)
+    for scan_id, length in [(10, 2), (11, 3)]:
+        scan = Scan(scan_id, [K, V, I, I], rowpos=1, filter_index=0)
+        total = short_runs_column(scan, 1, rng, 6, 4000, length)
+        plain_key_column(scan, 0, even_pages(total, 4000), False, 0xF50 + length)
+        assert 16384 <= total <= 32768
+        scans.append(scan)
+
+    one_key = BloomFilter()
+    member = rng.getrandbits(32)
+    one_key.insert(member)
+    for scan_id, spacing in [(12, 100), (13, 128), (14, 200)]:
+        scan = spaced_survivors(scan_id, spacing, member, 1)
+        sel = key_selection(scan, one_key)
+        assert [r for r in range(len(sel)) if sel[r]] == list(range(1, len(sel), spacing))
+        scans.append(scan)
+    make_cases.write_case("rates_runs", scans, [all_ones_filter(), one_key])
 
 
 def case_pulses():
