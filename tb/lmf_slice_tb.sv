@@ -246,7 +246,6 @@ module lmf_slice_tb;
   int unsigned ring_cycle = 0;
   int errors = 0;
   bit keep_going = 0;
-  bit short_runs_at_rows = 0;
   bit checks_on = 0;
   bit scan_open = 0;
   bit scan_active = 0;
@@ -1812,12 +1811,32 @@ module lmf_slice_tb;
       fail($sformatf("%s %0.3f, expected at least %0.3f", figure, value, least));
   endtask
 
+  // least rate of a value lane: 0.95 of its key lane's pace, at most 0.9 R
+  function automatic real paced_bar(input int k);
+    real least;
+    least = 0.95 * lane_rate(k);
+    return least < 0.9 * decode_rows ? least : 0.9 * decode_rows;
+  endfunction
+
+  // rows of an RLE page's first run, from its header
+  function automatic int first_run_rows(input int n, input int r);
+    logic [263:0] word;
+    longint rows;
+    word = page_word(n, r, 0);
+    rows = 0;
+    for (int i = 0; i < 5; i++) begin
+      rows |= longint'(word[8 * i +: 7]) << (7 * i);
+      if (!word[8 * i + 7])
+        break;
+    end
+    return int'(rows >> 1);
+  endfunction
+
   // decode rates on RLE pages
   task automatic test_rates();
     int k;
     int r;
     int run_rows;
-    real run_bar;
     logic [263:0] word;
     east_mode = 0;
     fetch_mode = 0;
@@ -1835,20 +1854,14 @@ module lmf_slice_tb;
         // runs of one row without a survivor, one a cycle
         1: bar("value_empty_runs_per_cycle", drain_rate(1), 0.8);
 
-        // The key lane takes one repeated run a cycle and fills its groups across runs, so it
-        // looks up R codes a cycle on runs of R rows or more. +short_runs_at_rows holds runs
-        // shorter than R to R as well.
+        // key-lane runs of 2, 3, 9 and 12 rows, R codes a cycle whatever their length
         2: begin
           k = key_lane(2);
           for (int i = 2; i < ctl(2, 8 + k); i += 2) begin
             r = ctl(2, 4 + k) + i;
             word = page_word(k, r, 0);
             run_rows = int'(word[7:1]);
-            if (!short_runs_at_rows && run_rows < decode_rows)
-              run_bar = 0.9 * run_rows;
-            else
-              run_bar = 0.9 * decode_rows;
-            bar($sformatf("key_runs_of_%0d_rows_per_cycle", run_rows), paced_rate(k, r), run_bar);
+            bar($sformatf("key_runs_of_%0d_rows_per_cycle", run_rows), paced_rate(k, r), 0.9 * decode_rows);
           end
         end
 
@@ -1861,6 +1874,30 @@ module lmf_slice_tb;
         default: bar("value_runs_in_survivor_words_rows_per_cycle", record_rate(0, ctl(4, 4) + 1),
                      (decode_rows == 4 ? 1.2 : 1.0) * decode_rows);
       endcase
+    end
+
+    // whole columns of runs shorter than R, then runs with one survivor each in their first word
+    load_case("rates_runs", "tb/cases");
+    for (int s = 0; s < int'(ctl_mem[0]); s++) begin
+      if (s == 0 || ctl(s, 3) != ctl(s - 1, 3))
+        load_filter(ctl(s, 3));
+      run_scan(s, 60000);
+      k = key_lane(s);
+
+      // the key lane alone, from its first page beat to its last
+      if (s < 2) begin
+        run_rows = first_run_rows(k, ctl(s, 4 + k) + 1);
+        bar($sformatf("key_lane_runs_of_%0d_rows_per_cycle", run_rows), lane_rate(k), 0.9 * decode_rows);
+        continue;
+      end
+
+      // lane 1 from its first page beat to its last survivor beat, behind plain keys in lane 0
+      run_rows = first_run_rows(1, ctl(s, 5) + 1);
+      $display("FIGURE value_runs_of_%0d_key_rows_per_cycle %0.3f", run_rows, lane_rate(k));
+      if (s < 4)
+        bar($sformatf("value_runs_of_%0d_rows_per_cycle", run_rows), drain_rate(1), paced_bar(k));
+      else
+        bar($sformatf("value_runs_of_%0d_one_survivor_rows_per_cycle", run_rows), drain_rate(1), paced_bar(k));
     end
   endtask
 
@@ -1882,8 +1919,6 @@ module lmf_slice_tb;
     void'($value$plusargs("decode_rows=%d", decode_rows));
     if ($test$plusargs("keep_going"))
       keep_going = 1;
-    if ($test$plusargs("short_runs_at_rows"))
-      short_runs_at_rows = 1;
     void'($urandom(seed));
     load_case(test_name, test_name inside {"reserved", "rates"} ? "tb/cases" : "tests/cases");
     $display("FIGURE decode_rows %0d", decode_rows);
