@@ -22,6 +22,7 @@ module lmf_ring_node (
   localparam logic [2:0] SEND0 = 3'd3;
   localparam logic [2:0] SEND1 = 3'd4;
   localparam logic [2:0] SEND2 = 3'd5;
+  localparam logic [2:0] TAKEN = 3'd6;
 
   localparam logic [1:0] DONE = 2'd0;
   localparam logic [1:0] NOT_READY = 2'd1;
@@ -158,11 +159,18 @@ module lmf_ring_node (
             result_data <= '0;
             state <= SEND0;
           end else if (acknowledge_seen) begin
-            request <= 1'b0;
             result_status <= answer_status;
             result_data <= answer_data;
-            state <= SEND0;
+            state <= TAKEN;
           end
+        end
+        TAKEN: begin
+          request <= 1'b0;
+          if (!request) begin
+            result_status <= NOT_READY;
+            result_data <= '0;
+          end
+          state <= SEND0;
         end
         SEND0: begin
           if (!forward) begin
@@ -181,8 +189,9 @@ module lmf_ring_node (
       endcase
 
       // A request must not be raised or held into a core reset, or the core side could take
-      // it once out of reset. Request is the one register that samples the raw reset, and WAIT
-      // answers not ready once it has fallen without an acknowledge.
+      // it once out of reset. Request is the one register that samples the raw reset, and the
+      // answer follows it. WAIT answers not ready once request has fallen without an
+      // acknowledge, and TAKEN when it fell at the edge that took the acknowledge.
       if (!core_rst_n) begin
         request <= 1'b0;
       end

@@ -1268,6 +1268,44 @@ module lmf_slice_tb;
     ring_expect(REG_STATUS, 32'h07, 32'h0, "status after a short core reset");
   endtask
 
+  // core reset of 5.9 ns falling in the ring cycle before the acknowledge of a CONFIG write reaches
+  // the ring node, at phases over that cycle from 31 ns after the ring edge that took the last flit
+  task automatic reset_before_acknowledge();
+    real fall_ns [8] = '{31.0, 30.2, 32.5, 34.0, 35.5, 37.0, 38.5, 39.8};
+    real ring_period_saved;
+    logic [31:0] data;
+    int status;
+
+    // ring_clk at 100 MHz puts that ring edge 40 ns after the last flit
+    ring_period_saved = ring_period_ns;
+    @(negedge ring_clk);
+    ring_period_ns = 10.0;
+    repeat (2) @(negedge ring_clk);
+
+    foreach (fall_ns[i]) begin
+      fork
+        ring_access(1, REG_CONFIG, 32'h0000_B002, status, data);
+        begin
+          repeat (3) @(negedge ring_clk);
+          @(posedge ring_clk);
+          #(fall_ns[i]);
+          assert_core_reset();
+          #5.85;
+          core_rst_n = 1'b1;
+        end
+      join
+      if (status != RING_NOT_READY)
+        fail($sformatf("CONFIG write with a core reset %0.1f ns after its last flit, before its acknowledge reached the ring node, answered %s, expected not ready",
+                       fall_ns[i], ring_status_name(status)));
+      ring_read_settled(REG_CONFIG, data, "CONFIG after a core reset ahead of a write's acknowledge");
+      if (data !== 0)
+        fail($sformatf("CONFIG %08h after a core reset %0.1f ns after a write's last flit, expected 0", data, fall_ns[i]));
+    end
+
+    @(negedge ring_clk);
+    ring_period_ns = ring_period_saved;
+  endtask
+
   // core reset 1 ps before a ring_clk edge, at it and 1 ps after it, while a read of STATUS or a
   // write of CONFIG waits for the core side
   task automatic reset_at_ring_edges();
@@ -1650,6 +1688,7 @@ module lmf_slice_tb;
     if (data !== 0)
       fail($sformatf("CONFIG %08h after a short core reset, expected 0", data));
     short_reset_during_write();
+    reset_before_acknowledge();
 
     // ring resets during scan 2
     load_filter(0);
