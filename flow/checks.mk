@@ -32,6 +32,28 @@ fourstate: tests/fourstate/fourstate_tb.sv tests/fourstate/icg_model.v tb/models
 
 .PHONY: fourstate
 
+# the register file's request synchronizer resolving to the old request at a core reset
+
+REGISTER_RACE = $(CHECKS)/register_race
+
+register-race: tests/register_race/register_race_tb.sv tests/fourstate/icg_model.v tb/models/fakeram7_64x256.v
+	mkdir -p $(REGISTER_RACE)
+	sed -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' -e '/^ *specify/,/^ *endspecify/d' \
+	  $(FOURSTATE_KIT_RAM) > $(REGISTER_RACE)/fakeram_256x64.v
+	grep -q 'mem\[addr_in\] <= wd_in;' $(REGISTER_RACE)/fakeram_256x64.v || \
+	  { echo "register-race: REGISTER RACE FAIL: no plain write made in the copy of $(FOURSTATE_KIT_RAM)"; exit 1; }
+	iverilog -g2012 -s register_race_tb -o $(REGISTER_RACE)/register_race.vvp \
+	  $(FOURSTATE_RTL) tb/models/fakeram7_64x256.v $(REGISTER_RACE)/fakeram_256x64.v \
+	  tests/fourstate/icg_model.v tests/register_race/register_race_tb.sv > $(REGISTER_RACE)/compile.log 2>&1 || \
+	  { grep -v 'sorry: constant selects' $(REGISTER_RACE)/compile.log | grep -i 'error' | sort -u; \
+	    echo "register-race: REGISTER RACE FAIL: iverilog cannot take the sources, see $(REGISTER_RACE)/compile.log"; exit 1; }
+	cd $(REGISTER_RACE) && timeout 300 vvp -n register_race.vvp > simulation.log 2>&1; \
+	  status=$$?; grep -v '^FATAL\|^ *Time:' simulation.log | tail -n 12; \
+	  if [ $$status -ne 0 ] || ! tail -n 1 simulation.log | grep -q '^REGISTER RACE PASS$$'; then \
+	    echo "register-race: REGISTER RACE FAIL (exit $$status), see $(REGISTER_RACE)/simulation.log"; exit 1; fi
+
+.PHONY: register-race
+
 # the slice testbench at DECODE_ROWS = 8, for the throughput runs
 
 # The sign-off bench may not override a parameter of its dut, so the slice is compiled from a

@@ -32,6 +32,7 @@ module lmf_register_file (
   localparam logic [1:0] SCANNING = 2'd3;
 
   logic               request_seen;
+  logic [1:0]         released;
   logic               service;
   logic               scanning;
   logic [2:0]         key_count;
@@ -59,12 +60,17 @@ module lmf_register_file (
   );
 
   // after a reset the old request must be seen withdrawn before a new one is served
+  // The synchronizer keeps sampling through a reset, and a request that rises as the reset
+  // asserts can resolve low in its first stage. Armed waits two edges after the release, so
+  // that only a sample taken out of reset can set it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
       acknowledge <= 1'b0;
+      released <= '0;
     end else begin
-      if (!request_seen) begin
+      released <= {released[0], 1'b1};
+      if (released[1] && !request_seen) begin
         armed <= 1'b1;
       end
       if (service) begin
