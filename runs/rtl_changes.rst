@@ -54,6 +54,14 @@ The RTL was frozen at commit 26b1634. Each later change and its reason:
      - ``rtl/lmf_unpack.sv``
      - The state chosen for a new page (``PASS`` for a reserved entry, else ``RUN``) is cast to ``state_t``. The logic is unchanged.
      - ``make fourstate`` failed to compile from commit 5fc6629 on, since Icarus rejects the conditional of two ``state_t`` constants assigned to ``state`` without a cast. With the cast it passes. Lane 9b and slice 22 were built before the cast, and ``signoff run --only rtl,equiv`` passes on both routed netlists against the cast RTL.
+   * - 52db2e6
+     - ``rtl/lmf_ring_node.sv``, ``tb/lmf_slice_tb.sv``
+     - ``WAIT`` keeps ``request`` up at the edge that takes the acknowledge and goes to a new state ``TAKEN``, which lowers ``request`` and answers not ready when ``request`` fell at that edge. The answer follows the one register that samples the core reset, and no other register samples it. A core register access is answered one ``ring_clk`` cycle later. Bench ``resets`` runs case ``reset_before_acknowledge``.
+     - A ``CONFIG`` write whose acknowledge reached the node at the first ``ring_clk`` edge after a core reset fell was answered done, since ``WAIT`` took the acknowledge on ``request`` as it was before that edge. The case (``ring_clk`` at 100 MHz, ``core_rst_n`` low for 5.9 ns from 30.2 to 39.8 ns after the ring edge that took the last flit, eight falls) failed before the change at every fall (answered done) and passes after it. ``ring`` and ``workload`` pass on both, ``scan_handover_ns`` 359.1 before and 389.0 after.
+   * - 9efbd8d
+     - ``rtl/lmf_register_file.sv``, ``tests/register_race/register_race_tb.sv``, ``flow/checks.mk``
+     - ``armed`` is set only once a two-bit register ``released``, cleared by the core reset, has filled after the release, so the synchronized request that sets it comes from a sample taken out of reset. ``make register-race`` runs the race in Icarus.
+     - ``u_request_sync`` samples through a reset, so a request that rose within the setup window of the first ``core_clk`` edge after a core reset asserted could resolve to 0 there, set ``armed`` after the release and be served once while the ring answered it not ready. No zero-delay simulation from the ports shows it. ``make register-race`` forces that first stage to 0 at that edge, and failed before the change (one access served, ``CONFIG`` read ``0000B002`` after the write was answered not ready) and passes after it.
 
 Lane 7 and slice 16c were built from the RTL before commit 32846c5, so their sign-off runs do not cover it. On the changed RTL, ``signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants`` and the same for the slice give:
 
