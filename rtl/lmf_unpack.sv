@@ -374,10 +374,19 @@ module lmf_unpack #(
   logic [7:0]   third_header;
   logic [31:0]  second_code;
   logic [31:0]  third_code;
+  logic         next_run;
   logic         front_short;
   logic [3:0]   front_rows;
-  logic [6:0]   second_rows;
-  logic [6:0]   third_rows;
+  logic [3:0]   second_rows;
+  logic [4:0]   third_rows;
+  logic         second_short;
+  logic         third_short;
+  logic         second_room;
+  logic         third_room;
+  logic [3:0]   pair_slide;
+  logic [3:0]   triple_slide;
+  logic [31:0]  row_multi;
+  logic [31:0]  left_multi;
   logic         left_small;
   logic         second_ok;
   logic         third_ok;
@@ -472,14 +481,11 @@ module lmf_unpack #(
   // shifted past itself, instead of waiting a cycle for a capture at the new position. Nine
   // bytes (a five-byte header and a 32-bit code) must remain valid in the view for the next run.
   logic [5:0]   view_used;
-  logic [2:0]   slide_bytes;
+  logic [3:0]   slide_bytes;
   logic [7:0]   slide1 [VIEW];
   logic [7:0]   slide2 [VIEW];
   logic [7:0]   slide4 [VIEW];
-  logic [7:0]   past_front [VIEW];
-  logic [7:0]   past1 [VIEW];
-  logic [7:0]   past2 [VIEW];
-  logic [7:0]   past4 [VIEW];
+  logic [7:0]   slide8 [VIEW];
   logic [7:0]   view_after [VIEW];
   logic [4:0]   next_cont;
   logic [2:0]   next_header_len;
@@ -489,8 +495,16 @@ module lmf_unpack #(
   logic [6:0]   chain_used;
   logic         chain;
 
-  // a repeated run takes two to nine bytes
-  assign slide_bytes = 3'(view_len - 6'd2);
+  // a repeated run takes two to nine bytes, and runs taken together up to fifteen
+  always_comb begin
+    if (third_ok) begin
+      slide_bytes = triple_slide;
+    end else if (second_ok) begin
+      slide_bytes = pair_slide;
+    end else begin
+      slide_bytes = 4'(view_len - 6'd2);
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < VIEW; j++) begin
@@ -502,23 +516,11 @@ module lmf_unpack #(
     for (int j = 0; j < VIEW; j++) begin
       slide4[j] = slide_bytes[2] ? ((j + 4 < VIEW) ? slide2[j + 4] : 8'd0) : slide2[j];
     end
-  end
-
-  always_comb begin
     for (int j = 0; j < VIEW; j++) begin
-      past_front[j] = (j + 2 < VIEW) ? slide4[j + 2] : 8'd0;
+      slide8[j] = slide_bytes[3] ? ((j + 8 < VIEW) ? slide4[j + 8] : 8'd0) : slide4[j];
     end
     for (int j = 0; j < VIEW; j++) begin
-      past1[j] = multi_shift[0] ? ((j + 1 < VIEW) ? past_front[j + 1] : 8'd0) : past_front[j];
-    end
-    for (int j = 0; j < VIEW; j++) begin
-      past2[j] = multi_shift[1] ? ((j + 2 < VIEW) ? past1[j + 2] : 8'd0) : past1[j];
-    end
-    for (int j = 0; j < VIEW; j++) begin
-      past4[j] = multi_shift[2] ? ((j + 4 < VIEW) ? past2[j + 4] : 8'd0) : past2[j];
-    end
-    for (int j = 0; j < VIEW; j++) begin
-      view_after[j] = multi_shift[3] ? ((j + 8 < VIEW) ? past4[j + 8] : 8'd0) : past4[j];
+      view_after[j] = (j + 2 < VIEW) ? slide8[j + 2] : 8'd0;
     end
   end
 
@@ -551,53 +553,85 @@ module lmf_unpack #(
 
   // following runs
   assign follow_len = cur_value_bytes + 3'd1;
-  assign second_header = slide4[2];
-  assign second_code = {slide4[6], slide4[5], slide4[4], slide4[3]};
 
+  // a front run of one-byte header is followed at fixed offsets, so the runs after it are read
+  // straight from the view and the decision to take them comes early in the cycle
   always_comb begin
-    case (cur_value_bytes)
-      3'd1: begin
-        third_header = slide4[4];
-        third_code = {slide4[8], slide4[7], slide4[6], slide4[5]};
+    case (cfg_width_m1[4:3])
+      2'd0: begin
+        second_header = view[2];
+        second_code = {view[6], view[5], view[4], view[3]};
+        third_header = view[4];
+        third_code = {view[8], view[7], view[6], view[5]};
+        pair_slide = 4'd2;
+        triple_slide = 4'd4;
       end
-      3'd2: begin
-        third_header = slide4[5];
-        third_code = {slide4[9], slide4[8], slide4[7], slide4[6]};
+      2'd1: begin
+        second_header = view[3];
+        second_code = {view[7], view[6], view[5], view[4]};
+        third_header = view[6];
+        third_code = {view[10], view[9], view[8], view[7]};
+        pair_slide = 4'd4;
+        triple_slide = 4'd7;
       end
-      3'd3: begin
-        third_header = slide4[6];
-        third_code = {slide4[10], slide4[9], slide4[8], slide4[7]};
+      2'd2: begin
+        second_header = view[4];
+        second_code = {view[8], view[7], view[6], view[5]};
+        third_header = view[8];
+        third_code = {view[12], view[11], view[10], view[9]};
+        pair_slide = 4'd6;
+        triple_slide = 4'd10;
       end
       default: begin
-        third_header = slide4[7];
-        third_code = {slide4[11], slide4[10], slide4[9], slide4[8]};
+        second_header = view[5];
+        second_code = {view[9], view[8], view[7], view[6]};
+        third_header = view[10];
+        third_code = {view[14], view[13], view[12], view[11]};
+        pair_slide = 4'd8;
+        triple_slide = 4'd13;
       end
     endcase
   end
 
-  assign front_short = is_run & (view_run_count[33:3] == 31'd0) & ~view_run_zero;
+  // runs of one to seven rows, whose header is one byte
+  assign front_short = is_run & (view_header_len == 3'd1) & (view_run_count[33:3] == 31'd0) & ~view_run_zero;
+  assign second_short = ~second_header[0] & (second_header[7:4] == 4'd0) & (second_header[3:1] != 3'd0);
+  assign third_short = ~third_header[0] & (third_header[7:4] == 4'd0) & (third_header[3:1] != 3'd0);
   assign front_rows = {1'b0, view_run_count[2:0]};
-  assign second_rows = {3'd0, front_rows} + {1'b0, second_header[6:1]};
-  assign third_rows = second_rows + {1'b0, third_header[6:1]};
+  assign second_rows = front_rows + {1'b0, second_header[3:1]};
+  assign third_rows = {1'b0, second_rows} + {2'd0, third_header[3:1]};
   assign left_small = left[31:4] == 28'd0;
   assign front_used = {1'b0, view_used} + {1'b0, view_len};
 
-  // each following run lies in the view and before the page end, and leaves rows of the page after it
-  assign second_ok = front_short & ~view_gone & ~second_header[0] & ~second_header[7] & (second_header[6:1] != 6'd0) &
-                     (second_rows <= 7'd8) & (front_used + {4'd0, follow_len} <= 7'(VIEW)) &
-                     ({1'b0, view_len} + {4'd0, follow_len} <= {1'b0, view_avail}) &
-                     (~left_small | (left[3:0] > second_rows[3:0]));
-  assign third_ok = second_ok & ~third_header[0] & ~third_header[7] & (third_header[6:1] != 6'd0) &
-                    (third_rows <= 7'd8) & (front_used + {3'd0, follow_len, 1'b0} <= 7'(VIEW)) &
-                    ({1'b0, view_len} + {3'd0, follow_len, 1'b0} <= {1'b0, view_avail}) &
-                    (~left_small | (left[3:0] > third_rows[3:0]));
+  // each following run lies in the view and before the page end, with at least eight rows of the
+  // page after it
+  assign second_room = ~view_gone & ~left_small & (front_used + {4'd0, follow_len} <= 7'(VIEW)) &
+                       ({1'b0, view_len} + {4'd0, follow_len} <= {1'b0, view_avail});
+  assign third_room = (front_used + {3'd0, follow_len, 1'b0} <= 7'(VIEW)) &
+                      ({1'b0, view_len} + {3'd0, follow_len, 1'b0} <= {1'b0, view_avail});
+  assign second_ok = front_short & second_short & second_room & (second_rows <= 4'd8);
+  assign third_ok = second_ok & third_short & third_room & (third_rows <= 5'd8);
   assign multi = second_ok;
   assign multi_shift = third_ok ? {follow_len, 1'b0} : (second_ok ? {1'b0, follow_len} : 4'd0);
-  assign multi_rows = third_ok ? third_rows[3:0] : second_rows[3:0];
+  assign multi_rows = third_ok ? third_rows[3:0] : second_rows;
+
+  // row and rows left after runs taken together, the high parts prepared ahead of the decision
+  logic [4:0]   row_low_multi;
+  logic [4:0]   left_low_multi;
+  logic [27:0]  row_high_up;
+  logic [27:0]  left_high_down;
+
+  assign row_low_multi = {1'b0, row[3:0]} + {1'b0, multi_rows};
+  assign left_low_multi = {1'b0, left[3:0]} - {1'b0, multi_rows};
+  assign row_high_up = row[31:4] + 28'd1;
+  assign left_high_down = left[31:4] - 28'd1;
+  assign row_multi = {row_low_multi[4] ? row_high_up : row[31:4], row_low_multi[3:0]};
+  assign left_multi = {left_low_multi[4] ? left_high_down : left[31:4], left_low_multi[3:0]};
 
   assign chain_used = front_used + {3'd0, multi_shift};
   // a run that ends the page also loads the view, which its finish then drops
-  assign chain = resolve & is_run & ~view_after[0][0] & (chain_used <= 7'(VIEW - 9));
+  assign next_run = ~view_after[0][0];
+  assign chain = resolve & is_run & next_run & (chain_used <= 7'(VIEW - 9));
 
   // a bit-packed group cut by the page end still gives its whole codes, the rest of the page is 0
   logic         group_token;
@@ -657,11 +691,9 @@ module lmf_unpack #(
 
   // row after a repeated run, valid for the quick test of its rows when the run is not cut
   logic [31:0]  test_first;
-  logic [31:0]  take_step;
   logic [32:0]  test_stop;
 
   assign test_first = start_ahead ? cfg_start_row : row;
-  assign take_step = multi ? {28'd0, multi_rows} : view_step;
   assign test_stop = select_sum(row, view_step, 1'b0);
 
   assign dict_rows = ({23'd0, emit} < plain_rows) ? {23'd0, emit} : plain_rows;
@@ -846,9 +878,12 @@ module lmf_unpack #(
       end
 
       if (take) begin
-        if (!empty_group_run) begin
-          row <= 32'(select_sum(row, take_step, 1'b0));
-          left <= 32'(select_sum(left, ~take_step, 1'b1));
+        if (multi) begin
+          row <= row_multi;
+          left <= left_multi;
+        end else if (!empty_group_run) begin
+          row <= 32'(select_sum(row, view_step, 1'b0));
+          left <= 32'(select_sum(left, ~view_step, 1'b1));
         end
         emit <= emit - dict_rows[8:0];
 
