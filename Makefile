@@ -44,7 +44,7 @@ pictures: $(BUILD)/lane/3_place.odb $(BUILD)/slice/3_place.odb $(BUILD)/lane/6_f
 
 # Every level from its sources to GDS, the lane whole through sign-off before the slice, then the
 # project's own scripts. A failing step does not stop the rest, and the target fails at the end.
-SIGNOFF_STEPS = signoff-lane signoff-slice fourstate bench-short-runs scan-shift-lane scan-shift-slice flat-sta clock-tree \
+SIGNOFF_STEPS = signoff-lane signoff-slice fourstate register-race scan-shift-lane scan-shift-slice flat-sta clock-tree \
   compliance-lane compliance-slice compliance-selftest targets
 
 signoff:

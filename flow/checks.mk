@@ -100,11 +100,7 @@ endef
 bench-rows8: $(CHECKS)/rows8/obj/bench
 	$(call run_bench,$(CHECKS)/rows8,$(ROWS8_TESTS),+decode_rows=8,bench-rows8)
 
-# test=rates alone, whose bars hold repeated runs of every length to 0.9 R
-bench-short-runs: $(CHECKS)/rows4/obj/bench
-	$(call run_bench,$(CHECKS)/rows4,rates,,bench-short-runs)
-
-.PHONY: bench-rows8 bench-short-runs
+.PHONY: bench-rows8
 
 # product rules on the routed databases
 

@@ -384,6 +384,7 @@ module lmf_unpack #(
   logic         second_room;
   logic         third_room;
   logic [3:0]   pair_slide;
+  logic [1:0]   follow_width;
   logic [3:0]   triple_slide;
   logic [31:0]  row_multi;
   logic [31:0]  left_multi;
@@ -557,7 +558,7 @@ module lmf_unpack #(
   // a front run of one-byte header is followed at fixed offsets, so the runs after it are read
   // straight from the view and the decision to take them comes early in the cycle
   always_comb begin
-    case (cfg_width_m1[4:3])
+    case (follow_width)
       2'd0: begin
         second_header = view[2];
         second_code = {view[6], view[5], view[4], view[3]};
@@ -603,13 +604,30 @@ module lmf_unpack #(
   assign left_small = left[31:4] == 28'd0;
   assign front_used = {1'b0, view_used} + {1'b0, view_len};
 
-  // each following run lies in the view and before the page end, with at least eight rows of the
-  // page after it
-  assign second_room = ~view_gone & ~left_small & (front_used + {4'd0, follow_len} <= 7'(VIEW)) &
-                       ({1'b0, view_len} + {4'd0, follow_len} <= {1'b0, view_avail});
-  assign third_room = (front_used + {3'd0, follow_len, 1'b0} <= 7'(VIEW)) &
-                      ({1'b0, view_len} + {3'd0, follow_len, 1'b0} <= {1'b0, view_avail});
-  assign second_ok = front_short & second_short & second_room & (second_rows <= 4'd8);
+  // Each following run lies in the view and before the page end, with at least eight rows of the
+  // page after it. The front run takes follow_len bytes, as each following run does.
+  always_comb begin
+    case (follow_width)
+      2'd0: begin
+        second_room = (view_used <= 6'(VIEW - 4)) & (view_avail >= 6'd4);
+        third_room = (view_used <= 6'(VIEW - 6)) & (view_avail >= 6'd6);
+      end
+      2'd1: begin
+        second_room = (view_used <= 6'(VIEW - 6)) & (view_avail >= 6'd6);
+        third_room = (view_used <= 6'(VIEW - 9)) & (view_avail >= 6'd9);
+      end
+      2'd2: begin
+        second_room = (view_used <= 6'(VIEW - 8)) & (view_avail >= 6'd8);
+        third_room = (view_used <= 6'(VIEW - 12)) & (view_avail >= 6'd12);
+      end
+      default: begin
+        second_room = (view_used <= 6'(VIEW - 10)) & (view_avail >= 6'd10);
+        third_room = (view_used <= 6'(VIEW - 15)) & (view_avail >= 6'd15);
+      end
+    endcase
+  end
+
+  assign second_ok = front_short & ~view_gone & ~left_small & second_short & second_room & (second_rows <= 4'd8);
   assign third_ok = second_ok & third_short & third_room & (third_rows <= 5'd8);
   assign multi = second_ok;
   assign multi_shift = third_ok ? {follow_len, 1'b0} : (second_ok ? {1'b0, follow_len} : 4'd0);
@@ -762,6 +780,7 @@ module lmf_unpack #(
       view_used <= 6'd0;
       cfg_encoding <= 3'd0;
       cfg_width_m1 <= 5'd0;
+      follow_width <= 2'd0;
       cfg_start_row <= 32'd0;
       cfg_last <= 1'b0;
       row <= 32'd0;
@@ -813,6 +832,7 @@ module lmf_unpack #(
       if ((state == IDLE) & desc_valid) begin
         cfg_encoding <= desc_encoding;
         cfg_width_m1 <= desc_width_m1;
+        follow_width <= desc_width_m1[4:3];
         for (int k = 0; k < 8; k++) begin
           width_times[k] <= 8'(k) * ({3'd0, desc_width_m1} + 8'd1);
         end

@@ -62,6 +62,14 @@ The RTL was frozen at commit 26b1634. Each later change and its reason:
      - ``rtl/lmf_register_file.sv``, ``tests/register_race/register_race_tb.sv``, ``flow/checks.mk``
      - ``armed`` is set only once a two-bit register ``released``, cleared by the core reset, has filled after the release, so the synchronized request that sets it comes from a sample taken out of reset. ``make register-race`` runs the race in Icarus.
      - ``u_request_sync`` samples through a reset, so a request that rose within the setup window of the first ``core_clk`` edge after a core reset asserted could resolve to 0 there, set ``armed`` after the release and be served once while the ring answered it not ready. No zero-delay simulation from the ports shows it. ``make register-race`` forces that first stage to 0 at that edge, and failed before the change (one access served, ``CONFIG`` read ``0000B002`` after the write was answered not ready) and passes after it.
+   * - 624eb4e, 76ce3c9
+     - ``rtl/lmf_unpack.sv``, ``rtl/lmf_bitpack.sv``, ``rtl/lmf_decode.sv``, ``rtl/lmf_run_expand.sv``
+     - A front repeated run of one to seven rows takes the one or two repeated runs of one to seven rows after it into its token when the three hold at most eight rows and at least 16 rows of the page remain. The following runs are read at fixed offsets of the view, and the token carries their codes and split points (``tok_multi``), from which the bit-packed path gives one code per row. The view slides past the whole step in one four-stage shifter. The run expander fills a group that ends inside a page from the next token in value lanes too, for a token without rows before its start row, and for a repeated run only when the quick test has cleared it for expansion.
+     - Repeated runs shorter than ``R`` took a cycle each: one repeated-run token a cycle from the unpacker, and a value lane ended its group at each token. Bench ``rates`` at R = 4 before and after: key runs of 2 and 3 rows 1.864, 2.796 and 3.859, 3.932; the key lane alone on runs of 2 and 3 rows 1.888, 2.839 and 4.005, 4.027; a value lane on runs of 2 and 3 rows 1.869, 2.796 and 3.964, 3.971. Commit 624eb4e missed setup by 337 ps at SS on placement, which 76ce3c9 restructured. The lane's synthesis grows by about 3,000 cells.
+   * - d446969, eb5a01c
+     - ``tb/lmf_slice_tb.sv``, ``tb/make_cases.py``, ``flow/checks.mk`` (testbench)
+     - ``test=rates`` holds key-lane runs of every length to 0.9 R, and runs a second case, ``rates_runs``: the key lane alone on runs of 2 and 3 rows, a value lane on runs of 2 and 3 rows behind random plain keys, and a value lane on runs of 100, 128 and 200 rows with one survivor each. ``make bench-short-runs`` is removed, since the sign-off bench now holds the same bars.
+     - Every new bar failed on the RTL before the changes above except the runs of 128 rows (3.919), which start on word boundaries.
 
 Lane 7 and slice 16c were built from the RTL before commit 32846c5, so their sign-off runs do not cover it. On the changed RTL, ``signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants`` and the same for the slice give:
 
