@@ -90,9 +90,9 @@ module lmf_sv_read (
   assign engine_addr = (state == READ_LO) ? lo_word : hi_word;
 
   // Quick test of an arriving run, from the rows of its first possible survivor to the row
-  // before its stop offset, with the summary bits and a one-word cache of end words. A run whose
-  // end word is set in the summary but not cached asks for that word, so that the runs after it
-  // in the same word find it.
+  // before its stop offset, with the summary bits and a one-word cache of end words. A run not yet
+  // found with a survivor asks for an end word set in the summary but not cached. A run found with
+  // one asks for none, since its other end word would replace the word that found it.
   logic [7:0]   quick_lo_word;
   logic [7:0]   quick_hi_word;
   logic         quick_ordered;
@@ -220,7 +220,7 @@ module lmf_sv_read (
     end else begin
       fetch_valid <= 1'b0;
       fetch_return <= {fetch_return[0], fetch_read};
-      if (quick_valid & quick_complete & ~quick_inner & (need_lo | need_hi) & ~fetch_pending) begin
+      if (quick_valid & quick_complete & ~quick_any & (need_lo | need_hi) & ~fetch_pending) begin
         fetch_valid <= 1'b1;
         fetch_tag <= {quick_row[31:14], need_lo ? quick_lo_word : quick_hi_word};
       end
