@@ -54,6 +54,10 @@ The RTL was frozen at commit 26b1634. Each later change and its reason:
      - ``rtl/lmf_unpack.sv``
      - The state chosen for a new page (``PASS`` for a reserved entry, else ``RUN``) is cast to ``state_t``. The logic is unchanged.
      - ``make fourstate`` failed to compile from commit 5fc6629 on, since Icarus rejects the conditional of two ``state_t`` constants assigned to ``state`` without a cast. With the cast it passes. Lane 9b and slice 22 were built before the cast, and ``signoff run --only rtl,equiv`` passes on both routed netlists against the cast RTL.
+   * - 96caffd
+     - ``rtl/lmf_sv_read.sv``
+     - The quick test of a value lane's repeated run asks for an end word only while it has found no survivor in the run (``quick_any`` takes the place of ``quick_inner`` in the read request). No register is added.
+     - A run of more than 64 rows whose two end words are both set in the summary read them in turn into the one-word cache, and the high word replaced the low word after the low word had shown the survivor, so the cache swapped between the two while the run waited and a run taken while it held the high word waited for the range test, 6 to 10 cycles a run. In a scratch case of one survivor on the second row of every run of ``L`` rows (R = 4, 32,768 rows, lane 0 plain keys, lane 1 runs), the value lane went from 3.262 to 3.928 rows per cycle at ``L`` = 100, 3.931 to 3.931 at 128 and 3.329 to 3.929 at 200, the key lane's pace. Bench ``rle``, ``rates``, ``windows``, ``workload`` and ``edges`` pass with it.
 
 Lane 7 and slice 16c were built from the RTL before commit 32846c5, so their sign-off runs do not cover it. On the changed RTL, ``signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants`` and the same for the slice give:
 
