@@ -31,7 +31,7 @@ $(BUILD)/slice/3_place.odb: $(BUILD)/slice/3_2_place_scan.odb $(call stamps,flow
 	LEVEL=slice $(OPENROAD) flow/slice/place.tcl > $(LOG)/slice_3_3_place.log 2>&1
 	LEVEL=slice BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/picture.py > $(LOG)/slice_picture.log 2>&1
 
-$(BUILD)/slice/4_cts.odb: $(BUILD)/slice/3_place.odb $(call stamps,flow/slice/cts.tcl flow/lane/clock_gates.tcl) $(BUILD)/lane/clock_insertion.txt \
+$(BUILD)/slice/4_cts.odb: $(BUILD)/slice/3_place.odb $(call stamps,flow/slice/cts.tcl flow/lane/clock_gates.tcl flow/scan/regroup.tcl) $(BUILD)/lane/clock_insertion.txt \
   $(BUILD)/lane/lmf_lane_FF.lib $(BUILD)/lane/lmf_lane_TT.lib
 	LEVEL=slice $(REPAIR_CORNERS) $(OPENROAD) flow/slice/cts.tcl > $(LOG)/slice_4_cts.log 2>&1
 

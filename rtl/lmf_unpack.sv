@@ -369,7 +369,6 @@ module lmf_unpack #(
   // A front run of fewer than eight rows takes the one or two repeated runs after it into its
   // token when their headers are one byte long and the runs hold at most eight rows together. The
   // token then carries a code for each row, so that runs shorter than R do not take a cycle each.
-  logic [2:0]   follow_len;
   logic [7:0]   second_header;
   logic [7:0]   third_header;
   logic [31:0]  second_code;
@@ -392,7 +391,10 @@ module lmf_unpack #(
   logic         second_ok;
   logic         third_ok;
   logic         multi;
-  logic [3:0]   multi_shift;
+  logic [4:0]   pair_len;
+  logic [4:0]   triple_len;
+  logic [5:0]   step_len;
+  logic         chain_room;
   logic [3:0]   multi_rows;
 
   // token length, rows and page end
@@ -476,7 +478,17 @@ module lmf_unpack #(
   assign truncated = view_gone | (token_len > view_avail);
   assign finish = take & (truncated | final_token);
   assign resolve = take & (view_kind == HEADER | view_kind == FIRST);
-  assign resolve_end = {3'd0, ptr} + {2'd0, token_len} + {4'd0, multi_shift};
+
+  // the sums for runs taken together use their fixed lengths, and the late decision only selects
+  always_comb begin
+    if (third_ok) begin
+      resolve_end = {3'd0, ptr} + {3'd0, triple_len};
+    end else if (second_ok) begin
+      resolve_end = {3'd0, ptr} + {3'd0, pair_len};
+    end else begin
+      resolve_end = {3'd0, ptr} + {2'd0, token_len};
+    end
+  end
 
   // A repeated run whose successor is also a repeated run within the view hands the view on,
   // shifted past itself, instead of waiting a cycle for a capture at the new position. Nine
@@ -552,9 +564,6 @@ module lmf_unpack #(
   assign next_header[34:28] = view_after[4][6:0] & {7{&next_cont[3:0]}};
   assign next_run_count = next_header[34:1];
 
-  // following runs
-  assign follow_len = cur_value_bytes + 3'd1;
-
   // a front run of one-byte header is followed at fixed offsets, so the runs after it are read
   // straight from the view and the decision to take them comes early in the cycle
   always_comb begin
@@ -605,7 +614,7 @@ module lmf_unpack #(
   assign front_used = {1'b0, view_used} + {1'b0, view_len};
 
   // Each following run lies in the view and before the page end, with at least eight rows of the
-  // page after it. The front run takes follow_len bytes, as each following run does.
+  // page after it. The front run takes as many bytes as each following run.
   always_comb begin
     case (follow_width)
       2'd0: begin
@@ -630,7 +639,9 @@ module lmf_unpack #(
   assign second_ok = front_short & ~view_gone & ~left_small & second_short & second_room & (second_rows <= 4'd8);
   assign third_ok = second_ok & third_short & third_room & (third_rows <= 5'd8);
   assign multi = second_ok;
-  assign multi_shift = third_ok ? {follow_len, 1'b0} : (second_ok ? {1'b0, follow_len} : 4'd0);
+  assign pair_len = {1'b0, pair_slide} + 5'd2;
+  assign triple_len = {1'b0, triple_slide} + 5'd2;
+  assign step_len = third_ok ? {1'b0, triple_len} : (second_ok ? {1'b0, pair_len} : view_len);
   assign multi_rows = third_ok ? third_rows[3:0] : second_rows;
 
   // row and rows left after runs taken together, the high parts prepared ahead of the decision
@@ -646,10 +657,20 @@ module lmf_unpack #(
   assign row_multi = {row_low_multi[4] ? row_high_up : row[31:4], row_low_multi[3:0]};
   assign left_multi = {left_low_multi[4] ? left_high_down : left[31:4], left_low_multi[3:0]};
 
-  assign chain_used = front_used + {3'd0, multi_shift};
+  assign chain_used = {1'b0, view_used} + {1'b0, step_len};
+
+  always_comb begin
+    if (third_ok) begin
+      chain_room = {1'b0, view_used} + {2'd0, triple_len} <= 7'(VIEW - 9);
+    end else if (second_ok) begin
+      chain_room = {1'b0, view_used} + {2'd0, pair_len} <= 7'(VIEW - 9);
+    end else begin
+      chain_room = front_used <= 7'(VIEW - 9);
+    end
+  end
   // a run that ends the page also loads the view, which its finish then drops
   assign next_run = ~view_after[0][0];
-  assign chain = resolve & is_run & next_run & (chain_used <= 7'(VIEW - 9));
+  assign chain = resolve & is_run & next_run & chain_room;
 
   // a bit-packed group cut by the page end still gives its whole codes, the rest of the page is 0
   logic         group_token;
@@ -752,7 +773,13 @@ module lmf_unpack #(
       pos_next = {2'(head + pops[1:0]), 5'd0};
     end else if (resolve) begin
       pops = resolve_end[7:5];
-      pos_next = pos + {1'b0, token_len} + {3'd0, multi_shift};
+      if (third_ok) begin
+        pos_next = pos + {2'd0, triple_len};
+      end else if (second_ok) begin
+        pos_next = pos + {2'd0, pair_len};
+      end else begin
+        pos_next = pos + {1'b0, token_len};
+      end
     end else if (advance) begin
       pops = advance_end[7:5];
       pos_next = pos + {1'b0, known_len};
@@ -952,7 +979,7 @@ module lmf_unpack #(
         view_len <= {3'd0, next_header_len} + {3'd0, cur_value_bytes};
         view_step <= next_run_count[31:0];
         if (view_avail != 6'd63) begin
-          view_avail <= view_avail - view_len - {2'd0, multi_shift};
+          view_avail <= view_avail - step_len;
         end
       end
 

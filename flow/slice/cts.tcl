@@ -328,6 +328,9 @@ foreach pin $sram_pins {
   incr sram_index
 }
 
+source flow/scan/regroup.tcl
+regroup_scan_chains $block
+
 # timing with the tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
