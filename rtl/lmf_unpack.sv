@@ -388,6 +388,8 @@ module lmf_unpack #(
   logic [31:0]  row_multi;
   logic [31:0]  left_multi;
   logic         left_small;
+  logic         left_high_one;
+  logic [31:0]  left_after_step;
   logic         second_ok;
   logic         third_ok;
   logic         multi;
@@ -610,7 +612,8 @@ module lmf_unpack #(
   assign front_rows = {1'b0, view_run_count[2:0]};
   assign second_rows = front_rows + {1'b0, second_header[3:1]};
   assign third_rows = {1'b0, second_rows} + {2'd0, third_header[3:1]};
-  assign left_small = left[31:4] == 28'd0;
+  assign left_high_one = left[31:4] == 28'd1;
+  assign left_after_step = 32'(select_sum(left, ~view_step, 1'b1));
   assign front_used = {1'b0, view_used} + {1'b0, view_len};
 
   // Each following run lies in the view and before the page end, with at least eight rows of the
@@ -812,6 +815,7 @@ module lmf_unpack #(
       cfg_last <= 1'b0;
       row <= 32'd0;
       left <= 32'd0;
+      left_small <= 1'b1;
       emit <= 9'd0;
       groups_low <= 8'd0;
       groups_high <= 24'd0;
@@ -867,6 +871,7 @@ module lmf_unpack #(
         cfg_last <= desc_last;
         row <= desc_dict ? 32'd0 : desc_first_row;
         left <= desc_row_count;
+        left_small <= desc_row_count[31:4] == 28'd0;
         emit <= desc_emit;
       end
 
@@ -928,9 +933,11 @@ module lmf_unpack #(
         if (multi) begin
           row <= row_multi;
           left <= left_multi;
+          left_small <= left_low_multi[4] ? left_high_one : left_small;
         end else if (!empty_group_run) begin
           row <= 32'(select_sum(row, view_step, 1'b0));
-          left <= 32'(select_sum(left, ~view_step, 1'b1));
+          left <= left_after_step;
+          left_small <= left_after_step[31:4] == 28'd0;
         end
         emit <= emit - dict_rows[8:0];
 
@@ -1076,7 +1083,7 @@ module lmf_unpack #(
 
   lmf_clock_gate u_view_gate (
     .clk      (clk),
-    .enable   (capture | chain),
+    .enable   (capture | (resolve & is_run)),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .gated_clk(view_clk)
