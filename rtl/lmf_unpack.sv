@@ -379,6 +379,8 @@ module lmf_unpack #(
   logic [3:0]   second_rows;
   logic [4:0]   third_rows;
   logic         second_short;
+  logic         pair_fits;
+  logic         triple_fits;
   logic         third_short;
   logic         second_room;
   logic         third_room;
@@ -506,6 +508,7 @@ module lmf_unpack #(
   logic [2:0]   next_header_len;
   logic [34:0]  next_header;
   logic [33:0]  next_run_count;
+  logic         next_run_zero;
   logic [6:0]   front_used;
   logic [6:0]   chain_used;
   logic         chain;
@@ -565,6 +568,13 @@ module lmf_unpack #(
   assign next_header[27:21] = view_after[3][6:0] & {7{&next_cont[2:0]}};
   assign next_header[34:28] = view_after[4][6:0] & {7{&next_cont[3:0]}};
   assign next_run_count = next_header[34:1];
+
+  // a zero count tested byte by byte, beside the header's assembly
+  assign next_run_zero = (view_after[0][6:1] == 6'd0) &
+                         (~next_cont[0] | ((view_after[1][6:0] == 7'd0) &
+                         (~next_cont[1] | ((view_after[2][6:0] == 7'd0) &
+                         (~next_cont[2] | ((view_after[3][6:0] == 7'd0) &
+                         (~next_cont[3] | (view_after[4][6:0] == 7'd0))))))));
 
   // a front run of one-byte header is followed at fixed offsets, so the runs after it are read
   // straight from the view and the decision to take them comes early in the cycle
@@ -639,8 +649,11 @@ module lmf_unpack #(
     endcase
   end
 
-  assign second_ok = front_short & ~view_gone & ~left_small & second_short & second_room & (second_rows <= 4'd8);
-  assign third_ok = second_ok & third_short & third_room & (third_rows <= 5'd8);
+  // three runs only while the first two hold at most four rows and the third at most three
+  assign pair_fits = {1'b0, view_run_count[2:0]} + {1'b0, second_header[3:1]} <= 4'd8;
+  assign triple_fits = ({1'b0, view_run_count[2:0]} + {1'b0, second_header[3:1]} <= 4'd4) & ~third_header[3];
+  assign second_ok = front_short & ~view_gone & ~left_small & second_short & second_room & pair_fits;
+  assign third_ok = second_ok & third_short & third_room & triple_fits;
   assign multi = second_ok;
   assign pair_len = {1'b0, pair_slide} + 5'd2;
   assign triple_len = {1'b0, triple_slide} + 5'd2;
@@ -1096,7 +1109,7 @@ module lmf_unpack #(
       end
       view_header_len <= next_header_len;
       view_run_count <= next_run_count;
-      view_run_zero <= next_run_count == 34'd0;
+      view_run_zero <= next_run_zero;
       view_bp <= 1'b0;
     end else begin
       for (int j = 0; j < VIEW; j++) begin
