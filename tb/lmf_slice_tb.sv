@@ -1493,7 +1493,8 @@ module lmf_slice_tb;
     end
 
     // repeated runs against the summary bits and cached end words, runs across window ends
-    // and into windows not yet complete, and repeated runs with headers of two to five bytes
+    // and into windows not yet complete, repeated runs with headers of two to five bytes, and
+    // short runs taken together at code widths of 9 to 32 bits
     load_case("run_words", "tb/cases");
     for (int s = 0; s < int'(ctl_mem[0]); s++) begin
       load_filter(ctl(s, 3));

@@ -563,6 +563,22 @@ def padded_runs(rng, count, pick, long_share=0.05, pad_share=0.5):
     return runs
 
 
+def short_wide_runs(rng, count, width):
+    """Repeated runs of one to seven rows and now and then of 8 to 20, each with a code of
+    width bits other than the one before, so that runs are taken together from every offset."""
+    runs = []
+    rows = 0
+    while rows < count:
+        length = rng.randint(8, 20) if rng.random() < 0.1 else rng.randint(1, 7)
+        length = min(length, count - rows)
+        code = rng.getrandbits(width)
+        while runs and code == runs[-1][0]:
+            code = rng.getrandbits(width)
+        runs.append((code, length))
+        rows += length
+    return runs
+
+
 def header_spread(pages):
     """Headers that cross a beat end, by length, and runs that a view chains whose bytes end
     in its last nine bytes, by the view byte they end on, over the given (runs, width) pages."""
@@ -600,6 +616,9 @@ def case_run_words():
     Scan 2: the key lane on repeated runs with headers of one to five bytes and codes of two
     to four bytes, some headers padded. Scan 3: the same in three value lanes, every row a
     survivor.
+    Scan 4: three value lanes on repeated runs of one to seven rows with one-byte headers,
+    which the lanes take up to three at a time, at code widths of 9 to 32 bits, every row a
+    survivor (short_wide_runs).
     """
     rng = random.Random(21)
     filters = []
@@ -713,12 +732,23 @@ def case_run_words():
             spread.append((runs, width))
     filters.append(all_ones_filter())
 
+    short = Scan(10, [K, V, V, V], rowpos=2, filter_index=3)
+    total = 6000
+    plain_key_column(short, 0, even_pages(total, 2000), False, 0x650)
+    short_rng = random.Random(23)
+    for lane, widths in [(1, [12, 9, 16]), (2, [20, 17, 24]), (3, [28, 25, 32])]:
+        short.records[lane].append(dictionary_page(dictionary_entries(short_rng, 64, False), False, short.scan_id))
+        for i, (first, count) in enumerate(even_pages(total, 2000)):
+            runs = short_wide_runs(short_rng, count, widths[i])
+            short.records[lane].append(repeated_runs_page(first, runs, widths[i], short.scan_id,
+                                                          last=first + count == total))
+
     crossing_headers, view_end = header_spread(spread)
     print("  headers across a beat end by length %s, chained runs ending at view byte %s" % (
         dict(sorted(crossing_headers.items())), dict(sorted(view_end.items()))))
     assert all(crossing_headers.get(n, 0) >= 5 for n in range(2, 6))
     assert all(view_end.get(n, 0) >= 3 for n in range(29, 38))
-    make_cases.write_case("run_words", [words, across, keyed, valued], filters)
+    make_cases.write_case("run_words", [words, across, keyed, valued, short], filters)
 
 
 CASES = {
