@@ -1934,7 +1934,10 @@ module lmf_slice_tb;
       // lane 1 from its first page beat to its last survivor beat, behind plain keys in lane 0
       run_rows = first_run_rows(1, ctl(s, 5) + 1);
       $display("FIGURE value_runs_of_%0d_key_rows_per_cycle %0.3f", run_rows, lane_rate(k));
-      if (s < 4)
+      // runs of one row are printed without a bar
+      if (s < 5 && run_rows == 1)
+        $display("FIGURE value_runs_of_1_rows_per_cycle %0.3f", drain_rate(1));
+      else if (s < 5)
         bar($sformatf("value_runs_of_%0d_rows_per_cycle", run_rows), drain_rate(1), paced_bar(k));
       else
         bar($sformatf("value_runs_of_%0d_one_survivor_rows_per_cycle", run_rows), drain_rate(1), paced_bar(k));

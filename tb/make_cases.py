@@ -406,7 +406,9 @@ def case_rates_runs():
     5,000 rows in repeated runs of exactly 2 rows, and of 3 rows, every code passing.
     Scans 2 and 3: random plain keys in lane 0, every row a survivor, and lane 1 on a 16-entry
     dictionary page, then RLE pages of about 4,000 rows in repeated runs of 2 rows, and of 3.
-    Scans 4 to 6: a filter of one key, one survivor every 100, 128 and 200 rows, and lane 1 on
+    Scan 4: the same on runs of one row, so that the second and third runs of a token give the
+    codes of its rows 1 and 2.
+    Scans 5 to 7: a filter of one key, one survivor every 100, 128 and 200 rows, and lane 1 on
     runs of that length that start on multiples of it, each holding one survivor in its first
     64-row word (spaced_survivors).
     """
@@ -423,6 +425,10 @@ def case_rates_runs():
         plain_key_column(scan, 0, even_pages(total, 4000), False, 0xF50 + length)
         assert 16384 <= total <= 32768
         scans.append(scan)
+    single = Scan(15, [K, V, I, I], rowpos=1, filter_index=0)
+    total = short_runs_column(single, 1, random.Random(19), 3, 4000, 1)
+    plain_key_column(single, 0, even_pages(total, 4000), False, 0xF51)
+    scans.append(single)
 
     one_key = BloomFilter()
     member = rng.getrandbits(32)
