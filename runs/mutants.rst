@@ -92,3 +92,50 @@ The changes after sign-off (runs/rtl_changes.rst) move the draw. The CI run of c
      - survives, equivalent by reading, as lane 105 above.
 
 Slice 3, 92 and lane 18 of the draws on the RTL of commit 440543d, in the new quick test, are caught since the ``run_words`` scans of ``test=rle`` and the bar ``value_runs_in_survivor_words_rows_per_cycle`` of ``test=rates`` (commit 59e0575).
+
+Draw on the RTL of commit fa93a37
+---------------------------------
+
+The unpacker's runs taken together and the value lanes' fill from the next token (runs/rtl_changes.rst, commits 624eb4e to fa93a37) move the draw again. The CI run of commit fa93a37 (``make ci`` from a clean clone with an empty HOME) gives lane ``all`` 26 of 30 caught and 1 proved equivalent, ``control`` 19 of 20 caught, and slice ``all`` 27 of 30 caught and 2 proved equivalent, ``control`` 17 of 20 caught. Coverage: lane 99.473% of lines and 98.981% of branches, slice 99.503% and 98.744%. The RTL of commit 9b38a7d differs only in ``rtl/lmf_unpack.sv``, and the new survivors were read and tried on it, each in a copy of the RTL outside the repository with the fault switched on at the mutant's place. The cells behind the notes come from an elaboration of fa93a37 with the sign-off's own Yosys script. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Fault
+     - State
+   * - lane 0 (all)
+     - ``rtl/lmf_run_expand.sv:537``: ``spare_pre_zero`` loaded with 1 instead of ``tok_pre == 32'd0`` (``u_decode.u_run_expand``)
+     - survives, equivalent by reading. The flag is read only in ``join_ok``, by which a value lane fills the group that ends the token in hand with the first rows of the spare. The join needs that token in value steps with ``pre`` at zero, and not the last token of its page. A token reaches value steps only after its rows before the page's first possible survivor row have been dropped, and a token that lies wholly before that row is dropped whole, so the token in hand ends after the start row. The spare is then the next token of the same page, and the unpacker gives a token rows before the start row only while the start row lies ahead of it, so ``spare_pre`` is 0. Behind a token in value steps, a spare with such rows can only be the first token of the next page, and the token in hand is then the last of its own. In an instrumented copy of the RTL, value lanes joined a spare 17,993 times in the twelve tests, spares with rows before the start row were loaded 5,124 times (``windows``, ``edges`` and ``reserved``), 132 cycles had one behind a token in value steps, and in none of them did the other terms of the join hold. With the fault in every lane all twelve tests pass.
+   * - lane 6 (all)
+     - ``rtl/lmf_sv_read.sv:161``: ``quick_lo_pick[7]`` stuck at 1 in the selection of the quick test's low end group
+     - survives, as lane 6 of the draw on becc9ca above.
+   * - lane 21 (all)
+     - ``rtl/lmf_unpack.sv:573``: bit 3 of ``view[5]`` stuck at 0 in the second run's code of the arm for one-byte codes (``u_decode.u_unpack``)
+     - survives, equivalent by reading. The cell is the read of ``view[5]`` at columns 33 to 40 of line 573, in the arm for code widths of 1 to 8 bits, where that byte gives bits 23:16 of ``second_code``, so the fault clears bit 19. The bit-packed path masks each code of a token of runs taken together to the page's width (``tok_width_m1``, loaded from the same descriptor as ``follow_width``), so no bit above bit 7 of that code reaches a slot. In the instrumented copy the bit was set in 9,774 of the 19,867 tokens of one-byte codes taken together, and with the fault in every lane all twelve tests pass. The same bit in the arm for three-byte codes, where it is bit 3 of the code, is caught by ``test=rle``, by scan 3 of ``run_words`` (``lane 3 survivor beat 13``) and by the new scan 4.
+   * - lane 22 (all)
+     - ``rtl/lmf_run_expand.sv:324``: ``pend_carry`` stuck at 0
+     - survives, as lane 19 above.
+   * - lane 109 (control)
+     - ``rtl/lmf_unpack.sv:916``: the load condition of ``cut_partial`` stuck at 1
+     - survives, equivalent by reading, as lane 103 above.
+   * - slice 11 (all)
+     - ``rtl/lmf_pass_table.sv:52``: bit 2 of ``block + 5'd1`` stuck at 0
+     - survives, as slice 10 above.
+   * - slice 19 (all)
+     - ``rtl/lmf_probe_out.sv:132``: ``head_count[1]`` stuck at 1 in ``i < head_count``
+     - survives, as slice 19 above.
+   * - slice 27 (all)
+     - ``rtl/lmf_bitpack.sv:82``: ``in_bytes[34]`` stuck at 0 in ``in_bytes[63:32] & mask`` for slot 1 of ``multi_codes`` (``u_lane1``)
+     - caught by ``test=rates`` and ``test=rle`` after the bench gained scan 4 of ``rates_runs`` and scan 4 of ``run_words`` (``tb/cases``, written by ``tb/make_cases.py`` from the reference model). The loop over the eight slots gives each slot its own selection, and the cell is slot 1's, so the fault clears bit 2 of the code of a token's row 1 when its front run has one row. The value scans of ``rates_runs`` have runs of 2 and 3 rows, so slot 1 always held the front run's code there, and the one value scan on runs of one row (scan 1 of ``rates``) has a single survivor a page, on the page's first row. In the new scan of ``rates_runs``, lane 1 decodes runs of one row behind plain keys with every row a survivor, and ``test=rates`` fails with the fault (``lane 1 survivor beat 1: expected ... 00000006 ..., seen ... 00000002 ...``). ``test=rle`` fails in the new scan of ``run_words`` (``lane 1 survivor beat 70``). Before the change the bench passed with the fault on.
+   * - slice 92 (control)
+     - ``rtl/lmf_unpack.sv:927``: bit 17 of the next value of ``left`` stuck at 0 (``u_lane0``)
+     - survives, not reached. The fault clears bit 17 of the rows left in the page in every cycle, so a page of 131,072 rows or more ends early. No page of the bench is that long, and the instrumented copy loaded none in the twelve tests. Such a page takes the key lane at least 32,768 probe groups, one a cycle at ``R`` = 4. A trial scan outside the bench, with lane 0 the key lane on one RLE page of 133,120 rows in runs of 2,048 and lane 1 a value lane on plain pages, took 33,908 cycles. It failed with the fault in lane 0 (``lane 1 answer 0: expected skip a1000000, seen fetch a1000000``), and without it every check of the scan passed. The scan would add about 34 us to the 750 us that the twelve runs simulate, while the bench already takes longer than its 40 s allowance, so it is left out.
+   * - slice 99 (control)
+     - ``rtl/lmf_unpack.sv:1096``: the load of view byte 34 from ``rot0`` stuck on (``u_lane3``)
+     - survives, as slice 97 above. Since runs taken together let a chain slide the view by up to 15 bytes, the fault was tried again, and a copy of the RTL of 9b38a7d with it in every lane, or in lane 3 alone, passes all twelve tests.
+   * - slice 110 (control)
+     - ``rtl/lmf_compact.sv:190``: the compactor's ``idle`` inverted (``u_lane0``)
+     - survives, as slice 105 above.
+
+The new scans are scan 4 of ``rates_runs`` in ``test=rates``, lane 1 on three pages of 4,000 rows in repeated runs of one row, and scan 4 of ``run_words`` in ``test=rle``, lanes 1 to 3 on 6,000 rows of repeated runs of one to seven rows at code widths of 9 to 32 bits, both behind plain keys with every row a survivor. Lane 1 takes the runs of one row at 2.476 rows per cycle (``value_runs_of_1_rows_per_cycle``, printed without a bar). With the new scans the twelve runs simulate 750 us instead of 735 us (``rle`` 165 instead of 160, ``rates`` 141 instead of 131). ``signoff run signoff/slice.toml --only bench`` passes on the RTL of 9b38a7d with the new scans, and its twelve runs take 42 s in all, still over the 40 s that the sign-off allows.
