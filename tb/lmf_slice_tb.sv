@@ -1493,7 +1493,8 @@ module lmf_slice_tb;
     end
 
     // repeated runs against the summary bits and cached end words, runs across window ends
-    // and into windows not yet complete, and repeated runs with headers of two to five bytes
+    // and into windows not yet complete, repeated runs with headers of two to five bytes, and
+    // short runs taken together at code widths of 9 to 32 bits
     load_case("run_words", "tb/cases");
     for (int s = 0; s < int'(ctl_mem[0]); s++) begin
       load_filter(ctl(s, 3));
@@ -1933,7 +1934,10 @@ module lmf_slice_tb;
       // lane 1 from its first page beat to its last survivor beat, behind plain keys in lane 0
       run_rows = first_run_rows(1, ctl(s, 5) + 1);
       $display("FIGURE value_runs_of_%0d_key_rows_per_cycle %0.3f", run_rows, lane_rate(k));
-      if (s < 4)
+      // runs of one row are printed without a bar
+      if (s < 5 && run_rows == 1)
+        $display("FIGURE value_runs_of_1_rows_per_cycle %0.3f", drain_rate(1));
+      else if (s < 5)
         bar($sformatf("value_runs_of_%0d_rows_per_cycle", run_rows), drain_rate(1), paced_bar(k));
       else
         bar($sformatf("value_runs_of_%0d_one_survivor_rows_per_cycle", run_rows), drain_rate(1), paced_bar(k));
