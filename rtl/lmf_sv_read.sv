@@ -220,9 +220,13 @@ module lmf_sv_read (
     end else begin
       fetch_valid <= 1'b0;
       fetch_return <= {fetch_return[0], fetch_read};
+      // the tag follows every arriving run while no read is out, so that only the valid waits
+      // for the quick test's verdict
+      if (quick_valid & ~fetch_pending) begin
+        fetch_tag <= {quick_row[31:14], need_lo ? quick_lo_word : quick_hi_word};
+      end
       if (quick_valid & quick_complete & ~quick_any & (need_lo | need_hi) & ~fetch_pending) begin
         fetch_valid <= 1'b1;
-        fetch_tag <= {quick_row[31:14], need_lo ? quick_lo_word : quick_hi_word};
       end
       if (fetch_return[1]) begin
         word_valid <= 1'b1;
