@@ -816,5 +816,35 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      - 0
      - 1 router, 0 sign-off, deck passed
      - 97,550 um2; 57%; 310,051 cells in all
+   * - lane 10 (trials)
+     - lane
+     - 624eb4e to 9b38a7d (short runs taken together), flow of 768f1d0 (scan chains regrouped by leaf at the tree)
+     - placement and clock tree, each stopped for the next RTL change (runs/lane_runs_together.rst)
+     - -394.6 (placement of 624eb4e) to -52.5 (tree of 9b38a7d)
+     - -6.49 (tree of 9b38a7d)
+     -
+     -
+     -
+     - 66,491 to 66,679 cells at synthesis
+   * - lane 10b
+     - lane
+     - 0fe1257
+     - placement (-14.47 after repair), clock tree (898 chain links between leaves, 1,917 hold buffers), global route stopped during its repair for lane 10c
+     - -47.34 (tree)
+     - -0.719
+     - +8.60
+     -
+     -
+     - 10,997 um2; 58%
+   * - lane 10c
+     - lane
+     - 820d1de
+     - placement, clock tree (888 links between leaves, 554 hold buffers; -12.18 ps, TNS -0.020 ns), global route with repair (126 hold buffers)
+     - -28.05
+     - -0.118
+     - +9.87
+     - 0
+     -
+     - 10,985 um2; 57%
 
-Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.
+Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane 10: short runs taken together, timing and scan regroup <lane_runs_together.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

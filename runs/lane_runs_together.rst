@@ -1,0 +1,99 @@
+Lane 10: short runs taken together, timing and scan regroup
+==========================================================
+
+The RTL changes for repeated runs shorter than R (runs/rtl_changes.rst) put a new decision in the unpacker's view loop: whether the one or two runs after the front run join its token. The loop was already the lane's tightest path, since the next view, its header decode and the chain to the next token all fall in one cycle. Each placement below is of the lane flow at its commit, built in a folder of its own under /var/cache/lmf (``b10`` for the trials, ``b10b`` and ``b10c``).
+
+Timing of the view loop
+-----------------------
+
+The first form read the following runs' headers after the slide past the front run, summed their counts, shifted the view again in four more stages, and made the row and rows-left sums wait for the decision. A front run of fewer than eight rows has a one-byte header, so the runs after it start at fixed offsets of the view for a page's code width. The decision now reads them there, and the view slides past the whole step in one four-stage shifter whose amount the decision chooses (76ce3c9). Sums that depend on the decision are formed for each choice and selected at the end (bed74b6, fa93a37), rows left below 16 is a register and the view's clock gate opens on every resolved run with the chain choosing the data (9b38a7d), the fit tests are narrow and the chained view's zero count is tested byte by byte (0fe1257), and the end-word read's tag loads on every arriving run (820d1de). The worst path after the tree of 9b38a7d, from the report at SS:
+
+.. code-block:: text
+
+   u_decode.u_unpack.follow_width[1]_reg/CLK          248.1 ps (clock)
+   ... header select, count sums and compares           765.8 ps (decision)
+   ... slide stages, next header, zero test of the count
+   u_decode.u_unpack.view_run_zero_reg/D             1203.9 ps   (clock 205.3 ps)
+   slack -52.5 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Stage
+     - Setup WNS (ps)
+     - TNS (ns)
+     - Worst endpoint
+   * - 624eb4e
+     - placement, before repair
+     - -394.6
+     -
+     - ``u_unpack.left[30]``
+   * - 76ce3c9
+     - placement, before and after the first repair
+     - -182.9, -74.9
+     -
+     - ``u_unpack.view[42]``, ``u_unpack.count[2]``
+   * - fa93a37
+     - clock tree
+     - -56.6
+     - -10.5
+     - ``u_unpack.u_view_gate`` enable
+   * - 9b38a7d
+     - clock tree
+     - -52.5
+     - -6.49
+     - ``u_unpack.view_run_zero``
+   * - 0fe1257 (lane 10b)
+     - clock tree; the global route's repair began at -76.4
+     - -47.3
+     - -0.72
+     - ``u_run_expand.pre_covers``, from ``tok_start_row`` through the quick test
+   * - 820d1de (lane 10c)
+     - clock tree
+     - -12.2
+     - -0.020
+     -
+   * - 820d1de (lane 10c)
+     - global route with repair
+     - -28.1
+     - -0.118
+     -
+
+Lane 10b's worst paths after its tree carried 43 to 54 ps of skew between launch and capture inside the lane, and its global route was stopped for lane 10c, whose tree came out with less. Lane 10c's global route misses setup by 28.1 ps at SS, where lane 9b's missed by 13.1 ps and closed after its route (+1.53 ps). The lane flow has no setup repair after routing.
+
+Scan chains by clock leaf
+-------------------------
+
+The chains are stitched by location before the tree exists. On lane 9b's clock-tree database 7,878 of its 10,377 chain links joined registers on different leaves, hold repair put 2,433 buffers on 2,238 of them, and none on a link inside one leaf. The clock-tree stage now regroups each chain by leaf after the tree is built (flow/scan/regroup.tcl), keeping its registers, its first and its last:
+
+.. code-block:: text
+
+   regroup: 6 chains, 7779 scan inputs moved, links between leaves 7807 before and 888 after, 1 buffers removed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Chain links between leaves
+     - Hold buffers at the tree
+     - Area after the tree
+   * - 9b (before the regroup)
+     - 7,878
+     - 2,220
+     - 10,792 um2, 56%
+   * - 10b
+     - 898
+     - 1,917
+     - 10,997 um2, 58%
+   * - 10c
+     - 888
+     - 554
+     - 10,963 um2, 57%
+
+Lane 10b's tree had a worst hold of -70.4 ps on a chain link into the output registers, and its buffers went mostly to the links left between leaves; how much of the difference between 10b and 10c is the trees' own was not traced. The slice's tree stage regroups its chains the same way; on slice 22's tree database the regroup leaves 1,111 of 7,525 links between leaves (not yet run in the flow).
+
+Area
+----
+
+The lane's synthesis grew from 63,618 cells (8,188 um2) to 66,679 cells with these changes. Placed, lane 10c takes 10,544 um2 (55%) against lane 9b's 10,207 (53%); after the tree 10,963 um2 (57%) against 10,792 (56%); after global routing 10,985 um2 (57%) against 10,845. The regroup takes back part of the growth, but the lane stays above 56% after the global route.

@@ -8,26 +8,29 @@ The picture shows the routed slice 22 of slice sign-off run 13, with the lanes a
 
 ## Status
 
-Both levels pass sign-off at the present RTL, but the design is not signed off as a whole, since three of the project's own scripts still miss (compliance, lane utilization and the key lane on repeated runs shorter than R) and the results come from stage-by-stage builds, not from one `make signoff` run. The layouts were built from the RTL of commit 440543d with the flow of commit 1432db2; the present RTL differs from it only by a cast in `lmf_unpack` (commit 29158af, runs/rtl_changes.rst), and `signoff run --only rtl,equiv` passes on both routed netlists against the present RTL. Lane 9b passes lane sign-off run 8, `SIGNOFF PASS lane: 28 passed` (setup +1.53 ps at SS, hold +7.16 ps at FF, 27.1 mW), and slice 22 on lane 9b's views passes slice sign-off run 13, `SIGNOFF PASS slice: 29 passed` (setup +10.5 ps at SS, hold +4.9 ps at FF, 162.7 mW, IR drop 0.91% on VDD). Power and IR drop are estimates, since the SRAMs have typical-only models. Both runs are recorded in runs/signoff.csv. Of the project's own scripts, the four-state simulation (on the present RTL), and on these databases the scan shift through every chain, the flat clock tree at every corner and flat setup and hold at both corners pass; the compliance report, the lane utilization and the key lane on repeated runs shorter than R miss, and flat timing reads 3 slew pins inside lanes at SS (open items below).
+The present RTL is not signed off. Lane 9b and slice 22 (release 1.2) pass sign-off on the RTL of commit 440543d: lane sign-off run 8, `SIGNOFF PASS lane: 28 passed` (setup +1.53 ps at SS, hold +7.16 ps at FF, 27.1 mW), and slice sign-off run 13 on lane 9b's views, `SIGNOFF PASS slice: 29 passed` (setup +10.5 ps at SS, hold +4.9 ps at FF, 162.7 mW, IR drop 0.91% on VDD), both in runs/signoff.csv; power and IR drop are estimates, since the SRAMs have typical-only models. The figures in the table below are of those two databases unless a row names the present RTL.
 
-The RTL was changed after the first sign-off to mend seven defects that simulation from the ports found (runs/rtl_changes.rst): scan hangs on page-index entries of the reserved encodings in a value lane and in the key lane, `DECODE_ROWS` not reaching the lanes (now set once in a package that both levels read), repeated RLE runs at about 12 cycles a run in a value lane and two in the key lane, lane status pulses counted after a core reset shorter than a clock period, and a ring request that a core reset at a `ring_clk` edge could leave raised for good. The bench has a case for each (runs `reserved` and `rates`, cases added to `resets` and `rle`, and `make bench-rows8` at `DECODE_ROWS` = 8). Each failed on the earlier RTL, except the ring race, which no zero-delay simulation from the ports can show; a simulation that forced the race is described with the change.
+Since then the RTL was changed to mend four defects found by simulation from the ports and by reading (runs/rtl_changes.rst): repeated RLE runs shorter than R took a cycle each in the key lane and in value lanes (the unpacker now takes up to three short runs into one token, and value lanes fill groups across tokens), a value lane's run of more than 64 rows with survivors only in its end words waited for the range test (the quick test's one-word cache swapped between the run's end words), a write whose acknowledge reached the ring node at the first `ring_clk` edge after a core reset fell was answered done, and the register file could arm on a stale request sample after a core reset. The bench has a case for each of the first three (runs `rates` and `resets`), and `make register-race` forces the fourth in Icarus; each failed on the earlier RTL and passes now. The clock-tree stages of both levels now regroup the scan chains by clock leaf before hold repair (runs/lane_runs_together.rst).
+
+A new layout of both levels on the present RTL is under way. Lane 10c (RTL of commit 820d1de, the present lane RTL) is placed, clock-tree built and globally routed with setup at -28.1 ps at SS after the global route's repair, and its detailed route was running when this was written; the lane flow has no setup repair after routing. Slice 23 is not built. Of the project's own scripts, the four-state simulation and `make register-race` pass on the present RTL; the scan shift, flat timing, flat clock tree, compliance and target scripts were last run on lane 9b and slice 22.
 
 Slice 22 reached the flat skew limit only after a change to the ECO stage. On its route the flat tree read 102.0 ps of skew at SS, because the tree stage's clock wire estimate had read one column register group's east run slow; the ECO stage's first pass now swaps to RVT the leaf buffer of any top group that arrives more than 15 ps before the lanes' earliest registers, and on slice 22 it swapped one (runs/slice_clock_tree.rst, Slice 22). The second ECO pass's clean route session was stopped at its first iteration, and its first route (1 router violation, a non-default-rule spacing that sign-off holds to the LEF's spacing and passes) stands, as the Makefile does when that session fails; a `make signoff` from a clean checkout runs that session in full, and its result has not been compared.
 
-Release 1.2 (doc/release.rst, doc/integration.rst) holds the views of lane 9b and slice 22, built with `make views` at commit 1432db2; `signoff run --release` passes on both against the present RTL (lane 29 passed, slice 30 passed). The earlier signed-off databases, lane 8 and slice 18 of release 1.1, are of the RTL before the seven changes and carry its defects.
+Release 1.2 (doc/release.rst, doc/integration.rst) holds the views of lane 9b and slice 22, built with `make views` at commit 1432db2; `signoff run --release` passed on both against the RTL of commit 29158af (lane 29 passed, slice 30 passed). Those views carry the four defects above.
 
-Closed: the interface specification (doc/interface.rst) with the rules of the seven changes and the throughput at both values of `DECODE_ROWS`, the plan (doc/plan.rst), the review table (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels), coverage and mutants at both levels (in CI), the constraints of both modes, sign-off of both levels on the present RTL, the views and release 1.2, the flat clock tree, flat setup and hold, the scan shift simulation, the four-state simulation, the floorplan check, channels and SLVT share, each in make. Stages rebuild when their sources' content changes (flow/stamps.mk).
+Closed: the interface specification (doc/interface.rst) with the rules of every change and the throughput at both values of `DECODE_ROWS`, the plan (doc/plan.rst), the review table (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels on the present RTL), coverage and mutants at both levels (in CI), the constraints of both modes, sign-off of lane 9b and slice 22 on the RTL of 440543d, the views and release 1.2, and the project's own scripts in make. Stages rebuild when their sources' content changes (flow/stamps.mk).
 
-Open (each miss also in signoff/pending with its figure and cause):
+Open (each miss of a present result also in signoff/pending with its figure and cause):
 
-- Key-lane repeated runs shorter than R: the unpacker gives one repeated-run token a cycle, so runs of 2 and 3 rows give 1.864 and 2.796 rows per cycle at R = 4 against R (`make bench-short-runs`). Runs of R rows or more, and the plan's workload behind a key column coded as Parquet writers code it (3.973), meet R.
-- Lane utilization: 56.8% on lane 9b against 52% within 4 points (`make targets`). The lane keeps the outline fixed at the freeze, and the RLE changes added about 6,000 cells (57,665 to 63,618 at synthesis).
+- The new layout and sign-off of both levels on the present RTL: lane 10c misses setup by 28.1 ps at SS after its global route, slice 23 is not built, and the views and release follow them.
+- Lane utilization: lane 10c at 57% after its global route (10,985 um2), lane 9b 56.8% after routing, against 52% within 4 points (`make targets` on lane 9b). The lane keeps the outline fixed at the freeze; the RLE changes of two rounds added about 9,000 cells at synthesis (57,665 to 66,679).
 - Flat timing (`make flat-sta`, lane 9b and slice 22): setup and hold meet at both corners, but 3 pins inside lanes are over the slew limit at SS (the worst `u_lane1/input385/A`, 397.0 ps against 320 ps), on lane inputs that the slice drives with slower edges than the lane's own runs assume; sign-off through the lane's timing model meets slew.
 - Compliance: clock trunk wire below the trunk layers beyond pin access, lane 106 runs and 320.1 um (lane 9b), slice 233 runs and 575.8 um (slice 22), among them an 88.8 um run of `ring_clk` on M1 to M3 between two wire-repair buffers; no unpadded cell and no shape on a reserved track at either level (runs/compliance.rpt, runs/clock_layers.rst).
 - At `DECODE_ROWS` = 8 the lane rate and the key-lane rate miss their goals (doc/interface.rst, Decoded rows), and the lane is not hardened at 8.
-- A race found by reading `lmf_register_file`: if the ring raises `request` within the setup window of the first `core_clk` edge after a core reset is asserted, `armed` can be set from a stale synchronized request of 0, and one access would then be served after the reset. It needs three edges within tens of picoseconds and is not mended or tested.
+- Found by reading and not mended or tested: the ring node's `START` decides from three bits of one synchronizer whose sources can resolve at different edges, so an access waiting there across a short core reset could be served after it if several samples resolve badly within tens of picoseconds.
+- Weaker rates, with their causes: runs of a single row give about 2.5 rows per cycle (the view's room ends a chain of three-run tokens after five tokens); a value lane's run without survivors whose two end words hold its neighbours' survivors still swaps the one-word cache and usually takes the range test (4.47 rows per cycle in a trial at R = 4, so R is still met); a run that ends on a window's last row is not quick-tested, which costs one range test per window end.
 - The README's commands have not been run from a clean checkout as a new user would (`make signoff` and `make views` take about eight hours); the figures here come from the build folders named in runs/index.rst.
-- Surviving mutants: the mutation check passes on both levels; the survivors are read in runs/mutants.rst.
+- Surviving mutants: the mutation check passes on both levels; the lane draw stands at its floor (26 of 30 caught), and the survivors are read in runs/mutants.rst.
 - The cell counts stay far above the plan at the lowest allowed `DECODE_ROWS` (doc/plan.rst, Sizing).
 
 ## Targets and measured results
@@ -42,6 +45,7 @@ Open (each miss also in signoff/pending with its figure and cause):
 | Lane rows per cycle | 0.98 R | 3.972 (0.993 R); 3.973 behind a key column coded as Parquet writers code it | bench `workload`, `rates` (slice sign-off run 13) |
 | 64-bit lane rows per cycle | 0.98 R/2 | 1.986 (0.993 R/2) | bench `lane64` |
 | Key rows per cycle, random keys | 0.75 R | 3.899 (0.975 R) | bench `keys` |
+| Repeated RLE runs shorter than R | 0.9 R | key lane on runs of 2 and 3 rows 3.859 and 3.932; value lane 3.964 and 3.971; value runs of 100 to 200 rows with one survivor 3.919 to 3.926 (present RTL) | bench `rates` at commit ee272dd |
 | Probe latency without bank conflicts | 7 cycles | asserted in `lmf_slice` on every qualifying group, all runs pass | bench |
 | Coverage | 90% of lines and branches | lane 99.43% and 98.91%, slice 99.47% and 98.67% | `make ci` from a clean clone of commit d576545 (the present RTL), the same at becc9ca |
 | Partition utilization | 52% | 56.8% after routing, missed (52% within 4 points, at the frozen outline) | `make targets` on lane 9b |
@@ -64,7 +68,7 @@ The sign-off command `signoff` (installed, version 1.6d) is needed, with Yosys (
 
 The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, `signoff run --early` on the slice's synthesized netlist, the lane flow through detailed placement followed by `signoff run --early` on the placed lane and the floorplan and scan check (flow/check/floorplan_check.py), and `make bench-rows8`, the slice testbench's throughput runs with the slice built at `DECODE_ROWS` = 8.
 
-`make signoff` builds both levels from the sources to GDS, runs `signoff run --record` on the lane and then on the slice, and runs the project's own scripts: the four-state simulation (`make fourstate`), the key lane on repeated runs shorter than R held to R (`make bench-short-runs`, a listed miss), the scan shift simulation through every chain of the routed netlists (`make scan-shift-lane`, `make scan-shift-slice`), flat timing (`make flat-sta`), flat clock insertion and skew at each corner (`make clock-tree`), the compliance report (`make compliance-lane`, `make compliance-slice`) and the utilization, channel and SLVT figures (`make targets`). It takes several hours.
+`make signoff` builds both levels from the sources to GDS, runs `signoff run --record` on the lane and then on the slice, and runs the project's own scripts: the four-state simulation (`make fourstate`), the register-file race forced in Icarus (`make register-race`), the scan shift simulation through every chain of the routed netlists (`make scan-shift-lane`, `make scan-shift-slice`), flat timing (`make flat-sta`), flat clock insertion and skew at each corner (`make clock-tree`), the compliance report (`make compliance-lane`, `make compliance-slice`) and the utilization, channel and SLVT figures (`make targets`). It takes several hours.
 
 `make compliance` writes the compliance report of both levels (build/checks/compliance.rpt, committed as runs/compliance.rpt with the run and commit it comes from).
 
