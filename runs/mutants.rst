@@ -139,3 +139,5 @@ The unpacker's runs taken together and the value lanes' fill from the next token
      - survives, as slice 105 above.
 
 The new scans are scan 4 of ``rates_runs`` in ``test=rates``, lane 1 on three pages of 4,000 rows in repeated runs of one row, and scan 4 of ``run_words`` in ``test=rle``, lanes 1 to 3 on 6,000 rows of repeated runs of one to seven rows at code widths of 9 to 32 bits, both behind plain keys with every row a survivor. Lane 1 takes the runs of one row at 2.476 rows per cycle (``value_runs_of_1_rows_per_cycle``, printed without a bar). With the new scans the twelve runs simulate 750 us instead of 735 us (``rle`` 165 instead of 160, ``rates`` 141 instead of 131). ``signoff run signoff/slice.toml --only bench`` passes on the RTL of 9b38a7d with the new scans, and its twelve runs take 42 s in all, still over the 40 s that the sign-off allows.
+
+The CI run of commit ee272dd (``make ci`` from a clean clone with an empty HOME, 26 minutes on a loaded machine), with the new scans and the RTL of lane 10c, gives slice ``all`` 28 of 30 caught and 2 proved equivalent, ``control`` 17 of 20 caught and 1 proved equivalent, and lane ``all`` 26 of 30 caught and 1 proved equivalent, ``control`` 18 of 20 caught. Coverage: slice 99.504% of lines and 98.75% of branches, lane 99.475% and 98.988%. Slice 27 is caught. The survivors are those above, with the lane's control survivors now 107 (the load condition of ``cut_partial``, as lane 109 above) and 109 (``tok_count == 32'd64`` stuck at 0 in ``tok_small``, as lane 108 of the draw on becc9ca).

@@ -47,7 +47,7 @@ Open (each miss of a present result also in signoff/pending with its figure and 
 | Key rows per cycle, random keys | 0.75 R | 3.899 (0.975 R) | bench `keys` |
 | Repeated RLE runs shorter than R | 0.9 R | key lane on runs of 2 and 3 rows 3.859 and 3.932; value lane 3.964 and 3.971; value runs of 100 to 200 rows with one survivor 3.919 to 3.926 (present RTL) | bench `rates` at commit ee272dd |
 | Probe latency without bank conflicts | 7 cycles | asserted in `lmf_slice` on every qualifying group, all runs pass | bench |
-| Coverage | 90% of lines and branches | lane 99.43% and 98.91%, slice 99.47% and 98.67% | `make ci` from a clean clone of commit d576545 (the present RTL), the same at becc9ca |
+| Coverage | 90% of lines and branches | lane 99.475% and 98.988%, slice 99.504% and 98.75% (present RTL) | `make ci` from a clean clone of commit ee272dd |
 | Partition utilization | 52% | 56.8% after routing, missed (52% within 4 points, at the frozen outline) | `make targets` on lane 9b |
 | Channels between lanes | 12 um | 10.02 um | `make targets` on slice 22 |
 | Insertion delay, skew (flat) | 600 ps, 100 ps | SS 493.6 to 579.1 ps, skew 85.6 ps; TT 393.6 to 469.4 ps, 75.8 ps; FF 332.9 to 408.4 ps, 75.5 ps | `make clock-tree` on slice 22 and lane 9b |
