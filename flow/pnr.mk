@@ -55,16 +55,16 @@ $(BUILD)/lane/5_1_grt.odb: $(BUILD)/lane/4_cts.odb $(call stamps,flow/lane/globa
 $(BUILD)/lane/5_2_route.odb: $(BUILD)/lane/5_1_grt.odb $(call stamps,flow/lane/route.tcl)
 	LEVEL=lane $(OPENROAD_ROUTE) flow/lane/route.tcl > $(LOG)/lane_5_2_route.log 2>&1
 
-# hold ECO by Vt swaps, one corner a session; only the last session writes the database
+# setup and hold ECO by Vt swaps, one corner a session; only the last session writes the database
 ECO = LEVEL=lane $(OPENROAD) flow/lane/eco.tcl
-$(BUILD)/lane/5_3_eco.odb: $(BUILD)/lane/5_2_route.odb $(call stamps,flow/lane/eco.tcl)
+$(BUILD)/lane/5_3_eco.odb: $(BUILD)/lane/5_2_route.odb $(call stamps,flow/lane/eco.tcl flow/slvt.tcl)
 	ECO_STEP=setup CORNER=SS $(ECO) > $(LOG)/lane_5_3_eco_setup.log 2>&1
 	ECO_STEP=hold CORNER=FF $(ECO) > $(LOG)/lane_5_3_eco_hold.log 2>&1
 	ECO_STEP=check CORNER=TT $(ECO) > $(LOG)/lane_5_3_eco_check_TT.log 2>&1
 	ECO_STEP=check CORNER=FF $(ECO) > $(LOG)/lane_5_3_eco_check_FF.log 2>&1
 	ECO_STEP=write CORNER=SS $(ECO) > $(LOG)/lane_5_3_eco_write.log 2>&1
 
-$(BUILD)/lane/6_final.odb $(BUILD)/lane/6_final.spef &: $(BUILD)/lane/5_3_eco.odb $(call stamps,flow/lane/finish.tcl)
+$(BUILD)/lane/6_final.odb $(BUILD)/lane/6_final.spef &: $(BUILD)/lane/5_3_eco.odb $(call stamps,flow/lane/finish.tcl flow/slvt.tcl)
 	LEVEL=lane $(OPENROAD) flow/lane/finish.tcl > $(LOG)/lane_6_finish.log 2>&1
 
 $(BUILD)/lane/6_final.gds: $(BUILD)/lane/6_final.odb $(call stamps,flow/lane/gds.py)
@@ -73,7 +73,7 @@ $(BUILD)/lane/6_final.gds: $(BUILD)/lane/6_final.odb $(call stamps,flow/lane/gds
 # One corner a session, or the fast view gets the slow clock-to-output. The slice is built on views of
 # the routed lane, since its tree is balanced against the lane's insertion delay.
 ABSTRACT_STAGE ?= 6_final
-$(BUILD)/lane/lmf_lane_%.lib: $(BUILD)/lane/$(ABSTRACT_STAGE).odb $(call stamps,flow/lane/abstract.tcl) $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(BUILD)/lane/6_final.spef)
+$(BUILD)/lane/lmf_lane_%.lib: $(BUILD)/lane/$(ABSTRACT_STAGE).odb $(call stamps,flow/lane/abstract.tcl flow/slvt.tcl) $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(BUILD)/lane/6_final.spef)
 	LEVEL=lane CORNER=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) flow/lane/abstract.tcl > $(LOG)/lane_abstract_$*.log 2>&1
 
 $(BUILD)/lane/lmf_lane.lef $(BUILD)/lane/clock_insertion.txt: $(BUILD)/lane/lmf_lane_SS.lib

@@ -41,7 +41,7 @@ if {$level eq "slice"} {
 }
 
 set libraries {}
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
   foreach pattern {AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz SIMPLE_%s_211120.lib.gz SEQ_%s_220123.lib} {
     lappend libraries $platform/lib/NLDM/asap7sc7p5t_[format $pattern ${vt}_${corner}_nldm]
   }

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/slvt.tcl
 set stage $::env(ABSTRACT_STAGE)
 read_db $build/lane/$stage.odb
 set timing_view 1

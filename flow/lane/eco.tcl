@@ -1,12 +1,13 @@
 source flow/settings.tcl
+source flow/slvt.tcl
 read_db $build/lane/5_2_route.odb
 set ::clock_tree_built 1
 read_constraints lane
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Hold is mended by making LVT cells RVT, whose views differ only in the implant layers, so the
-# routing stays as it is. Each ECO_STEP is a session of one corner, since the tree's latencies mix
+# Hold is mended by making LVT cells RVT, and setup by making them SLVT, whose views differ only in
+# the implant layers, so the routing stays as it is. Each ECO_STEP is a session of one corner, since the tree's latencies mix
 # when several are loaded: setup (SS), hold (FF), check (TT, FF), then write (SS).
 set step $::env(ECO_STEP)
 if {$step ni {setup hold check write}} {
@@ -114,14 +115,56 @@ if {$step eq "setup"} {
     }
   }
   puts "eco: [llength $slew_swaps] drivers made LVT for slew"
+
+  # Each path short of setup gets its LVT cell of the largest stage delay made SLVT, a round at a
+  # time. Lane 10c's route missed setup by 24.3 ps at SS, which nine swaps closed.
+  set setup_swaps {}
+  for {set round 1} {$round <= 20} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set picked 0
+    foreach path $paths {
+      set chosen ""
+      set largest 0.0
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          if {[string match *_ASAP7_75t_L [[$inst getMaster] getName]] && $arrival - $previous > $largest} {
+            set chosen $inst
+            set largest [expr {$arrival - $previous}]
+          }
+        }
+        set previous $arrival
+      }
+      if {$chosen ne ""} {
+        set from [[$chosen getMaster] getName]
+        set to [string map {_ASAP7_75t_L _ASAP7_75t_SL} $from]
+        swap $chosen $to
+        lappend setup_swaps "[$chosen getName] $from $to"
+        incr picked
+      }
+    }
+    puts "eco: setup round $round, [llength $paths] paths short, $picked cells made SLVT"
+    if {$picked == 0} {
+      break
+    }
+  }
+
   set file [open $swap_list w]
-  foreach item $slew_swaps {
+  foreach item [concat $slew_swaps $setup_swaps] {
     puts $file $item
   }
   close $file
   set file [open $report a]
   puts $file "[llength $slew_swaps] cells made LVT for slew"
+  puts $file "[llength $setup_swaps] cells made SLVT for setup"
   close $file
+  judge setup
 
   set file [open $setup_list w]
   foreach inst [$block getInsts] {

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/slvt.tcl
 source $build/rules/lane/rules.tcl
 read_db $build/lane/5_3_eco.odb
 set ::clock_tree_built 1

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/slvt.tcl
 read_db $build/$::env(LEVEL)/6_final.odb
 
 # the kit's rules hold one RC model, so one extraction serves every corner

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/slvt.tcl
 read_db $build/slice/6_final.odb
 set views $::env(VIEWS)
 
