@@ -846,5 +846,15 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      - 0
      -
      - 10,985 um2; 57%
+   * - lane 10c
+     - lane
+     - 820d1de, flow of 7918f93 (setup swaps to SLVT in the route ECO)
+     - route (0 violations), ECO (-24.27 ps on the extraction, 9 cells made SLVT, 1 driver made LVT for slew, 2 cells made RVT for hold), finish, abstract; lane sign-off run 9: ``SIGNOFF PASS lane: 27 passed``; 27.4 mW; ``make scan-shift-lane`` PASS; ``make compliance-lane`` 78 trunk runs (246.3 um)
+     - +1.77
+     - 0
+     - +5.68 (FF)
+     -
+     - 0 router, 0 deck
+     - 66,657 cells at synthesis; 10,985 um2; 57%
 
 Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane 10: short runs taken together, timing and scan regroup <lane_runs_together.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

@@ -97,3 +97,27 @@ Area
 ----
 
 The lane's synthesis grew from 63,618 cells (8,188 um2) to 66,679 cells with these changes. Placed, lane 10c takes 10,544 um2 (55%) against lane 9b's 10,207 (53%); after the tree 10,963 um2 (57%) against 10,792 (56%); after global routing 10,985 um2 (57%) against 10,845. The regroup takes back part of the growth, but the lane stays above 56% after the global route.
+
+Setup after the route
+---------------------
+
+Lane 10c routed with 0 violations. On the ECO stage's extraction it missed setup by 24.3 ps at SS, where the global route's estimate gave 28.1 ps:
+
+.. code-block:: text
+
+   before  SS  setup  -24.27 ps  hold   21.48 ps  0 hold endpoints under 5.0 ps
+
+The lane flow had no setup repair after routing. The ECO stage's setup session now makes the LVT cell of the largest stage delay on each path short of setup SLVT, a round at a time, and the later sessions apply these swaps with the hold swaps (commit a711e3c). SLVT views differ from LVT ones only in the implant layers, so placement and routing stay as they are. On lane 10c:
+
+.. code-block:: text
+
+   eco: setup round 1, 4 paths short, 4 cells made SLVT
+   eco: setup round 6, 1 paths short, 1 cells made SLVT
+   9 cells made SLVT for setup
+   after   SS  setup    1.77 ps  hold   27.30 ps  0 hold endpoints under 5.0 ps
+   after   FF  setup  157.15 ps  hold    5.68 ps  0 hold endpoints under 5.0 ps
+   after   TT  setup  108.94 ps  hold   15.14 ps  0 hold endpoints under 5.0 ps
+
+The first finish after the swaps stopped in filler placement (``DPL-0050 No fillers found for SLVTN``), since the fillers were those of LVT and RVT only; the finish now places SLVT fillers too.
+
+Lane 10c then finished and passed lane sign-off run 9, ``SIGNOFF PASS lane: 27 passed`` (runs/signoff.csv): setup +1.77 ps at SS (``u_unpack.tok_start_row`` to ``u_run_expand.pre_covers``), hold +5.68 ps at FF, 27.4 mW, IR drop 0.21% on VDD and 0.25% on VSS, estimates since the SRAMs have typical-only models. On its final database ``make scan-shift-lane`` passes (6 chains, 10,395 flops) and ``make compliance-lane`` gives 78 trunk runs and 246.3 um below M5 beyond pin access (lane 9b: 106 runs, 320.1 um), no unpadded cell and no shape on a reserved track. Utilization after routing is 57% (10,985 um2 of cells and macros in a core of 19,105.6 um2), above the 52% target within 4 points. The flat checks over the slice (``make clock-tree``, ``make flat-sta``, ``make targets``) wait for slice 23.
