@@ -98,7 +98,20 @@ $(BUILD)/slice/5_5_eco.odb: $(BUILD)/slice/5_4_eco.odb $(call stamps,flow/slice/
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	if [ $$failed -ne 0 ]; then echo "eco: a report session failed"; exit 1; fi
 
-$(BUILD)/slice/6_final.odb: $(BUILD)/slice/5_5_eco.odb $(call stamps,flow/slice/finish.tcl)
+# The fourth pass repairs setup at the lanes' inputs with the margin that flat timing needs over the
+# lanes' timing model. It changes a few nets only and keeps its first route.
+$(BUILD)/slice/5_6_eco.odb: $(BUILD)/slice/5_5_eco.odb $(call stamps,flow/slice/eco_inputs.tcl flow/slice/eco.tcl)
+	ECO_STEP=extract CORNER=TT THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco_inputs.tcl > $(LOG)/slice_5_6_eco_extract.log 2>&1
+	ECO_STEP=edit ECO_LOG=$(LOG)/slice_5_6_eco_edit.log $(REPAIR_CORNERS) THREADS=$(SLICE_ROUTE_THREADS) $(SLICE_ECO) -threads $(SLICE_ROUTE_THREADS) flow/slice/eco_inputs.tcl > $(LOG)/slice_5_6_eco_edit.log 2>&1
+	cp $(BUILD)/slice/5_6_eco_first.odb $@
+	pids=""; for corner in SS FF TT; do \
+	  ECO_STEP=report CORNER=$$corner THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco_inputs.tcl > $(LOG)/slice_5_6_eco_report_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then echo "eco: a report session failed"; exit 1; fi
+
+$(BUILD)/slice/6_final.odb: $(BUILD)/slice/5_6_eco.odb $(call stamps,flow/slice/finish.tcl)
 	LEVEL=slice $(OPENROAD) flow/slice/finish.tcl > $(LOG)/slice_6_finish.log 2>&1
 
 $(BUILD)/slice/6_final.gds: $(BUILD)/slice/6_final.odb $(BUILD)/lane/6_final.gds $(call stamps,flow/lane/gds.py)
@@ -108,7 +121,7 @@ floorplan-slice: $(BUILD)/slice/2_floorplan.odb
 place-slice: $(BUILD)/slice/3_place.odb
 cts-slice: $(BUILD)/slice/4_cts.odb
 global-route-slice: $(BUILD)/slice/5_1_grt.odb
-eco-slice: $(BUILD)/slice/5_5_eco.odb
+eco-slice: $(BUILD)/slice/5_6_eco.odb
 route-slice: $(BUILD)/slice/6_final.odb
 gds-slice: $(BUILD)/slice/6_final.gds
 
