@@ -849,7 +849,7 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
    * - lane 10c
      - lane
      - 820d1de, flow of 7918f93 (setup swaps to SLVT in the route ECO)
-     - route (0 violations), ECO (-24.27 ps on the extraction, 9 cells made SLVT, 1 driver made LVT for slew, 2 cells made RVT for hold), finish, abstract; lane sign-off run 9: ``SIGNOFF PASS lane: 27 passed``; 27.4 mW; ``make scan-shift-lane`` PASS; ``make compliance-lane`` 78 trunk runs (246.3 um)
+     - route (0 violations), ECO (-24.27 ps on the extraction, 9 cells made SLVT, 1 driver made LVT for slew, 2 cells made RVT for hold), finish, abstract; lane sign-off run 9: ``SIGNOFF PASS lane: 27 passed``; 27.4 mW; ``make scan-shift-lane`` PASS; ``make compliance-lane`` 78 trunk runs (246.3 um); ``make clock-tree-lane`` passes at every corner (SS 196.7 to 251.5 ps, skew 54.8 ps); ``signoff run --release`` at commit 28aa881: ``SIGNOFF PASS lane: 28 passed``
      - +1.77
      - 0
      - +5.68 (FF)
@@ -857,4 +857,25 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      - 0 router, 0 deck
      - 66,657 cells at synthesis; 10,985 um2; 57%
 
-Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane 10: short runs taken together, timing and scan regroup <lane_runs_together.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.
+   * - slice 23
+     - slice
+     - 820d1de, flow of 5686fa7 (scan chains regrouped by leaf at the tree), on lane 10c's views
+     - placement (+3.49 ps), clock tree (regroup: links between leaves 7,453 to 1,092; 3,403 hold buffers; -2.98 ps, hold +7.34 ps), global route with repair (+1.06 ps, hold -6.95 ps, no overflow), detailed route (0 violations), ECO pass 1 (262 cells, 2 router violations; its clean session left 11 and was dropped), pass 2 (129 hold buffers, 2 router violations; its clean session was stopped after its first iteration at 12, and the first route stands), pass 3 (no net over the slew limit), finish; slice sign-off run 14: ``SIGNOFF PASS slice: 28 passed``, 163.3 mW, IR drop 0.92% on VDD (an estimate); ``make clock-tree`` passes (SS 479.9 to 571.2 ps, skew 91.3 ps), ``make scan-shift-slice`` passes (30 chains, 50,406 flops), ``make compliance-slice`` 206 trunk runs (518.7 um); ``make flat-sta`` misses setup at SS by 37.4 ps on 36 top-to-lane endpoints (met at FF, hold met at both)
+     - +0.60
+     - 0
+     - +5.05 (FF)
+     - 0
+     - 2 router, 0 sign-off, deck passed
+     - 30,772 own cells at synthesis; 57%; 308,055 cells in all
+   * - slice 23b
+     - slice
+     - 820d1de, flow of 28aa881 (fourth ECO pass with 55 ps more setup margin at the lanes' inputs), on slice 23's third ECO pass
+     - ECO pass 4 (5 buffers of the roles broadcast made LVT, 1 gate sized up; 2 router violations, as before), finish; slice sign-off run 15: ``SIGNOFF PASS slice: 28 passed``, 163.3 mW, IR drop 0.92% on VDD and 0.71% on VSS (estimates); ``make flat-sta`` meets setup and hold at SS and FF (setup +1.8 ps at SS, hold +2.1 ps at FF) with 1 slew pin inside lane 1 at SS (390.6 ps); ``make clock-tree`` passes (SS 479.9 to 571.4 ps, skew 91.5 ps); ``make scan-shift-slice`` passes (30 chains, 50,406 flops); ``make compliance-slice`` 206 trunk runs (519.3 um); a first sign-off run beside ``make flat-sta`` and the lane's release run was killed for memory (exit 137)
+     - +15.99
+     - 0
+     - +5.05 (FF)
+     - 0
+     - 2 router, 0 sign-off, deck passed
+     - 308,055 cells in all; lane 57.5% (``make targets``)
+
+Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane 10c and slice 23: short runs taken together, scan regroup and flat setup <lane_runs_together.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

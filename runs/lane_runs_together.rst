@@ -1,5 +1,5 @@
-Lane 10: short runs taken together, timing and scan regroup
-==========================================================
+Lane 10c and slice 23: short runs taken together, scan regroup and flat setup
+=============================================================================
 
 The RTL changes for repeated runs shorter than R (runs/rtl_changes.rst) put a new decision in the unpacker's view loop: whether the one or two runs after the front run join its token. The loop was already the lane's tightest path, since the next view, its header decode and the chain to the next token all fall in one cycle. Each placement below is of the lane flow at its commit, built in a folder of its own under /var/cache/lmf (``b10`` for the trials, ``b10b`` and ``b10c``).
 
@@ -121,3 +121,81 @@ The lane flow had no setup repair after routing. The ECO stage's setup session n
 The first finish after the swaps stopped in filler placement (``DPL-0050 No fillers found for SLVTN``), since the fillers were those of LVT and RVT only; the finish now places SLVT fillers too.
 
 Lane 10c then finished and passed lane sign-off run 9, ``SIGNOFF PASS lane: 27 passed`` (runs/signoff.csv): setup +1.77 ps at SS (``u_unpack.tok_start_row`` to ``u_run_expand.pre_covers``), hold +5.68 ps at FF, 27.4 mW, IR drop 0.21% on VDD and 0.25% on VSS, estimates since the SRAMs have typical-only models. On its final database ``make scan-shift-lane`` passes (6 chains, 10,395 flops) and ``make compliance-lane`` gives 78 trunk runs and 246.3 um below M5 beyond pin access (lane 9b: 106 runs, 320.1 um), no unpadded cell and no shape on a reserved track. Utilization after routing is 57% (10,985 um2 of cells and macros in a core of 19,105.6 um2), above the 52% target within 4 points. The flat checks over the slice (``make clock-tree``, ``make flat-sta``, ``make targets``) wait for slice 23.
+
+Slice 23 on lane 10c
+--------------------
+
+Slice 23 is the slice flow of commit 5686fa7 on the present RTL and lane 10c's views, built in ``/var/cache/lmf/b10c`` after lane 10c. It is the first slice whose tree stage regroups the scan chains by leaf:
+
+.. code-block:: text
+
+   regroup: 54 chains, 7377 scan inputs moved, links between leaves 7453 before and 1092 after, 390 buffers removed
+   [INFO RSZ-0032] Inserted 3403 hold buffers.
+
+Slice 22's tree stage inserted 6,802 hold buffers. After the regroup the tree stage's report listed 63 pins over the slew limit, most of them scan inputs whose new predecessor sits on another part of its leaf; the global route's wire repair left none. The detailed route's ECO then ran its three passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (own extraction after routing)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Router violations
+   * - clock tree
+     - -2.98
+     - +7.34 (SS)
+     -
+   * - global route with repair
+     - +1.06
+     - -6.95 (SS)
+     -
+   * - detailed route
+     - -9.37
+     - -11.24 (75 endpoints)
+     - 0
+   * - ECO pass 1 (262 cells added)
+     - +1.05
+     - +3.87
+     - 2
+   * - ECO pass 2 (129 hold buffers)
+     - +0.60
+     - +5.05
+     - 2
+   * - ECO pass 3 (no net over the slew limit), finish
+     - +0.60
+     - +5.05
+     - 2
+
+Both passes' clean route sessions ended above their first route. Pass 1's left 11 violations against 2, and the Makefile kept the first route. Pass 2's was stopped after its first iteration, at 12, and its first route stands, as the Makefile does when that session fails. The two router violations are one spacing of ``clknet_0_ring_clk`` to ``VDD`` on M1 and M2, a net with the tree's double-spacing rule.
+
+Slice 23 then passed slice sign-off run 14, ``SIGNOFF PASS slice: 28 passed`` (setup +0.60 ps at SS, from ``u_registers.roles[2]_reg`` to ``u_crossbar.bundle_out[4]_reg``, hold +5.05 ps at FF, 163.3 mW, IR drop 0.92% on VDD and 0.71% on VSS, estimates). On its final databases ``make scan-shift-slice`` passes (30 chains, 50,406 flops), ``make clock-tree`` passes at every corner (SS 479.9 to 571.2 ps, skew 91.3 ps), and ``make compliance-slice`` gives 206 trunk runs and 518.7 um below M6 (slice 22: 233 runs, 575.8 um). Flat timing met the fast corner (setup +210.3 ps, hold +2.3 ps) but missed setup at the slow corner:
+
+.. code-block:: text
+
+   check      WNS ps       TNS ps  violating  worst path
+   setup       -37.4       -856.2         36  u_registers.roles[2]_reg to u_lane1/value_mode_reg
+   hold         17.1          0.0          0  g_bank[1].u_filter.access_slot[1]_reg to g_bank[1].u_filter.result_slot[1]_reg
+   max slew violations 1, max capacitance violations 0
+
+All 36 endpoints lie in lanes 0 and 1 behind their ``cfg_role`` and ``probe_ready`` inputs, on the broadcast of the lane roles from ``u_registers``. Through the lane's timing model the same path met by 10.9 ps at the lane pin. The model's setup at a lane input is a scalar, measured with the lane's own input edges, while the slice drove ``u_lane1/cfg_role[1]`` with 120 ps of slew through a BUFx2 with eight loads. Inside the lane the first hold buffer then took 62 ps where the model assumes about 25, and the derates of the lane's clock and data paths add the rest of the 48 ps. The slice's repair sees only the model, so nothing in the flow held these paths to a margin.
+
+A fourth ECO pass (``flow/slice/eco_inputs.tcl``) now repairs setup with 55 ps more uncertainty at the lanes' clock pins in its repair session only, which holds every check at a lane input to that margin. On slice 23 three lane inputs fell short of it:
+
+.. code-block:: text
+
+   eco: margin  SS  setup   -44.07 ps  hold    17.12 ps      0 hold endpoints below 0
+   eco_inputs: short u_lane1/cfg_role[1] -44.07 ps from u_registers.roles[2]_reg/QN
+   eco_inputs: short u_lane0/probe_ready -42.37 ps from u_registers.roles[1]_reg/QN
+   eco_inputs: short u_lane1/probe_ready -9.57 ps from u_registers.roles[2]_reg/QN
+   eco: setup   SS  setup     1.93 ps  hold    17.12 ps      0 hold endpoints below 0
+   eco_inputs: 0 cells added
+   eco_inputs: 6 cells changed in place, wires of 2 nets removed
+
+The repair made five RVT buffers of the broadcast LVT, which keeps their footprints and wires, and sized its AND gate up (``_28640_``, AND2x2 to AND2x4). The router routed that gate's three nets again, with the clock ports' nets as in the first pass, and ended with the same two violations as before. The pass's own extraction reads:
+
+.. code-block:: text
+
+   eco: eco     SS  setup    15.99 ps  hold    17.32 ps      0 hold endpoints below 0
+   eco: eco     FF  setup   212.34 ps  hold     5.05 ps      0 hold endpoints below 0
+
+Slice 23b, the result, passes the flat checks' timing. ``make flat-sta`` meets setup and hold at both corners (setup +1.8 ps at SS, inside lane 2 on the lane's own worst path, and +209.9 ps at FF; hold +17.3 ps at SS and +2.1 ps at FF). One pin stays over the slew limit at SS, ``u_lane1/hold11461/A`` on ``rowpos_tready`` at 390.6 ps against 320 ps, for the same cause as the setup gap: the model's input pins carry no slew limit, so neither the slice's repair nor sign-off sees it (slice 22 had three such pins). ``make clock-tree`` passes at every corner (SS 479.9 to 571.4 ps, skew 91.5 ps), ``make scan-shift-slice`` passes (30 chains, 50,406 flops), and ``make compliance-slice`` gives 206 trunk runs and 519.3 um below M6. The longest of them, 82.4 um on M1 to M5, lies on the column gates' tree net ``clknet_1_1_0_clock_column_out`` and was not traced to a stage. Slice 23b passes slice sign-off run 15, ``SIGNOFF PASS slice: 28 passed`` (setup +16.0 ps at SS, hold +5.05 ps at FF, 163.3 mW, IR drop 0.92% on VDD and 0.71% on VSS, estimates since the SRAMs have typical-only models), with routing, LVS and the deck clean.
