@@ -870,7 +870,7 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
    * - slice 23b
      - slice
      - 820d1de, flow of 28aa881 (fourth ECO pass with 55 ps more setup margin at the lanes' inputs), on slice 23's third ECO pass
-     - ECO pass 4 (5 buffers of the roles broadcast made LVT, 1 gate sized up; 2 router violations, as before), finish; slice sign-off run 15: ``SIGNOFF PASS slice: 28 passed``, 163.3 mW, IR drop 0.92% on VDD and 0.71% on VSS (estimates); ``make flat-sta`` meets setup and hold at SS and FF (setup +1.8 ps at SS, hold +2.1 ps at FF) with 1 slew pin inside lane 1 at SS (390.6 ps); ``make clock-tree`` passes (SS 479.9 to 571.4 ps, skew 91.5 ps); ``make scan-shift-slice`` passes (30 chains, 50,406 flops); ``make compliance-slice`` 206 trunk runs (519.3 um); a first sign-off run beside ``make flat-sta`` and the lane's release run was killed for memory (exit 137)
+     - ECO pass 4 (5 buffers of the roles broadcast made LVT, 1 gate sized up; 2 router violations, as before), finish; slice sign-off run 15: ``SIGNOFF PASS slice: 28 passed``, 163.3 mW, IR drop 0.92% on VDD and 0.71% on VSS (estimates); ``make flat-sta`` meets setup and hold at SS and FF (setup +1.8 ps at SS, hold +2.1 ps at FF) with 1 slew pin inside lane 1 at SS (390.6 ps); ``make clock-tree`` passes (SS 479.9 to 571.4 ps, skew 91.5 ps); ``make scan-shift-slice`` passes (30 chains, 50,406 flops); ``make compliance-slice`` 206 trunk runs (519.3 um); a first sign-off run beside ``make flat-sta`` and the lane's release run was killed for memory (exit 137); ``signoff run --release`` at commit c2e376c: ``SIGNOFF PASS slice: 29 passed``
      - +15.99
      - 0
      - +5.05 (FF)

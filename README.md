@@ -14,13 +14,13 @@ The RTL of this layout mends four defects found by simulation from the ports and
 
 The clock-tree stages of both levels regroup the scan chains by clock leaf before hold repair, which halved the slice's hold buffers at its tree (6,802 on slice 22, 3,403 on slice 23). The lane's route ECO makes the LVT cell of the largest stage delay on each path short of setup SLVT (9 cells on lane 10c). The slice's ECO stage has a fourth pass, which repairs setup at the lanes' inputs with 55 ps of extra margin, because flat timing read a top-to-lane path 48 ps worse than the lane's timing model did: slice 23, which lacked that pass, passed slice sign-off run 14 but missed setup by 37.4 ps flat at SS (runs/lane_runs_together.rst, Slice 23 on lane 10c).
 
-Release 1.2 (doc/release.rst, doc/integration.rst) holds the views of lane 9b and slice 22, which carry the four defects above. The present layouts are not released yet: lane 10c passes `signoff run --release` (`SIGNOFF PASS lane: 28 passed`), while the slice's release run, `make views` on lane 10c and slice 23b and the release note are still to come.
+Release 1.2 (doc/release.rst, doc/integration.rst) holds the views of lane 9b and slice 22, which carry the four defects above. The present layouts are not released yet: both pass `signoff run --release` at commit c2e376c (lane 10c `SIGNOFF PASS lane: 28 passed`, slice 23b `SIGNOFF PASS slice: 29 passed`), while `make views` on lane 10c and slice 23b and the release note are still to come.
 
 Closed: the interface specification (doc/interface.rst) with the rules of every change and the throughput at both values of `DECODE_ROWS`, the plan (doc/plan.rst), the review table (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels on the present RTL), coverage and mutants at both levels (in CI), the constraints of both modes, sign-off of lane 10c and slice 23b on the present RTL, and the project's own scripts in make. Stages rebuild when their sources' content changes (flow/stamps.mk).
 
 Open (each miss of a present result also in signoff/pending with its figure and cause):
 
-- Release of the present layouts: `signoff run --release` on slice 23b, `make views` and a release note (release 1.3) are not done; the released views (1.2) carry the four defects above.
+- Release of the present layouts: `make views` and a release note (release 1.3) are not done; the released views (1.2) carry the four defects above.
 - Lane utilization: 57.5% after routing on lane 10c (`make targets`), against 52% within 4 points. The lane keeps the outline fixed at the freeze; the RLE changes of two rounds added about 9,000 cells at synthesis (57,665 to 66,657).
 - Flat timing (`make flat-sta`, lane 10c and slice 23b): setup and hold meet at both corners (setup +1.8 ps at SS, hold +2.1 ps at FF), but 1 pin inside lane 1 is over the slew limit at SS (`u_lane1/hold11461/A` on `rowpos_tready`, 390.6 ps against 320 ps), a lane input that the slice drives with a slower edge than the lane's own runs assume; sign-off through the lane's timing model meets slew (slice 22 had 3 such pins).
 - Compliance: clock trunk wire below the trunk layers beyond pin access, lane 78 runs and 246.3 um (lane 10c), slice 206 runs and 519.3 um (slice 23b), the longest an 82.4 um run of the column gates' tree net `clknet_1_1_0_clock_column_out` on M1 to M5, whose cause was not traced; no unpadded cell and no shape on a reserved track at either level (runs/compliance.rpt, runs/clock_layers.rst).
