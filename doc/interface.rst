@@ -216,9 +216,9 @@ A run of zero rows or zero groups is legal and takes no rows. A page whose ``tla
 Decoded rows
 ------------
 
-A lane decodes ``R`` rows per cycle from plain 32-bit pages and from RLE pages, and ``R/2`` from plain 64-bit pages. A repeated run takes one cycle for each ``R`` of its rows. Repeated runs of fewer than eight rows with one-byte headers are taken up to three in a cycle while they hold at most eight rows together, and a group that ends inside a page is filled from the next token, so runs of two rows or more keep the lane near ``R`` rows per cycle at ``R`` = 4, and runs of a single row give about 2.5.
+A lane decodes ``R`` rows per cycle from plain 32-bit pages and from RLE pages, and ``R/2`` from plain 64-bit pages. A repeated run takes one cycle for each ``R`` of its rows, and a run of 8,192 rows or more (a header of three bytes or more) takes one cycle more. Repeated runs of fewer than eight rows with one-byte headers are taken up to four in a cycle while they hold at most eight rows together, and a group that ends inside a page is filled from the next token, so runs of every length keep the lane near ``R`` rows per cycle at ``R`` = 4.
 
-A repeated run in a value lane whose rows all lack a survivor is dropped in one cycle when it lies in one complete window and the window's summary bits, with the end word that the lane read last, show no survivor. Otherwise a run of 64 rows or fewer is expanded, and a longer one is tested against the selection vector in the SRAM, which takes about 12 cycles. Rows of a fetched page that lie before the page's first possible survivor row (see the page-index checker) are dropped without reading the selection vector.
+A repeated run in a value lane whose rows all lack a survivor is dropped in one cycle when it lies in one complete window, ends before the window's last row, and the window's summary bits, with the end word that the lane read last, show no survivor. Otherwise a run of 64 rows or fewer is expanded, and a longer one is tested against the selection vector in the SRAM, which takes about 12 cycles. Rows of a fetched page that lie before the page's first possible survivor row (see the page-index checker) are dropped without reading the selection vector.
 
 The plan's throughput figures, from the slice testbench with every west stream valid and every east stream ready (the sign-off bench at ``R`` = 4, ``make bench-rows8`` at ``R`` = 8):
 
@@ -242,7 +242,7 @@ The plan's throughput figures, from the slice testbench with every west stream v
      - 3.899
      - 5.44 to 6.79
 
-``R`` = 4 meets every goal. ``R`` = 8 misses the goals of ``lane_rows_per_cycle`` (0.78 to 0.95 ``R``, by the key column's coding) and ``key_rows_per_cycle`` (5.4 to 6.8, lower with value lanes running), and the lane is not hardened at 8.
+``R`` = 4 meets every goal. ``R`` = 8 misses the goals of ``lane_rows_per_cycle`` (0.78 to 0.95 ``R``, by the key column's coding) and ``key_rows_per_cycle`` (5.4 to 6.8, lower with value lanes running), and repeated runs shorter than 12 rows give 3.9 to 8.0 rows per cycle there (test ``rates``). The lane is not hardened at 8.
 
 Key lane and filter probe
 -------------------------
@@ -454,7 +454,7 @@ Resets
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Every core register returns to its reset value: filter empty, configuration cleared (every lane idle), counters and status cleared. Every core ready and valid output is low from the assertion until the first ``core_clk`` edge after the release. The ring keeps running. A core register access that is in flight, or that arrives while the core domain is in reset, is answered not ready. ``ID`` is held in the ring domain and is answered during a core reset, and so is an address outside the table. After the release the ring side answers not ready until the core side has seen the old request withdrawn.
+     - Every core register returns to its reset value: filter empty, configuration cleared (every lane idle), counters and status cleared. Every core ready and valid output is low from the assertion until the first ``core_clk`` edge after the release. The ring keeps running. A core register access that is in flight, or that arrives while the core domain is in reset, is answered not ready. An access is in flight until the core side's answer reaches the ring node, two ``ring_clk`` cycles before the answer's first flit unless forwarded flits delay it. ``ID`` is held in the ring domain and is answered during a core reset, and so is an address outside the table. After the release the ring side answers not ready until the core side has seen the old request withdrawn.
    * - ``ring_rst_n``
      - ``ring_out_valid`` is low and ring input is ignored. The core domain keeps running, and an access in flight completes or not in the core domain, with no answer. After the release the node ignores flits until it has seen ``ring_in_valid`` low for one cycle.
 

@@ -5,6 +5,7 @@ module lmf_bitpack (
   input  logic         in_multi,
   input  logic [3:0]   in_split_first,
   input  logic [3:0]   in_split_second,
+  input  logic [3:0]   in_split_third,
   input  logic         in_dict,
   input  logic [255:0] in_bytes,
   input  logic [4:0]   in_width_m1,
@@ -71,17 +72,20 @@ module lmf_bitpack (
     end
   end
 
-  // short runs taken together, one code for each row
+  // Short runs taken together, one code for each row. Every run holds a row at least, so row i
+  // takes one of the first i + 1 codes.
   logic [255:0] multi_codes;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      if (4'(i) < in_split_first) begin
+      if (i == 0 || 4'(i) < in_split_first) begin
         multi_codes[32 * i +: 32] = in_bytes[31:0] & mask;
-      end else if (4'(i) < in_split_second) begin
+      end else if (i == 1 || 4'(i) < in_split_second) begin
         multi_codes[32 * i +: 32] = in_bytes[63:32] & mask;
-      end else begin
+      end else if (i == 2 || 4'(i) < in_split_third) begin
         multi_codes[32 * i +: 32] = in_bytes[95:64] & mask;
+      end else begin
+        multi_codes[32 * i +: 32] = in_bytes[127:96] & mask;
       end
     end
   end

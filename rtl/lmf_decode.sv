@@ -102,6 +102,7 @@ module lmf_decode #(
   logic         raw_multi;
   logic [3:0]   raw_split_first;
   logic [3:0]   raw_split_second;
+  logic [3:0]   raw_split_third;
 
   lmf_unpack #(
     .DECODE_ROWS(DECODE_ROWS)
@@ -142,6 +143,7 @@ module lmf_decode #(
     .tok_multi     (raw_multi),
     .tok_split_first(raw_split_first),
     .tok_split_second(raw_split_second),
+    .tok_split_third(raw_split_third),
     .decode_error  (decode_error)
   );
 
@@ -156,6 +158,7 @@ module lmf_decode #(
     .in_multi    (raw_multi),
     .in_split_first(raw_split_first),
     .in_split_second(raw_split_second),
+    .in_split_third(raw_split_third),
     .in_dict     (raw_dict),
     .in_bytes    (raw_bytes),
     .in_width_m1 (raw_width_m1),

@@ -43,6 +43,7 @@ module lmf_ring_node (
   logic        acknowledge_seen;
   logic        armed_seen;
   logic        core_rst_n_seen;
+  logic        interrupted;
   logic        local_address;
   logic        core_address;
   logic [1:0]  result_status;
@@ -128,6 +129,7 @@ module lmf_ring_node (
     if (!rst_n) begin
       state <= IDLE;
       request <= 1'b0;
+      interrupted <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -144,7 +146,7 @@ module lmf_ring_node (
             result_status <= BAD_ADDRESS;
             result_data <= '0;
             state <= SEND0;
-          end else if (!core_rst_n_seen || !armed_seen) begin
+          end else if (interrupted || !core_rst_n_seen || !armed_seen) begin
             result_status <= NOT_READY;
             result_data <= '0;
             state <= SEND0;
@@ -189,11 +191,18 @@ module lmf_ring_node (
       endcase
 
       // A request must not be raised or held into a core reset, or the core side could take
-      // it once out of reset. Request is the one register that samples the raw reset, and the
-      // answer follows it. WAIT answers not ready once request has fallen without an
-      // acknowledge, and TAKEN when it fell at the edge that took the acknowledge.
+      // it once out of reset. Only request and interrupted sample the raw reset, and the answer
+      // follows them. WAIT answers not ready once request has fallen without an acknowledge,
+      // and TAKEN when it fell at the edge that took the acknowledge. An access that waits in
+      // START across a reset is answered not ready from interrupted, because the synchronized
+      // copies of the reset, armed and acknowledge can resolve at different edges.
       if (!core_rst_n) begin
         request <= 1'b0;
+      end
+      if (state == IDLE) begin
+        interrupted <= ~core_rst_n;
+      end else if (state == START) begin
+        interrupted <= interrupted | ~core_rst_n;
       end
     end
   end

@@ -40,12 +40,15 @@ module lmf_unpack #(
   output logic         tok_multi,
   output logic [3:0]   tok_split_first,
   output logic [3:0]   tok_split_second,
+  output logic [3:0]   tok_split_third,
 
   output logic         decode_error
 );
 
   localparam int R = DECODE_ROWS;
   localparam int VIEW = 37;
+  localparam int ROT = 42;
+  localparam int CHAIN = 22;
   localparam int PLAIN32_LEN = 4 * R;
   localparam int PLAIN64_LEN = 8 * (R / 2);
 
@@ -148,13 +151,13 @@ module lmf_unpack #(
 
   // byte rotation of the ring, largest step first
   logic [7:0] ring [128];
-  logic [7:0] rot6 [100];
-  logic [7:0] rot5 [68];
-  logic [7:0] rot4 [52];
-  logic [7:0] rot3 [44];
-  logic [7:0] rot2 [40];
-  logic [7:0] rot1 [38];
-  logic [7:0] rot0 [VIEW];
+  logic [7:0] rot6 [105];
+  logic [7:0] rot5 [73];
+  logic [7:0] rot4 [57];
+  logic [7:0] rot3 [49];
+  logic [7:0] rot2 [45];
+  logic [7:0] rot1 [43];
+  logic [7:0] rot0 [ROT];
 
   // the rotator has its own inverted copy of the position, so that synthesis keeps it apart
   // and the select fan-out stays off the window control
@@ -166,25 +169,25 @@ module lmf_unpack #(
         ring[32 * s + b] = slot_data[s][8 * b +: 8];
       end
     end
-    for (int j = 0; j < 100; j++) begin
+    for (int j = 0; j < 105; j++) begin
       rot6[j] = rot_pos_n[6] ? ring[j] : ring[(j + 64) % 128];
     end
-    for (int j = 0; j < 68; j++) begin
+    for (int j = 0; j < 73; j++) begin
       rot5[j] = rot_pos_n[5] ? rot6[j] : rot6[j + 32];
     end
-    for (int j = 0; j < 52; j++) begin
+    for (int j = 0; j < 57; j++) begin
       rot4[j] = rot_pos_n[4] ? rot5[j] : rot5[j + 16];
     end
-    for (int j = 0; j < 44; j++) begin
+    for (int j = 0; j < 49; j++) begin
       rot3[j] = rot_pos_n[3] ? rot4[j] : rot4[j + 8];
     end
-    for (int j = 0; j < 40; j++) begin
+    for (int j = 0; j < 45; j++) begin
       rot2[j] = rot_pos_n[2] ? rot3[j] : rot3[j + 4];
     end
-    for (int j = 0; j < 38; j++) begin
+    for (int j = 0; j < 43; j++) begin
       rot1[j] = rot_pos_n[1] ? rot2[j] : rot2[j + 2];
     end
-    for (int j = 0; j < VIEW; j++) begin
+    for (int j = 0; j < ROT; j++) begin
       rot0[j] = rot_pos_n[0] ? rot1[j] : rot1[j + 1];
     end
   end
@@ -366,27 +369,34 @@ module lmf_unpack #(
   assign run_left = {3'd0, left} + ~{1'b0, view_run_count};
   assign run_covers = run_left[34];
 
-  // A front run of fewer than eight rows takes the one or two repeated runs after it into its
+  // A front run of fewer than eight rows takes up to three repeated runs after it into its
   // token when their headers are one byte long and the runs hold at most eight rows together. The
   // token then carries a code for each row, so that runs shorter than R do not take a cycle each.
   logic [7:0]   second_header;
   logic [7:0]   third_header;
+  logic [7:0]   fourth_header;
   logic [31:0]  second_code;
   logic [31:0]  third_code;
+  logic [31:0]  fourth_code;
   logic         next_run;
   logic         front_short;
   logic [3:0]   front_rows;
   logic [3:0]   second_rows;
   logic [4:0]   third_rows;
+  logic [4:0]   fourth_rows;
   logic         second_short;
   logic         pair_fits;
   logic         triple_fits;
+  logic         quad_fits;
   logic         third_short;
+  logic         fourth_short;
   logic         second_room;
   logic         third_room;
+  logic         fourth_room;
   logic [3:0]   pair_slide;
   logic [1:0]   follow_width;
   logic [3:0]   triple_slide;
+  logic [4:0]   quad_slide;
   logic [31:0]  row_multi;
   logic [31:0]  left_multi;
   logic         left_small;
@@ -394,11 +404,12 @@ module lmf_unpack #(
   logic [31:0]  left_after_step;
   logic         second_ok;
   logic         third_ok;
+  logic         fourth_ok;
   logic         multi;
   logic [4:0]   pair_len;
   logic [4:0]   triple_len;
+  logic [4:0]   quad_len;
   logic [5:0]   step_len;
-  logic         chain_room;
   logic [3:0]   multi_rows;
 
   // token length, rows and page end
@@ -485,7 +496,9 @@ module lmf_unpack #(
 
   // the sums for runs taken together use their fixed lengths, and the late decision only selects
   always_comb begin
-    if (third_ok) begin
+    if (fourth_ok) begin
+      resolve_end = {3'd0, ptr} + {3'd0, quad_len};
+    end else if (third_ok) begin
       resolve_end = {3'd0, ptr} + {3'd0, triple_len};
     end else if (second_ok) begin
       resolve_end = {3'd0, ptr} + {3'd0, pair_len};
@@ -494,87 +507,97 @@ module lmf_unpack #(
     end
   end
 
-  // A repeated run whose successor is also a repeated run within the view hands the view on,
-  // shifted past itself, instead of waiting a cycle for a capture at the new position. Nine
-  // bytes (a five-byte header and a 32-bit code) must remain valid in the view for the next run.
-  logic [5:0]   view_used;
-  logic [3:0]   slide_bytes;
-  logic [7:0]   slide1 [VIEW];
-  logic [7:0]   slide2 [VIEW];
-  logic [7:0]   slide4 [VIEW];
-  logic [7:0]   slide8 [VIEW];
-  logic [7:0]   view_after [VIEW];
-  logic [4:0]   next_cont;
+  // A repeated run whose successor is a repeated run of one- or two-byte header hands on a view
+  // taken from the ring at the successor, instead of waiting a cycle for a capture there. The
+  // rotator already points at the front run, so the view is its output shifted past the token.
+  // Such a view holds CHAIN bytes, enough for four runs of 32-bit codes and the header after
+  // them, and the rest of the view register is left undefined. A successor with a longer header
+  // is captured, which costs a cycle against the 2,048 or more that its rows take. Its header
+  // bytes come from the view itself, so that the decision to chain does not wait for the
+  // rotator.
+  logic [4:0]   slide_bytes;
+  logic [7:0]   head_in [34];
+  logic [7:0]   head16 [17];
+  logic [7:0]   head8 [9];
+  logic [7:0]   head4 [5];
+  logic [7:0]   head2 [3];
+  logic [7:0]   next_head [2];
+  logic [7:0]   slide_in [ROT + 12];
+  logic [7:0]   slide16 [CHAIN + 15];
+  logic [7:0]   slide8 [CHAIN + 7];
+  logic [7:0]   slide4 [CHAIN + 3];
+  logic [7:0]   slide2 [CHAIN + 1];
+  logic [7:0]   view_after [CHAIN];
   logic [2:0]   next_header_len;
-  logic [34:0]  next_header;
   logic [33:0]  next_run_count;
   logic         next_run_zero;
-  logic [6:0]   front_used;
-  logic [6:0]   chain_used;
+  logic         next_long;
+  logic         refill_far;
+  logic         refill_end;
+  logic [7:0]   end_after;
   logic         chain;
 
-  // a repeated run takes two to nine bytes, and runs taken together up to fifteen
+  // a repeated run takes two to nine bytes, and runs taken together up to twenty
   always_comb begin
-    if (third_ok) begin
-      slide_bytes = triple_slide;
+    if (fourth_ok) begin
+      slide_bytes = quad_slide;
+    end else if (third_ok) begin
+      slide_bytes = {1'b0, triple_slide};
     end else if (second_ok) begin
-      slide_bytes = pair_slide;
+      slide_bytes = {1'b0, pair_slide};
     end else begin
-      slide_bytes = 4'(view_len - 6'd2);
+      slide_bytes = 5'(view_len - 6'd2);
     end
   end
 
   always_comb begin
-    for (int j = 0; j < VIEW; j++) begin
-      slide1[j] = slide_bytes[0] ? ((j + 1 < VIEW) ? view[j + 1] : 8'd0) : view[j];
+    for (int j = 0; j < ROT + 12; j++) begin
+      slide_in[j] = (j + 2 < ROT) ? rot0[j + 2] : 8'd0;
     end
-    for (int j = 0; j < VIEW; j++) begin
-      slide2[j] = slide_bytes[1] ? ((j + 2 < VIEW) ? slide1[j + 2] : 8'd0) : slide1[j];
+    for (int j = 0; j < CHAIN + 15; j++) begin
+      slide16[j] = slide_bytes[4] ? slide_in[j + 16] : slide_in[j];
     end
-    for (int j = 0; j < VIEW; j++) begin
-      slide4[j] = slide_bytes[2] ? ((j + 4 < VIEW) ? slide2[j + 4] : 8'd0) : slide2[j];
+    for (int j = 0; j < CHAIN + 7; j++) begin
+      slide8[j] = slide_bytes[3] ? slide16[j + 8] : slide16[j];
     end
-    for (int j = 0; j < VIEW; j++) begin
-      slide8[j] = slide_bytes[3] ? ((j + 8 < VIEW) ? slide4[j + 8] : 8'd0) : slide4[j];
+    for (int j = 0; j < CHAIN + 3; j++) begin
+      slide4[j] = slide_bytes[2] ? slide8[j + 4] : slide8[j];
     end
-    for (int j = 0; j < VIEW; j++) begin
-      view_after[j] = (j + 2 < VIEW) ? slide8[j + 2] : 8'd0;
+    for (int j = 0; j < CHAIN + 1; j++) begin
+      slide2[j] = slide_bytes[1] ? slide4[j + 2] : slide4[j];
     end
+    for (int j = 2; j < CHAIN; j++) begin
+      view_after[j] = slide_bytes[0] ? slide2[j + 1] : slide2[j];
+    end
+    view_after[0] = next_head[0];
+    view_after[1] = next_head[1];
   end
 
   always_comb begin
-    for (int i = 0; i < 5; i++) begin
-      next_cont[i] = view_after[i][7];
+    for (int j = 0; j < 34; j++) begin
+      head_in[j] = view[j + 2];
+    end
+    for (int j = 0; j < 17; j++) begin
+      head16[j] = slide_bytes[4] ? head_in[j + 16] : head_in[j];
+    end
+    for (int j = 0; j < 9; j++) begin
+      head8[j] = slide_bytes[3] ? head16[j + 8] : head16[j];
+    end
+    for (int j = 0; j < 5; j++) begin
+      head4[j] = slide_bytes[2] ? head8[j + 4] : head8[j];
+    end
+    for (int j = 0; j < 3; j++) begin
+      head2[j] = slide_bytes[1] ? head4[j + 2] : head4[j];
+    end
+    for (int j = 0; j < 2; j++) begin
+      next_head[j] = slide_bytes[0] ? head2[j + 1] : head2[j];
     end
   end
 
-  always_comb begin
-    if (!next_cont[0]) begin
-      next_header_len = 3'd1;
-    end else if (!next_cont[1]) begin
-      next_header_len = 3'd2;
-    end else if (!next_cont[2]) begin
-      next_header_len = 3'd3;
-    end else if (!next_cont[3]) begin
-      next_header_len = 3'd4;
-    end else begin
-      next_header_len = 3'd5;
-    end
-  end
-
-  assign next_header[6:0] = view_after[0][6:0];
-  assign next_header[13:7] = view_after[1][6:0] & {7{next_cont[0]}};
-  assign next_header[20:14] = view_after[2][6:0] & {7{&next_cont[1:0]}};
-  assign next_header[27:21] = view_after[3][6:0] & {7{&next_cont[2:0]}};
-  assign next_header[34:28] = view_after[4][6:0] & {7{&next_cont[3:0]}};
-  assign next_run_count = next_header[34:1];
-
-  // a zero count tested byte by byte, beside the header's assembly
-  assign next_run_zero = (view_after[0][6:1] == 6'd0) &
-                         (~next_cont[0] | ((view_after[1][6:0] == 7'd0) &
-                         (~next_cont[1] | ((view_after[2][6:0] == 7'd0) &
-                         (~next_cont[2] | ((view_after[3][6:0] == 7'd0) &
-                         (~next_cont[3] | (view_after[4][6:0] == 7'd0))))))));
+  assign next_long = next_head[0][7] & next_head[1][7];
+  assign next_header_len = next_head[0][7] ? 3'd2 : 3'd1;
+  assign next_run_count = {21'd0, next_head[1][6:0] & {7{next_head[0][7]}}, next_head[0][6:1]};
+  assign next_run_zero = (next_head[0][6:1] == 6'd0) & (~next_head[0][7] | (next_head[1][6:0] == 7'd0));
 
   // a front run of one-byte header is followed at fixed offsets, so the runs after it are read
   // straight from the view and the decision to take them comes early in the cycle
@@ -585,32 +608,44 @@ module lmf_unpack #(
         second_code = {view[6], view[5], view[4], view[3]};
         third_header = view[4];
         third_code = {view[8], view[7], view[6], view[5]};
+        fourth_header = view[6];
+        fourth_code = {view[10], view[9], view[8], view[7]};
         pair_slide = 4'd2;
         triple_slide = 4'd4;
+        quad_slide = 5'd6;
       end
       2'd1: begin
         second_header = view[3];
         second_code = {view[7], view[6], view[5], view[4]};
         third_header = view[6];
         third_code = {view[10], view[9], view[8], view[7]};
+        fourth_header = view[9];
+        fourth_code = {view[13], view[12], view[11], view[10]};
         pair_slide = 4'd4;
         triple_slide = 4'd7;
+        quad_slide = 5'd10;
       end
       2'd2: begin
         second_header = view[4];
         second_code = {view[8], view[7], view[6], view[5]};
         third_header = view[8];
         third_code = {view[12], view[11], view[10], view[9]};
+        fourth_header = view[12];
+        fourth_code = {view[16], view[15], view[14], view[13]};
         pair_slide = 4'd6;
         triple_slide = 4'd10;
+        quad_slide = 5'd14;
       end
       default: begin
         second_header = view[5];
         second_code = {view[9], view[8], view[7], view[6]};
         third_header = view[10];
         third_code = {view[14], view[13], view[12], view[11]};
+        fourth_header = view[15];
+        fourth_code = {view[19], view[18], view[17], view[16]};
         pair_slide = 4'd8;
         triple_slide = 4'd13;
+        quad_slide = 5'd18;
       end
     endcase
   end
@@ -619,46 +654,54 @@ module lmf_unpack #(
   assign front_short = is_run & (view_header_len == 3'd1) & (view_run_count[33:3] == 31'd0) & ~view_run_zero;
   assign second_short = ~second_header[0] & (second_header[7:4] == 4'd0) & (second_header[3:1] != 3'd0);
   assign third_short = ~third_header[0] & (third_header[7:4] == 4'd0) & (third_header[3:1] != 3'd0);
+  assign fourth_short = ~fourth_header[0] & (fourth_header[7:4] == 4'd0) & (fourth_header[3:1] != 3'd0);
   assign front_rows = {1'b0, view_run_count[2:0]};
   assign second_rows = front_rows + {1'b0, second_header[3:1]};
   assign third_rows = {1'b0, second_rows} + {2'd0, third_header[3:1]};
+  assign fourth_rows = third_rows + {2'd0, fourth_header[3:1]};
   assign left_high_one = left[31:4] == 28'd1;
   assign left_after_step = 32'(select_sum(left, ~view_step, 1'b1));
-  assign front_used = {1'b0, view_used} + {1'b0, view_len};
 
-  // Each following run lies in the view and before the page end, with at least eight rows of the
-  // page after it. The front run takes as many bytes as each following run.
+  // each following run lies before the page end, with at least eight rows of the page after it
   always_comb begin
     case (follow_width)
       2'd0: begin
-        second_room = (view_used <= 6'(VIEW - 4)) & (view_avail >= 6'd4);
-        third_room = (view_used <= 6'(VIEW - 6)) & (view_avail >= 6'd6);
+        second_room = view_avail >= 6'd4;
+        third_room = view_avail >= 6'd6;
+        fourth_room = view_avail >= 6'd8;
       end
       2'd1: begin
-        second_room = (view_used <= 6'(VIEW - 6)) & (view_avail >= 6'd6);
-        third_room = (view_used <= 6'(VIEW - 9)) & (view_avail >= 6'd9);
+        second_room = view_avail >= 6'd6;
+        third_room = view_avail >= 6'd9;
+        fourth_room = view_avail >= 6'd12;
       end
       2'd2: begin
-        second_room = (view_used <= 6'(VIEW - 8)) & (view_avail >= 6'd8);
-        third_room = (view_used <= 6'(VIEW - 12)) & (view_avail >= 6'd12);
+        second_room = view_avail >= 6'd8;
+        third_room = view_avail >= 6'd12;
+        fourth_room = view_avail >= 6'd16;
       end
       default: begin
-        second_room = (view_used <= 6'(VIEW - 10)) & (view_avail >= 6'd10);
-        third_room = (view_used <= 6'(VIEW - 15)) & (view_avail >= 6'd15);
+        second_room = view_avail >= 6'd10;
+        third_room = view_avail >= 6'd15;
+        fourth_room = view_avail >= 6'd20;
       end
     endcase
   end
 
-  // three runs only while the first two hold at most four rows and the third at most three
+  // Three runs only while the first two hold at most four rows and the third at most three, and
+  // four only while the last two hold at most four, so that a token never holds more than eight.
   assign pair_fits = {1'b0, view_run_count[2:0]} + {1'b0, second_header[3:1]} <= 4'd8;
   assign triple_fits = ({1'b0, view_run_count[2:0]} + {1'b0, second_header[3:1]} <= 4'd4) & ~third_header[3];
+  assign quad_fits = {1'b0, third_header[3:1]} + {1'b0, fourth_header[3:1]} <= 4'd4;
   assign second_ok = front_short & ~view_gone & ~left_small & second_short & second_room & pair_fits;
   assign third_ok = second_ok & third_short & third_room & triple_fits;
+  assign fourth_ok = third_ok & fourth_short & fourth_room & quad_fits;
   assign multi = second_ok;
   assign pair_len = {1'b0, pair_slide} + 5'd2;
   assign triple_len = {1'b0, triple_slide} + 5'd2;
-  assign step_len = third_ok ? {1'b0, triple_len} : (second_ok ? {1'b0, pair_len} : view_len);
-  assign multi_rows = third_ok ? third_rows[3:0] : second_rows;
+  assign quad_len = quad_slide + 5'd2;
+  assign step_len = fourth_ok ? {1'b0, quad_len} : (third_ok ? {1'b0, triple_len} : (second_ok ? {1'b0, pair_len} : view_len));
+  assign multi_rows = fourth_ok ? fourth_rows[3:0] : (third_ok ? third_rows[3:0] : second_rows);
 
   // row and rows left after runs taken together, the high parts prepared ahead of the decision
   logic [4:0]   row_low_multi;
@@ -673,20 +716,15 @@ module lmf_unpack #(
   assign row_multi = {row_low_multi[4] ? row_high_up : row[31:4], row_low_multi[3:0]};
   assign left_multi = {left_low_multi[4] ? left_high_down : left[31:4], left_low_multi[3:0]};
 
-  assign chain_used = {1'b0, view_used} + {1'b0, step_len};
+  // The ring holds the view after the token when forty bytes are loaded past the front run, or
+  // when the page's last beat is loaded, and the page end then bounds the view.
+  assign refill_far = ~last_in & ~tail_gone & (window_avail >= 8'(CHAIN + 20));
+  assign refill_end = last_in & ~tail_gone;
+  assign end_after = page_avail - {2'd0, step_len};
 
-  always_comb begin
-    if (third_ok) begin
-      chain_room = {1'b0, view_used} + {2'd0, triple_len} <= 7'(VIEW - 9);
-    end else if (second_ok) begin
-      chain_room = {1'b0, view_used} + {2'd0, pair_len} <= 7'(VIEW - 9);
-    end else begin
-      chain_room = front_used <= 7'(VIEW - 9);
-    end
-  end
   // a run that ends the page also loads the view, which its finish then drops
-  assign next_run = ~view_after[0][0];
-  assign chain = resolve & is_run & next_run & chain_room;
+  assign next_run = ~next_head[0][0] & ~next_long;
+  assign chain = resolve & is_run & next_run & (refill_far | refill_end);
 
   // a bit-packed group cut by the page end still gives its whole codes, the rest of the page is 0
   logic         group_token;
@@ -789,7 +827,9 @@ module lmf_unpack #(
       pos_next = {2'(head + pops[1:0]), 5'd0};
     end else if (resolve) begin
       pops = resolve_end[7:5];
-      if (third_ok) begin
+      if (fourth_ok) begin
+        pos_next = pos + {2'd0, quad_len};
+      end else if (third_ok) begin
         pos_next = pos + {2'd0, triple_len};
       end else if (second_ok) begin
         pos_next = pos + {2'd0, pair_len};
@@ -820,7 +860,6 @@ module lmf_unpack #(
       view_kind <= FIRST;
       view_avail <= 6'd0;
       view_gone <= 1'b0;
-      view_used <= 6'd0;
       cfg_encoding <= 3'd0;
       cfg_width_m1 <= 5'd0;
       follow_width <= 2'd0;
@@ -855,6 +894,7 @@ module lmf_unpack #(
       tok_multi <= 1'b0;
       tok_split_first <= 4'd0;
       tok_split_second <= 4'd0;
+      tok_split_third <= 4'd0;
       decode_error <= 1'b0;
       view_ready <= 1'b0;
       view_is_header <= 1'b0;
@@ -898,7 +938,6 @@ module lmf_unpack #(
         view_valid <= 1'b0;
       end
       if (capture) begin
-        view_used <= 6'd0;
         cut_seen <= 1'b0;
         view_valid <= 1'b1;
         view_kind <= capture_kind;
@@ -960,6 +999,7 @@ module lmf_unpack #(
           tok_multi <= multi & ~filled;
           tok_split_first <= front_rows;
           tok_split_second <= second_rows[3:0];
+          tok_split_third <= third_rows[3:0];
           tok_group <= token_group & ~filled;
           tok_fill <= filled;
           tok_row <= row;
@@ -993,14 +1033,11 @@ module lmf_unpack #(
       if (chain) begin
         pos_known <= 1'b0;
         view_valid <= 1'b1;
-        view_used <= chain_used[5:0];
         view_kind <= HEADER;
         view_is_header <= 1'b1;
         view_len <= {3'd0, next_header_len} + {3'd0, cur_value_bytes};
         view_step <= next_run_count[31:0];
-        if (view_avail != 6'd63) begin
-          view_avail <= view_avail - step_len;
-        end
+        view_avail <= (refill_end & (end_after < 8'd63)) ? end_after[5:0] : 6'd63;
       end
 
       // page sequencing
@@ -1103,8 +1140,11 @@ module lmf_unpack #(
   );
 
   always_ff @(posedge view_clk) begin
+    for (int j = CHAIN; j < VIEW; j++) begin
+      view[j] <= rot0[j];
+    end
     if (chain) begin
-      for (int j = 0; j < VIEW; j++) begin
+      for (int j = 0; j < CHAIN; j++) begin
         view[j] <= view_after[j];
       end
       view_header_len <= next_header_len;
@@ -1112,7 +1152,7 @@ module lmf_unpack #(
       view_run_zero <= next_run_zero;
       view_bp <= 1'b0;
     end else begin
-      for (int j = 0; j < VIEW; j++) begin
+      for (int j = 0; j < CHAIN; j++) begin
         view[j] <= rot0[j];
       end
       view_header_len <= header_len;
@@ -1140,6 +1180,7 @@ module lmf_unpack #(
     if (take & multi) begin
       tok_bytes[63:32] <= second_code;
       tok_bytes[95:64] <= third_code;
+      tok_bytes[127:96] <= fourth_code;
     end
   end
 

@@ -18,6 +18,7 @@ module lmf_slice_tb;
   localparam int COLUMN_PLAIN32 = 1;
   localparam int COLUMN_PLAIN64 = 2;
   localparam int COLUMN_CODES = 3;
+  localparam int ROLE_VALUE = 1;
 
   localparam int REG_ID = 'h00;
   localparam int REG_CONFIG = 'h01;
@@ -1858,6 +1859,11 @@ module lmf_slice_tb;
     return least < 0.9 * decode_rows ? least : 0.9 * decode_rows;
   endfunction
 
+  // code width of a lane's record, from its page-index entry
+  function automatic int code_width(input int n, input int r);
+    return int'(pidx_mem[n * RECORDS + r][103:99]) + 1;
+  endfunction
+
   // rows of an RLE page's first run, from its header
   function automatic int first_run_rows(input int n, input int r);
     logic [263:0] word;
@@ -1934,13 +1940,24 @@ module lmf_slice_tb;
       // lane 1 from its first page beat to its last survivor beat, behind plain keys in lane 0
       run_rows = first_run_rows(1, ctl(s, 5) + 1);
       $display("FIGURE value_runs_of_%0d_key_rows_per_cycle %0.3f", run_rows, lane_rate(k));
-      // runs of one row are printed without a bar
-      if (s < 5 && run_rows == 1)
-        $display("FIGURE value_runs_of_1_rows_per_cycle %0.3f", drain_rate(1));
-      else if (s < 5)
+      if (s < 5)
         bar($sformatf("value_runs_of_%0d_rows_per_cycle", run_rows), drain_rate(1), paced_bar(k));
       else
         bar($sformatf("value_runs_of_%0d_one_survivor_rows_per_cycle", run_rows), drain_rate(1), paced_bar(k));
+    end
+
+    // whole columns of runs of one row, with codes of 4 and 32 bits
+    load_case("rates_single", "tb/cases");
+    for (int s = 0; s < int'(ctl_mem[0]); s++) begin
+      if (s == 0)
+        load_filter(ctl(s, 3));
+      run_scan(s, 60000);
+      k = key_lane(s);
+      if (((ctl(s, 0) >> 2) & 3) != ROLE_VALUE)
+        bar($sformatf("key_lane_runs_of_1_width_%0d_rows_per_cycle", code_width(k, ctl(s, 4 + k) + 1)), lane_rate(k),
+            0.9 * decode_rows);
+      else
+        bar($sformatf("value_runs_of_1_width_%0d_rows_per_cycle", code_width(1, ctl(s, 5) + 1)), drain_rate(1), paced_bar(k));
     end
   endtask
 

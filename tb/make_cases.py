@@ -360,8 +360,19 @@ def runs_of(codes):
     return runs
 
 
-def short_runs_column(scan, lane, rng, pages, page_rows, length):
-    """A 16-entry dictionary page, then RLE pages of 4-bit codes in repeated runs of length rows.
+def wide_codes(rng, count, width):
+    """Codes of width bits, each other than the one before."""
+    codes = [rng.getrandbits(width)]
+    while len(codes) < count:
+        code = rng.getrandbits(width)
+        if code != codes[-1]:
+            codes.append(code)
+    return codes
+
+
+def short_runs_column(scan, lane, rng, pages, page_rows, length, width=4):
+    """A 16-entry dictionary page, then RLE pages of codes of width bits in repeated runs of
+    length rows, the codes below 16 at 4 bits and of every bit at other widths.
 
     Each page is cut to a whole number of runs, so that every run has exactly length rows.
     """
@@ -369,8 +380,12 @@ def short_runs_column(scan, lane, rng, pages, page_rows, length):
     total = pages * page_rows
     scan.records[lane].append(dictionary_page(dictionary_entries(rng, 16, False), False, scan.scan_id))
     for first, count in even_pages(total, page_rows):
-        runs = [(code, length) for code in distinct_codes(rng, count // length)]
-        scan.records[lane].append(repeated_runs_page(first, runs, 4, scan.scan_id,
+        if width == 4:
+            codes = distinct_codes(rng, count // length)
+        else:
+            codes = wide_codes(rng, count // length, width)
+        runs = [(code, length) for code in codes]
+        scan.records[lane].append(repeated_runs_page(first, runs, width, scan.scan_id,
                                                      last=first + count == total))
     return total
 
@@ -406,8 +421,8 @@ def case_rates_runs():
     5,000 rows in repeated runs of exactly 2 rows, and of 3 rows, every code passing.
     Scans 2 and 3: random plain keys in lane 0, every row a survivor, and lane 1 on a 16-entry
     dictionary page, then RLE pages of about 4,000 rows in repeated runs of 2 rows, and of 3.
-    Scan 4: the same on runs of one row, so that the second and third runs of a token give the
-    codes of its rows 1 and 2.
+    Scan 4: the same on runs of one row, so that the second to fourth runs of a token give the
+    codes of its rows 1 to 3.
     Scans 5 to 7: a filter of one key, one survivor every 100, 128 and 200 rows, and lane 1 on
     runs of that length that start on multiples of it, each holding one survivor in its first
     64-row word (spaced_survivors).
@@ -439,6 +454,29 @@ def case_rates_runs():
         assert [r for r in range(len(sel)) if sel[r]] == list(range(1, len(sel), spacing))
         scans.append(scan)
     make_cases.write_case("rates_runs", scans, [all_ones_filter(), one_key])
+    case_rates_single()
+
+
+def case_rates_single():
+    """Decode rates on repeated runs of one row, every row passing the filter.
+
+    Scan 0: the key lane alone on a 16-entry dictionary page, then six RLE pages of 5,000 rows
+    with 4-bit codes. Scan 1: the key lane alone on runs of one row with 32-bit codes. Scan 2:
+    lane 1 on runs of one row with 32-bit codes, behind plain keys in lane 0.
+    """
+    scans = []
+    keyed = Scan(1, [K, I, I, I], rowpos=0, filter_index=0)
+    total = short_runs_column(keyed, 0, random.Random(29), 6, 5000, 1)
+    assert total == 30000
+    scans.append(keyed)
+    wide = Scan(2, [K, I, I, I], rowpos=0, filter_index=0)
+    short_runs_column(wide, 0, random.Random(31), 3, 4000, 1, width=32)
+    scans.append(wide)
+    valued = Scan(3, [K, V, I, I], rowpos=1, filter_index=0)
+    total = short_runs_column(valued, 1, random.Random(37), 3, 4000, 1, width=32)
+    plain_key_column(valued, 0, even_pages(total, 4000), False, 0xF52)
+    scans.append(valued)
+    make_cases.write_case("rates_single", scans, [all_ones_filter()])
 
 
 def case_pulses():

@@ -266,6 +266,48 @@ module register_race_tb;
       fail($sformatf("%s: CONFIG read back answered %0d with %08h, expected %08h", what, status, data, 32'h0000_A3E4));
   endtask
 
+  // A CONFIG write that waits in START while the node's sample of the acknowledge still shows
+  // the access before it, across a core reset of three core cycles that the node's samples of
+  // the reset and of armed miss, as samples that resolve at different edges can. The samples are
+  // forced, because zero-delay simulation resolves every synchronizer at the first edge.
+  task automatic start_across_reset();
+    int status;
+    logic [31:0] data;
+    logic [2:0] waited;
+
+    // the synchronizer's outputs, acknowledge, armed and the core reset, all held high
+    served = 0;
+    force u_slice.u_ring.u_core_sync.stage2 = 3'b111;
+    ring_send(1'b1, CONFIG, WRITTEN);
+    repeat (2) @(negedge ring_clk);
+    waited = u_slice.u_ring.state;
+    #(FALL_PS);
+    core_rst_n = 1'b0;
+    counting = 1;
+    #(6 * CORE_HALF_PS);
+    core_rst_n = 1'b1;
+    repeat (6) @(negedge ring_clk);
+    release u_slice.u_ring.u_core_sync.stage2;
+
+    ring_answer(CONFIG, status, data);
+    repeat (4) @(negedge ring_clk);
+    counting = 0;
+    $display("access waiting in START: state %0d before the reset, write answered %0d, %0d accesses served after the reset",
+             waited, status, served);
+    if (waited != 3'd1)
+      fail($sformatf("the write waited in state %0d, not in START", waited));
+    if (status != NOT_READY)
+      fail($sformatf("CONFIG write waiting in START across a core reset answered %0d, expected not ready", status));
+    if (served != 0)
+      fail($sformatf("%0d accesses served after a core reset that a waiting write crossed", served));
+
+    ring_access(1'b0, CONFIG, '0, status, data);
+    if (status != DONE)
+      fail($sformatf("START: CONFIG read after the reset answered %0d", status));
+    else if ((data & CONFIG_MASK) !== 32'd0)
+      fail($sformatf("START: CONFIG reads %08h after the reset, expected 0", data));
+  endtask
+
   initial begin
     #(5 * CORE_HALF_PS + 200);
     core_rst_n = 1'b0;
@@ -278,6 +320,7 @@ module register_race_tb;
 
     write_across_reset(1'b0);
     write_across_reset(1'b1);
+    start_across_reset();
 
     if (errors == 0)
       verdict = "REGISTER RACE PASS";
