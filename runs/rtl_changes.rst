@@ -74,6 +74,18 @@ The RTL was frozen at commit 26b1634. Each later change and its reason:
      - ``rtl/lmf_sv_read.sv``
      - The quick test of a value lane's repeated run asks for an end word only while it has found no survivor in the run (``quick_any`` takes the place of ``quick_inner`` in the read request). No register is added.
      - A run of more than 64 rows whose two end words are both set in the summary read them in turn into the one-word cache, and the high word replaced the low word after the low word had shown the survivor, so the cache swapped between the two while the run waited and a run taken while it held the high word waited for the range test, 6 to 10 cycles a run. In a scratch case of one survivor on the second row of every run of ``L`` rows (R = 4, 32,768 rows, lane 0 plain keys, lane 1 runs), the value lane went from 3.262 to 3.928 rows per cycle at ``L`` = 100, 3.931 to 3.931 at 128 and 3.329 to 3.929 at 200, the key lane's pace. Bench ``rle``, ``rates``, ``windows``, ``workload`` and ``edges`` pass with it.
+   * - 76592e6
+     - ``rtl/lmf_unpack.sv``, ``rtl/lmf_bitpack.sv``, ``rtl/lmf_decode.sv``
+     - A front repeated run of one to seven rows takes up to three repeated runs after it into its token, the fourth only while the third and fourth hold at most four rows, and the token carries a third split point (``tok_split_third``) and a fourth code. A repeated run whose successor is a repeated run with a header of one or two bytes chains to a view taken from the rotator at the successor (42 bytes wide, shifted past the token in five stages), whenever 42 bytes are loaded past the front run or the page's last beat is loaded. The successor's header is shifted out of the view itself, and a successor with a longer header is captured. The view's count of used bytes is removed. In the bit-packed path, row ``i`` of a token of runs takes one of its first ``i + 1`` codes.
+     - Runs of a single row gave about 2.5 rows per cycle. A token held at most three runs, and a chain of tokens ended once the 37 bytes of the captured view were used, with a capture cycle after each chain. Bench ``rates`` at R = 4 before and after: the key lane alone on runs of one row 2.492 and 3.972 rows per cycle with 4-bit codes, 1.996 and 3.959 with 32-bit codes; a value lane on runs of one row 2.476 and 3.934 with 4-bit codes, 1.984 and 3.934 with 32-bit codes; value runs of one row without survivors 2.387 and 3.710. A first version took the successor's header from the rotator and missed setup by 9.5 ps on placement (``view_step``, TNS -53 ps); with the header from the view the lane's placement reads -0.6 ps, on a run-expander path. The lane's synthesis grows from 66,659 to 67,468 cells (8,497 to 8,564 um2); without the narrower code selection it was 68,364.
+   * - 76592e6
+     - ``rtl/lmf_ring_node.sv``, ``tests/register_race/register_race_tb.sv``
+     - A register ``interrupted`` samples the raw core reset at every ``ring_clk`` edge in ``IDLE`` and keeps any low sample through ``START``, which answers not ready when it is set. It and ``request`` are the only registers that sample the reset directly.
+     - ``START`` decided from three bits of one synchronizer (the core reset, ``armed`` and ``acknowledge``), whose sources can resolve at different edges, so an access that waited in ``START`` across a short core reset could see the reset ended and the core side armed, and be served after it. No zero-delay simulation from the ports shows it. ``make register-race`` holds the synchronizer's three outputs high while a ``CONFIG`` write waits in ``START`` across a core reset of 3 ns. Before the change the write was answered done, one access was served after the reset and ``CONFIG`` read ``0000B002``; after it the write is answered not ready and nothing is served.
+   * - 76592e6
+     - ``tb/lmf_slice_tb.sv``, ``tb/make_cases.py`` (testbench)
+     - ``test=rates`` holds a value lane on runs of one row to its bar, and runs a third case, ``rates_single``: the key lane alone on six RLE pages of 5,000 rows in runs of one row with 4-bit codes, the key lane alone on runs of one row with 32-bit codes, and a value lane on runs of one row with 32-bit codes behind plain keys.
+     - Each of the four bars failed on the RTL before the change (2.476, 2.492, 1.996 and 1.984 against 3.6) and passes after it.
 
 Lane 7 and slice 16c were built from the RTL before commit 32846c5, so their sign-off runs do not cover it. On the changed RTL, ``signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants`` and the same for the slice give:
 

@@ -8,25 +8,25 @@ The picture shows the routed slice 23b with the lanes as blocks (`flow/layout_pi
 
 ## Status
 
-Both levels are laid out again on the present RTL and pass sign-off. Lane 10c (lane RTL of commit 820d1de, flow of 7918f93) passes lane sign-off run 9, `SIGNOFF PASS lane: 27 passed` (setup +1.77 ps at SS, hold +5.68 ps at FF, 27.4 mW, IR drop 0.21% on VDD and 0.25% on VSS). Slice 23b on lane 10c's views (flow of 28aa881) passes slice sign-off run 15, `SIGNOFF PASS slice: 28 passed` (setup +16.0 ps at SS, hold +5.05 ps at FF, 163.3 mW, IR drop 0.92% on VDD and 0.71% on VSS). Both are in runs/signoff.csv. Power and IR drop are estimates, since the SRAMs have typical-only models. Every figure below is of lane 10c and slice 23b, built with the flow of commit 28aa881 in the build folder that runs/index.rst names, unless its row names another run.
+The signed-off layouts are lane 10c and slice 23b, built from the RTL of commit 820d1de. Lane 10c (flow of 7918f93) passes lane sign-off run 9, `SIGNOFF PASS lane: 27 passed` (setup +1.77 ps at SS, hold +5.68 ps at FF, 27.4 mW, IR drop 0.21% on VDD and 0.25% on VSS). Slice 23b on lane 10c's views (flow of 28aa881) passes slice sign-off run 15, `SIGNOFF PASS slice: 28 passed` (setup +16.0 ps at SS, hold +5.05 ps at FF, 163.3 mW, IR drop 0.92% on VDD and 0.71% on VSS). Both are in runs/signoff.csv. Power and IR drop are estimates, since the SRAMs have typical-only models. Every figure below is of lane 10c and slice 23b, built with the flow of commit 28aa881 in the build folder that runs/index.rst names, unless its row names another run.
 
-The RTL of this layout mends four defects found by simulation from the ports and by reading (runs/rtl_changes.rst): repeated RLE runs shorter than R took a cycle each in the key lane and in value lanes (the unpacker now takes up to three short runs into one token, and value lanes fill groups across tokens), a value lane's run of more than 64 rows with survivors only in its end words waited for the range test (the quick test's one-word cache swapped between the run's end words), a write whose acknowledge reached the ring node at the first `ring_clk` edge after a core reset fell was answered done, and the register file could arm on a stale request sample after a core reset. The bench has a case for each of the first three (runs `rates` and `resets`), and `make register-race` forces the fourth in Icarus; each failed on the earlier RTL and passes now.
+The present RTL (from commit 76592e6) mends two defects of that RTL, so neither signed-off layout is of it (runs/rtl_changes.rst). Repeated RLE runs of a single row gave about 2.5 rows per cycle in the key lane and in value lanes, and now give 3.93 to 3.97 at R = 4: the unpacker takes up to four short runs into one token and chains its tokens on views taken from its rotator. An access waiting in the ring node's `START` across a short core reset could be served after it, since `START` decided from three synchronized bits that can resolve at different edges, and it is now answered not ready from a register that samples the reset itself. Bench run `rates` has cases for the first, and `make register-race` forces the second in Icarus. Each failed on the earlier RTL and passes now. The lane's synthesis grows by 809 cells to 67,468. A new layout of both levels on the present RTL (lane 11, then a slice on its views) is in progress and not signed off.
 
 The clock-tree stages of both levels regroup the scan chains by clock leaf before hold repair, which halved the slice's hold buffers at its tree (6,802 on slice 22, 3,403 on slice 23). The lane's route ECO makes the LVT cell of the largest stage delay on each path short of setup SLVT (9 cells on lane 10c). The slice's ECO stage has a fourth pass, which repairs setup at the lanes' inputs with 55 ps of extra margin, because flat timing read a top-to-lane path 48 ps worse than the lane's timing model did: slice 23, which lacked that pass, passed slice sign-off run 14 but missed setup by 37.4 ps flat at SS (runs/lane_runs_together.rst, Slice 23 on lane 10c).
 
-Release 1.2 (doc/release.rst, doc/integration.rst) holds the views of lane 9b and slice 22, which carry the four defects above. The present layouts are not released yet: both pass `signoff run --release` at commit c2e376c (lane 10c `SIGNOFF PASS lane: 28 passed`, slice 23b `SIGNOFF PASS slice: 29 passed`), while `make views` on lane 10c and slice 23b and the release note are still to come.
+Release 1.2 (doc/release.rst, doc/integration.rst) holds the views of lane 9b and slice 22, whose RTL lacks six mends since (runs/rtl_changes.rst). Lane 10c and slice 23b pass `signoff run --release` at commit c2e376c (lane 10c `SIGNOFF PASS lane: 28 passed`, slice 23b `SIGNOFF PASS slice: 29 passed`) but are not released, and release 1.3 is to come from the layouts of the present RTL.
 
-Closed: the interface specification (doc/interface.rst) with the rules of every change and the throughput at both values of `DECODE_ROWS`, the plan (doc/plan.rst), the review table (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels on the present RTL), coverage and mutants at both levels (in CI), the constraints of both modes, sign-off of lane 10c and slice 23b on the present RTL, and the project's own scripts in make. Stages rebuild when their sources' content changes (flow/stamps.mk).
+Closed: the interface specification (doc/interface.rst) with the rules of every change and the throughput at both values of `DECODE_ROWS`, the plan (doc/plan.rst), the review table (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels on the present RTL in RTL simulation), coverage and mutants at both levels (in CI), the constraints of both modes, sign-off of lane 10c and slice 23b on the RTL of commit 820d1de, and the project's own scripts in make. Stages rebuild when their sources' content changes (flow/stamps.mk).
 
 Open (each miss of a present result also in signoff/pending with its figure and cause):
 
-- Release of the present layouts: `make views` and a release note (release 1.3) are not done; the released views (1.2) carry the four defects above.
+- Layout and sign-off of the present RTL: lane 11 and a slice on its views are not signed off, and the signed-off lane 10c and slice 23b lack the two mends of commit 76592e6.
+- Release 1.3 (`make views` and a release note) waits for those layouts; the released views (1.2) lack six mends.
 - Lane utilization: 57.5% after routing on lane 10c (`make targets`), against 52% within 4 points. The lane keeps the outline fixed at the freeze; the RLE changes of two rounds added about 9,000 cells at synthesis (57,665 to 66,657).
 - Flat timing (`make flat-sta`, lane 10c and slice 23b): setup and hold meet at both corners (setup +1.8 ps at SS, hold +2.1 ps at FF), but 1 pin inside lane 1 is over the slew limit at SS (`u_lane1/hold11461/A` on `rowpos_tready`, 390.6 ps against 320 ps), a lane input that the slice drives with a slower edge than the lane's own runs assume; sign-off through the lane's timing model meets slew (slice 22 had 3 such pins).
 - Compliance: clock trunk wire below the trunk layers beyond pin access, lane 78 runs and 246.3 um (lane 10c), slice 206 runs and 519.3 um (slice 23b), the longest an 82.4 um run of the column gates' tree net `clknet_1_1_0_clock_column_out` on M1 to M5, whose cause was not traced; no unpadded cell and no shape on a reserved track at either level (runs/compliance.rpt, runs/clock_layers.rst).
 - At `DECODE_ROWS` = 8 the lane rate and the key-lane rate miss their goals (doc/interface.rst, Decoded rows), and the lane is not hardened at 8.
-- Found by reading and not mended or tested: the ring node's `START` decides from three bits of one synchronizer whose sources can resolve at different edges, so an access waiting there across a short core reset could be served after it if several samples resolve badly within tens of picoseconds.
-- Weaker rates, with their causes: runs of a single row give about 2.5 rows per cycle (the view's room ends a chain of three-run tokens after five tokens); a value lane's run without survivors whose two end words hold its neighbours' survivors still swaps the one-word cache and usually takes the range test (4.47 rows per cycle in a trial at R = 4, so R is still met); a run that ends on a window's last row is not quick-tested, which costs one range test per window end.
+- Weaker rates, with their causes: a value lane's run without survivors whose two end words hold its neighbours' survivors still swaps the one-word cache and usually takes the range test (4.47 rows per cycle in a trial at R = 4, so R is still met); a run that ends on a window's last row is not quick-tested, which costs one range test per window end.
 - The bench's runs take 48 s in RTL simulation (slice sign-off run 14), over the 40 s above which sign-off notes that gate-level simulation and mutants are slow; the slice's mutation check took 40 minutes of that run.
 - The README's commands have not been run from a clean checkout as a new user would (`make signoff` takes about eight hours); the figures here come from the build folders named in runs/index.rst.
 - Surviving mutants: the mutation check passes on both levels; the lane draw stands at its floor (26 of 30 caught), and the survivors are read in runs/mutants.rst.
@@ -44,7 +44,7 @@ Open (each miss of a present result also in signoff/pending with its figure and 
 | Lane rows per cycle | 0.98 R | 3.972 (0.993 R); 3.973 behind a key column coded as Parquet writers code it | bench `workload`, `rates` (slice sign-off run 15) |
 | 64-bit lane rows per cycle | 0.98 R/2 | 1.986 (0.993 R/2) | bench `lane64` |
 | Key rows per cycle, random keys | 0.75 R | 3.899 (0.975 R) | bench `keys` |
-| Repeated RLE runs shorter than R | 0.9 R | key lane on runs of 2 and 3 rows 3.859 and 3.932; value lane 3.964 and 3.971; value runs of 100 to 200 rows with one survivor 3.919 to 3.926 | bench `rates` (slice sign-off run 15) |
+| Repeated RLE runs shorter than R | 0.9 R | present RTL: the key lane alone on runs of 1, 2 and 3 rows 3.972, 4.012 and 4.027 (runs of 1 row with 32-bit codes 3.959); a value lane on runs of 1, 2 and 3 rows 3.934, 3.968 and 3.971; value runs of 100 to 200 rows with one survivor 3.919 to 3.926 | bench `rates` on the RTL of commit 76592e6 (slice testbench at R = 4, Verilator, outside sign-off) |
 | Probe latency without bank conflicts | 7 cycles | asserted in `lmf_slice` on every qualifying group, all runs pass | bench |
 | Coverage | 90% of lines and branches | lane 99.475% and 98.988%, slice 99.504% and 98.75% | `make ci` from a clean clone of commit ee272dd |
 | Partition utilization | 52% | 57.5% after routing, missed (52% within 4 points, at the frozen outline) | `make targets` on lane 10c |
