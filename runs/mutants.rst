@@ -141,3 +141,51 @@ The unpacker's runs taken together and the value lanes' fill from the next token
 The new scans are scan 4 of ``rates_runs`` in ``test=rates``, lane 1 on three pages of 4,000 rows in repeated runs of one row, and scan 4 of ``run_words`` in ``test=rle``, lanes 1 to 3 on 6,000 rows of repeated runs of one to seven rows at code widths of 9 to 32 bits, both behind plain keys with every row a survivor. Lane 1 takes the runs of one row at 2.476 rows per cycle (``value_runs_of_1_rows_per_cycle``, printed without a bar). With the new scans the twelve runs simulate 750 us instead of 735 us (``rle`` 165 instead of 160, ``rates`` 141 instead of 131). ``signoff run signoff/slice.toml --only bench`` passes on the RTL of 9b38a7d with the new scans, and its twelve runs take 42 s in all, still over the 40 s that the sign-off allows.
 
 The CI run of commit ee272dd (``make ci`` from a clean clone with an empty HOME, 26 minutes on a loaded machine), with the new scans and the RTL of lane 10c, gives slice ``all`` 28 of 30 caught and 2 proved equivalent, ``control`` 17 of 20 caught and 1 proved equivalent, and lane ``all`` 26 of 30 caught and 1 proved equivalent, ``control`` 18 of 20 caught. Coverage: slice 99.504% of lines and 98.75% of branches, lane 99.475% and 98.988%. Slice 27 is caught. The survivors are those above, with the lane's control survivors now 107 (the load condition of ``cut_partial``, as lane 109 above) and 109 (``tok_count == 32'd64`` stuck at 0 in ``tok_small``, as lane 108 of the draw on becc9ca).
+
+Draw on the RTL of commit 76592e6
+---------------------------------
+
+The mends of commit 76592e6 (runs/rtl_changes.rst) move the draw. The rehearsal of ``make ci`` on commit 361cfd4 (a clean clone with an empty HOME) failed the lane's mutation check, ``all`` 25 of 30 caught and 1 proved equivalent (83.3% against 85%), while the lane's ``control`` class and both classes of the slice passed. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Fault
+     - State
+   * - lane 0 (all)
+     - ``rtl/lmf_run_expand.sv:537``: ``spare_pre_zero`` loaded with 1 instead of ``tok_pre == 32'd0``
+     - survives, equivalent by reading, as lane 0 of the draw on fa93a37.
+   * - lane 6 (all)
+     - ``rtl/lmf_sv_read.sv:161``: ``quick_lo_pick[7]`` stuck at 1 for bit 14 of the quick test's low end group
+     - caught by ``test=rates`` after the bench gained case ``rates_words`` (``tb/cases``, written by ``tb/make_cases.py`` from the reference model): lane 1 on repeated runs of one 64-row word each, against one survivor in word 126. The fault ORs summary bit 126 into bit 14 of every low end group, so the runs on words 14, 30 and so on up to 110 seem to hold a survivor and are expanded instead of dropped. In a copy of the RTL with the fault on, ``value_word_runs_per_cycle`` fell from 0.780 to 0.452 against its bar of 0.7. Before the case, the bench passed with the mutant on.
+   * - lane 21 (all)
+     - ``rtl/lmf_unpack.sv:608``: bit 3 of ``view[5]`` stuck at 0 in ``second_code`` of the arm for codes of 1 to 8 bits
+     - survives, equivalent by reading, as lane 21 of the draw on fa93a37: that byte gives bits 23:16 of the code, which the bit-packed path masks to the page's width.
+   * - lane 22 (all)
+     - ``rtl/lmf_unpack.sv:671``: ``view_avail[2]`` inverted in ``view_avail >= 6'd8`` (``fourth_room`` for codes of 1 to 8 bits)
+     - survives, equivalent by reading. A 6-bit value is at least 8 exactly when one of its bits 5 to 3 is set, so bit 2 never changes the comparison.
+   * - lane 23 (all)
+     - ``rtl/lmf_run_expand.sv:324``: ``pend_carry`` stuck at 0
+     - survives, as lane 19 above.
+   * - lane 107 (control)
+     - ``rtl/lmf_unpack.sv:973``: the load condition of ``cut_partial`` stuck at 1
+     - survives, equivalent by reading, as lane 103 above.
+   * - lane 109 (control)
+     - ``rtl/lmf_run_expand.sv:199``: ``tok_count == 32'd64`` stuck at 0 in ``tok_small``
+     - survives, as lane 109 of the draw on ee272dd.
+   * - slice 11 (all)
+     - ``rtl/lmf_pass_table.sv:52``: bit 2 of ``block + 5'd1`` stuck at 0
+     - survives, as slice 10 above.
+   * - slice 19 (all)
+     - ``rtl/lmf_probe_out.sv:132``: ``head_count[1]`` stuck at 1 in ``i < head_count``
+     - survives, as slice 19 above.
+   * - slice 92 (control)
+     - ``rtl/lmf_unpack.sv:984``: bit 17 of the next value of ``left`` stuck at 0
+     - survives, not reached, as slice 92 of the draw on fa93a37.
+   * - slice 109 (control)
+     - ``rtl/lmf_compact.sv:190``: the compactor's ``idle`` inverted
+     - survives, as slice 105 above.
+   * - slice 110 (control)
+     - ``rtl/lmf_unpack.sv:916``: ``(state == IDLE) & desc_valid`` stuck at 1 as the load condition of ``cfg_width_m1``
+     - survives, equivalent by reading, as slice 106 above.

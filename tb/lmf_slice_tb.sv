@@ -1959,6 +1959,15 @@ module lmf_slice_tb;
       else
         bar($sformatf("value_runs_of_1_width_%0d_rows_per_cycle", code_width(1, ctl(s, 5) + 1)), drain_rate(1), paced_bar(k));
     end
+
+    // Runs of one word each in a complete window, all but one without a survivor, from the
+    // fetched page's first beat to the window's last beat. Each empty run takes a cycle, so the
+    // bar leaves 0.3 of a cycle a run for the survivor's run and the page's start.
+    load_case("rates_words", "tb/cases");
+    load_filter(ctl(0, 3));
+    run_scan(0, 60000);
+    bar("value_word_runs_per_cycle", real'(pidx_mem[RECORDS + ctl(0, 5) + 1][63:32] / 64) /
+        real'(surv_cycle[1] - first_beat_cycle[1] + 1), 0.7);
   endtask
 
   // watchdog

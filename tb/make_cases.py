@@ -477,6 +477,37 @@ def case_rates_single():
     plain_key_column(valued, 0, even_pages(total, 4000), False, 0xF52)
     scans.append(valued)
     make_cases.write_case("rates_single", scans, [all_ones_filter()])
+    case_rates_words()
+
+
+def case_rates_words():
+    """A value lane on repeated runs of one 64-row word each, against one survivor in word 126.
+
+    Lane 0 holds stored plain keys, the filter's one key on row 126 * 64 + 5 and other keys
+    elsewhere. Lane 1 has a 16-entry dictionary page, then one RLE page over words 0 to 127, in
+    which every run but the survivor's is dropped by the quick test, and one over words 128 to
+    255, which is skipped.
+    """
+    rng = random.Random(41)
+    one_key = BloomFilter()
+    member = rng.getrandbits(32)
+    one_key.insert(member)
+    total = WINDOW_ROWS
+    survivor = 126 * 64 + 5
+    scan = Scan(4, [K, V, I, I], rowpos=1, filter_index=0)
+    keys = [member if r == survivor else mix32(r, 0xF70) for r in range(total)]
+    assert keys.count(member) == 1
+    for first, count in even_pages(total, 4096):
+        scan.records[0].append(stored_plain_page(first, keys[first:first + count], False, scan.scan_id,
+                                                 last=first + count == total))
+    scan.records[1].append(dictionary_page(dictionary_entries(rng, 16, False), False, scan.scan_id))
+    codes = [(r // 64) % 16 for r in range(total)]
+    for first, count in even_pages(total, 8192):
+        scan.records[1].append(repeated_runs_page(first, runs_of(codes[first:first + count]), 4, scan.scan_id,
+                                                  last=first + count == total))
+    sel = key_selection(scan, one_key)
+    assert [r for r in range(total) if sel[r]] == [survivor]
+    make_cases.write_case("rates_words", [scan], [one_key])
 
 
 def case_pulses():
