@@ -513,14 +513,13 @@ module lmf_unpack #(
   // Such a view holds CHAIN bytes, enough for four runs of 32-bit codes and the header after
   // them, and the rest of the view register is left undefined. A successor with a longer header
   // is captured, which costs a cycle against the 2,048 or more that its rows take. Its header
-  // bytes come from the view itself, so that the decision to chain does not wait for the
-  // rotator.
+  // bytes are read from the view at the four places where it can start, so that the decision
+  // to chain waits neither for the rotator nor for the shifter.
   logic [4:0]   slide_bytes;
-  logic [7:0]   head_in [34];
-  logic [7:0]   head16 [17];
-  logic [7:0]   head8 [9];
-  logic [7:0]   head4 [5];
-  logic [7:0]   head2 [3];
+  logic [15:0]  single_next;
+  logic [15:0]  pair_next;
+  logic [15:0]  triple_next;
+  logic [15:0]  quad_next;
   logic [7:0]   next_head [2];
   logic [7:0]   slide_in [ROT + 12];
   logic [7:0]   slide16 [CHAIN + 15];
@@ -573,24 +572,29 @@ module lmf_unpack #(
     view_after[1] = next_head[1];
   end
 
+  // a run alone takes two to nine bytes
   always_comb begin
-    for (int j = 0; j < 34; j++) begin
-      head_in[j] = view[j + 2];
-    end
-    for (int j = 0; j < 17; j++) begin
-      head16[j] = slide_bytes[4] ? head_in[j + 16] : head_in[j];
-    end
-    for (int j = 0; j < 9; j++) begin
-      head8[j] = slide_bytes[3] ? head16[j + 8] : head16[j];
-    end
-    for (int j = 0; j < 5; j++) begin
-      head4[j] = slide_bytes[2] ? head8[j + 4] : head8[j];
-    end
-    for (int j = 0; j < 3; j++) begin
-      head2[j] = slide_bytes[1] ? head4[j + 2] : head4[j];
-    end
-    for (int j = 0; j < 2; j++) begin
-      next_head[j] = slide_bytes[0] ? head2[j + 1] : head2[j];
+    case (view_len[3:0])
+      4'd2: single_next = {view[3], view[2]};
+      4'd3: single_next = {view[4], view[3]};
+      4'd4: single_next = {view[5], view[4]};
+      4'd5: single_next = {view[6], view[5]};
+      4'd6: single_next = {view[7], view[6]};
+      4'd7: single_next = {view[8], view[7]};
+      4'd8: single_next = {view[9], view[8]};
+      default: single_next = {view[10], view[9]};
+    endcase
+  end
+
+  always_comb begin
+    if (fourth_ok) begin
+      {next_head[1], next_head[0]} = quad_next;
+    end else if (third_ok) begin
+      {next_head[1], next_head[0]} = triple_next;
+    end else if (second_ok) begin
+      {next_head[1], next_head[0]} = pair_next;
+    end else begin
+      {next_head[1], next_head[0]} = single_next;
     end
   end
 
@@ -613,6 +617,9 @@ module lmf_unpack #(
         pair_slide = 4'd2;
         triple_slide = 4'd4;
         quad_slide = 5'd6;
+        pair_next = {view[5], view[4]};
+        triple_next = {view[7], view[6]};
+        quad_next = {view[9], view[8]};
       end
       2'd1: begin
         second_header = view[3];
@@ -624,6 +631,9 @@ module lmf_unpack #(
         pair_slide = 4'd4;
         triple_slide = 4'd7;
         quad_slide = 5'd10;
+        pair_next = {view[7], view[6]};
+        triple_next = {view[10], view[9]};
+        quad_next = {view[13], view[12]};
       end
       2'd2: begin
         second_header = view[4];
@@ -635,6 +645,9 @@ module lmf_unpack #(
         pair_slide = 4'd6;
         triple_slide = 4'd10;
         quad_slide = 5'd14;
+        pair_next = {view[9], view[8]};
+        triple_next = {view[13], view[12]};
+        quad_next = {view[17], view[16]};
       end
       default: begin
         second_header = view[5];
@@ -646,6 +659,9 @@ module lmf_unpack #(
         pair_slide = 4'd8;
         triple_slide = 4'd13;
         quad_slide = 5'd18;
+        pair_next = {view[11], view[10]};
+        triple_next = {view[16], view[15]};
+        quad_next = {view[21], view[20]};
       end
     endcase
   end
@@ -1030,14 +1046,18 @@ module lmf_unpack #(
       end
 
       // the next run comes from the view itself
-      if (chain) begin
-        pos_known <= 1'b0;
-        view_valid <= 1'b1;
+      // A run resolved without a chain leaves the view invalid, so the view's fields can load
+      // on every run and only the valid bit waits for the decision to chain.
+      if (resolve & is_run) begin
         view_kind <= HEADER;
         view_is_header <= 1'b1;
         view_len <= {3'd0, next_header_len} + {3'd0, cur_value_bytes};
         view_step <= next_run_count[31:0];
         view_avail <= (refill_end & (end_after < 8'd63)) ? end_after[5:0] : 6'd63;
+      end
+      if (chain) begin
+        pos_known <= 1'b0;
+        view_valid <= 1'b1;
       end
 
       // page sequencing
@@ -1143,7 +1163,9 @@ module lmf_unpack #(
     for (int j = CHAIN; j < VIEW; j++) begin
       view[j] <= rot0[j];
     end
-    if (chain) begin
+    // The view loads from the ring on a capture, where the position is known, and else on a
+    // run, from the ring after it.
+    if (!pos_known) begin
       for (int j = 0; j < CHAIN; j++) begin
         view[j] <= view_after[j];
       end
