@@ -82,7 +82,7 @@ The RTL was frozen at commit 26b1634. Each later change and its reason:
      - ``rtl/lmf_ring_node.sv``, ``tests/register_race/register_race_tb.sv``
      - A register ``interrupted`` samples the raw core reset at every ``ring_clk`` edge in ``IDLE`` and keeps any low sample through ``START``, which answers not ready when it is set. It and ``request`` are the only registers that sample the reset directly.
      - ``START`` decided from three bits of one synchronizer (the core reset, ``armed`` and ``acknowledge``), whose sources can resolve at different edges, so an access that waited in ``START`` across a short core reset could see the reset ended and the core side armed, and be served after it. No zero-delay simulation from the ports shows it. ``make register-race`` holds the synchronizer's three outputs high while a ``CONFIG`` write waits in ``START`` across a core reset of 3 ns. Before the change the write was answered done, one access was served after the reset and ``CONFIG`` read ``0000B002``; after it the write is answered not ready and nothing is served.
-   * - RESTRUCTURE
+   * - 3cc8d9b
      - ``rtl/lmf_unpack.sv``
      - The view's bytes and fields load on every resolved repeated run, from the shifter and from the successor's header, so that only the view's valid bit and ``pos_known`` wait for the decision to chain. The successor's header is read from the view at four fixed places, one for each count of runs taken, instead of through a second five-stage shifter. Every bench figure is unchanged.
      - Lane 11 on the RTL of 76592e6 missed setup by 38.9 ps at global route (TNS -3.35 ns, against -28.1 ps and -0.118 ns on lane 10c), on paths from ``follow_width`` through the decision to take runs together and the decision to chain, whose select then drove the multiplexers of the view's 22 bytes through a buffer tree. The lane's synthesis is 67,195 cells (8,545 um2) against 67,468 (8,564 um2) before the change and 66,659 (8,497 um2) on lane 10c.
