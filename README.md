@@ -10,7 +10,7 @@ The picture shows the routed slice 23b with the lanes as blocks (`flow/layout_pi
 
 The signed-off layouts are lane 10c and slice 23b, built from the RTL of commit 820d1de. Lane 10c (flow of 7918f93) passes lane sign-off run 9, `SIGNOFF PASS lane: 27 passed` (setup +1.77 ps at SS, hold +5.68 ps at FF, 27.4 mW, IR drop 0.21% on VDD and 0.25% on VSS). Slice 23b on lane 10c's views (flow of 28aa881) passes slice sign-off run 15, `SIGNOFF PASS slice: 28 passed` (setup +16.0 ps at SS, hold +5.05 ps at FF, 163.3 mW, IR drop 0.92% on VDD and 0.71% on VSS). Both are in runs/signoff.csv. Power and IR drop are estimates, since the SRAMs have typical-only models. Every figure below is of lane 10c and slice 23b, built with the flow of commit 28aa881 in the build folder that runs/index.rst names, unless its row names another run.
 
-The present RTL (from commit 76592e6) mends two defects of that RTL, so neither signed-off layout is of it (runs/rtl_changes.rst). Repeated RLE runs of a single row gave about 2.5 rows per cycle in the key lane and in value lanes, and now give 3.93 to 3.97 at R = 4: the unpacker takes up to four short runs into one token and chains its tokens on views taken from its rotator. An access waiting in the ring node's `START` across a short core reset could be served after it, since `START` decided from three synchronized bits that can resolve at different edges, and it is now answered not ready from a register that samples the reset itself. Bench run `rates` has cases for the first, and `make register-race` forces the second in Icarus. Each failed on the earlier RTL and passes now. The lane's synthesis grows by 809 cells to 67,468. A new layout of both levels on the present RTL (lane 11, then a slice on its views) is in progress and not signed off.
+The present RTL (commits 76592e6 and 3cc8d9b) mends two defects of that RTL, so neither signed-off layout is of it (runs/rtl_changes.rst). Repeated RLE runs of a single row gave about 2.5 rows per cycle in the key lane and in value lanes, and now give 3.93 to 3.97 at R = 4: the unpacker takes up to four short runs into one token and chains its tokens on views taken from its rotator. An access waiting in the ring node's `START` across a short core reset could be served after it, since `START` decided from three synchronized bits that can resolve at different edges, and it is now answered not ready from a register that samples the reset itself. Bench run `rates` has cases for the first, and `make register-race` forces the second in Icarus. Each failed on the earlier RTL and passes now. The lane's synthesis grows by 536 cells to 67,195 (area 8,497 to 8,545 um2). A new layout of both levels on the present RTL (lane 11, then a slice on its views) is in progress and not signed off.
 
 The clock-tree stages of both levels regroup the scan chains by clock leaf before hold repair, which halved the slice's hold buffers at its tree (6,802 on slice 22, 3,403 on slice 23). The lane's route ECO makes the LVT cell of the largest stage delay on each path short of setup SLVT (9 cells on lane 10c). The slice's ECO stage has a fourth pass, which repairs setup at the lanes' inputs with 55 ps of extra margin, because flat timing read a top-to-lane path 48 ps worse than the lane's timing model did: slice 23, which lacked that pass, passed slice sign-off run 14 but missed setup by 37.4 ps flat at SS (runs/lane_runs_together.rst, Slice 23 on lane 10c).
 
