@@ -857,6 +857,26 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      - 0 router, 0 deck
      - 66,657 cells at synthesis; 10,985 um2; 57%
 
+   * - lane 11
+     - lane
+     - 76592e6
+     - placement (met, TNS 0), clock tree (-18.17 ps, TNS -0.348 ns), global route with repair (-38.88 ps on the unpacker's decision to chain), stopped in detailed route for commit 3cc8d9b (runs/lane_single_runs.rst)
+     - -38.88
+     - -3.350
+     - +10.03
+     - 0
+     -
+     - 67,468 cells at synthesis; 11,119 um2; 58%
+   * - lane 11b
+     - lane
+     - 3cc8d9b, flow of 7918f93
+     - placement (+2.71 ps), clock tree (-31.46 ps, TNS -1.059 ns), global route with repair (-60.30 ps on the aligner's ready to the run expander's output gates, TNS -4.129 ns), detailed route (0 violations, 37 minutes), ECO (-26.78 ps on the extraction, 45 cells made SLVT, 2 drivers made LVT for slew, 1 cell made RVT for hold; +0.74 ps), finish, abstract (LEF identical to lane 10c's); lane sign-off run 10: ``SIGNOFF PASS lane: 28 passed``, 27.8 mW, IR drop 0.35% on VDD and 0.33% on VSS; ``make scan-shift-lane`` PASS (6 chains, 10,393 flops); ``make compliance-lane`` 89 trunk runs (276.9 um); ``make clock-tree-lane`` passes at every corner (SS 198.0 to 248.3 ps, skew 50.3 ps); utilization 58.0% (``flow/check/targets.py`` with slice 23b)
+     - +0.75
+     - 0
+     - +5.99 (FF)
+     -
+     - 0 router, 0 deck
+     - 67,195 cells at synthesis; 11,077 um2; 58.0%
    * - slice 23
      - slice
      - 820d1de, flow of 5686fa7 (scan chains regrouped by leaf at the tree), on lane 10c's views
@@ -878,4 +898,4 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      - 2 router, 0 sign-off, deck passed
      - 308,055 cells in all; lane 57.5% (``make targets``)
 
-Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane 10c and slice 23: short runs taken together, scan regroup and flat setup <lane_runs_together.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.
+Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane 10c and slice 23: short runs taken together, scan regroup and flat setup <lane_runs_together.rst>`_, `Lane 11 and 11b: runs of one row <lane_single_runs.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

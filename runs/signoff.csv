@@ -2,13 +2,15 @@ name,figure,value
 lane,bench_cycles,20770
 lane,bench_decode_rows,4
 lane,bench_key64_rows_per_cycle,1.992
-lane,bench_key_lane_runs_of_2_rows_per_cycle,4.005
+lane,bench_key_lane_runs_of_1_width_32_rows_per_cycle,3.959
+lane,bench_key_lane_runs_of_1_width_4_rows_per_cycle,3.972
+lane,bench_key_lane_runs_of_2_rows_per_cycle,4.012
 lane,bench_key_lane_runs_of_3_rows_per_cycle,4.027
 lane,bench_key_rows_per_cycle,3.899
 lane,bench_key_rows_per_group,4
 lane,bench_key_runs_of_12_rows_per_cycle,4
-lane,bench_key_runs_of_2_rows_per_cycle,3.859
-lane,bench_key_runs_of_3_rows_per_cycle,3.932
+lane,bench_key_runs_of_2_rows_per_cycle,3.898
+lane,bench_key_runs_of_3_rows_per_cycle,3.945
 lane,bench_key_runs_of_9_rows_per_cycle,4
 lane,bench_key_runs_of_eight_rows_per_cycle,1.006
 lane,bench_keys_value_rows_per_cycle,3.945
@@ -22,36 +24,38 @@ lane,bench_repeated_key_rows_per_cycle,1.006
 lane,bench_rle_lane_rows_per_cycle,4.087
 lane,bench_same_bank_rows_per_cycle,1.04
 lane,bench_scan_handover_ns,389
-lane,bench_value_empty_runs_per_cycle,2.387
+lane,bench_value_empty_runs_per_cycle,3.71
 lane,bench_value_runs_in_survivor_words_rows_per_cycle,5.883
 lane,bench_value_runs_of_100_key_rows_per_cycle,3.887
 lane,bench_value_runs_of_100_one_survivor_rows_per_cycle,3.923
 lane,bench_value_runs_of_128_key_rows_per_cycle,3.888
 lane,bench_value_runs_of_128_one_survivor_rows_per_cycle,3.919
 lane,bench_value_runs_of_1_key_rows_per_cycle,3.887
-lane,bench_value_runs_of_1_rows_per_cycle,2.476
+lane,bench_value_runs_of_1_rows_per_cycle,3.934
+lane,bench_value_runs_of_1_width_32_rows_per_cycle,3.934
 lane,bench_value_runs_of_200_key_rows_per_cycle,3.881
 lane,bench_value_runs_of_200_one_survivor_rows_per_cycle,3.926
 lane,bench_value_runs_of_2_key_rows_per_cycle,3.902
-lane,bench_value_runs_of_2_rows_per_cycle,3.964
+lane,bench_value_runs_of_2_rows_per_cycle,3.968
 lane,bench_value_runs_of_3_key_rows_per_cycle,3.886
 lane,bench_value_runs_of_3_rows_per_cycle,3.971
 lane,bench_value_runs_of_eight_rows_per_cycle,3.967
+lane,bench_value_word_runs_per_cycle,0.78
 lane,bench_windows_lane_rows_per_cycle,2.936
 lane,bench_workload_end_ns,21638
 lane,bench_workload_start_ns,868.1
-lane,cell_area_um2,9505.61
+lane,cell_area_um2,9597.96
 lane,core_area_um2,19105.6
 lane,die_area_um2,19416.5
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.005676
+lane,hold_slack_ns,0.005994
 lane,period_ns,1
-lane,power_mw,27.4157
-lane,setup_slack_ns,0.001765
-lane,synth_cells,66657
-lane,timed_endpoints,44470
-lane,wire_length_um,406640
+lane,power_mw,27.8293
+lane,setup_slack_ns,0.000745
+lane,synth_cells,67193
+lane,timed_endpoints,44478
+lane,wire_length_um,401149
 slice,bench_cycles,20770
 slice,bench_decode_rows,4
 slice,bench_key64_rows_per_cycle,1.992
