@@ -3,7 +3,7 @@ Integration of niobrara-lmf
 
 The slice (``lmf_slice``) is a hard block of 362.88 um by 471.96 um in ASAP7, placed 16 times on the die. It holds four lane partitions (``lmf_lane``, ``u_lane0`` at the north to ``u_lane3`` at the south) on its west side and the top's column with eight ``fakeram7_64x256`` filter SRAMs on its east side. Signals are routed on M1 to M7, and M8 and M9 carry the power mesh. The core clock is 1.0 GHz and the ring clock 100 MHz.
 
-These notes describe the views of release 1.2. The present RTL is laid out again as lane 10c and slice 23b, which pass lane sign-off run 9 and slice sign-off run 15 (README, runs/lane_runs_together.rst), but their views are not released yet, so the figures below stay those of release 1.2 unless a row names lane 10c or slice 23b. For release 1.2, both levels are signed off: the lane by lane sign-off run 8 (lane 9b) and the slice by slice sign-off run 13 (slice 22, on lane 9b's views), both built from the RTL of commit 440543d, which mends the seven defects of release 1.1 (runs/rtl_changes.rst). The RTL of commit 29158af differs from it only by a cast in ``lmf_unpack`` that leaves the logic unchanged. The views of release 1.2 (doc/release.rst) come from lane 9b and slice 22. Every figure below names the run that produced it. Four of the project's own targets are missed on these databases (lane utilization, key-lane runs shorter than R, three slew pins inside lanes in flat timing, and clock trunk wire below its layers), and are listed under Open items.
+These notes describe the views of release 1.2. The present RTL's lane, lane 11b, passes lane sign-off run 10, and the slice on its views is not yet signed off (README, runs/lane_single_runs.rst), so the figures below stay those of release 1.2. For release 1.2, both levels are signed off: the lane by lane sign-off run 8 (lane 9b) and the slice by slice sign-off run 13 (slice 22, on lane 9b's views), both built from the RTL of commit 440543d, which mends the seven defects of release 1.1 (runs/rtl_changes.rst). The RTL of commit 29158af differs from it only by a cast in ``lmf_unpack`` that leaves the logic unchanged. The views of release 1.2 (doc/release.rst) come from lane 9b and slice 22. Every figure below names the run that produced it. Four of the project's own targets are missed on these databases (lane utilization, key-lane runs shorter than R, three slew pins inside lanes in flat timing, and clock trunk wire below its layers), and are listed under Open items.
 
 Outline
 -------

@@ -1,7 +1,7 @@
 niobrara-lmf 1.2 release note
 =============================
 
-Release 1.2 carries four defects that the present RTL mends (runs/rtl_changes.rst). The present layouts, lane 10c and slice 23b, are signed off but not yet released (README).
+Release 1.2 carries six defects that the present RTL mends (runs/rtl_changes.rst). Lane 11b, the lane of the present RTL, is signed off, and the slice on its views is not yet laid out to the end, so no later release exists (README).
 
 niobrara-lmf 1.2 is the scan slice ``lmf_slice`` with its four lane partitions ``lmf_lane``, in ASAP7 at 1.0 GHz, built at ``DECODE_ROWS`` = 4. Its layouts are lane 9b (RTL of commit 440543d, flow of commit 13ae961) and slice 22 on lane 9b's views (flow of commit 1432db2). That RTL mends the seven defects of release 1.1 (runs/rtl_changes.rst), so pages of encodings 5 to 7 are answered skip without stopping the scan. The RTL of commit 29158af differs from it only by a cast in ``lmf_unpack`` that leaves the logic unchanged, and ``signoff run --only rtl,equiv`` passes on both routed netlists against it. The figures below come from the runs named in each row. Power and IR drop are estimates, since the SRAMs have typical-only models.
 
