@@ -870,7 +870,7 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
    * - lane 11b
      - lane
      - 3cc8d9b, flow of 7918f93
-     - placement (+2.71 ps), clock tree (-31.46 ps, TNS -1.059 ns), global route with repair (-60.30 ps on the aligner's ready to the run expander's output gates, TNS -4.129 ns), detailed route (0 violations, 37 minutes), ECO (-26.78 ps on the extraction, 45 cells made SLVT, 2 drivers made LVT for slew, 1 cell made RVT for hold; +0.74 ps), finish, abstract (LEF identical to lane 10c's); lane sign-off run 10: ``SIGNOFF PASS lane: 28 passed``, 27.8 mW, IR drop 0.35% on VDD and 0.33% on VSS; ``make scan-shift-lane`` PASS (6 chains, 10,393 flops); ``make compliance-lane`` 89 trunk runs (276.9 um); ``make clock-tree-lane`` passes at every corner (SS 198.0 to 248.3 ps, skew 50.3 ps); utilization 58.0% (``flow/check/targets.py`` with slice 23b)
+     - placement (+2.71 ps), clock tree (-31.46 ps, TNS -1.059 ns), global route with repair (-60.30 ps on the aligner's ready to the run expander's output gates, TNS -4.129 ns), detailed route (0 violations, 37 minutes), ECO (-26.78 ps on the extraction, 45 cells made SLVT, 2 drivers made LVT for slew, 1 cell made RVT for hold; +0.74 ps), finish, abstract (LEF identical to lane 10c's); lane sign-off run 10: ``SIGNOFF PASS lane: 28 passed``, 27.8 mW, IR drop 0.35% on VDD and 0.33% on VSS; ``make scan-shift-lane`` PASS (6 chains, 10,393 flops); ``make compliance-lane`` 89 trunk runs (276.9 um); ``make clock-tree-lane`` passes at every corner (SS 198.0 to 248.3 ps, skew 50.3 ps); utilization 58.0% (``flow/check/targets.py`` with slice 23b); ``signoff run --release`` at commit 980a385: ``SIGNOFF PASS lane: 29 passed``
      - +0.75
      - 0
      - +5.99 (FF)

@@ -14,7 +14,7 @@ The present RTL (commits 76592e6 and 3cc8d9b) mends two defects of slice 23b's R
 
 The clock-tree stages of both levels regroup the scan chains by clock leaf before hold repair, which halved the slice's hold buffers at its tree (6,802 on slice 22, 3,403 on slice 23). The lane's route ECO makes the LVT cell of the largest stage delay on each path short of setup SLVT (9 cells on lane 10c). The slice's ECO stage has a fourth pass, which repairs setup at the lanes' inputs with 55 ps of extra margin, because flat timing read a top-to-lane path 48 ps worse than the lane's timing model did: slice 23, which lacked that pass, passed slice sign-off run 14 but missed setup by 37.4 ps flat at SS (runs/lane_runs_together.rst, Slice 23 on lane 10c).
 
-Release 1.2 (doc/release.rst, doc/integration.rst) holds the views of lane 9b and slice 22, whose RTL lacks six mends since (runs/rtl_changes.rst). Lane 10c and slice 23b pass `signoff run --release` at commit c2e376c (lane 10c `SIGNOFF PASS lane: 28 passed`, slice 23b `SIGNOFF PASS slice: 29 passed`) but are not released, and release 1.3 is to come from the layouts of the present RTL.
+Release 1.2 (doc/release.rst, doc/integration.rst) holds the views of lane 9b and slice 22, whose RTL lacks six mends since (runs/rtl_changes.rst). Lane 10c and slice 23b pass `signoff run --release` at commit c2e376c (lane 10c `SIGNOFF PASS lane: 28 passed`, slice 23b `SIGNOFF PASS slice: 29 passed`) but are not released, and release 1.3 is to come from the layouts of the present RTL. Lane 11b passes `signoff run --release` at commit 980a385 (`SIGNOFF PASS lane: 29 passed`).
 
 Closed: the interface specification (doc/interface.rst) with the rules of every change and the throughput at both values of `DECODE_ROWS`, the plan (doc/plan.rst), the review table (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels on the present RTL in RTL simulation), coverage and mutants at both levels (in CI), the constraints of both modes, sign-off of lane 11b on the present RTL and of slice 23b on the RTL of commit 820d1de, and the project's own scripts in make. Stages rebuild when their sources' content changes (flow/stamps.mk).
 
