@@ -81,7 +81,7 @@ The plan was reviewed against the requirements before design work, by working co
      - A short core reset pulse can fall between ``ring_clk`` edges, and a ring request in flight can complete after the reset.
      - minor
      - The core reset has a synchronizer in the ring domain too, and a request in flight is answered not ready.
-     - ``resets``: a 0.35 ns core reset between ring edges
+     - ``resets``: a 0.35 ns core reset between ring edges; ``make register-race``: a write waiting in ``START`` across a 3 ns core reset, with the node's synchronized samples of the reset, ``armed`` and ``acknowledge`` held high
    * - R15
      - The next scan can start while value lanes still read the last window of the previous one, because the filter could leave scanning after the last probe.
      - serious
