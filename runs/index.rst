@@ -897,5 +897,15 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      - 0
      - 2 router, 0 sign-off, deck passed
      - 308,055 cells in all; lane 57.5% (``make targets``)
+   * - slice 24
+     - slice
+     - 3cc8d9b, flow of 28aa881, on lane 11b's views
+     - placement (+0.61 ps), clock tree (regroup: links between leaves 7,445 to 1,120; 3,390 hold buffers; -8.04 ps, TNS -9.6 ps), global route with repair (+0.14 ps, hold -17.24 ps, no overflow), detailed route (0 violations), ECO pass 1 (before it -37.53 ps at SS and hold -34.83 ps at FF; 565 cells; its clean session left 12 violations and the first route stands, 0 violations; then +12.06 ps at SS, hold -19.20 ps at FF), pass 2 (162 hold buffers, 1 router violation on its first route); passes 3 and 4, finish and sign-off not reached when these records were written
+     - +12.06 (pass 1)
+     - 0
+     - -19.20 (FF, pass 1)
+     - 0
+     - 1 router (pass 2)
+     - 30,778 own cells at synthesis; 57%
 
 Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane 10c and slice 23: short runs taken together, scan regroup and flat setup <lane_runs_together.rst>`_, `Lane 11 and 11b: runs of one row <lane_single_runs.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.
