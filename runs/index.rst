@@ -900,10 +900,10 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
    * - slice 24
      - slice
      - 3cc8d9b, flow of 28aa881, on lane 11b's views
-     - placement (+0.61 ps), clock tree (regroup: links between leaves 7,445 to 1,120; 3,390 hold buffers; -8.04 ps, TNS -9.6 ps), global route with repair (+0.14 ps, hold -17.24 ps, no overflow), detailed route (0 violations), ECO pass 1 (before it -37.53 ps at SS and hold -34.83 ps at FF; 565 cells; its clean session left 12 violations and the first route stands, 0 violations; then +12.06 ps at SS, hold -19.20 ps at FF), pass 2 (162 hold buffers, 1 router violation on its first route); passes 3 and 4, finish and sign-off not reached when these records were written
-     - +12.06 (pass 1)
+     - placement (+0.61 ps), clock tree (regroup: links between leaves 7,445 to 1,120; 3,390 hold buffers; -8.04 ps, TNS -9.6 ps), global route with repair (+0.14 ps, hold -17.24 ps, no overflow), detailed route (0 violations), ECO pass 1 (before it -37.53 ps at SS and hold -34.83 ps at FF; 565 cells; its clean session left 12 violations and the first route stands, 0 violations; then +12.06 ps at SS, hold -19.20 ps at FF), pass 2 (162 hold buffers; its clean session also left 1 violation, and the first route stands with 1), pass 3 (no net over the slew limit; +12.17 ps at SS, hold +4.89 ps at FF, own extraction), pass 4 stopped in its repair: with 55 ps more margin at the lanes' clock pins it read -42.83 ps at ``u_lane0/probe_ready`` from ``u_crossbar.bundle_out[18]_reg`` (and -29.18 ps at lane 3, -8.57 ps at lane 1), and ``repair_timing`` failed on RSZ-0074 (no tree from the global routes for net ``_10160_``, a route to 2 of its 4 pins); finish and sign-off not reached
+     - +12.17 (pass 3)
      - 0
-     - -19.20 (FF, pass 1)
+     - +4.89 (FF, pass 3)
      - 0
      - 1 router (pass 2)
      - 30,778 own cells at synthesis; 57%

@@ -20,7 +20,7 @@ Closed: the interface specification (doc/interface.rst) with the rules of every 
 
 Open (each miss of a present result also in signoff/pending with its figure and cause):
 
-- Layout and sign-off of the slice on the present RTL: slice 24 on lane 11b's views is routed (0 violations) and in its ECO passes (runs/index.rst), not finished and not signed off, so the slice, flat and compliance figures are of slice 23b, which lacks the ring node's mend and was built on lane 10c's views.
+- Layout and sign-off of the slice on the present RTL: slice 24 on lane 11b's views is routed and through three of its four ECO passes, whose fourth stopped on an error of the repair (RSZ-0074, runs/index.rst), so it is not finished and not signed off, so the slice, flat and compliance figures are of slice 23b, which lacks the ring node's mend and was built on lane 10c's views.
 - Release 1.3 (`make views` and a release note) waits for those layouts; the released views (1.2) lack six mends.
 - Lane utilization: 58.0% after routing on lane 11b (`flow/check/targets.py` on lane 11b with slice 23b), against 52% within 4 points. The lane keeps the outline fixed at the freeze; the RLE changes of three rounds added about 9,500 cells at synthesis (57,665 to 67,195), of which the mend of single-row runs 536 cells and 0.5 points, against the aim of adding none.
 - Flat timing (`make flat-sta`, lane 10c and slice 23b): setup and hold meet at both corners (setup +1.8 ps at SS, hold +2.1 ps at FF), but 1 pin inside lane 1 is over the slew limit at SS (`u_lane1/hold11461/A` on `rowpos_tready`, 390.6 ps against 320 ps), a lane input that the slice drives with a slower edge than the lane's own runs assume; sign-off through the lane's timing model meets slew (slice 22 had 3 such pins).
