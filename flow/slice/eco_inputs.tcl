@@ -117,7 +117,10 @@ foreach inst [$block getInsts] {
 set obstructions [keepouts $block {} 1]
 global_route -start_incremental -allow_congestion
 
-repair_timing -setup -setup_margin 0 -max_buffer_percent 2
+# Sizing and Vt swaps only. Rebuffering builds a net's tree from the incremental global route, which
+# reads the guides that three passes have left, and on slice 24 it stopped on a net whose tree reached
+# 2 of its 4 pins (RSZ-0074 on _10160_).
+repair_timing -setup -setup_margin 0 -max_buffer_percent 2 -sequence vt_swap,sizeup,swap
 judge setup
 repair_timing -hold -hold_margin 5.0 -setup_margin 5.0 -max_buffer_percent 5
 judge repair
