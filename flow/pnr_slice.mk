@@ -111,7 +111,28 @@ $(BUILD)/slice/5_6_eco.odb: $(BUILD)/slice/5_5_eco.odb $(call stamps,flow/slice/
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	if [ $$failed -ne 0 ]; then echo "eco: a report session failed"; exit 1; fi
 
-$(BUILD)/slice/6_final.odb: $(BUILD)/slice/5_6_eco.odb $(call stamps,flow/slice/finish.tcl)
+# A lane chain that begins on a synchronizer's first stage takes another head (slice 24's chain 0).
+# The pass reconnects scan links only and routes those nets again.
+$(BUILD)/slice/5_7_eco.odb: $(BUILD)/slice/5_6_eco.odb $(call stamps,flow/slice/eco_scan.tcl flow/slice/eco.tcl)
+	ECO_STEP=edit ECO_LOG=$(LOG)/slice_5_7_eco_edit.log THREADS=$(SLICE_ROUTE_THREADS) $(SLICE_ECO) -threads $(SLICE_ROUTE_THREADS) flow/slice/eco_scan.tcl > $(LOG)/slice_5_7_eco_edit.log 2>&1
+	pids=""; for corner in SS FF TT; do \
+	  ECO_STEP=report CORNER=$$corner THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco_scan.tcl > $(LOG)/slice_5_7_eco_report_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then echo "eco: a report session failed"; exit 1; fi
+
+# Threshold voltage swaps of the clock gates at both ends of the top's clock arrivals, for flat skew.
+$(BUILD)/slice/5_8_eco.odb: $(BUILD)/slice/5_7_eco.odb $(call stamps,flow/slice/eco_skew.tcl flow/slice/eco.tcl flow/slvt.tcl)
+	ECO_STEP=edit CORNER=SS THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco_skew.tcl > $(LOG)/slice_5_8_eco_edit.log 2>&1
+	pids=""; for corner in SS FF TT; do \
+	  ECO_STEP=report CORNER=$$corner THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco_skew.tcl > $(LOG)/slice_5_8_eco_report_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then echo "eco: a report session failed"; exit 1; fi
+
+$(BUILD)/slice/6_final.odb: $(BUILD)/slice/5_8_eco.odb $(call stamps,flow/slice/finish.tcl)
 	LEVEL=slice $(OPENROAD) flow/slice/finish.tcl > $(LOG)/slice_6_finish.log 2>&1
 
 $(BUILD)/slice/6_final.gds: $(BUILD)/slice/6_final.odb $(BUILD)/lane/6_final.gds $(call stamps,flow/lane/gds.py)
@@ -121,7 +142,7 @@ floorplan-slice: $(BUILD)/slice/2_floorplan.odb
 place-slice: $(BUILD)/slice/3_place.odb
 cts-slice: $(BUILD)/slice/4_cts.odb
 global-route-slice: $(BUILD)/slice/5_1_grt.odb
-eco-slice: $(BUILD)/slice/5_6_eco.odb
+eco-slice: $(BUILD)/slice/5_8_eco.odb
 route-slice: $(BUILD)/slice/6_final.odb
 gds-slice: $(BUILD)/slice/6_final.gds
 

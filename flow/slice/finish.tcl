@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source $build/rules/slice/rules.tcl
-read_db $build/slice/5_6_eco.odb
+read_db $build/slice/5_8_eco.odb
 set ::clock_tree_built 1
 read_constraints slice
 set_propagated_clock [all_clocks]
