@@ -29,7 +29,7 @@ foreach bterm [$block getBTerms] {
 
 # fill, with the fillers of each threshold voltage
 set fillers {}
-foreach vt {L R} {
+foreach vt {L R SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fillers ${cell}_ASAP7_75t_$vt
   }
