@@ -124,6 +124,7 @@ $(BUILD)/slice/5_7_eco.odb: $(BUILD)/slice/5_6_eco.odb $(call stamps,flow/slice/
 
 # Threshold voltage swaps of the clock gates at both ends of the top's clock arrivals, for flat skew.
 $(BUILD)/slice/5_8_eco.odb: $(BUILD)/slice/5_7_eco.odb $(call stamps,flow/slice/eco_skew.tcl flow/slice/eco.tcl flow/slvt.tcl)
+	ECO_STEP=select CORNER=SS THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco_skew.tcl > $(LOG)/slice_5_8_eco_select.log 2>&1
 	ECO_STEP=edit CORNER=SS THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco_skew.tcl > $(LOG)/slice_5_8_eco_edit.log 2>&1
 	pids=""; for corner in SS FF TT; do \
 	  ECO_STEP=report CORNER=$$corner THREADS=$(THREADS) $(SLICE_ECO) -threads $(THREADS) flow/slice/eco_skew.tcl > $(LOG)/slice_5_8_eco_report_$$corner.log 2>&1 & \

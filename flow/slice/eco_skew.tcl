@@ -7,8 +7,10 @@ source $build/rules/slice/rules.tcl
 # while the lanes' registers lie at 496 to 551 ps. The tree builder balances gated branches coarsely.
 # This pass makes the clock gates at the late end SLVT and those at the early end RVT. A threshold
 # voltage swap keeps each cell's footprint and pins, so no wire changes.
+# The swaps are chosen in a session that extracts and made in one that does not, since the extractor
+# rewrites every routed wire and drops the router's patches.
 set step $::env(ECO_STEP)
-if {$step ni {edit report}} {
+if {$step ni {select edit report}} {
   error "eco_skew: no step $step"
 }
 if {[llength $corners] != 1} {
@@ -16,6 +18,27 @@ if {[llength $corners] != 1} {
 }
 set route $build/slice/5_7_eco.odb
 set eco $build/slice/5_8_eco.odb
+set swaps $build/slice/5_8_eco_swaps.txt
+
+if {$step eq "edit"} {
+  read_db $route
+  set block [ord::get_db_block]
+  set file [open $swaps r]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  foreach line $lines {
+    lassign $line name target
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $target]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "eco_skew: cannot swap $name to $target"
+    }
+    $inst swapMaster $master
+  }
+  puts "eco_skew: [llength $lines] clock gates swapped"
+  write_db $eco
+  exit
+}
 
 # thresholds at SS, in ps, and the setup uncertainty of the fourth pass at the lanes' clock pins
 set late_sink 585.0
@@ -40,7 +63,7 @@ if {[info procs judge] eq ""} {
   error "eco_skew: no procedure judge in flow/slice/eco.tcl"
 }
 
-read_db [expr {$step eq "edit" ? $route : $eco}]
+read_db [expr {$step eq "select" ? $route : $eco}]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set output "/tmp/eco_skew_[pid].spef"
@@ -76,8 +99,9 @@ if {$step eq "report"} {
   exit
 }
 if {$corners ne "SS"} {
-  error "eco_skew: the edit step runs at SS"
+  error "eco_skew: the select step runs at SS"
 }
+set chosen {}
 
 judge before
 puts "eco_skew: top core_clk registers [core_clock_spread] before"
@@ -104,11 +128,13 @@ foreach gate $later {
   set target [regsub {_L$} [get_property $gate ref_name] _SL]
   puts [format "eco_skew: %s %s to %s" [get_full_name $gate] [get_property $gate ref_name] $target]
   replace_cell $gate [get_lib_cells */$target]
+  lappend chosen [list [[sta::sta_to_db_inst $gate] getName] $target]
 }
 foreach gate $earlier {
   set target [regsub {_L$} [get_property $gate ref_name] _R]
   puts [format "eco_skew: %s %s to %s" [get_full_name $gate] [get_property $gate ref_name] $target]
   replace_cell $gate [get_lib_cells */$target]
+  lappend chosen [list [[sta::sta_to_db_inst $gate] getName] $target]
 }
 puts "eco_skew: [llength $later] gates made SLVT, [llength $earlier] made RVT"
 judge after
@@ -132,7 +158,10 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
     puts [format "eco_skew: %s %s to %s, launching %s at %.2f ps" [get_full_name $gate] [get_property $gate ref_name] \
       $target [get_full_name [get_property $path endpoint]] [get_property $path slack]]
     replace_cell $gate [get_lib_cells */$target]
+    lappend chosen [list [[sta::sta_to_db_inst $gate] getName] $target]
   }
 }
 judge margin
-write_db $eco
+set file [open $swaps w]
+puts $file [join $chosen \n]
+close $file
