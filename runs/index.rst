@@ -899,13 +899,13 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      - 308,055 cells in all; lane 57.5% (``make targets``)
    * - slice 24
      - slice
-     - 3cc8d9b, flow of 28aa881, on lane 11b's views
-     - placement (+0.61 ps), clock tree (regroup: links between leaves 7,445 to 1,120; 3,390 hold buffers; -8.04 ps, TNS -9.6 ps), global route with repair (+0.14 ps, hold -17.24 ps, no overflow), detailed route (0 violations), ECO pass 1 (before it -37.53 ps at SS and hold -34.83 ps at FF; 565 cells; its clean session left 12 violations and the first route stands, 0 violations; then +12.06 ps at SS, hold -19.20 ps at FF), pass 2 (162 hold buffers; its clean session also left 1 violation, and the first route stands with 1), pass 3 (no net over the slew limit; +12.17 ps at SS, hold +4.89 ps at FF, own extraction), pass 4 stopped in its repair: with 55 ps more margin at the lanes' clock pins it read -42.83 ps at ``u_lane0/probe_ready`` from ``u_crossbar.bundle_out[18]_reg`` (and -29.18 ps at lane 3, -8.57 ps at lane 1), and ``repair_timing`` failed on RSZ-0074 (no tree from the global routes for net ``_10160_``, a route to 2 of its 4 pins); finish and sign-off not reached
-     - +12.17 (pass 3)
+     - 3cc8d9b, flow of 28aa881 to the third ECO pass and of 5b6bfac after it, on lane 11b's views
+     - placement (+0.61 ps), clock tree (regroup: links between leaves 7,445 to 1,120; 3,390 hold buffers; -8.04 ps, TNS -9.6 ps), global route with repair (+0.14 ps, hold -17.24 ps, no overflow), detailed route (0 violations), ECO pass 1 (before it -37.53 ps at SS and hold -34.83 ps at FF; 565 cells; its clean session left 12 violations and the first route stands, 0 violations; then +12.06 ps at SS, hold -19.20 ps at FF), pass 2 (162 hold buffers; its clean session also left 1 violation, and the first route stands with 1), pass 3 (no net over the slew limit; +12.17 ps at SS, hold +4.89 ps at FF, own extraction), pass 4 (stopped on RSZ-0074 in its repair at 28aa881; with Vt swaps, sizing and pin swaps only, 10 cells resized, 2 hold buffers, +15.76 ps at SS), pass 5 (lane chain 0's head off ``u_registers.u_request_sync.stage1_reg``, 5 nets routed again), pass 6 (12 clock gates made SLVT and 9 RVT at both ends of the top's clock arrivals, and the gate launching ``probe_ready`` SLVT; written first from an extracting session, which dropped the router's patches and failed slice sign-off run 16 in routing, drc and lvs), finish; slice sign-off run 17: ``SIGNOFF PASS slice: 29 passed``, setup +15.7 ps at SS, hold +4.90 ps at FF, 164.8 mW, IR drop 1.17% on VDD, clock slew 33.0 ps at TT; ``make clock-tree`` passes at every corner (SS 494.2 to 587.8 ps, skew 93.7 ps; before pass 6 112.1 ps); ``make flat-sta`` meets setup and hold (setup +0.7 ps at SS, hold +2.5 ps at FF), 2 slew pins inside lane 1; ``make scan-shift-slice`` PASS (30 chains, 50,399 flops); ``make compliance-slice`` 183 trunk runs (378.5 um)
+     - +15.69
      - 0
-     - +4.89 (FF, pass 3)
+     - +4.90 (FF)
      - 0
-     - 1 router (pass 2)
-     - 30,778 own cells at synthesis; 57%
+     - 1 router, 0 sign-off, deck passed
+     - 30,766 own cells at synthesis; 311,894 cells in all; lane 58.0% (``make targets``)
 
-Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane 10c and slice 23: short runs taken together, scan regroup and flat setup <lane_runs_together.rst>`_, `Lane 11 and 11b: runs of one row <lane_single_runs.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.
+Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane 10c and slice 23: short runs taken together, scan regroup and flat setup <lane_runs_together.rst>`_, `Lane 11 and 11b: runs of one row <lane_single_runs.rst>`_, `Slice 24 on lane 11b: the last ECO passes <slice_final_passes.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

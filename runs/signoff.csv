@@ -59,13 +59,15 @@ lane,wire_length_um,401149
 slice,bench_cycles,20770
 slice,bench_decode_rows,4
 slice,bench_key64_rows_per_cycle,1.992
-slice,bench_key_lane_runs_of_2_rows_per_cycle,4.005
+slice,bench_key_lane_runs_of_1_width_32_rows_per_cycle,3.959
+slice,bench_key_lane_runs_of_1_width_4_rows_per_cycle,3.972
+slice,bench_key_lane_runs_of_2_rows_per_cycle,4.012
 slice,bench_key_lane_runs_of_3_rows_per_cycle,4.027
 slice,bench_key_rows_per_cycle,3.899
 slice,bench_key_rows_per_group,4
 slice,bench_key_runs_of_12_rows_per_cycle,4
-slice,bench_key_runs_of_2_rows_per_cycle,3.859
-slice,bench_key_runs_of_3_rows_per_cycle,3.932
+slice,bench_key_runs_of_2_rows_per_cycle,3.898
+slice,bench_key_runs_of_3_rows_per_cycle,3.945
 slice,bench_key_runs_of_9_rows_per_cycle,4
 slice,bench_key_runs_of_eight_rows_per_cycle,1.006
 slice,bench_keys_value_rows_per_cycle,3.945
@@ -79,37 +81,39 @@ slice,bench_repeated_key_rows_per_cycle,1.006
 slice,bench_rle_lane_rows_per_cycle,4.087
 slice,bench_same_bank_rows_per_cycle,1.04
 slice,bench_scan_handover_ns,389
-slice,bench_value_empty_runs_per_cycle,2.387
+slice,bench_value_empty_runs_per_cycle,3.71
 slice,bench_value_runs_in_survivor_words_rows_per_cycle,5.883
 slice,bench_value_runs_of_100_key_rows_per_cycle,3.887
 slice,bench_value_runs_of_100_one_survivor_rows_per_cycle,3.923
 slice,bench_value_runs_of_128_key_rows_per_cycle,3.888
 slice,bench_value_runs_of_128_one_survivor_rows_per_cycle,3.919
 slice,bench_value_runs_of_1_key_rows_per_cycle,3.887
-slice,bench_value_runs_of_1_rows_per_cycle,2.476
+slice,bench_value_runs_of_1_rows_per_cycle,3.934
+slice,bench_value_runs_of_1_width_32_rows_per_cycle,3.934
 slice,bench_value_runs_of_200_key_rows_per_cycle,3.881
 slice,bench_value_runs_of_200_one_survivor_rows_per_cycle,3.926
 slice,bench_value_runs_of_2_key_rows_per_cycle,3.902
-slice,bench_value_runs_of_2_rows_per_cycle,3.964
+slice,bench_value_runs_of_2_rows_per_cycle,3.968
 slice,bench_value_runs_of_3_key_rows_per_cycle,3.886
 slice,bench_value_runs_of_3_rows_per_cycle,3.971
 slice,bench_value_runs_of_eight_rows_per_cycle,3.967
+slice,bench_value_word_runs_per_cycle,0.78
 slice,bench_windows_lane_rows_per_cycle,2.936
 slice,bench_workload_end_ns,21638
 slice,bench_workload_start_ns,868.1
-slice,cell_area_um2,6658.29
+slice,cell_area_um2,6660.8
 slice,core_area_um2,170364
 slice,die_area_um2,171265
-slice,excepted_endpoints,2410
+slice,excepted_endpoints,2387
 slice,exceptions,8
-slice,hold_slack_ns,0.005046
+slice,hold_slack_ns,0.004901
 slice,key_rate,0.97475
 slice,lane64_rate,0.993
 slice,lane_rate,0.993
 slice,max_delays_ns,1
 slice,period_ns,1
-slice,power_mw,163.298
-slice,setup_slack_ns,0.015992
-slice,synth_cells,30772
-slice,timed_endpoints,47642
-slice,wire_length_um,985855
+slice,power_mw,164.849
+slice,setup_slack_ns,0.015694
+slice,synth_cells,30766
+slice,timed_endpoints,47692
+slice,wire_length_um,992859
