@@ -3,7 +3,7 @@ Integration of niobrara-lmf
 
 The slice (``lmf_slice``) is a hard block of 362.88 um by 471.96 um in ASAP7, placed 16 times on the die. It holds four lane partitions (``lmf_lane``, ``u_lane0`` at the north to ``u_lane3`` at the south) on its west side and the top's column with eight ``fakeram7_64x256`` filter SRAMs on its east side. Signals are routed on M1 to M7, and M8 and M9 carry the power mesh. The core clock is 1.0 GHz and the ring clock 100 MHz.
 
-These notes describe the views of release 1.2. The present RTL's lane, lane 11b, passes lane sign-off run 10, and the slice on its views is not yet signed off (README, runs/lane_single_runs.rst), so the figures below stay those of release 1.2. For release 1.2, both levels are signed off: the lane by lane sign-off run 8 (lane 9b) and the slice by slice sign-off run 13 (slice 22, on lane 9b's views), both built from the RTL of commit 440543d, which mends the seven defects of release 1.1 (runs/rtl_changes.rst). The RTL of commit 29158af differs from it only by a cast in ``lmf_unpack`` that leaves the logic unchanged. The views of release 1.2 (doc/release.rst) come from lane 9b and slice 22. Every figure below names the run that produced it. Four of the project's own targets are missed on these databases (lane utilization, key-lane runs shorter than R, three slew pins inside lanes in flat timing, and clock trunk wire below its layers), and are listed under Open items.
+These notes describe the views of release 1.3. Both levels are signed off: the lane by lane sign-off run 10 (lane 11b) and the slice by slice sign-off run 17 (slice 24, on lane 11b's views), both built from the RTL of commit 3cc8d9b, which mends the six defects of release 1.2 (runs/rtl_changes.rst). The views of release 1.3 (doc/release.rst) come from lane 11b and slice 24. Every figure below names the run that produced it. Three of the project's own targets are missed on these databases (lane utilization, two slew pins inside lane 1 in flat timing, and clock trunk wire below its layers), and are listed under Open items.
 
 Outline
 -------
@@ -17,7 +17,7 @@ Outline
      - 362.88 um by 471.96 um, origin at the south-west corner
    * - Lane outline
      - 182.52 um by 106.38 um, placed at x = 6 um
-   * - Lane origins (y), slice 22
+   * - Lane origins (y), slice 24
      - ``u_lane3`` 9.984 um, ``u_lane2`` 126.384 um, ``u_lane1`` 242.784 um, ``u_lane0`` 359.184 um
    * - Routing layers used by the slice
      - M1 to M7 (M7 with reserved tracks)
@@ -132,32 +132,32 @@ The chip delivers ``core_clk`` to the corner pin of each slice. Since every slic
      -
      - plan
    * - ``core_clk`` insertion, flat, min to max (ps)
-     - 493.6 to 579.1
-     - 393.6 to 469.4
-     - 332.9 to 408.4
-     - ``make clock-tree`` on slice 22 (slice sign-off run 13, on lane 9b)
+     - 494.2 to 587.8
+     - 393.9 to 482.2
+     - 334.8 to 421.6
+     - ``make clock-tree`` on slice 24 (slice sign-off run 17, on lane 11b)
    * - ``core_clk`` skew, flat (ps)
-     - 85.6
-     - 75.8
-     - 75.5
+     - 93.7
+     - 88.3
+     - 86.7
      - as above
    * - Lane's own insertion, register mean (ps)
-     - 202.5 (174.8 to 240.1)
+     - 199.1 (170.3 to 218.5)
      -
      -
-     - routed lane 9b, ``clock_insertion.txt`` of its views
+     - routed lane 11b, ``clock_insertion.txt`` of its views
    * - Lane's own insertion, registers and SRAMs, min to max (ps)
-     - 202.6 to 272.7 (skew 70.1)
-     - 148.1 to 208.8 (60.7)
-     - 118.2 to 174.6 (56.4)
-     - ``make clock-tree-lane`` on lane 9b
+     - 198.0 to 248.3 (skew 50.3)
+     - 145.3 to 187.0 (41.8)
+     - 116.0 to 154.1 (38.1)
+     - ``make clock-tree-lane`` on lane 11b
    * - Lane pins, top column registers (ps)
-     - 309.3 to 318.9, 480.9 to 561.7
-     - 254.2 to 263.1, 385.5 to 461.3
-     - 221.8 to 229.9, 327.3 to 402.8
-     - slice 22, ``lmf_slice_clock_<corner>.txt`` of its views (timed without the port's driving cell)
+     - 310.6 to 315.3, 481.5 to 575.2
+     - 255.5 to 259.8, 386.2 to 474.1
+     - 223.0 to 226.9, 330.5 to 415.9
+     - slice 24, ``lmf_slice_clock_<corner>.txt`` of its views (timed without the port's driving cell)
 
-The slice figures are measured on slice 22, and every corner meets both limits. Lane 1's clock arrives about 10 ps after the other lanes', from coupling on its feed in the middle channel (runs/slice_clock_tree.rst). The port registers meet sign-off's skew check (slice sign-off run 13).
+The slice figures are measured on slice 24, and every corner meets both limits. Threshold-voltage swaps of 21 clock gates at both ends of the top's arrivals bring the skew at SS from 112.1 ps to 93.7 ps (runs/slice_final_passes.rst). The port registers meet sign-off's skew check (slice sign-off run 17).
 
 Power
 -----
@@ -177,20 +177,20 @@ The slice's budget is 2% static drop of each rail from its M9 pins, shared out a
      - Run
    * - Lane static drop
      - 0.5%
-     - 0.33% (2.33 mV) on VDD
-     - lane sign-off run 8 (lane 9b)
+     - 0.35% (2.43 mV) on VDD
+     - lane sign-off run 10 (lane 11b)
    * - Top static drop
      - 1.5%
-     - 0.91% (6.38 mV) on VDD, an estimate (typical-only SRAM models)
-     - slice sign-off run 13 (slice 22)
+     - 1.17% (8.16 mV) on VDD, an estimate (typical-only SRAM models)
+     - slice sign-off run 17 (slice 24)
    * - Slice power
      -
-     - 162.7 mW, an estimate
-     - slice sign-off run 13
+     - 164.8 mW, an estimate
+     - slice sign-off run 17
    * - Lane power, workload at TT
      -
-     - 27.1 mW, an estimate
-     - lane sign-off run 8
+     - 27.8 mW, an estimate
+     - lane sign-off run 10
 
 IR analysis takes 1.2 mW for each ``fakeram_256x64`` and 2.5 mW for each ``fakeram7_64x256``, since the SRAMs have typical-only models.
 
@@ -217,7 +217,7 @@ One M7 track in four is left free over the whole outline for the chip's nets, wh
    * - Width left open in the abstract for each track
      - 0.096 um (the track and the layer's 0.032 um spacing on both sides)
 
-No shape of the routed slice lies on a reserved track (``make compliance-slice`` on slice 22). The routing keep-outs that hold the router off the tracks are removed in the finish stage, so they do not reach the abstract.
+No shape of the routed slice lies on a reserved track (``make compliance-slice`` on slice 24). The routing keep-outs that hold the router off the tracks are removed in the finish stage, so they do not reach the abstract.
 
 Resets
 ------
@@ -255,22 +255,22 @@ Every flop is a scan flop except the reset synchronizers. Chains are stitched by
    * - 6n to 6n+5
      - six through lane ``n``
      - ``core_clk``
-     - 1,728 to 1,731 in the lane, and one top flop at each end, beside the ``scan_in`` and the ``scan_out`` port (flow/scan/chain_heads.py)
-     - lane 9b stitch and slice 22
+     - 1,728 to 1,733 in the lane, and one top flop at each end, beside the ``scan_in`` and the ``scan_out`` port (flow/scan/chain_heads.py); chain 0 ends on both stages of the ring request's synchronizer
+     - lane 11b stitch and slice 24
    * - 24 to 28
      - five in the top
      - ``core_clk``
-     - 1,723 to 1,742 (24 of their flops begin and end the lane chains)
-     - slice 22 stitch
+     - 1,721 to 1,743
+     - slice 24 stitch
    * - 29
      - one in the top
      - ``ring_clk``
-     - 90
-     - slice 22 stitch
+     - 91
+     - slice 24 stitch
 
-To shift, ``test_mode`` and ``scan_en`` are held at 1, both clocks run at up to 100 MHz, and the longest chain takes 1,742 shift cycles. Every scan input and output has 4,000 ps of the 10 ns period. The ICG clock gates take ``scan_en`` as their test enable, so the gated clocks run during shift. In ``func`` both controls are 0.
+To shift, ``test_mode`` and ``scan_en`` are held at 1, both clocks run at up to 100 MHz, and the longest chain takes 1,743 shift cycles. Every scan input and output has 4,000 ps of the 10 ns period. The ICG clock gates take ``scan_en`` as their test enable, so the gated clocks run during shift. In ``func`` both controls are 0.
 
-Shift through all 30 chains (50,356 flops) was simulated on the routed netlists of slice 22 and lane 9b with ``make scan-shift-slice`` and passed. Capture is not timed as a mode of its own.
+Shift through all 30 chains (50,399 flops) was simulated on the routed netlists of slice 24 and lane 11b with ``make scan-shift-slice`` and passed. Capture is not timed as a mode of its own.
 
 Register ring
 -------------
@@ -313,7 +313,7 @@ The port delays of the plain SDC are referenced to register clock pins that the 
 Open items
 ----------
 
-The open items (the pending list, with slice sign-off run 13) are:
+The open items (the pending list, with slice sign-off run 17) are:
 
 .. list-table::
    :header-rows: 1
@@ -322,17 +322,14 @@ The open items (the pending list, with slice sign-off run 13) are:
      - Figure
      - Run
    * - Lane utilization
-     - 56.8% after routing against 52% within 4 points, at the outline fixed at the freeze
-     - ``make targets`` on lane 9b
-   * - Key lane on repeated runs shorter than R
-     - runs of 2 and 3 rows at 1.864 and 2.796 rows per cycle against R = 4
-     - bench ``rates`` on the RTL of commit 440543d
+     - 58.0% after routing against 52% within 4 points, at the outline fixed at the freeze
+     - ``make targets`` on lane 11b and slice 24
    * - Flat timing
-     - setup and hold met at SS and FF; 3 pins inside lanes over the slew limit at SS (worst 397.0 ps against 320 ps on ``u_lane1/input385/A``); sign-off through the lane's timing model meets slew
-     - ``make flat-sta`` on lane 9b and slice 22
+     - setup and hold met at SS and FF; 2 pins inside lane 1 over the slew limit at SS (427.5 ps against 320 ps on ``u_lane1/hold12359/A`` behind ``rowpos_tready``, 400.3 ps behind ``cfg_role[0]``); sign-off through the lane's timing model meets slew
+     - ``make flat-sta`` on lane 11b and slice 24
    * - Compliance
-     - clock trunk wire below its layers: lane 106 runs, slice 233 runs
-     - ``make compliance`` on lane 9b and slice 22 (runs/compliance.rpt)
+     - clock trunk wire below its layers: lane 89 runs, slice 183 runs
+     - ``make compliance`` on lane 11b and slice 24 (runs/compliance.rpt)
    * - Chip share of the static drop
      - the chip's drop to the M9 pins has no budget in the plan
      - not set

@@ -8,13 +8,13 @@ The picture shows the routed slice 24 with the lanes as blocks (`flow/layout_pic
 
 ## Status
 
-Lane 11b and slice 24 are the layouts of the present RTL (commit 3cc8d9b): the lane with the flow of commit 7918f93, and the slice on lane 11b's routed views with the flow of commit 5b6bfac. Lane 11b passes lane sign-off run 10, `SIGNOFF PASS lane: 28 passed` (setup +0.75 ps at SS, hold +5.99 ps at FF, 27.8 mW, IR drop 0.35% on VDD and 0.33% on VSS), and `signoff run --release` at commit 980a385 (`SIGNOFF PASS lane: 29 passed`). Slice 24 passes slice sign-off run 17, `SIGNOFF PASS slice: 29 passed` (setup +15.7 ps at SS, hold +4.90 ps at FF, 164.8 mW, IR drop 1.17% on VDD and 1.11% on VSS). Both runs are in runs/signoff.csv. Power and IR drop are estimates, since the SRAMs have typical-only models. The figures below are of lane 11b and slice 24 in the build folder /var/cache/lmf/b11 (runs/index.rst), unless a row names another run.
+Lane 11b and slice 24 are the layouts of the present RTL (commit 3cc8d9b): the lane with the flow of commit 7918f93, and the slice on lane 11b's routed views with the flow of commit 5b6bfac. Lane 11b passes lane sign-off run 10, `SIGNOFF PASS lane: 28 passed` (setup +0.75 ps at SS, hold +5.99 ps at FF, 27.8 mW, IR drop 0.35% on VDD and 0.33% on VSS), and `signoff run --release` at commit 980a385 (`SIGNOFF PASS lane: 29 passed`). Slice 24 passes slice sign-off run 17, `SIGNOFF PASS slice: 29 passed` (setup +15.7 ps at SS, hold +4.90 ps at FF, 164.8 mW, IR drop 1.17% on VDD and 1.11% on VSS), and `signoff run --release` at commit 0c152b1 (`SIGNOFF PASS slice: 30 passed`). Both runs are in runs/signoff.csv. Power and IR drop are estimates, since the SRAMs have typical-only models. The figures below are of lane 11b and slice 24 in the build folder /var/cache/lmf/b11 (runs/index.rst), unless a row names another run.
 
 At `DECODE_ROWS` = 4, repeated RLE runs of one row decode at 3.93 to 3.97 rows per cycle in the key lane and in value lanes (bench `rates`). A core register access that waits in the ring node's `START` across a core reset is answered not ready. Zero-delay simulation from the ports cannot show that race, so `make register-race` forces the ring node's synchronizer outputs in Icarus. The changes after the RTL freeze are in runs/rtl_changes.rst.
 
 The slice's ECO stage runs six passes on the routed database. The first three repair setup and hold, what the route left, and nets over the slew limit. The fourth repairs setup at the lanes' inputs with 55 ps of extra margin, since flat timing reads those paths worse than the lane's timing model does. The fifth takes a lane chain's head off a synchronizer's first stage, and the sixth swaps the threshold voltage of the clock gates at both ends of the top's clock arrivals, which brings flat skew at SS from 112.1 ps to 93.7 ps (runs/slice_final_passes.rst). The clock-tree stages of both levels regroup the scan chains by clock leaf before hold repair, and the lane's route ECO makes the LVT cell of the largest stage delay on each path short of setup SLVT (45 cells on lane 11b).
 
-Release 1.2 (doc/release.rst, doc/integration.rst) holds the views of lane 9b and slice 22, which lack six mends since. Release 1.3 is to come from lane 11b and slice 24, whose views `make views` has built at commit 5b6bfac, once the slice's `signoff run --release` has passed.
+Release 1.3 (doc/release.rst, doc/integration.rst) holds the views of lane 11b and slice 24, built by `make views` at commit 5b6bfac. Release 1.2 (lane 9b and slice 22) lacks six mends since and should not be used.
 
 Closed: the interface specification (doc/interface.rst) with the rules of every change and the throughput at both values of `DECODE_ROWS`, the plan (doc/plan.rst), the review table (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels in RTL simulation), coverage and mutants at both levels (in CI), the constraints of both modes, sign-off of lane 11b and slice 24 on the present RTL, flat timing's setup and hold, flat insertion and skew, scan shift through every chain, and the project's own scripts in make. Stages rebuild when their sources' content changes (flow/stamps.mk).
 
@@ -70,6 +70,6 @@ The test command is `make ci`. It runs `signoff run --only lock,design,bench,cov
 
 `make compliance` writes the compliance report of both levels (build/checks/compliance.rpt, committed as runs/compliance.rpt with the run and commit it comes from).
 
-Hand-off views: `make views` writes into build/views the GDS and databases of both levels, the slice's LEF abstract (M7 open on the reserved tracks), its Liberty at SS, TT and FF with the clock insertion of each corner, the slice netlist with the lane's and a port-only model, SPEF of both levels, and plain SDC of `func` and `shift`, all from the final databases. The views of release 1.2 were built at commit 1432db2 from lane 9b and slice 22 (doc/release.rst), and those of lane 11b and slice 24 at commit 5b6bfac.
+Hand-off views: `make views` writes into build/views the GDS and databases of both levels, the slice's LEF abstract (M7 open on the reserved tracks), its Liberty at SS, TT and FF with the clock insertion of each corner, the slice netlist with the lane's and a port-only model, SPEF of both levels, and plain SDC of `func` and `shift`, all from the final databases. The views of release 1.3 were built at commit 5b6bfac from lane 11b and slice 24 (doc/release.rst).
 
 Stage targets: `make synth-lane`, `make place-lane`, `make cts-lane`, `make global-route-lane`, `make route-lane`, `make gds-lane`, `make abstract-lane`, and the same for the slice (`-slice`), which needs the lane's views.
