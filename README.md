@@ -21,7 +21,7 @@ Closed: the interface specification (doc/interface.rst) with the rules of every 
 Open (each miss of a present result also in signoff/pending with its figure and cause):
 
 - Lane utilization: 58.0% after routing on lane 11b (`flow/check/targets.py` on lane 11b with slice 24), against 52% within 4 points. The lane keeps the outline fixed at the freeze. The RLE changes of three rounds added about 9,500 cells at synthesis (57,665 to 67,195), of which the mend of single-row runs 536 cells and 0.5 points, against the aim of adding none.
-- Flat slew (`make flat-sta`, lane 11b and slice 24): setup and hold meet at both corners, but 2 pins inside lane 1 are over the slew limit at SS, on its inputs `rowpos_tready` (`u_lane1/hold12359/A`, 427.5 ps against 320 ps) and `cfg_role[0]` (`u_lane1/hold12428/A`, 400.3 ps). The slice drives those lane inputs with slower edges than the lane's own runs assume, and the lane's timing model carries no slew limit at its inputs, so sign-off meets slew at both levels.
+- Flat slew (`make flat-sta`, lane 11b and slice 24): setup and hold meet at both corners, but 2 pins inside lane 1 are over the slew limit at SS, on its inputs `rowpos_tready` (`u_lane1/hold12359/A`, 427.5 ps against 320 ps) and `cfg_role[0]` (`u_lane1/hold12428/A`, 400.3 ps). The slice drives those lane inputs with slower edges than the lane's own runs assume, and the lane's timing model carries no slew limit at its inputs, so sign-off meets slew at both levels. `make flat-sta` prints slew and capacitance violations but fails only on setup and hold.
 - Compliance: clock trunk wire below the trunk layers beyond pin access, lane 89 runs and 276.9 um (lane 11b), slice 183 runs and 378.5 um (slice 24); no unpadded cell and no shape on a reserved track at either level (runs/compliance.rpt, runs/clock_layers.rst).
 - At `DECODE_ROWS` = 8 the lane rate and the key-lane rate miss their goals (doc/interface.rst, Decoded rows), and the lane is not hardened at 8.
 - Weaker rates, with their causes: a value lane's run without survivors whose two end words hold its neighbours' survivors still swaps the one-word cache and usually takes the range test (4.47 rows per cycle in a trial at R = 4, so R is still met); a run that ends on a window's last row is not quick-tested, which costs one range test per window end.
