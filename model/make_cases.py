@@ -774,7 +774,26 @@ def case_edges():
     s2.records[1].append(dictionary_page(dictionary_entries(rng, 20, False), False, s2.scan_id, last=True))
     plain_column(s2, 0, even_pages(total, 1000), False, 0x930)
     value_code_column(s2, 2, rng, even_pages(total, 1500), [6])
-    write_case("edges", [s0, s1, s2], [f0, f1])
+
+    # scan 3: plain keys and a last dictionary page, whose window 1 ends 20 rows into a word
+    # that its own group begins, so that only the group's bits mark the word as not yet written
+    f2 = BloomFilter()
+    s3 = Scan(9, [V, V, V, K], rowpos=0, filter_index=2)
+    total = WINDOW_ROWS + 4096 + 20
+    last_word = total // 64
+    tail = [64 * last_word + b for b in (0, 3, 9, 19)]
+    insert_plain_keys(f2, member_rows(64 * last_word, 0x95, lambda w: 0.3) + tail, 0x94)
+    key_pages = even_pages(total, 2048)
+    assert all(first % 4 == 0 for first, _ in key_pages) and total % 64 == 20
+    plain_key_column(s3, 3, key_pages, False, 0x94)
+    s3.records[3][-1].last = False
+    s3.records[3].append(dictionary_page(dictionary_entries(rng, 24, False), False, s3.scan_id, last=True))
+    sel = key_selection(s3, f2)
+    assert all(sel[r] for r in tail)
+    plain_column(s3, 0, even_pages(total, 1500), False, 0x950)
+    value_code_column(s3, 1, rng, even_pages(total, 3000), [5])
+    plain_column(s3, 2, pages_around(total, 2500, [(64 * last_word, 20)]), True, 0x952)
+    write_case("edges", [s0, s1, s2, s3], [f0, f1, f2])
 
 
 CASES = {

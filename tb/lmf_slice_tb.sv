@@ -1815,6 +1815,11 @@ module lmf_slice_tb;
     run_scan(1, 40000);
     run_scan(2, 40000);
 
+    // the key column's last page is a dictionary page, after a partial last word of window 1
+    // that the window end must write
+    load_filter(2);
+    run_scan(3, 40000);
+
     // one-beat pages cut inside their first bit-packed group, each behind 32-bit codes
     load_case("cut", "tb/cases");
     load_filter(0);
