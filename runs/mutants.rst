@@ -12,6 +12,9 @@ The sign-off mutation check passes on both levels, but it reports the mutants th
    * - slice 101 (control)
      - ``rtl/lmf_unpack.sv:658``: ``view_valid & view_ready`` stuck at 1 (``u_lane3``)
      - caught by ``test=edges`` after the bench gained a scan of one-beat pages of 32-bit codes, each cut inside its first bit-packed group (``tb/cases``, written by ``tb/make_cases.py`` from the reference model). The gate is shared by the whole ``cut_*`` update, so a first view captured before its descriptor is sized with the previous page's code width and a truly cut group is taken as a run of zeros. Before the change the bench passed with the mutant on.
+   * - outside the draw (slice ports)
+     - ``rtl/lmf_sv_store.sv:147``: ``word_pending <= 1'b1`` removed, in the branch where a group of selection bits merges into a word without completing it
+     - caught by ``test=edges`` after the bench gained scan 3 of the ``edges`` case (written by ``model/make_cases.py`` from the reference model). A window that ends on a dictionary group writes its partial last word only when the word is marked pending, and the only other mark is a group that carries past a word end. In scan 3 the key column is plain keys in pages that start on multiples of 4, so no group carries into a word, window 1 ends 20 rows into word 64 with survivors at rows 0, 3, 9 and 19 of that word, and the column's last page is a dictionary page. With the fault, word 64 of SRAM 1 is not written and lane 1's last survivor beat holds 1 value instead of 5 (``signoff run signoff/slice.toml --only design,bench`` on a copy of the repository with the fault, outside it: ``fail run/test=edges``, the other eleven runs pass). Before the change, ``test=edges`` passed with the fault in a Verilator build of the bench.
    * - slice 10 (all)
      - ``rtl/lmf_pass_table.sv:52``: bit 2 of ``block + 5'd1`` stuck at 0
      - survives. The line acts only when a pass-table write spills into the next block of 8 entries. Dictionary groups start at row 0 of their page and step by 4 or 2 entries, and dictionary pages never drop leading rows, so at ``DECODE_ROWS`` = 4 no write spills. Coverage lists lines 52 and 53 as never reached. An instrumented copy of the RTL (outside the repository) counted 0 spilling writes in all ten tests.

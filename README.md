@@ -28,6 +28,7 @@ Open (each miss of a present result also in signoff/pending with its figure and 
 - The bench's runs take 64 s at the lane and 75 s at the slice in RTL simulation (the rehearsal of `make ci` on commit 6b2c5f1), over the 40 s above which sign-off notes that gate-level simulation and mutants are slow; the slice's mutation check took 17 minutes of that rehearsal.
 - The README's commands have not been run from a clean checkout as a new user would (`make signoff` takes about eight hours); the figures here come from the build folders named in runs/index.rst.
 - The stitch's test for a synchronizer's first stage (`flow/scan/scan.py`) does not match a bus register, whose brackets the database escapes (`u_ring.u_core_sync.stage1\[0\]_reg`), and the chain heads of `flow/scan/chain_heads.py` leave first stages in. The fifth ECO pass moves a first stage off a lane chain's head (one on slice 24) and stops if any chain still begins on one at a lane or ends on one.
+- The sign-off runs of lane 11b and slice 24 predate scan 3 of the bench's `edges` case (a key column that ends with a dictionary page after a partial word, runs/mutants.rst); the RTL runs of `make ci` include it (the rehearsal of `make ci` on commit 13e27df passed), but its gate-level runs on those netlists have not been made.
 - Surviving mutants: the mutation check passes on both levels (lane `all` 27 of 30 caught, slice 28 of 30, in the rehearsal on 6b2c5f1), and the survivors are read in runs/mutants.rst.
 - The cell counts stay far above the plan at the lowest allowed `DECODE_ROWS` (doc/plan.rst, Sizing).
 
