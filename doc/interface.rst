@@ -216,7 +216,7 @@ A run of zero rows or zero groups is legal and takes no rows. A page whose ``tla
 Decoded rows
 ------------
 
-A lane decodes ``R`` rows per cycle from plain 32-bit pages and from RLE pages, and ``R/2`` from plain 64-bit pages. A repeated run takes one cycle for each ``R`` of its rows, and a run of 8,192 rows or more (a header of three bytes or more) takes one cycle more. Repeated runs of fewer than eight rows with one-byte headers are taken up to four in a cycle while they hold at most eight rows together, and a group that ends inside a page is filled from the next token, so runs of every length keep the lane near ``R`` rows per cycle at ``R`` = 4.
+A lane decodes ``R`` rows per cycle from plain 32-bit pages and from RLE pages, and ``R/2`` from plain 64-bit pages. A repeated run takes one cycle for each ``R`` of its rows, whatever the length of its header. Repeated runs of fewer than eight rows with one-byte headers are taken up to four in a cycle while they hold at most eight rows together, and a group that ends inside a page is filled from the next token, so runs of every length keep the lane near ``R`` rows per cycle at ``R`` = 4.
 
 A repeated run in a value lane whose rows all lack a survivor is dropped in one cycle when it lies in one complete window, ends before the window's last row, and the window's summary bits, with the end word that the lane read last, show no survivor. Otherwise a run of 64 rows or fewer is expanded, and a longer one is tested against the selection vector in the SRAM, which takes about 12 cycles. Rows of a fetched page that lie before the page's first possible survivor row (see the page-index checker) are dropped without reading the selection vector.
 

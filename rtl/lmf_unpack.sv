@@ -269,38 +269,42 @@ module lmf_unpack #(
     end
   end
 
+  // An unsigned LEB128 run header of one to five bytes, least significant byte first: its
+  // length in bytes and its value. A fifth byte ends the header whatever its top bit.
+  function automatic logic [37:0] leb128_header(input logic [39:0] bytes);
+    logic [4:0]  more;
+    logic [2:0]  len;
+    logic [34:0] value;
+
+    for (int i = 0; i < 5; i++) begin
+      more[i] = bytes[8 * i + 7];
+    end
+    if (!more[0]) begin
+      len = 3'd1;
+    end else if (!more[1]) begin
+      len = 3'd2;
+    end else if (!more[2]) begin
+      len = 3'd3;
+    end else if (!more[3]) begin
+      len = 3'd4;
+    end else begin
+      len = 3'd5;
+    end
+    value[6:0] = bytes[6:0];
+    value[13:7] = bytes[14:8] & {7{more[0]}};
+    value[20:14] = bytes[22:16] & {7{&more[1:0]}};
+    value[27:21] = bytes[30:24] & {7{&more[2:0]}};
+    value[34:28] = bytes[38:32] & {7{&more[3:0]}};
+    return {len, value};
+  endfunction
+
   // run header at the window position, decoded before the view register
-  logic [4:0]   cont;
   logic [2:0]   header_len;
   logic [34:0]  header;
   logic [33:0]  run_count;
   logic         run_zero;
 
-  always_comb begin
-    for (int i = 0; i < 5; i++) begin
-      cont[i] = rot0[i][7];
-    end
-  end
-
-  always_comb begin
-    if (!cont[0]) begin
-      header_len = 3'd1;
-    end else if (!cont[1]) begin
-      header_len = 3'd2;
-    end else if (!cont[2]) begin
-      header_len = 3'd3;
-    end else if (!cont[3]) begin
-      header_len = 3'd4;
-    end else begin
-      header_len = 3'd5;
-    end
-  end
-
-  assign header[6:0] = rot0[0][6:0];
-  assign header[13:7] = rot0[1][6:0] & {7{cont[0]}};
-  assign header[20:14] = rot0[2][6:0] & {7{&cont[1:0]}};
-  assign header[27:21] = rot0[3][6:0] & {7{&cont[2:0]}};
-  assign header[34:28] = rot0[4][6:0] & {7{&cont[3:0]}};
+  assign {header_len, header} = leb128_header({rot0[4], rot0[3], rot0[2], rot0[1], rot0[0]});
 
   assign run_count = header[34:1];
   assign run_zero = run_count == 34'd0;
@@ -507,30 +511,32 @@ module lmf_unpack #(
     end
   end
 
-  // A repeated run whose successor is a repeated run of one- or two-byte header hands on a view
-  // taken from the ring at the successor, instead of waiting a cycle for a capture there. The
-  // rotator already points at the front run, so the view is its output shifted past the token.
-  // Such a view holds CHAIN bytes, enough for four runs of 32-bit codes and the header after
-  // them, and the rest of the view register is left undefined. A successor with a longer header
-  // is captured, which costs a cycle against the 2,048 or more that its rows take. Its header
-  // bytes are read from the view at the four places where it can start, so that the decision
-  // to chain waits neither for the rotator nor for the shifter.
+  // A repeated run whose successor is a repeated run hands on a view taken from the ring at the
+  // successor, instead of waiting a cycle for a capture there, whatever the length of the
+  // successor's header. The rotator already points at the front run, so the view is its output
+  // shifted past the token. Such a view holds CHAIN bytes, enough for four runs of 32-bit codes
+  // and two bytes of the header after them, and the rest of the view register is left undefined.
+  // The successor's first two header bytes are read from the view at the four places where it
+  // can start, so that the decision to chain, which needs only the first, waits neither for the
+  // rotator nor for the shifter. Its third to fifth bytes, which set only its length and row
+  // count, come from the shifter, which reads the ring and so reaches past the view.
   logic [4:0]   slide_bytes;
   logic [15:0]  single_next;
   logic [15:0]  pair_next;
   logic [15:0]  triple_next;
   logic [15:0]  quad_next;
-  logic [7:0]   next_head [2];
+  logic [7:0]   next_head [5];
   logic [7:0]   slide_in [ROT + 12];
   logic [7:0]   slide16 [CHAIN + 15];
   logic [7:0]   slide8 [CHAIN + 7];
   logic [7:0]   slide4 [CHAIN + 3];
   logic [7:0]   slide2 [CHAIN + 1];
+  logic [7:0]   slide_out [CHAIN];
   logic [7:0]   view_after [CHAIN];
   logic [2:0]   next_header_len;
+  logic [34:0]  next_header;
   logic [33:0]  next_run_count;
   logic         next_run_zero;
-  logic         next_long;
   logic         refill_far;
   logic         refill_end;
   logic [7:0]   end_after;
@@ -565,8 +571,16 @@ module lmf_unpack #(
     for (int j = 0; j < CHAIN + 1; j++) begin
       slide2[j] = slide_bytes[1] ? slide4[j + 2] : slide4[j];
     end
+    slide_out[0] = 8'd0;
+    slide_out[1] = 8'd0;
     for (int j = 2; j < CHAIN; j++) begin
-      view_after[j] = slide_bytes[0] ? slide2[j + 1] : slide2[j];
+      slide_out[j] = slide_bytes[0] ? slide2[j + 1] : slide2[j];
+    end
+  end
+
+  always_comb begin
+    for (int j = 2; j < CHAIN; j++) begin
+      view_after[j] = slide_out[j];
     end
     view_after[0] = next_head[0];
     view_after[1] = next_head[1];
@@ -596,12 +610,14 @@ module lmf_unpack #(
     end else begin
       {next_head[1], next_head[0]} = single_next;
     end
+    for (int k = 2; k < 5; k++) begin
+      next_head[k] = slide_out[k];
+    end
   end
 
-  assign next_long = next_head[0][7] & next_head[1][7];
-  assign next_header_len = next_head[0][7] ? 3'd2 : 3'd1;
-  assign next_run_count = {21'd0, next_head[1][6:0] & {7{next_head[0][7]}}, next_head[0][6:1]};
-  assign next_run_zero = (next_head[0][6:1] == 6'd0) & (~next_head[0][7] | (next_head[1][6:0] == 7'd0));
+  assign {next_header_len, next_header} = leb128_header({next_head[4], next_head[3], next_head[2], next_head[1], next_head[0]});
+  assign next_run_count = next_header[34:1];
+  assign next_run_zero = next_run_count == 34'd0;
 
   // a front run of one-byte header is followed at fixed offsets, so the runs after it are read
   // straight from the view and the decision to take them comes early in the cycle
@@ -739,7 +755,7 @@ module lmf_unpack #(
   assign end_after = page_avail - {2'd0, step_len};
 
   // a run that ends the page also loads the view, which its finish then drops
-  assign next_run = ~next_head[0][0] & ~next_long;
+  assign next_run = ~next_head[0][0];
   assign chain = resolve & is_run & next_run & (refill_far | refill_end);
 
   // a bit-packed group cut by the page end still gives its whole codes, the rest of the page is 0
