@@ -58,7 +58,7 @@ register-race: tests/register_race/register_race_tb.sv tests/fourstate/icg_model
 
 # The sign-off bench may not override a parameter of its dut, so the slice is compiled from a
 # copy of its source whose default is 8, and the bench is told the rows with +decode_rows.
-ROWS8_TESTS ?= workload lane64 keys
+ROWS8_TESTS ?= workload lane64 keys headers
 BENCH_TIMEOUT ?= 300
 
 # the slice testbench outside the sign-off command, at the DECODE_ROWS that the folder names

@@ -1973,6 +1973,54 @@ module lmf_slice_tb;
     run_scan(0, 60000);
     bar("value_word_runs_per_cycle", real'(pidx_mem[RECORDS + ctl(0, 5) + 1][63:32] / 64) /
         real'(surv_cycle[1] - first_beat_cycle[1] + 1), 0.7);
+
+    load_case("rates_headers", "tb/cases");
+    test_headers();
+  endtask
+
+  // least rate of runs of n rows that take one cycle for each R of their rows
+  function automatic real run_bar(input int n);
+    return 0.9 * real'(n) / real'((n + decode_rows - 1) / decode_rows);
+  endfunction
+
+  // Decode rates on repeated runs whose headers are padded to three to five bytes, which take a
+  // cycle for each R of their rows like runs of one-byte headers (case rates_headers).
+  task automatic test_headers();
+    int k;
+    int run_rows;
+    real least;
+    east_mode = 0;
+    fetch_mode = 0;
+    west_gap = 0;
+    for (int s = 0; s < int'(ctl_mem[0]); s++) begin
+      if (s == 0)
+        load_filter(ctl(s, 3));
+      run_scan(s, 60000);
+      k = key_lane(s);
+
+      // the key lane alone, from its first page beat to its last
+      if (s < 4) begin
+        run_rows = first_run_rows(k, ctl(s, 4 + k) + 1);
+        bar($sformatf("key_lane_runs_of_%0d_padded_headers_rows_per_cycle", run_rows), lane_rate(k),
+            run_bar(run_rows));
+        continue;
+      end
+
+      // lane 1 from its first page beat to its last survivor beat, behind plain keys in lane 0
+      $display("FIGURE padded_headers_scan_%0d_key_rows_per_cycle %0.3f", s, lane_rate(k));
+      if (s < 6) begin
+        run_rows = first_run_rows(1, ctl(s, 5) + 1);
+        least = paced_bar(k) < run_bar(run_rows) ? paced_bar(k) : run_bar(run_rows);
+        bar($sformatf("value_runs_of_%0d_padded_headers_rows_per_cycle", run_rows), drain_rate(1), least);
+        continue;
+      end
+
+      // Four runs of 2 rows in a token, then a run of 4 rows with a padded header: 12 rows in two
+      // cycles. The scan is there for the values of the runs after the groups, whose headers reach
+      // past the view that each group hands on.
+      least = paced_bar(k) < 0.9 * 6.0 ? paced_bar(k) : 0.9 * 6.0;
+      bar("value_grouped_runs_before_padded_headers_rows_per_cycle", drain_rate(1), least);
+    end
   endtask
 
   // watchdog
@@ -1994,7 +2042,8 @@ module lmf_slice_tb;
     if ($test$plusargs("keep_going"))
       keep_going = 1;
     void'($urandom(seed));
-    load_case(test_name, test_name inside {"reserved", "rates"} ? "tb/cases" : "tests/cases");
+    load_case(test_name == "headers" ? "rates_headers" : test_name,
+              test_name inside {"reserved", "rates", "headers"} ? "tb/cases" : "tests/cases");
     $display("FIGURE decode_rows %0d", decode_rows);
     power_on();
     case (test_name)
@@ -2010,6 +2059,7 @@ module lmf_slice_tb;
       "edges": test_edges();
       "reserved": test_reserved();
       "rates": test_rates();
+      "headers": test_headers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(negedge core_clk);

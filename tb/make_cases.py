@@ -508,6 +508,65 @@ def case_rates_words():
     sel = key_selection(scan, one_key)
     assert [r for r in range(total) if sel[r]] == [survivor]
     make_cases.write_case("rates_words", [scan], [one_key])
+    case_rates_headers()
+
+
+def padded_runs_column(scan, lane, rng, page_rows, length, width, pages=6, headers=(3, 4, 5)):
+    """A 16-entry dictionary page, then RLE pages of page_rows rows in repeated runs of length
+    rows whose headers are padded to the byte counts of headers, taken in turn run by run. Codes
+    are below 16 at 4 bits and of every bit at other widths, each other than the one before."""
+    total = pages * page_rows
+    scan.records[lane].append(dictionary_page(dictionary_entries(rng, 16, False), False, scan.scan_id))
+    turn = 0
+    for first, count in even_pages(total, page_rows):
+        assert count % length == 0
+        codes = distinct_codes(rng, count // length) if width == 4 else wide_codes(rng, count // length, width)
+        runs = []
+        for code in codes:
+            runs.append((code, length, headers[turn % len(headers)]))
+            turn += 1
+        scan.records[lane].append(repeated_runs_page(first, runs, width, scan.scan_id,
+                                                     last=first + count == total))
+    return total
+
+
+def case_rates_headers():
+    """Decode rates on repeated runs whose LEB128 headers are padded to three to five bytes.
+
+    Scans 0 to 3: the key lane alone on a 16-entry dictionary page, then six RLE pages of 4,000
+    rows in repeated runs of 1, 2, 4 and 8 rows with 4-bit codes, the headers of three, four and
+    five bytes in turn. Scans 4 and 5: lane 1 on runs of 4 and 8 rows with 32-bit codes and such
+    headers, behind random plain keys in lane 0, every row passing. Scan 6: lane 1 on groups of
+    four runs of 2 rows with one-byte headers and 32-bit codes, which a token takes together,
+    each group followed by a run of 4 rows whose header is padded to three to five bytes, so
+    that the padded header reaches past the view that the group hands on.
+    """
+    rng = random.Random(43)
+    scans = []
+    for scan_id, length in [(5, 1), (6, 2), (7, 4), (8, 8)]:
+        scan = Scan(scan_id, [K, I, I, I], rowpos=0, filter_index=0)
+        assert padded_runs_column(scan, 0, rng, 4000, length, 4) == 24000
+        scans.append(scan)
+    for scan_id, length in [(9, 4), (10, 8)]:
+        scan = Scan(scan_id, [K, V, I, I], rowpos=1, filter_index=0)
+        total = padded_runs_column(scan, 1, rng, 4000, length, 32, pages=4)
+        plain_key_column(scan, 0, even_pages(total, 4000), False, 0xF80 + length)
+        scans.append(scan)
+    mixed = Scan(11, [K, V, I, I], rowpos=1, filter_index=0)
+    total = 4 * 3996
+    mixed.records[1].append(dictionary_page(dictionary_entries(rng, 16, False), False, mixed.scan_id))
+    turn = 0
+    for first, count in even_pages(total, 3996):
+        codes = wide_codes(rng, count // 12 * 5, 32)
+        runs = []
+        for g in range(count // 12):
+            runs += [(code, 2) for code in codes[5 * g:5 * g + 4]]
+            runs.append((codes[5 * g + 4], 4, 3 + turn % 3))
+            turn += 1
+        mixed.records[1].append(repeated_runs_page(first, runs, 32, mixed.scan_id, last=first + count == total))
+    plain_key_column(mixed, 0, even_pages(total, 3996), False, 0xF8C)
+    scans.append(mixed)
+    make_cases.write_case("rates_headers", scans, [all_ones_filter()])
 
 
 def case_pulses():
