@@ -328,6 +328,13 @@ module lmf_unpack #(
   logic [33:0]  view_run_count;
   logic         view_run_zero;
   logic         view_bp;
+  logic         run_empty;
+
+  // The view's run holds no rows when view_run_zero is set and bits 33:13 of its count are 0. A
+  // capture registers the test of the whole count, so that a bit-packed run's test is a register
+  // of its own. A chain registers the test of bits 12:0, which the successor's first two header
+  // bytes give, and its further header bytes are tested from the registered count.
+  assign run_empty = view_run_zero & (view_run_count[33:13] == 21'd0);
 
   // a view taken before its page was known gets its length and step in a cycle of its own
   logic [5:0]   capture_len;
@@ -456,7 +463,7 @@ module lmf_unpack #(
     end else if (!view_bp) begin
       token_rows = run_covers ? left : view_run_count[31:0];
       final_token = run_covers;
-      token_empty = view_run_zero;
+      token_empty = run_empty;
       if (multi) begin
         token_rows = {28'd0, multi_rows};
       end
@@ -536,7 +543,6 @@ module lmf_unpack #(
   logic [2:0]   next_header_len;
   logic [34:0]  next_header;
   logic [33:0]  next_run_count;
-  logic         next_run_zero;
   logic         refill_far;
   logic         refill_end;
   logic [7:0]   end_after;
@@ -617,7 +623,16 @@ module lmf_unpack #(
 
   assign {next_header_len, next_header} = leb128_header({next_head[4], next_head[3], next_head[2], next_head[1], next_head[0]});
   assign next_run_count = next_header[34:1];
-  assign next_run_zero = next_run_count == 34'd0;
+
+  // the successor's token length, selected last by the header's third and fourth bytes
+  logic [5:0]   next_len_short;
+  logic [5:0]   next_len_long;
+  logic [5:0]   next_len;
+
+  assign next_len_short = next_head[0][7] ? {3'd0, cur_value_bytes} + 6'd2 : {3'd0, cur_value_bytes} + 6'd1;
+  assign next_len_long = next_head[2][7] ? (next_head[3][7] ? {3'd0, cur_value_bytes} + 6'd5 : {3'd0, cur_value_bytes} + 6'd4)
+                                         : {3'd0, cur_value_bytes} + 6'd3;
+  assign next_len = (next_head[0][7] & next_head[1][7]) ? next_len_long : next_len_short;
 
   // a front run of one-byte header is followed at fixed offsets, so the runs after it are read
   // straight from the view and the decision to take them comes early in the cycle
@@ -683,7 +698,7 @@ module lmf_unpack #(
   end
 
   // runs of one to seven rows, whose header is one byte
-  assign front_short = is_run & (view_header_len == 3'd1) & (view_run_count[33:3] == 31'd0) & ~view_run_zero;
+  assign front_short = is_run & (view_header_len == 3'd1) & (view_run_count[33:3] == 31'd0) & (view_run_count[2:0] != 3'd0);
   assign second_short = ~second_header[0] & (second_header[7:4] == 4'd0) & (second_header[3:1] != 3'd0);
   assign third_short = ~third_header[0] & (third_header[7:4] == 4'd0) & (third_header[3:1] != 3'd0);
   assign fourth_short = ~fourth_header[0] & (fourth_header[7:4] == 4'd0) & (fourth_header[3:1] != 3'd0);
@@ -1067,7 +1082,7 @@ module lmf_unpack #(
       if (resolve & is_run) begin
         view_kind <= HEADER;
         view_is_header <= 1'b1;
-        view_len <= {3'd0, next_header_len} + {3'd0, cur_value_bytes};
+        view_len <= next_len;
         view_step <= next_run_count[31:0];
         view_avail <= (refill_end & (end_after < 8'd63)) ? end_after[5:0] : 6'd63;
       end
@@ -1187,7 +1202,7 @@ module lmf_unpack #(
       end
       view_header_len <= next_header_len;
       view_run_count <= next_run_count;
-      view_run_zero <= next_run_zero;
+      view_run_zero <= next_run_count[12:0] == 13'd0;
       view_bp <= 1'b0;
     end else begin
       for (int j = 0; j < CHAIN; j++) begin
