@@ -60,7 +60,7 @@ Views
 Open items
 ----------
 
-Each item is also a row of ``signoff/pending``, except the last two.
+Each item is also a row of ``signoff/pending``, except the last three.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +83,6 @@ Each item is also a row of ``signoff/pending``, except the last two.
    * - Shift-mode timing model
      - the Liberty views cover ``func`` only; shift timing at the chip needs the netlist, SPEF and ``lmf_slice_shift.sdc``
      - not written
+   * - Repeated runs after padded headers
+     - a repeated run whose successor's LEB128 header is padded to three to five bytes takes two cycles: the key lane alone on runs of 1, 2 and 4 rows 0.501, 1.003 and 2.009 rows per cycle, a value lane on runs of 4 rows 1.995 (bench ``rates``, case ``rates_headers``, on the RTL of this release)
+     - the unpacker chained only a successor whose header was one or two bytes long; mended in the RTL of commit 0c8dce2, which no release holds yet

@@ -907,5 +907,15 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
      - 0
      - 1 router, 0 sign-off, deck passed
      - 30,766 own cells at synthesis; 311,894 cells in all; lane 58.0% (``make targets``)
+   * - lane 12
+     - lane
+     - 0c8dce2, flow of 0c8dce2 (that of lane 11b)
+     - placement (+0.47 ps), clock tree (-2.82 ps, TNS -3.1 ps), global route with repair (-9.03 ps, TNS -0.108 ns, hold +10.01 ps), detailed route (0 violations, 98 minutes, 8 threads), ECO (-1.57 ps on the extraction, 2 cells made SLVT; +8.29 ps at SS, hold +7.05 ps at FF), finish, abstract; first lane sign-off run: ``SIGNOFF FAIL lane: 27 passed; failed: slack`` (setup -0.25 ps at SS on ``surv_tready`` to ``u_compact.u_surv_out.u_head_gate``, which the flow read +8.8 ps), 28.0 mW, gatesim 24 of 24; ``make scan-shift-lane`` PASS (6 chains, 10,393 flops); ``make compliance-lane`` 67 trunk runs (260.7 um); ``make clock-tree-lane`` passes at every corner (SS 202.5 to 254.7 ps, skew 52.3 ps); utilization 58.3% (``flow/check/targets.py --lane``) (runs/lane_padded_headers.rst)
+     - +8.29
+     - 0
+     - +7.05 (FF)
+     -
+     - 0 router
+     - 67,584 cells at synthesis; 11,135 um2; 58.3%
 
-Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane 10c and slice 23: short runs taken together, scan regroup and flat setup <lane_runs_together.rst>`_, `Lane 11 and 11b: runs of one row <lane_single_runs.rst>`_, `Slice 24 on lane 11b: the last ECO passes <slice_final_passes.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.
+Records: `First synthesis and the choice of DECODE_ROWS <synthesis_decode_rows.rst>`_, `Lane 10c and slice 23: short runs taken together, scan regroup and flat setup <lane_runs_together.rst>`_, `Lane 11 and 11b: runs of one row <lane_single_runs.rst>`_, `Slice 24 on lane 11b: the last ECO passes <slice_final_passes.rst>`_, `Lane 12: chained runs after padded headers <lane_padded_headers.rst>`_, `Lane placement <lane_placement.rst>`_, `Slice placement <slice_placement.rst>`_, `Lane clock tree <lane_clock_tree.rst>`_, `Lane route <lane_route.rst>`_, `Lane sign-off <signoff_lane.rst>`_, `Slice clock tree <slice_clock_tree.rst>`_, `Slice route <slice_route.rst>`_, `Lane netlist against the RTL <lane_rtl_match.rst>`_, `Changes after the RTL freeze <rtl_changes.rst>`_, `Second pass <second_pass.rst>`_, `Lane hold ECO <lane_eco.rst>`_, `Slice global route over the lanes <slice_global_route.rst>`_, `Clock trunk layers <clock_layers.rst>`_, `Slice hold repair <slice_hold.rst>`_, `Slice power grid at M8 and M9 <slice_grid.rst>`_.

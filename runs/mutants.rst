@@ -194,3 +194,5 @@ The mends of commit 76592e6 (runs/rtl_changes.rst) move the draw. The rehearsal 
      - survives, equivalent by reading, as slice 106 above.
 
 Commit 3cc8d9b changes the unpacker again and moves the draw once more. The rehearsal of ``make ci`` on commit 6b2c5f1 passes: lane ``all`` 27 of 30 caught and 2 proved equivalent, ``control`` 18 of 20 caught; slice ``all`` 28 of 30 caught and 2 proved equivalent, ``control`` 17 of 20 caught and 1 proved equivalent. Coverage: lane 99.488% of lines and 99.005% of branches, slice 99.516% and 98.77%. The survivors are lane 0, 21 (now ``rtl/lmf_unpack.sv:612``), 23, 107 (now line 989) and 109, and slice 11, 19, 92 (now line 1000), 109 and 110, each as read in the table above. Lane 6 is caught, and lane 22 is among those proved equivalent.
+
+Commits 16dab04 and 0c8dce2 change the unpacker and move the draw again. The rehearsal of ``make ci`` on commit 0c8dce2 (a clean clone with an empty HOME, 28 minutes) passes: lane ``all`` 26 of 30 caught, ``control`` 18 of 20 caught; slice ``all`` 28 of 30 caught, ``control`` 17 of 20 caught. Coverage: lane 99.494% of lines and 99.015% of branches, slice 99.520% and 98.779%. The survivors are lane 0, 21 (now ``rtl/lmf_unpack.sv:643``), 22 (now line 718, read as equivalent in the draw on ee272dd), 23, 107 (now line 1020) and 109, and slice 11, 19, 92 (now line 1031), 109 and 110 (now line 963), each as read in the tables above. No mutant was drawn in the changed lines.

@@ -90,6 +90,14 @@ The RTL was frozen at commit 26b1634. Each later change and its reason:
      - ``tb/lmf_slice_tb.sv``, ``tb/make_cases.py`` (testbench)
      - ``test=rates`` holds a value lane on runs of one row to its bar, and runs a third case, ``rates_single``: the key lane alone on six RLE pages of 5,000 rows in runs of one row with 4-bit codes, the key lane alone on runs of one row with 32-bit codes, and a value lane on runs of one row with 32-bit codes behind plain keys.
      - Each of the four bars failed on the RTL before the change (2.476, 2.492, 1.996 and 1.984 against 3.6) and passes after it.
+   * - 16dab04, 0c8dce2
+     - ``rtl/lmf_unpack.sv``
+     - A repeated run chains to a successor repeated run whatever the length of the successor's header. The decision to chain reads only bit 0 of the successor's first header byte; its first two bytes still come from the view at four fixed places, and its third to fifth bytes from the shifter that builds the chained view from the ring, which reaches past the view's 22 bytes. One function decodes a LEB128 header for the capture and for the chain. A chain registers the zero test of count bits 12:0 only, and the test of bits 33:13 is made on the registered count; the successor's token length selects among sums prepared before its late header bytes. No register is added.
+     - Only a successor whose header was one or two bytes long was chained, and any other was captured a cycle later, so runs whose headers are padded to three to five bytes, which the interface allows, took two cycles each: the key lane alone on runs of 1, 2 and 4 rows 0.501, 1.003 and 2.009 rows per cycle, a value lane on runs of 4 rows 1.995 (bench ``rates``, case ``rates_headers``, R = 4). With the change: 1.001, 2.002, 4.002 and 3.974. The interface's sentence that a header of three bytes or more costs a cycle is removed. Commit 16dab04 alone tested the whole count behind the shifter and placed the lane at 56.1% utilization (+0.28 ps); with 0c8dce2 the lane's synthesis is 67,584 cells (8,555.6 um2) and its placement 55.8% (+0.47 ps), against 67,195 cells (8,545.5 um2) and 55.6% (+2.71 ps) on the RTL of 3cc8d9b, the same flow and 4 threads.
+   * - cea11d2
+     - ``tb/lmf_slice_tb.sv``, ``tb/make_cases.py``, ``flow/checks.mk`` (testbench)
+     - ``test=rates`` runs a fifth case, ``rates_headers``, also run alone as ``test=headers`` by ``make bench-rows8``: the key lane alone on runs of 1, 2, 4 and 8 rows whose headers are three, four and five bytes in turn, held to one cycle for each R of a run's rows (0.9 of it); a value lane on such runs of 4 and 8 rows with 32-bit codes; and a value lane on groups of four 2-row runs taken in one token, each followed by a run whose padded header reaches past the chained view.
+     - On the RTL before 16dab04 four bars fail at R = 4 (key runs of 1, 2 and 4 rows, value runs of 4 rows) and seven at R = 8 (also key runs of 8 rows 4.033 against 7.2, value runs of 8 rows 3.978 against 6.4, grouped runs 3.962 against 5.4); after it every bar passes at both (Verilator builds with the recipe of ``make bench-rows8``). The other eleven sign-off bench runs give the same figures on both RTLs at R = 4, but for the cycle count of ``rle``'s last scan, which runs under random stalls (3,275 and 3,281).
 
 Lane 7 and slice 16c were built from the RTL before commit 32846c5, so their sign-off runs do not cover it. On the changed RTL, ``signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants`` and the same for the slice give:
 

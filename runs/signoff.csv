@@ -2,10 +2,14 @@ name,figure,value
 lane,bench_cycles,20770
 lane,bench_decode_rows,4
 lane,bench_key64_rows_per_cycle,1.992
+lane,bench_key_lane_runs_of_1_padded_headers_rows_per_cycle,1.001
 lane,bench_key_lane_runs_of_1_width_32_rows_per_cycle,3.959
 lane,bench_key_lane_runs_of_1_width_4_rows_per_cycle,3.972
+lane,bench_key_lane_runs_of_2_padded_headers_rows_per_cycle,2.002
 lane,bench_key_lane_runs_of_2_rows_per_cycle,4.012
 lane,bench_key_lane_runs_of_3_rows_per_cycle,4.027
+lane,bench_key_lane_runs_of_4_padded_headers_rows_per_cycle,4.002
+lane,bench_key_lane_runs_of_8_padded_headers_rows_per_cycle,4.036
 lane,bench_key_rows_per_cycle,3.899
 lane,bench_key_rows_per_group,4
 lane,bench_key_runs_of_12_rows_per_cycle,4
@@ -19,12 +23,16 @@ lane,bench_lane2_rows_per_cycle,3.972
 lane,bench_lane3_rows_per_cycle,3.972
 lane,bench_lane64_rows_per_cycle,1.986
 lane,bench_lane_rows_per_cycle,3.972
+lane,bench_padded_headers_scan_4_key_rows_per_cycle,3.885
+lane,bench_padded_headers_scan_5_key_rows_per_cycle,3.883
+lane,bench_padded_headers_scan_6_key_rows_per_cycle,3.9
 lane,bench_parquet_lane_rows_per_cycle,3.973
 lane,bench_repeated_key_rows_per_cycle,1.006
 lane,bench_rle_lane_rows_per_cycle,4.087
 lane,bench_same_bank_rows_per_cycle,1.04
 lane,bench_scan_handover_ns,389
 lane,bench_value_empty_runs_per_cycle,3.71
+lane,bench_value_grouped_runs_before_padded_headers_rows_per_cycle,3.966
 lane,bench_value_runs_in_survivor_words_rows_per_cycle,5.883
 lane,bench_value_runs_of_100_key_rows_per_cycle,3.887
 lane,bench_value_runs_of_100_one_survivor_rows_per_cycle,3.923
@@ -39,23 +47,25 @@ lane,bench_value_runs_of_2_key_rows_per_cycle,3.902
 lane,bench_value_runs_of_2_rows_per_cycle,3.968
 lane,bench_value_runs_of_3_key_rows_per_cycle,3.886
 lane,bench_value_runs_of_3_rows_per_cycle,3.971
+lane,bench_value_runs_of_4_padded_headers_rows_per_cycle,3.974
+lane,bench_value_runs_of_8_padded_headers_rows_per_cycle,3.983
 lane,bench_value_runs_of_eight_rows_per_cycle,3.967
 lane,bench_value_word_runs_per_cycle,0.78
 lane,bench_windows_lane_rows_per_cycle,2.936
 lane,bench_workload_end_ns,21638
 lane,bench_workload_start_ns,868.1
-lane,cell_area_um2,9597.96
+lane,cell_area_um2,9655.42
 lane,core_area_um2,19105.6
 lane,die_area_um2,19416.5
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.005994
+lane,hold_slack_ns,0.00705
 lane,period_ns,1
-lane,power_mw,27.8293
-lane,setup_slack_ns,0.000745
-lane,synth_cells,67193
-lane,timed_endpoints,44478
-lane,wire_length_um,401149
+lane,power_mw,28.0075
+lane,setup_slack_ns,-0.000254
+lane,synth_cells,67582
+lane,timed_endpoints,44502
+lane,wire_length_um,405475
 slice,bench_cycles,20770
 slice,bench_decode_rows,4
 slice,bench_key64_rows_per_cycle,1.992

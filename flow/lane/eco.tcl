@@ -22,6 +22,12 @@ set report $build/lane/5_3_eco.rpt
 set hold_margin 5.0
 set setup_guard 30.0
 
+# Setup swaps go to every path under this slack. On lane 12 sign-off referred the input budget of
+# surv_tready to a register clock pin 9.0 ps later than this session's timing does (228.4 against
+# 219.4 ps at SS), so the gate enables behind that port missed by 0.25 ps in sign-off while this
+# session read +8.8 ps.
+set setup_margin 10.0
+
 proc worst_slack {kind} {
   set worst 1e9
   foreach path [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {
@@ -116,11 +122,11 @@ if {$step eq "setup"} {
   }
   puts "eco: [llength $slew_swaps] drivers made LVT for slew"
 
-  # Each path short of setup gets its LVT cell of the largest stage delay made SLVT, a round at a
-  # time. Lane 10c's route missed setup by 24.3 ps at SS, which nine swaps closed.
+  # Each path short of the setup margin gets its LVT cell of the largest stage delay made SLVT, a
+  # round at a time. Lane 10c's route missed setup by 24.3 ps at SS, which nine swaps closed.
   set setup_swaps {}
   for {set round 1} {$round <= 20} {incr round} {
-    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin]
     if {[llength $paths] == 0} {
       break
     }
