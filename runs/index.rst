@@ -910,8 +910,8 @@ Setup and hold are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup unce
    * - lane 12
      - lane
      - 0c8dce2, flow of 0c8dce2 (that of lane 11b)
-     - placement (+0.47 ps), clock tree (-2.82 ps, TNS -3.1 ps), global route with repair (-9.03 ps, TNS -0.108 ns, hold +10.01 ps), detailed route (0 violations, 98 minutes, 8 threads), ECO (-1.57 ps on the extraction, 2 cells made SLVT; +8.29 ps at SS, hold +7.05 ps at FF), finish, abstract; first lane sign-off run: ``SIGNOFF FAIL lane: 27 passed; failed: slack`` (setup -0.25 ps at SS on ``surv_tready`` to ``u_compact.u_surv_out.u_head_gate``, which the flow read +8.8 ps), 28.0 mW, gatesim 24 of 24; ``make scan-shift-lane`` PASS (6 chains, 10,393 flops); ``make compliance-lane`` 67 trunk runs (260.7 um); ``make clock-tree-lane`` passes at every corner (SS 202.5 to 254.7 ps, skew 52.3 ps); utilization 58.3% (``flow/check/targets.py --lane``) (runs/lane_padded_headers.rst)
-     - +8.29
+     - placement (+0.47 ps), clock tree (-2.82 ps, TNS -3.1 ps), global route with repair (-9.03 ps, TNS -0.108 ns, hold +10.01 ps), detailed route (0 violations, 98 minutes, 8 threads), ECO (-1.57 ps on the extraction, 2 cells made SLVT; +8.29 ps at SS, hold +7.05 ps at FF), finish, abstract; first lane sign-off run: ``SIGNOFF FAIL lane: 27 passed; failed: slack`` (setup -0.25 ps at SS on ``surv_tready`` to ``u_compact.u_surv_out.u_head_gate``, which the flow read +8.8 ps); ECO again with a setup margin of 10 ps (20 cells made SLVT, +10.04 ps in the flow), finish; lane sign-off: ``SIGNOFF PASS lane: 28 passed``, setup +4.88 ps at SS, hold +7.05 ps at FF, 28.0 mW, IR drop 0.22%, gatesim 24 of 24; ``make scan-shift-lane`` PASS (6 chains, 10,393 flops); ``make compliance-lane`` 67 trunk runs (260.7 um); ``make clock-tree-lane`` passes at every corner (SS 202.5 to 254.7 ps, skew 52.3 ps); utilization 58.3% (``flow/check/targets.py --lane``) (runs/lane_padded_headers.rst)
+     - +4.88
      - 0
      - +7.05 (FF)
      -

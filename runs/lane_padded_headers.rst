@@ -45,3 +45,5 @@ Utilization rises from 58.0% to 58.3%, against the aim of leaving it no worse. S
 The project's own lane scripts on lane 12: ``make scan-shift-lane`` passes (6 chains, 10,393 flops); ``make compliance-lane`` reports 67 trunk runs below M5 (260.7 um; lane 11b 89 runs, 276.9 um), no unpadded cell among 18,661 padded instances and no shape on a reserved track, so the report still fails on the trunk runs.
 
 The first lane sign-off run on lane 12 (``make signoff-lane``, that is ``signoff run signoff/lane.toml --record``, figures in runs/signoff.csv) gives ``SIGNOFF FAIL lane: 27 passed; failed: slack``. Setup misses by 0.25 ps at SS in ``func`` on 2 of 21,560 endpoints, from ``surv_tready`` through ``input412``, ``_113575_`` (OA21x2, LVT), ``_113577_`` (OR3x1, LVT), ``wire11188`` and ``load_slew11186`` to the enables of ``u_compact.u_surv_out.u_head_gate.u_icg`` and ``u_icg_1``. The flow's final report reads the same path +8.8 ps: its input delay of 650 ps starts from a clock network delay of 219.4 ps, where sign-off starts it from a register clock pin at 228.4 ps. Hold is +7.05 ps at FF, power 28.0 mW (an estimate), and structure, macros, corners, lvs, rtl, power, IR drop, routing, drc, gate-level simulation (24 of 24) and mutants pass. The ECO stage (``flow/lane/eco.tcl``) now gives an SLVT cell to every path under 10 ps of setup slack at SS instead of under 0 ps.
+
+With that margin the ECO stage made 20 cells SLVT (the flow's report: +10.04 ps at SS, hold +7.05 ps at FF), and the stages after it ran again (``make signoff-lane``). Lane sign-off then gives ``SIGNOFF PASS lane: 28 passed``: setup +4.88 ps at SS, hold +7.05 ps at FF, 28.0 mW and IR drop 0.22% (1.57 mV), estimates since the SRAMs have typical-only models, gate-level simulation 24 of 24; its figures are in runs/signoff.csv. The scan shift, compliance and clock-tree figures above were read on the database before this ECO, which changed only the threshold voltage of 20 cells.

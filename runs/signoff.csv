@@ -61,8 +61,8 @@ lane,excepted_endpoints,0
 lane,exceptions,2
 lane,hold_slack_ns,0.00705
 lane,period_ns,1
-lane,power_mw,28.0075
-lane,setup_slack_ns,-0.000254
+lane,power_mw,28.008
+lane,setup_slack_ns,0.004881
 lane,synth_cells,67582
 lane,timed_endpoints,44502
 lane,wire_length_um,405475

@@ -8,9 +8,9 @@ The picture shows the routed slice 24 with the lanes as blocks (`flow/layout_pic
 
 ## Status
 
-The present RTL is that of commit 0c8dce2, whose unpacker chains a repeated run to its successor whatever the length of the successor's LEB128 header (runs/rtl_changes.rst). Lane 12 is its lane layout, built with the flow of commit 0c8dce2 in the build folder /var/cache/lmf/b12 (runs/lane_padded_headers.rst): its first lane sign-off run (`signoff run signoff/lane.toml --record`, figures in runs/signoff.csv) gives `SIGNOFF FAIL lane: 27 passed; failed: slack`: setup -0.25 ps at SS in `func` on 2 of 21,560 endpoints, `surv_tready` to the clock gates of `u_compact.u_surv_out.u_head_gate`, with hold +7.05 ps at FF, 28.0 mW, and routing, drc, lvs, power, IR drop and gate-level simulation passing. The flow's ECO read that path +8.8 ps, since its input budget is referred to a clock pin 9.0 ps earlier than sign-off's; the lane's ECO stage now makes SLVT a cell on every path under 10 ps of setup slack (flow/lane/eco.tcl), and lane 12 has not yet been signed off with it. The slice has no layout of the present RTL yet: a slice on lane 12's views, its sign-off, flat timing and new hand-off views are still to be made.
+The present RTL is that of commit 0c8dce2, whose unpacker chains a repeated run to its successor whatever the length of the successor's LEB128 header (runs/rtl_changes.rst). Lane 12 is its lane layout, built with the flow of commit 0c8dce2 in the build folder /var/cache/lmf/b12 (runs/lane_padded_headers.rst): lane sign-off (`make signoff-lane`, that is `signoff run signoff/lane.toml --record`, figures in runs/signoff.csv) gives `SIGNOFF PASS lane: 28 passed` (setup +4.88 ps at SS, hold +7.05 ps at FF, 28.0 mW, IR drop 0.22% (1.57 mV), an estimate). Its first sign-off run had missed setup by 0.25 ps on `surv_tready` to the clock gates of `u_compact.u_surv_out.u_head_gate`, which the flow's ECO read +8.8 ps since its input budget is referred to a clock pin 9.0 ps earlier than sign-off's; the lane's ECO stage now makes SLVT a cell on every path under 10 ps of setup slack (flow/lane/eco.tcl, 20 cells on lane 12). `signoff run --release` has not been run on lane 12. The slice has no layout of the present RTL yet: a slice on lane 12's views, its sign-off, flat timing and new hand-off views are still to be made.
 
-Lane 11b and slice 24 are the last signed-off layouts of both levels, of the RTL of commit 3cc8d9b, in which a repeated run whose successor's header is padded to three to five bytes takes two cycles (bench `rates`, case `rates_headers`, fails on that RTL: the key lane on runs of 1, 2 and 4 rows 0.501, 1.003 and 2.009 rows per cycle against 0.9, 1.8 and 3.6): the lane with the flow of commit 7918f93, and the slice on lane 11b's routed views with the flow of commit 5b6bfac. Lane 11b passes lane sign-off run 10, `SIGNOFF PASS lane: 28 passed` (setup +0.75 ps at SS, hold +5.99 ps at FF, 27.8 mW, IR drop 0.35% on VDD and 0.33% on VSS), and `signoff run --release` at commit 980a385 (`SIGNOFF PASS lane: 29 passed`). Slice 24 passes slice sign-off run 17, `SIGNOFF PASS slice: 29 passed` (setup +15.7 ps at SS, hold +4.90 ps at FF, 164.8 mW, IR drop 1.17% on VDD and 1.11% on VSS), and `signoff run --release` at commit 0c152b1 (`SIGNOFF PASS slice: 30 passed`). runs/signoff.csv now holds lane 12's first sign-off run and slice sign-off run 17; lane sign-off run 10 is in its history (commit 7f93ecd). Power and IR drop are estimates, since the SRAMs have typical-only models. The figures below are of lane 11b and slice 24 in the build folder /var/cache/lmf/b11 (runs/index.rst), unless a row names lane 12 or another run.
+Lane 11b and slice 24 are the last signed-off layouts of both levels, of the RTL of commit 3cc8d9b, in which a repeated run whose successor's header is padded to three to five bytes takes two cycles (bench `rates`, case `rates_headers`, fails on that RTL: the key lane on runs of 1, 2 and 4 rows 0.501, 1.003 and 2.009 rows per cycle against 0.9, 1.8 and 3.6): the lane with the flow of commit 7918f93, and the slice on lane 11b's routed views with the flow of commit 5b6bfac. Lane 11b passes lane sign-off run 10, `SIGNOFF PASS lane: 28 passed` (setup +0.75 ps at SS, hold +5.99 ps at FF, 27.8 mW, IR drop 0.35% on VDD and 0.33% on VSS), and `signoff run --release` at commit 980a385 (`SIGNOFF PASS lane: 29 passed`). Slice 24 passes slice sign-off run 17, `SIGNOFF PASS slice: 29 passed` (setup +15.7 ps at SS, hold +4.90 ps at FF, 164.8 mW, IR drop 1.17% on VDD and 1.11% on VSS), and `signoff run --release` at commit 0c152b1 (`SIGNOFF PASS slice: 30 passed`). runs/signoff.csv now holds lane 12's sign-off run and slice sign-off run 17; lane sign-off run 10 is in its history (commit 7f93ecd). Power and IR drop are estimates, since the SRAMs have typical-only models. The figures below are of lane 11b and slice 24 in the build folder /var/cache/lmf/b11 (runs/index.rst), unless a row names lane 12 or another run.
 
 At `DECODE_ROWS` = 4, repeated RLE runs of one row decode at 3.93 to 3.97 rows per cycle in the key lane and in value lanes (bench `rates`), and a repeated run takes one cycle for each `R` of its rows whatever its header's length, at both values of `DECODE_ROWS` (case `rates_headers`, in `rates` and in `make bench-rows8` as `test=headers`). A core register access that waits in the ring node's `START` across a core reset is answered not ready. Zero-delay simulation from the ports cannot show that race, so `make register-race` forces the ring node's synchronizer outputs in Icarus. The changes after the RTL freeze are in runs/rtl_changes.rst.
 
@@ -18,7 +18,7 @@ The slice's ECO stage runs six passes on the routed database. The first three re
 
 Release 1.3 (doc/release.rst, doc/integration.rst) holds the views of lane 11b and slice 24, built by `make views` at commit 5b6bfac; it carries the unpacker's two cycles for a run after a padded header. No release holds the present RTL. Release 1.2 (lane 9b and slice 22) lacks six mends since and should not be used.
 
-Closed: the interface specification (doc/interface.rst) with the rules of every change and the throughput at both values of `DECODE_ROWS`, the plan (doc/plan.rst), the review table (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels in RTL simulation), coverage and mutants at both levels (in CI), the constraints of both modes, sign-off of lane 11b and slice 24 on the RTL of 3cc8d9b, the lane of the present RTL (lane 12) routed with 0 violations and passing every lane sign-off check but setup slack (-0.25 ps), flat timing's setup and hold, flat insertion and skew, scan shift through every chain, and the project's own scripts in make. Stages rebuild when their sources' content changes (flow/stamps.mk).
+Closed: the interface specification (doc/interface.rst) with the rules of every change and the throughput at both values of `DECODE_ROWS`, the plan (doc/plan.rst), the review table (doc/design_review.rst), the RTL of both levels, the reference model, the testbench (passing at both levels in RTL simulation), coverage and mutants at both levels (in CI), the constraints of both modes, sign-off of lane 11b and slice 24 on the RTL of 3cc8d9b, lane sign-off of the present RTL's lane (lane 12), flat timing's setup and hold, flat insertion and skew, scan shift through every chain, and the project's own scripts in make. Stages rebuild when their sources' content changes (flow/stamps.mk).
 
 Open (each miss of a present result also in signoff/pending with its figure and cause):
 
@@ -31,7 +31,7 @@ Open (each miss of a present result also in signoff/pending with its figure and 
 - The bench's runs take 66 s at the lane and 67 s at the slice in RTL simulation (the rehearsal of `make ci` on commit 0c8dce2, with the new case `rates_headers`, 16.7 s alone), over the 40 s above which sign-off notes that gate-level simulation and mutants are slow; the slice's mutation check took 26 minutes of that rehearsal.
 - The README's commands have not been run from a clean checkout as a new user would (`make signoff` takes about eight hours); the figures here come from the build folders named in runs/index.rst.
 - The stitch's test for a synchronizer's first stage (`flow/scan/scan.py`) does not match a bus register, whose brackets the database escapes (`u_ring.u_core_sync.stage1\[0\]_reg`), and the chain heads of `flow/scan/chain_heads.py` leave first stages in. The fifth ECO pass moves a first stage off a lane chain's head (one on slice 24) and stops if any chain still begins on one at a lane or ends on one.
-- The sign-off runs of lane 11b and slice 24 predate scan 3 of the bench's `edges` case (a key column that ends with a dictionary page after a partial word, runs/mutants.rst) and the case `rates_headers`; the RTL runs of `make ci` include both (the rehearsal of `make ci` on commit 0c8dce2 passed), and lane 12's sign-off ran them at gate level on its routed netlist (gatesim, 24 of 24 passed); slice 24's netlist has not been run with them.
+- The sign-off runs of lane 11b and slice 24 predate scan 3 of the bench's `edges` case (a key column that ends with a dictionary page after a partial word, runs/mutants.rst) and the case `rates_headers`; the RTL runs of `make ci` include both (the rehearsal of `make ci` on commit 0c8dce2 passed), and lane 12's sign-off runs ran them at gate level on its routed netlist (gatesim, 24 of 24 passed); slice 24's netlist has not been run with them.
 - Surviving mutants: the mutation check passes on both levels (lane `all` 26 of 30 caught, slice 28 of 30, in the rehearsal on 0c8dce2), and the survivors are read in runs/mutants.rst.
 - The cell counts stay far above the plan at the lowest allowed `DECODE_ROWS` (doc/plan.rst, Sizing).
 
@@ -42,7 +42,7 @@ Open (each miss of a present result also in signoff/pending with its figure and 
 | Lane cells, synthesis | 52,000 x 1.5 | 67,193 | lane sign-off run 10 (lane 11b) |
 | Top own cells, synthesis | 34,000 x 1.5 | 30,766 | slice sign-off run 17 (slice 24) |
 | Cells as placed, slice in all | about 121,000 | 311,894 cells with 16 SRAMs: 4 x 67,192 lane cells and 43,126 top cells (routed) | `make targets` on lane 11b and slice 24 |
-| Lane setup and hold, every mode and corner | 0 ps | lane 12: setup -0.25 ps (SS, missed on 2 endpoints), hold +7.05 ps (FF); lane 11b: setup +0.75 ps (SS), hold +5.99 ps (FF) | lane 12's first lane sign-off run; lane sign-off run 10 (lane 11b) |
+| Lane setup and hold, every mode and corner | 0 ps | lane 12: setup +4.88 ps (SS), hold +7.05 ps (FF); lane 11b: setup +0.75 ps (SS), hold +5.99 ps (FF) | lane 12's sign-off run (runs/signoff.csv); lane sign-off run 10 (lane 11b) |
 | Slice setup and hold, every mode and corner | 0 ps | setup +15.7 ps (SS), hold +4.90 ps (FF), with lane 11b's routed views | slice sign-off run 17 (slice 24) |
 | Lane rows per cycle | 0.98 R | 3.972 (0.993 R); 3.973 behind a key column coded as Parquet writers code it | bench `workload`, `rates` (lane sign-off run 10) |
 | 64-bit lane rows per cycle | 0.98 R/2 | 1.986 (0.993 R/2) | bench `lane64` |
