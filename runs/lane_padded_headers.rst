@@ -1,7 +1,7 @@
 Lane 12: chained runs after padded headers
 ==========================================
 
-Lane 12 is the lane of the RTL of commit 0c8dce2, whose unpacker chains a repeated run to its successor whatever the length of the successor's LEB128 header (runs/rtl_changes.rst, commits 16dab04 and 0c8dce2). It was built by ``make abstract-lane THREADS=4 ROUTE_THREADS=8`` with the flow of commit 0c8dce2, which is the flow of lane 11b, in the build folder /var/cache/lmf/b12.
+Lane 12 is the lane of the RTL of commit 0c8dce2, whose unpacker chains a repeated run to its successor whatever the length of the successor's LEB128 header (runs/rtl_changes.rst, commits 16dab04 and 0c8dce2). It was built by ``make abstract-lane THREADS=4 ROUTE_THREADS=8`` with the flow of commit 0c8dce2, which is the flow of lane 11b, in the build folder /var/cache/lmf/b12, and its ECO stage and those after it ran again with the flow of commit 0681e1b (below).
 
 A first build on the RTL of 16dab04 alone was stopped in its global route's repair. There the zero test of the successor's whole count sat behind the shifter: placement read +0.28 ps on ``u_unpack.view_run_zero_reg`` at 56.1% utilization (10,716 um2), over the floorplan check's 56.0%, which the rehearsal of ``make ci`` on commit cea11d2 failed; the tree stage read -35.89 ps and the global route -86.29 ps before repair on the same endpoint. Commit 0c8dce2 takes that test and the token length off the late header bytes, and the build was started again from synthesis.
 

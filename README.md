@@ -8,7 +8,7 @@ The picture shows the routed slice 24 with the lanes as blocks (`flow/layout_pic
 
 ## Status
 
-The present RTL is that of commit 0c8dce2, whose unpacker chains a repeated run to its successor whatever the length of the successor's LEB128 header (runs/rtl_changes.rst). Lane 12 is its lane layout, built with the flow of commit 0c8dce2 in the build folder /var/cache/lmf/b12 (runs/lane_padded_headers.rst): lane sign-off (`make signoff-lane`, that is `signoff run signoff/lane.toml --record`, figures in runs/signoff.csv) gives `SIGNOFF PASS lane: 28 passed` (setup +4.88 ps at SS, hold +7.05 ps at FF, 28.0 mW, IR drop 0.22% (1.57 mV), an estimate). Its first sign-off run had missed setup by 0.25 ps on `surv_tready` to the clock gates of `u_compact.u_surv_out.u_head_gate`, which the flow's ECO read +8.8 ps since its input budget is referred to a clock pin 9.0 ps earlier than sign-off's; the lane's ECO stage now makes SLVT a cell on every path under 10 ps of setup slack (flow/lane/eco.tcl, 20 cells on lane 12). `signoff run --release` has not been run on lane 12. The slice has no layout of the present RTL yet: a slice on lane 12's views, its sign-off, flat timing and new hand-off views are still to be made.
+The present RTL is that of commit 0c8dce2, whose unpacker chains a repeated run to its successor whatever the length of the successor's LEB128 header (runs/rtl_changes.rst). Lane 12 is its lane layout, built with the flow of commit 0681e1b (lane 11b's, with the ECO's setup margin) in the build folder /var/cache/lmf/b12 (runs/lane_padded_headers.rst): lane sign-off (`make signoff-lane`, that is `signoff run signoff/lane.toml --record`, figures in runs/signoff.csv) gives `SIGNOFF PASS lane: 28 passed` (setup +4.88 ps at SS, hold +7.05 ps at FF, 28.0 mW, IR drop 0.22% (1.57 mV), an estimate). Its first sign-off run had missed setup by 0.25 ps on `surv_tready` to the clock gates of `u_compact.u_surv_out.u_head_gate`, which the flow's ECO read +8.8 ps since its input budget is referred to a clock pin 9.0 ps earlier than sign-off's; the lane's ECO stage now makes SLVT a cell on every path under 10 ps of setup slack (flow/lane/eco.tcl, 20 cells on lane 12). `signoff run --release` has not been run on lane 12. The slice has no layout of the present RTL yet: a slice on lane 12's views, its sign-off, flat timing and new hand-off views are still to be made.
 
 Lane 11b and slice 24 are the last signed-off layouts of both levels, of the RTL of commit 3cc8d9b, in which a repeated run whose successor's header is padded to three to five bytes takes two cycles (bench `rates`, case `rates_headers`, fails on that RTL: the key lane on runs of 1, 2 and 4 rows 0.501, 1.003 and 2.009 rows per cycle against 0.9, 1.8 and 3.6): the lane with the flow of commit 7918f93, and the slice on lane 11b's routed views with the flow of commit 5b6bfac. Lane 11b passes lane sign-off run 10, `SIGNOFF PASS lane: 28 passed` (setup +0.75 ps at SS, hold +5.99 ps at FF, 27.8 mW, IR drop 0.35% on VDD and 0.33% on VSS), and `signoff run --release` at commit 980a385 (`SIGNOFF PASS lane: 29 passed`). Slice 24 passes slice sign-off run 17, `SIGNOFF PASS slice: 29 passed` (setup +15.7 ps at SS, hold +4.90 ps at FF, 164.8 mW, IR drop 1.17% on VDD and 1.11% on VSS), and `signoff run --release` at commit 0c152b1 (`SIGNOFF PASS slice: 30 passed`). runs/signoff.csv now holds lane 12's sign-off run and slice sign-off run 17; lane sign-off run 10 is in its history (commit 7f93ecd). Power and IR drop are estimates, since the SRAMs have typical-only models. The figures below are of lane 11b and slice 24 in the build folder /var/cache/lmf/b11 (runs/index.rst), unless a row names lane 12 or another run.
 
